@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below was reproduced on the plan, the
+plan was changed, and the test or run in the last column covers it. Findings
+DR-14 to DR-17 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 32 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A new column completed the X, Y and B windows in one cycle, so the 12
+       samples of the window left 7 to 18 cycles later, against 10.
+     - high
+     - Each channel takes its completing column when its own four phases
+       start, 4 cycles apart, and six stages follow the window register. The
+       last sample leaves 9 cycles after its window is complete.
+     - Bench run workload (FIGURE preview_latency_cycles over every sample
+       with a port marker, every sample checked); the latency assertion in
+       ``lfr_upsample`` for the rest.
+   * - DR-02
+     - The shipped 256x64 model ORs each write into the old word and returns X
+       while ce_in is low, so reused row slots and a second group's map read
+       back wrong.
+     - high
+     - Both SRAM wrappers use the project's own behavioural models with a
+       plain write, named as the macro models for sign-off. Read data is
+       captured in the cycle after the read.
+     - Control unit test (two patterns written to one address); bench runs
+       groups and workload (more than six rows, two vertical groups).
+   * - DR-03
+     - A source in bitstream order sent a group's LF rows before its map, and
+       lf_out waited for a map that never came. Map g0, map g1, LF g0 also
+       hung.
+     - high
+     - The interface fixes the order (map after the previous group's last
+       row, before the group's first row) and the block enforces it at both
+       ready signals.
+     - Bench run groups (two stacked groups, and a late second map during
+       which lf_out waits).
+   * - DR-04
+     - Frame B's first pixel came one cycle after frame A ended, before
+       software could write B's factors.
+     - high
+     - Shadow and active sets, START, and lf_in_ready low at a frame's first
+       pixel until START takes effect.
+     - Bench run frames.
+   * - DR-05
+     - An inner strip row has 262 input pixels for 256 outputs, so a front
+       end at 12 cycles per input pixel starves the preview port.
+     - medium
+     - The front end takes 4 cycles per raw column. Throughput is counted per
+       output pixel and sample over whole rows.
+     - Bench run workload (FIGURE lf_cycles_per_pixel and
+       preview_cycles_per_sample over whole rows of the inner strip).
+   * - DR-06
+     - A core reset cleared the bridge acknowledge three cycles after it rose,
+       so one access had two outcomes and pready could rise in reset.
+     - high
+     - During a core reset the core half answers without touching a register,
+       ends the access with pslverr, and lets its acknowledge fall only after
+       the request falls.
+     - Bench run resets (core reset at every core cycle of an access, several
+       pclk phases).
+   * - DR-07
+     - LF width 257: the last strip has one column and one overlap column, so
+       a sequencer that counts three overlap columns shifts every later row.
+     - medium
+     - lf_in flags mark the image edges and overlap. Overlap is
+       ``min(3, n)`` and mirroring happens at the image edges.
+     - Bench run widths (1, 2, 3, 257, 258, 259).
+   * - DR-08
+     - An APB reset just after a core reset changed the address and data
+       while the core still saw the old request.
+     - medium
+     - Address, data and direction sit in pclk hold registers that presetn
+       does not clear and that reload only while the synchronized
+       acknowledge is low.
+     - Bench run resets (presetn stepped through each core cycle after
+       rst_n ends, every configuration register checked).
+   * - DR-09
+     - A gated bank whose enable includes its own reset opened one edge late,
+       so a one-cycle reset never reached it.
+     - medium
+     - A gate's reset term is the reset one distribution stage ahead of the
+       bank's reset, or the bank's reset itself as an OR of flop outputs.
+     - Bench run resets (core reset in mid-traffic, first row after release);
+       four-state simulation with reset at its minimum length.
+   * - DR-10
+     - The smoothing zone could not hold three 128x64 SRAMs with pin channels,
+       and the east zone started at 66 to 79% density.
+     - high
+     - Zones split by cell area near x = 75 um, the 128x64 SRAMs stacked on
+       one channel, two upsampler SRAMs on one channel, registers on the north
+       edge.
+     - Floorplan check in CI (density per zone, legal macros at global
+       placement).
+   * - DR-11
+     - A scan flop costs about 115 ps, so 850 ps of logic missed by 147 ps
+       once skew was counted.
+     - high
+     - 715 ps of logic and wire per stage, and 80 ps of skew added to the
+       setup uncertainty before the tree.
+     - Placed timing at SS with 5% derates and the pre-tree uncertainty.
+   * - DR-12
+     - A stock tree from the southwest corner reaches about 370 ps, and a
+       trunk added later leaves gated branches unbalanced.
+     - medium
+     - An M6 and M7 trunk to a central root in the first tree, every gated
+       net listed, early branches padded after the tree.
+     - Insertion and skew script at SS after the tree.
+   * - DR-13
+     - Above 25 lanes the preview port still limits a pixel to 12 cycles, so
+       extra lanes would be idle cells.
+     - medium
+     - LANES stays 25. The RTL elaborates and runs from 15 to 30.
+     - Synthesis cell report by unit; lanes check at 15, 25 and 30.
+   * - DR-14
+     - START copied the shadow set at once, so the rows of frame N still in
+       the upsampler (about 9 us) used frame N+1's weights.
+     - high
+     - START stays pending until the previous frame has left both outputs,
+       and configuration writes while it is pending end with pslverr.
+     - Bench runs frames and apb.
+   * - DR-15
+     - LF height 9 (1 modulo 8): the next map could overwrite tile row 1
+       before the cache had loaded it for the last LF row.
+     - high
+     - tf_in_ready stays low after a group's last row until the cache holds
+       that group's last tile row.
+     - Bench run tiles (h9 with lf_out stalled and the next map offered at
+       once).
+   * - DR-16
+     - A partial group's map length and layout were undefined, so lf_out
+       could wait for tiles that never came.
+     - high
+     - Every group sends exactly 512 beats in raster order of its 32 x 32
+       tiles, padding the tiles outside the image.
+     - Bench run tiles (case partial).
+   * - DR-17
+     - At each row start the next window needs seven raw pixels, so the
+       preview port idled 65 cycles per row without a queue ahead of the
+       upsampler.
+     - high
+     - Eight-entry column queues in the upsampler, a front end three times
+       faster, and non-completing window entries taken between a channel's
+       phase groups.
+     - Bench run workload (throughput over whole rows of an inner strip).

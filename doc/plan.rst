@@ -1,0 +1,470 @@
+=====================================
+rakaia-lfr design plan and specification
+=====================================
+
+rakaia-lfr is the LF reconstruction stage of a JPEG XL decode pipeline. It
+takes the quantized LF coefficients (1/8 scale) of X, Y and B in raster order,
+dequantizes them, adds chroma from luma, smooths the LF image adaptively and
+sends each smoothed pixel with its tile's AC correlation factors to the VarDCT
+merge. A second path upsamples the smoothed LF image by two in each direction
+for the preview. The block is a flat ASAP7 macro (level and top module ``lfr``)
+closed at 1.0 GHz at the slow corner, and the decoder places it four times.
+
+The ports, registers, stream order and reset behaviour are specified in the
+interface document (doc/interface.rst). This document fixes the function
+bit-exactly, the units and their schedule, the memories, the floorplan and the
+clocking. The reference model (``model/lfr_model.py``) implements the function
+sections exactly and is the expected result for every test.
+
+
+Function
+========
+
+Image, strips and groups
+------------------------
+
+An image is ``W`` by ``H`` LF pixels, each with three channels (X, Y, B).
+Images wider than 256 LF pixels arrive as strips of 256 columns: strip ``k``
+holds image columns ``256k`` to ``min(256k+255, W-1)``, and each strip carries
+every row of the image. Strips arrive left to right, and each strip arrives in
+raster order. A strip is split vertically into LF groups of 256 rows, so LF
+group ``(k, g)`` holds rows ``256g`` to ``256g+255`` of strip ``k``.
+
+At an inner strip edge the source adds overlap columns, which are image columns
+beyond the strip edge: ``min(3, n)`` of them on each side, where ``n`` is the
+number of image columns that exist beyond that edge. Overlap columns take part
+as neighbours and produce no LF output.
+
+Mirroring
+---------
+
+Positions outside the image are mirrored as the format does. For a size ``N``
+the mirrored index ``M_N(i)`` repeats ``i -> -i-1`` for ``i < 0`` and
+``i -> 2N-1-i`` for ``i >= N`` until ``0 <= i < N``. For ``N = 1`` every index
+maps to 0.
+
+Rounding
+--------
+
+``rnd(v, n)`` divides the integer ``v`` by ``2^n`` and rounds to nearest, with
+ties away from zero: ``floor((|v| + 2^(n-1)) / 2^n)`` with the sign of ``v``.
+``sat16(v)`` clamps to -32768 .. 32767. Every unit output below is saturated in
+this way.
+
+Dequantizer
+-----------
+
+Input coefficients ``q`` are signed 16-bit integers. The dequant factor ``f_c``
+of each channel is unsigned 16-bit with 14 fraction bits (0 to 4 - 2^-14).
+Samples are signed 16-bit with 12 fraction bits::
+
+    s_c = sat16(rnd(q_c * f_c, 2))
+
+Chroma from luma
+----------------
+
+The LF correlation factors ``cx`` and ``cb`` are signed 16-bit with 14 fraction
+bits. Y passes unchanged::
+
+    x' = sat16(s_x + rnd(cx * s_y, 14))
+    b' = sat16(s_b + rnd(cb * s_y, 14))
+    y' = s_y
+
+Adaptive smoothing
+------------------
+
+The weights are the format's, in 16 fraction bits, and sum to exactly one:
+
+========  ==========================  ==========================
+Weight    Format value                Fixed point (2^-16)
+========  ==========================  ==========================
+side      0.20345139757231578         13333
+corner    0.0334829185968739          2194
+centre    1 - 4 (side + corner)       65536 - 4 (13333 + 2194) = 3428
+========  ==========================  ==========================
+
+For a pixel ``p`` with side neighbours summed to ``S_c`` and corner neighbours
+summed to ``C_c`` in channel ``c``::
+
+    a_c   = sat16(rnd(3428 * p_c + 13333 * S_c + 2194 * C_c, 16))
+    d_c   = p_c - a_c                                   (17 bits, signed)
+    g_c   = min(65535, rnd(|d_c| * v_c, 8))             (Q4.12, unsigned)
+    gap   = max(2048, g_x, g_y, g_b)
+    k     = max(0, 12288 - 4 * gap)                     (0 .. 4096, Q.12)
+    out_c = sat16(a_c + rnd(k * d_c, 12))
+
+``v_c`` is the inverse dequant factor of channel ``c``, unsigned 16-bit with 8
+fraction bits, so its range is 0 to 256 - 2^-8. Software writes it as the
+reciprocal of the real dequant factor, saturated to 0xFFFF. A pixel in the
+image's first or last row or first or last column passes unchanged
+(``out_c = p_c``). Every other pixel has all eight neighbours inside the image,
+which the overlap columns guarantee at inner strip edges.
+
+2x preview upsampler
+--------------------
+
+The 15 weights ``w0`` to ``w14`` are signed 12-bit with 11 fraction bits. They
+fill the upper triangle of a symmetric 5 x 5 matrix row by row, which is the
+kernel ``K`` of phase (0, 0)::
+
+    w0  w1  w2  w3  w4
+    w1  w5  w6  w7  w8
+    w2  w6  w9  w10 w11
+    w3  w7  w10 w12 w13
+    w4  w8  w11 w13 w14
+
+Phase ``(py, px)`` uses ``K[py ? 4-i : i][px ? 4-j : j]`` at window row ``i``
+and column ``j``. The window of LF pixel ``(r, c)`` holds the smoothed samples
+at rows ``M_H(r-2+i)`` and columns ``M_W(c-2+j)`` of one channel, with
+``i, j = 0 .. 4``. The four preview samples of that pixel and channel are the
+image pixels ``(2r+py, 2c+px)``::
+
+    acc  = sum over i, j of K_phase[i][j] * window[i][j]     (Q.23)
+    out  = sat16(clamp(rnd(acc, 11), min(window), max(window)))
+
+Reset values of the weights are the format's default kernel rounded to 11
+fraction bits: -35, -71, -82, -60, -13, 289, 592, 6, -33, 1160, 77, -41, -64,
+-24 and -4.
+
+Tile factors
+------------
+
+An LF group has 32 x 32 tiles of 8 x 8 LF pixels (64 x 64 image pixels). Each
+tile has a signed 8-bit X factor and a signed 8-bit B factor. LF pixel
+``(r, c)`` of strip ``k`` belongs to tile ``32 ((r mod 256) >> 3) + (c' >> 3)``
+of group ``(k, r >> 8)``, where ``c'`` is the column within the strip. The
+block looks the factors up and sends them beside the pixel, unchanged.
+
+
+Architecture
+============
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lf_in -> ingress -> dequant -> cfl -> smooth --+--> upsample -> pv_out
+   tf_in -> ingress -> tilemap ----------------^  |
+                                                  +--> lf_out
+   apb -> apb_bridge -> regs (core domain)
+
+The front end (ingress, dequantizer, chroma from luma, smoothing, tile map and
+sequencer) works in slots of 4 cycles. A slot handles one raw column: it takes
+at most one input pixel and produces at most one smoothed column of the stream
+to the upsampler. The upsampler produces 12 preview samples (three channels by
+four phases) for each LF pixel, one per cycle, so it needs 12 cycles per pixel.
+The front end is three times faster, which lets it run ahead at row starts
+through the upsampler's column queues.
+
+Units
+-----
+
+=============  =======================  ==========================================================
+Unit           Module                   Work
+=============  =======================  ==========================================================
+Ingress        ``lfr_ingress``          skid buffers for lf_in and tf_in, with registered ready
+Sequencer      ``lfr_sequencer``        slots, passes, rows and columns of each strip, flush passes,
+                                        credits, frame and group gating of lf_in
+Dequantizer    ``lfr_dequant``          three multipliers, round, saturate
+Chroma/luma    ``lfr_cfl``              two multipliers, round, add, saturate
+Smoothing      ``lfr_smooth``           row memories, seam registers, 3 x 3 windows, average, gap,
+                                        blend, edge pass-through
+Tile map       ``lfr_tilemap``          map writes, 32-entry tile row cache, lookup
+Upsampler      ``lfr_upsample``         column assembly, row memories, seam registers, column
+                                        queues, windows, channel schedule, adder tree, minimum and
+                                        maximum, clamp, preview queue
+MAC lane       ``lfr_mac_lane``         one window position: operand choice, isolation, multiply
+LF output      ``lfr_lf_out``           LF output queue and port register
+Registers      ``lfr_regs``             shadow and active configuration, START, status, counters
+APB bridge     ``lfr_apb_bridge``       four-phase request and acknowledge between pclk and clk
+Wrappers       ``lfr_sram_128x64``,     SRAM macros with the project's behavioural model, ICG with
+               ``lfr_sram_256x64``,     SE on scan_en, two-flop synchronizer, reset distribution
+               ``lfr_clock_gate``,
+               ``lfr_sync``, ``lfr_reset_dist``
+=============  =======================  ==========================================================
+
+Passes and the stream
+---------------------
+
+For each strip of ``H`` rows the sequencer runs ``H + 3`` passes. Pass ``t``
+feeds raw row ``t`` into the smoothing windows (for ``t < H``), produces
+smoothed row ``t - 1`` (for ``1 <= t <= H``) and sends stream row ``s = t - 1``
+to the upsampler (for ``1 <= t <= H + 2``). Stream rows ``H`` and ``H + 1`` are
+flush rows that carry no data. They let the upsampler finish its last two
+output rows, whose lower window rows are mirrored. Passes ``t >= H`` take no
+input. They repeat the column structure of the strip's last row.
+
+A pass has one slot for each raw column of the row (overlap included), plus one
+flush slot at the end when the row ends at the image's right edge. The slot of
+raw column ``x`` produces smoothed column ``x - 1``, and the flush slot produces
+the last column. Smoothed columns are sent only from strip column -2 to
+``w + 1``, which gives ``w + 4`` columns for an inner strip of width ``w``.
+Image-edge columns pass unchanged, so they need no neighbour beyond the edge.
+
+A stream entry holds the smoothed X, Y and B, the tile factors, and flags:
+``lf`` (an in-strip pixel, which also leaves on lf_out), ``row_first``,
+``row_last``, ``img_left``, ``img_right``, ``flush`` (no data) and the row's
+``strip_first``, ``strip_last`` and ``frame_last``.
+
+Slot schedule and credits
+-------------------------
+
+Slots start only on cycles whose free-running phase counter is 0, so every
+memory access of the front end falls on a fixed cycle of the slot:
+
+=====  =============================================  ===============================
+Cycle  Smoothing memory (128x64, one per channel)     Upsampler memory (256x64)
+=====  =============================================  ===============================
+0      read of the column pair, even column only
+1                                                     read for the column being sent
+2      write of the column pair, odd or last column
+3                                                     write of the rotated column
+=====  =============================================  ===============================
+
+A slot starts when its input pixel is held by the ingress (for passes with
+input) and the sequencer holds a credit for the column the slot will send. The
+upsampler's column queues hold eight entries. The sequencer starts with eight
+credits, uses one for each slot that sends a column, and gets one back each
+time the upsampler releases the B queue's head. A slot, once started, never
+stalls. lf_in_ready is held low while the next pixel could not start a slot.
+
+Smoothing memories
+------------------
+
+Each 128x64 memory holds two rows of one channel. Word ``x >> 1`` holds, for
+the column pair ``(x, x+1)``, the samples of row ``t - 2`` in bits 15:0 and
+31:16 and of row ``t - 1`` in bits 47:32 and 63:48 (even column first). The
+slot of the even column reads the word, the slot of the odd or last column
+writes back the rows ``t - 1`` and ``t``. Overlap columns are held in seam
+registers, three raw columns per side for two rows.
+
+Smoothing datapath
+------------------
+
+The three channels run side by side. Each has a 3 x 3 window that shifts once a
+slot, and the pipeline from the window to the stream is about 12 cycles:
+neighbour sums, constant products, average, difference, gap product, the
+maximum over channels, blend factor, blend product, and the edge choice. The
+stage count is the RTL's, and the model does not depend on it.
+
+Tile map and cache
+------------------
+
+The tile map memory (256x64) holds the 1,024 tiles of one LF group, four tiles
+a word, tile ``4a + k`` in bits ``16k + 15 : 16k`` (B factor high byte, X factor
+low byte). Two tf_in beats make a word, and a map is exactly 512 beats. At the
+start of each smoothed row ``r`` with ``r mod 8 = 0`` the tile map copies that
+tile row (8 words) into a 32-entry cache, and each smoothed pixel of the row
+takes its factors from the cache. The rules that keep a new map from
+overwriting factors still in use are in the interface document.
+
+Upsampler
+---------
+
+Column assembly takes each stream entry. For each channel it reads the column's
+word from its 256x64 memory, which holds rows ``s - 4`` to ``s - 1`` of that
+column (bits 15:0 oldest), appends the new sample as row ``s``, chooses the five
+window rows through the vertical mirror, and writes back rows ``s - 3`` to
+``s``. Overlap columns use seam registers (two smoothed columns per side for
+four rows). The assembled column (five samples) and its minimum and maximum go
+into that channel's column queue.
+
+Each channel has a 5 x 5 window register that shifts by one column. A row of
+``w`` outputs takes ``w + 4`` window entries. The first four fill the window
+and complete no output. At the image's left edge they are the mirrored columns
+1 and 0 (peeked from the queue) and then columns 0 and 1. At an inner edge they
+are the overlap columns -2 and -1 and then columns 0 and 1. At the image's right
+edge the last two entries are copied from window columns 4 and then 2, which
+are the mirrored columns ``W - 1`` and ``W - 2``.
+
+The schedule has a slot of 12 cycles for each window. The X window takes its
+completing column in cycle 0 of the slot and issues its four phases in cycles 0
+to 3, Y takes its column in cycle 4 and issues in 4 to 7, and B in cycle 8 and
+issues in 8 to 11. Each channel's non-completing entries go in as soon as the
+channel has issued its phases, one per cycle, so a row start costs no preview
+cycle as long as the queues hold the next row's first five columns.
+
+The 25 MAC lanes each own one window position. A lane chooses its sample from
+the three channels' windows and its weight from the four phases' weights for
+its position, both from registered selects, and holds both operands at zero
+when no phase is issued (operand isolation). The pipeline after the window
+register has six stages: two of multiply, two of adder tree, one of round,
+clamp and saturate, and the preview queue's output register. The window's
+minimum and maximum come from the five column minima and maxima and travel
+with the phase. The preview queue holds 16 samples, and a slot starts only when
+the queue has room for every sample in flight.
+
+LF output
+---------
+
+When the X window takes a column whose stream entry has ``lf`` set, the LF
+payload (smoothed X, Y, B, tile factors and flags) goes into the LF output
+queue (4 entries) in the same cycle. An X entry waits when that queue has no
+room. LF and preview output therefore leave in step, and the preview runs two
+smoothed rows behind the LF output.
+
+Latency
+-------
+
+A channel's window is complete in the cycle in which its completing column
+enters the window register. With pv_out_ready high, phase ``p`` of that channel
+leaves ``6 + p`` cycles later, so the latest sample leaves 9 cycles after its
+window is complete, against a limit of 10. The LF pixel that completes a window
+leaves lf_out in the cycle in which the X window is complete, when lf_out_ready
+is high and its queue is empty, which is the case in steady state. The bench
+measures the latency from that transfer, plus 4 cycles for Y and 8 for B. The
+two windows of a row that are completed by an overlap or a mirrored column have
+no such marker, and their bound is held by an assertion in ``lfr_upsample``.
+
+Throughput
+----------
+
+The upsampler takes 12 cycles for each LF pixel and the front end 4, so the
+block sustains one LF pixel every 12 cycles and one preview sample every cycle
+over whole rows of an inner strip. At the start of a strip the first two smoothed
+rows complete no window, so throughput is counted over rows inside a strip.
+
+Sizing
+------
+
+One LF pixel needs 300 products (12 samples of 25 taps), so ``LANES`` lanes take
+``ceil(300 / LANES)`` cycles for it. The preview port limits a pixel to 12
+cycles. Below 25 lanes the throughput target is missed, and above 25 the extra
+lanes would sit idle, so the block is built with ``LANES = 25``. The RTL is
+correct from 15 to 30: with ``LANES < 25`` each phase takes
+``ceil(25 / LANES)`` passes through the lanes and the slot lengthens to match.
+
+
+Unit interfaces
+===============
+
+Unit ports are named from the unit's side. Every signal below is driven from a
+flop unless it is marked combinational. ``rst`` is the unit's synchronous reset
+(active high) from ``lfr_reset_dist`` and ``rst_ahead`` the same reset one
+cycle earlier.
+
+Stream from the front end to the upsampler
+------------------------------------------
+
+==================  ======  ===============================================================
+Signal              Width   Meaning
+==================  ======  ===============================================================
+``st_valid``        1       one stream entry in this cycle (no ready: credits)
+``st_data``         48      smoothed X in 15:0, Y in 31:16, B in 47:32 (0 in flush rows)
+``st_tile``         16      tile factors, B in 15:8, X in 7:0 (valid with ``lf``)
+``st_flags``        9       0 ``lf``, 1 ``row_first``, 2 ``row_last``, 3 ``img_left``,
+                            4 ``img_right``, 5 ``flush``, 6 ``strip_first``, 7 ``strip_last``,
+                            8 ``frame_last``
+``st_lf_flags``     4       lf_out flags of this pixel, valid with ``lf``
+``st_credit``       1       upsampler to sequencer: one entry released (one-cycle pulse)
+==================  ======  ===============================================================
+
+``strip_first`` is set on every entry of stream row 0 of a strip, and
+``strip_last`` and ``frame_last`` on every entry of the strip's final flush row
+(stream row ``H + 1``). ``frame_last`` marks the frame's last strip. Within a
+row, entries come at most one per 4 cycles, left to right, from the first
+column to be sent to the last.
+
+Configuration and control
+-------------------------
+
+==================  ======  =======================  ===========================================
+Signal              Width   From, to                 Meaning
+==================  ======  =======================  ===========================================
+``cfg_dq``          3x16    regs to dequant          active dequant factors X, Y, B
+``cfg_inv``         3x16    regs to smooth           active inverse dequant factors
+``cfg_cfl``         2x16    regs to cfl              active correlation factors, X then B
+``cfg_upw``         15x12   regs to upsample         active upsampler weights
+``frame_open``      1       regs to ingress          lf_in may take the current frame
+``frame_in_done``   1       ingress to regs          pulse: the frame's last sample was accepted
+``lf_frame_done``   1       lf_out to regs           pulse: the frame's last LF pixel left
+``pv_frame_done``   1       upsample to regs         pulse: the frame's last preview sample left
+``map_complete``    1       tilemap to ingress,      the current map is complete and open for
+                            regs                     lookups
+``group_done``      1       ingress to tilemap       pulse: the last sample of a group's last
+                                                     row was accepted
+``group_last_row``  8       ingress to tilemap       that row's index within its group, with
+                                                     ``group_done``
+``tile_load``       1       sequencer to tilemap     pulse: load tile row ``tile_row`` into the
+                                                     cache (first slot of a smoothed row with
+                                                     ``r mod 8 = 0``)
+``tile_row``        5       sequencer to tilemap     the tile row within the group
+``tile_col``        5       smooth to tilemap        the column's tile within the row
+``tile_factors``    16      tilemap to smooth        factors of ``tile_col``, one cycle later
+==================  ======  =======================  ===========================================
+
+Clocks, resets and gating
+=========================
+
+The core clock ``clk`` runs at 1.0 GHz and the APB clock ``pclk`` at 200 MHz,
+asynchronous to it. Scan shift runs both at 100 MHz from the tester.
+
+Resets are synchronous and active low. ``rst_n`` is registered at the pin and
+then passes through a distribution register for each unit. Every register bank
+is behind an ``lfr_clock_gate``, whose enable is registered one cycle ahead.
+A gated bank with a reset also opens its gate while the distribution register
+one stage ahead of the bank's own reset is asserted, so the bank sees every
+reset edge. The gated flop share target is 90%. MAC lanes take their gate and
+isolation enables from a registered valid that is replicated once per five
+lanes and kept through synthesis.
+
+
+Timing budget
+=============
+
+At the slow corner a register to register path has this budget:
+
+=================================================  =======
+Item                                               ps
+=================================================  =======
+Period                                             1,000
+Setup uncertainty                                  30
+Skew                                               80
+OCV, 5% of data path and unshared clock            60
+Scan flop clock to QN and setup (SDFHx1, LVT)      115
+Logic and wire                                     715
+=================================================  =======
+
+SRAM reads take 218 ps with 10% derate added (240 ps), and every read is
+captured in a flop next to the macro. Until the clock tree is built, the flow
+adds the 80 ps skew budget to the setup uncertainty (110 ps).
+
+Port budgets count from the mean clock arrival at the registers. Every input
+goes to a flop (or a flop's enable) in the first rank behind the pin, and every
+output leaves from a flop. An output ready drives only its port register and
+queue pointer.
+
+
+Floorplan
+=========
+
+The die is 1.6 to 1 with the long side east to west, sized at 54% utilization
+counting macros. The planned 7,000 um2 of cells and 3,892 um2 of SRAM give a
+core of about 180 um by 112 um. The outline is fixed at RTL freeze from the
+first synthesis.
+
+===========  ============  ===========================================================
+Zone         Place         Contents
+===========  ============  ===========================================================
+West         x 0 to 35     lf_in and tf_in pins, tile map SRAM in the southwest corner
+                           (MY, pins east), ingress, dequantizer, chroma from luma,
+                           sequencer
+Centre west  x 35 to 75    the three 128x64 SRAMs stacked from the south edge on one
+                           pin channel, smoothing datapath and seam registers
+North        x 10 to 70    APB pins, bridge and registers
+East         x 75 to 180   the three 256x64 SRAMs along the south edge, two facing one
+                           pin channel, windows, lanes and adder tree above them,
+                           lf_out and pv_out pins on the east edge
+===========  ============  ===========================================================
+
+Pin channels are at least 15 um wide. Non-pin sides of each SRAM abut the core
+edge or another macro, or carry a hard placement blockage. Clock and reset
+enter at the southwest corner and the scan ports sit on the south edge next to
+it. Signal routing uses M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps and M7 straps as the block's supply pins.
+
+The clock runs on an M6 and M7 trunk from the southwest corner to a central
+root, and the tree is built below the taps with every gated net listed, LVT
+buffers of x12 and up, and M5 wire estimates. Insertion delay is at most 350 ps
+and skew at most 80 ps.
