@@ -91,13 +91,16 @@ summed to ``C_c`` in channel ``c``::
     g_c   = min(65535, rnd(|d_c| * v_c, 8))             (Q4.12, unsigned)
     gap   = max(2048, g_x, g_y, g_b)
     k     = max(0, 12288 - 4 * gap)                     (0 .. 4096, Q.12)
-    out_c = sat16(a_c + rnd(k * d_c, 12))
+    out_c = sat16(p_c - rnd(k * d_c, 12))
 
 ``v_c`` is the inverse dequant factor of channel ``c``, unsigned 16-bit with 8
 fraction bits, so its range is 0 to 256 - 2^-8. Software writes it as the
 reciprocal of the real dequant factor, saturated to 0xFFFF. A pixel in the
 image's first or last row or first or last column passes unchanged
-(``out_c = p_c``). Every other pixel has all eight neighbours inside the image,
+(``out_c = p_c``). The blend follows the format: where the gap is small
+(``k = 4096``) the output is the average, and where it is large (``k = 0``) the
+sample is kept. Note that ``a_c + rnd((4096 - k) * d_c, 12)`` rounds ties
+differently and is not the same function. Every other pixel has all eight neighbours inside the image,
 which the overlap columns guarantee at inner strip edges.
 
 2x preview upsampler
@@ -119,7 +122,7 @@ at rows ``M_H(r-2+i)`` and columns ``M_W(c-2+j)`` of one channel, with
 ``i, j = 0 .. 4``. The four preview samples of that pixel and channel are the
 image pixels ``(2r+py, 2c+px)``::
 
-    acc  = sum over i, j of K_phase[i][j] * window[i][j]     (Q.23)
+    acc  = sum over i, j of K_phase[i][j] * window[i][j]     (Q.23, 32 bits signed)
     out  = sat16(clamp(rnd(acc, 11), min(window), max(window)))
 
 Reset values of the weights are the format's default kernel rounded to 11
