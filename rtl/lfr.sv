@@ -1,0 +1,231 @@
+module lfr #(
+  parameter int LANES = 25
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        lf_in_valid,
+  output logic        lf_in_ready,
+  input  logic [47:0] lf_in_data,
+  input  logic [7:0]  lf_in_flags,
+  input  logic        tf_in_valid,
+  output logic        tf_in_ready,
+  input  logic [31:0] tf_in_data,
+  output logic        lf_out_valid,
+  input  logic        lf_out_ready,
+  output logic [47:0] lf_out_data,
+  output logic [15:0] lf_out_tile,
+  output logic [3:0]  lf_out_flags,
+  output logic        pv_out_valid,
+  input  logic        pv_out_ready,
+  output logic [15:0] pv_out_data,
+  output logic [1:0]  pv_out_chan,
+  output logic [1:0]  pv_out_phase,
+  output logic [3:0]  pv_out_flags,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  // resets
+  logic rst_front;
+  logic rst_ahead_front;
+  logic rst_upsample;
+  logic rst_ahead_upsample;
+  logic rst_lf_out;
+  logic rst_ahead_lf_out;
+  logic rst_regs;
+  logic rst_ahead_regs;
+  logic rst_bridge;
+  logic prst;
+
+  // stream
+  logic        st_valid;
+  logic [47:0] st_data;
+  logic [15:0] st_tile;
+  logic [8:0]  st_flags;
+  logic [3:0]  st_lf_flags;
+  logic        st_credit;
+
+  // lf output queue
+  logic        lfq_push;
+  logic [47:0] lfq_data;
+  logic [15:0] lfq_tile;
+  logic [3:0]  lfq_flags;
+  logic        lfq_credit;
+
+  // configuration and control
+  logic [47:0]  cfg_dq;
+  logic [47:0]  cfg_inv;
+  logic [31:0]  cfg_cfl;
+  logic [179:0] cfg_upw;
+  logic         frame_open;
+  logic         frame_in_done;
+  logic         lf_frame_done;
+  logic         pv_frame_done;
+  logic         map_complete;
+  logic         lf_in_fire;
+  logic         lf_out_fire;
+  logic         pv_out_fire;
+
+  // register access
+  logic        acc_valid;
+  logic        acc_write;
+  logic [11:0] acc_addr;
+  logic [31:0] acc_wdata;
+  logic [31:0] acc_rdata;
+  logic        acc_err;
+
+  lfr_reset_dist u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .rst_front(rst_front),
+    .rst_ahead_front(rst_ahead_front),
+    .rst_upsample(rst_upsample),
+    .rst_ahead_upsample(rst_ahead_upsample),
+    .rst_lf_out(rst_lf_out),
+    .rst_ahead_lf_out(rst_ahead_lf_out),
+    .rst_regs(rst_regs),
+    .rst_ahead_regs(rst_ahead_regs),
+    .rst_bridge(rst_bridge),
+    .prst(prst)
+  );
+
+  lfr_front u_front (
+    .clk(clk),
+    .rst(rst_front),
+    .rst_ahead(rst_ahead_front),
+    .scan_en(scan_en),
+    .lf_in_valid(lf_in_valid),
+    .lf_in_data(lf_in_data),
+    .lf_in_flags(lf_in_flags),
+    .tf_in_valid(tf_in_valid),
+    .tf_in_data(tf_in_data),
+    .st_credit(st_credit),
+    .cfg_dq(cfg_dq),
+    .cfg_inv(cfg_inv),
+    .cfg_cfl(cfg_cfl),
+    .frame_open(frame_open),
+    .lf_in_ready(lf_in_ready),
+    .tf_in_ready(tf_in_ready),
+    .st_valid(st_valid),
+    .st_data(st_data),
+    .st_tile(st_tile),
+    .st_flags(st_flags),
+    .st_lf_flags(st_lf_flags),
+    .frame_in_done(frame_in_done),
+    .map_complete(map_complete),
+    .lf_in_fire(lf_in_fire)
+  );
+
+  lfr_upsample #(
+    .LANES(LANES)
+  ) u_upsample (
+    .clk(clk),
+    .rst(rst_upsample),
+    .rst_ahead(rst_ahead_upsample),
+    .scan_en(scan_en),
+    .st_valid(st_valid),
+    .st_data(st_data),
+    .st_tile(st_tile),
+    .st_flags(st_flags),
+    .st_lf_flags(st_lf_flags),
+    .cfg_upw(cfg_upw),
+    .lfq_credit(lfq_credit),
+    .pv_out_ready(pv_out_ready),
+    .st_credit(st_credit),
+    .lfq_push(lfq_push),
+    .lfq_data(lfq_data),
+    .lfq_tile(lfq_tile),
+    .lfq_flags(lfq_flags),
+    .pv_out_valid(pv_out_valid),
+    .pv_out_data(pv_out_data),
+    .pv_out_chan(pv_out_chan),
+    .pv_out_phase(pv_out_phase),
+    .pv_out_flags(pv_out_flags),
+    .pv_frame_done(pv_frame_done),
+    .pv_out_fire(pv_out_fire)
+  );
+
+  lfr_lf_out u_lf_out (
+    .clk(clk),
+    .rst(rst_lf_out),
+    .rst_ahead(rst_ahead_lf_out),
+    .scan_en(scan_en),
+    .lfq_push(lfq_push),
+    .lfq_data(lfq_data),
+    .lfq_tile(lfq_tile),
+    .lfq_flags(lfq_flags),
+    .lf_out_ready(lf_out_ready),
+    .lfq_credit(lfq_credit),
+    .lf_out_valid(lf_out_valid),
+    .lf_out_data(lf_out_data),
+    .lf_out_tile(lf_out_tile),
+    .lf_out_flags(lf_out_flags),
+    .lf_frame_done(lf_frame_done),
+    .lf_out_fire(lf_out_fire)
+  );
+
+  lfr_regs u_regs (
+    .clk(clk),
+    .rst(rst_regs),
+    .rst_ahead(rst_ahead_regs),
+    .scan_en(scan_en),
+    .acc_valid(acc_valid),
+    .acc_write(acc_write),
+    .acc_addr(acc_addr),
+    .acc_wdata(acc_wdata),
+    .acc_rdata(acc_rdata),
+    .acc_err(acc_err),
+    .frame_in_done(frame_in_done),
+    .lf_frame_done(lf_frame_done),
+    .pv_frame_done(pv_frame_done),
+    .map_complete(map_complete),
+    .lf_in_fire(lf_in_fire),
+    .lf_out_fire(lf_out_fire),
+    .pv_out_fire(pv_out_fire),
+    .cfg_dq(cfg_dq),
+    .cfg_inv(cfg_inv),
+    .cfg_cfl(cfg_cfl),
+    .cfg_upw(cfg_upw),
+    .frame_open(frame_open)
+  );
+
+  lfr_apb_bridge u_bridge (
+    .pclk(pclk),
+    .prst(prst),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .clk(clk),
+    .rst(rst_bridge),
+    .scan_en(scan_en),
+    .acc_valid(acc_valid),
+    .acc_write(acc_write),
+    .acc_addr(acc_addr),
+    .acc_wdata(acc_wdata),
+    .acc_rdata(acc_rdata),
+    .acc_err(acc_err)
+  );
+
+  // chains are stitched in the flow
+  assign scan_out = '0;
+
+endmodule

@@ -1,0 +1,93 @@
+module lfr_lf_out (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rst_ahead,
+  input  logic        scan_en,
+  input  logic        lfq_push,
+  input  logic [47:0] lfq_data,
+  input  logic [15:0] lfq_tile,
+  input  logic [3:0]  lfq_flags,
+  input  logic        lf_out_ready,
+  output logic        lfq_credit,
+  output logic        lf_out_valid,
+  output logic [47:0] lf_out_data,
+  output logic [15:0] lf_out_tile,
+  output logic [3:0]  lf_out_flags,
+  output logic        lf_frame_done,
+  output logic        lf_out_fire
+);
+
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [67:0] entry [4];
+  logic [67:0] incoming;
+  logic        empty;
+  logic        load;
+  logic        gclk_queue;
+  logic        gclk_out;
+
+  assign incoming = {lfq_flags, lfq_tile, lfq_data};
+  assign empty = write_pointer == read_pointer;
+  assign load = !lf_out_valid || lf_out_ready;
+
+  // every push is written, and an empty queue also passes it straight to the port
+  lfr_clock_gate u_gate_queue (
+    .clk     (clk),
+    .en      (lfq_push),
+    .scan_en (scan_en),
+    .gclk    (gclk_queue)
+  );
+
+  always_ff @(posedge gclk_queue) begin
+    entry[write_pointer[1:0]] <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      lf_out_valid <= 1'b0;
+    end else begin
+      if (lfq_push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (load) begin
+        lf_out_valid <= !empty || lfq_push;
+        if (!empty || lfq_push) begin
+          read_pointer <= read_pointer + 3'd1;
+        end
+      end
+    end
+  end
+
+  lfr_clock_gate u_gate_out (
+    .clk     (clk),
+    .en      (lf_out_valid | lfq_push),
+    .scan_en (scan_en),
+    .gclk    (gclk_out)
+  );
+
+  always_ff @(posedge gclk_out) begin
+    if (load) begin
+      if (!empty) begin
+        {lf_out_flags, lf_out_tile, lf_out_data} <= entry[read_pointer[1:0]];
+      end else if (lfq_push) begin
+        {lf_out_flags, lf_out_tile, lf_out_data} <= incoming;
+      end
+    end
+  end
+
+  // a credit goes back when a pixel leaves the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lf_out_fire <= 1'b0;
+      lf_frame_done <= 1'b0;
+    end else begin
+      lf_out_fire <= lf_out_valid && lf_out_ready;
+      lf_frame_done <= lf_out_valid && lf_out_ready && lf_out_flags[3];
+    end
+  end
+
+  assign lfq_credit = lf_out_fire;
+
+endmodule

@@ -1,0 +1,51 @@
+module lfr_reset_dist (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic scan_en,
+  output logic rst_front,
+  output logic rst_ahead_front,
+  output logic rst_upsample,
+  output logic rst_ahead_upsample,
+  output logic rst_lf_out,
+  output logic rst_ahead_lf_out,
+  output logic rst_regs,
+  output logic rst_ahead_regs,
+  output logic rst_bridge,
+  output logic prst
+);
+
+  logic rst_pin;
+  logic rst_ahead_bridge;
+
+  // pin register
+  always_ff @(posedge clk) begin
+    rst_pin <= !rst_n;
+  end
+
+  // distribution, one register per unit
+  always_ff @(posedge clk) begin
+    rst_ahead_front <= rst_pin;
+    rst_ahead_upsample <= rst_pin;
+    rst_ahead_lf_out <= rst_pin;
+    rst_ahead_regs <= rst_pin;
+    rst_ahead_bridge <= rst_pin;
+  end
+
+  // the bridge reset must stay cycle-aligned with rst_regs, because the bridge
+  // decides from it whether lfr_regs carried out an access
+  always_ff @(posedge clk) begin
+    rst_front <= rst_ahead_front;
+    rst_upsample <= rst_ahead_upsample;
+    rst_lf_out <= rst_ahead_lf_out;
+    rst_regs <= rst_ahead_regs;
+    rst_bridge <= rst_ahead_bridge;
+  end
+
+  // apb reset pin register
+  always_ff @(posedge pclk) begin
+    prst <= !presetn;
+  end
+
+endmodule

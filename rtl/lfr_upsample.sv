@@ -1,0 +1,738 @@
+module lfr_upsample #(
+  parameter int LANES = 25
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_ahead,
+  input  logic         scan_en,
+  input  logic         st_valid,
+  input  logic [47:0]  st_data,
+  input  logic [15:0]  st_tile,
+  input  logic [8:0]   st_flags,
+  input  logic [3:0]   st_lf_flags,
+  input  logic [179:0] cfg_upw,
+  input  logic         lfq_credit,
+  input  logic         pv_out_ready,
+  output logic         st_credit,
+  output logic         lfq_push,
+  output logic [47:0]  lfq_data,
+  output logic [15:0]  lfq_tile,
+  output logic [3:0]   lfq_flags,
+  output logic         pv_out_valid,
+  output logic [15:0]  pv_out_data,
+  output logic [1:0]   pv_out_chan,
+  output logic [1:0]   pv_out_phase,
+  output logic [3:0]   pv_out_flags,
+  output logic         pv_frame_done,
+  output logic         pv_out_fire
+);
+
+  localparam int PASSES = (25 + LANES - 1) / LANES;
+  localparam int ACTIVE = LANES < 25 ? LANES : 25;
+  localparam int GROUPS = (ACTIVE + 4) / 5;
+  localparam int SLOT = 12 * PASSES;
+  localparam int SPAN = 4 * PASSES;
+  localparam int COUNT_BITS = $clog2(SLOT);
+  localparam int SAMPLE_OPTIONS = 3 * PASSES;
+  localparam int WEIGHT_OPTIONS = 4 * PASSES;
+  localparam int LATENCY_LIMIT = 6 + 4 * PASSES;
+
+  // The preview queue holds 19 samples. When the next slot is decided, up to
+  // 7 samples of the running slot have not reached the port register, and
+  // the new slot adds 12, so back-to-back slots need 19 entries.
+  localparam int PV_DEPTH = 19;
+
+  // stream flags
+  logic        flag_lf;
+  logic        flag_row_first;
+  logic        flag_row_last;
+  logic        flag_img_left;
+  logic        flag_flush;
+  logic        flag_strip_first;
+  logic        flag_strip_last;
+  logic        flag_frame_last;
+
+  assign flag_lf = st_flags[0];
+  assign flag_row_first = st_flags[1];
+  assign flag_row_last = st_flags[2];
+  assign flag_img_left = st_flags[3];
+  assign flag_flush = st_flags[5];
+  assign flag_strip_first = st_flags[6];
+  assign flag_strip_last = st_flags[7];
+  assign flag_frame_last = st_flags[8];
+
+  // stream capture
+
+  logic signed [9:0] column;
+  logic signed [9:0] column_next;
+  logic              in_strip_next;
+  logic [2:0]        row_count;
+  logic [1:0]        flush_count;
+  logic              single_row;
+  logic [2:0]        row_count_next;
+  logic [1:0]        flush_count_next;
+  logic              single_row_next;
+  logic [1:0]        copies_next;
+  logic [9:0]        control_next;
+  logic [14:0]       mirror_next;
+  logic              gclk_capture;
+
+  logic [47:0]       entry_data;
+  logic [15:0]       entry_tile;
+  logic [3:0]        entry_lf_flags;
+  logic [9:0]        entry_control;
+  logic [14:0]       entry_mirror;
+  logic              entry_in_strip;
+  logic [1:0]        entry_seam;
+
+  function automatic logic [14:0] mirror_rows(input logic [2:0] row, input logic [1:0] flushed, input logic single);
+    logic [2:0] slot;
+    logic [14:0] rows;
+    for (int i = 0; i < 5; i++) begin
+      slot = 3'(i);
+      if (single) begin
+        slot = 3'd2;
+      end else if (row >= 3'd2) begin
+        if (int'(row) + i < 4) begin
+          slot = 3'(7 - 2 * int'(row) - i);
+        end
+        if (flushed != 2'd0 && i + int'(flushed) >= 5) begin
+          slot = 3'(9 - i - 2 * int'(flushed));
+        end
+      end
+      rows[i*3 +: 3] = slot;
+    end
+    return rows;
+  endfunction
+
+  always_comb begin
+    if (!flag_row_first) begin
+      column_next = column + 10'sd1;
+    end else if (flag_img_left) begin
+      column_next = 10'sd0;
+    end else begin
+      column_next = -10'sd2;
+    end
+    in_strip_next = column_next >= 0 && column_next < 10'sd256;
+  end
+
+  // stream row within the strip, saturated at 4, and the flush rows seen
+  always_comb begin
+    row_count_next = row_count;
+    flush_count_next = flush_count;
+    single_row_next = single_row;
+    if (flag_row_first) begin
+      if (flag_strip_first) begin
+        row_count_next = '0;
+        flush_count_next = '0;
+        single_row_next = 1'b0;
+      end else begin
+        if (row_count != 3'd4) begin
+          row_count_next = row_count + 3'd1;
+        end
+        if (flag_flush) begin
+          flush_count_next = flush_count + 2'd1;
+          if (flush_count == 2'd0 && row_count_next == 3'd1) begin
+            single_row_next = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_count <= '0;
+      flush_count <= '0;
+      single_row <= 1'b0;
+    end else if (st_valid) begin
+      row_count <= row_count_next;
+      flush_count <= flush_count_next;
+      single_row <= single_row_next;
+    end
+  end
+
+  // window entries that the row end repeats from the window itself
+  always_comb begin
+    copies_next = 2'd0;
+    if (flag_row_last) begin
+      if (column_next < 10'sd256) begin
+        copies_next = 2'd2;
+      end else if (column_next == 10'sd256) begin
+        copies_next = 2'd1;
+      end
+    end
+  end
+
+  assign control_next = {
+    flag_frame_last,
+    flag_strip_last,
+    flag_lf & ~flag_flush,
+    row_count_next >= 3'd2,
+    copies_next,
+    flag_row_last,
+    flag_row_first & flag_row_last & flag_img_left,
+    flag_row_first & flag_img_left,
+    flag_row_first
+  };
+
+  assign mirror_next = mirror_rows(row_count_next, flush_count_next, single_row_next);
+
+  lfr_clock_gate u_gate_capture (
+    .clk     (clk),
+    .en      (st_valid),
+    .scan_en (scan_en),
+    .gclk    (gclk_capture)
+  );
+
+  always_ff @(posedge gclk_capture) begin
+    column <= column_next;
+    entry_data <= st_data;
+    entry_tile <= st_tile;
+    entry_lf_flags <= st_lf_flags;
+    entry_control <= control_next;
+    entry_mirror <= mirror_next;
+    entry_in_strip <= in_strip_next;
+    entry_seam <= {column_next >= 10'sd256, column_next[0]};
+  end
+
+  // column assembly: read in cycle 1, data in cycle 3, write back in cycle 4
+
+  logic [4:1]  stage;
+  logic        ram_ce;
+  logic        ram_we;
+  logic [7:0]  ram_addr;
+  logic [3:0]  seam_write;
+  logic [7:0]  queue_select;
+  logic [3:0]  write_pointer;
+  logic        gclk_assemble;
+  logic [3:0]  gclk_seam;
+  logic [63:0] ram_rdata [3];
+  logic [63:0] ram_wdata [3];
+  logic [111:0] assembled [3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= '0;
+      ram_ce <= 1'b0;
+      seam_write <= '0;
+      queue_select <= '0;
+      write_pointer <= '0;
+    end else begin
+      stage <= {stage[3:1], st_valid};
+      ram_ce <= (st_valid && in_strip_next) || (stage[3] && entry_in_strip);
+      for (int k = 0; k < 4; k++) begin
+        seam_write[k] <= stage[2] && !entry_in_strip && entry_seam == k;
+      end
+      for (int e = 0; e < 8; e++) begin
+        queue_select[e] <= stage[3] && write_pointer[2:0] == e;
+      end
+      if (stage[4]) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_we <= stage[3];
+    if (stage[3]) begin
+      ram_addr <= column[7:0];
+    end else begin
+      ram_addr <= column_next[7:0];
+    end
+  end
+
+  lfr_clock_gate u_gate_assemble (
+    .clk     (clk),
+    .en      (stage[3]),
+    .scan_en (scan_en),
+    .gclk    (gclk_assemble)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_seam_gate
+    lfr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (seam_write[k]),
+      .scan_en (scan_en),
+      .gclk    (gclk_seam[k])
+    );
+  end
+
+  lfr_sram_256x64 u_ram_x (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata[0]),
+    .rdata (ram_rdata[0])
+  );
+
+  lfr_sram_256x64 u_ram_y (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata[1]),
+    .rdata (ram_rdata[1])
+  );
+
+  lfr_sram_256x64 u_ram_b (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata[2]),
+    .rdata (ram_rdata[2])
+  );
+
+  for (genvar c = 0; c < 3; c++) begin : g_column
+    lfr_upsample_column u_column (
+      .gclk_assemble (gclk_assemble),
+      .gclk_seam     (gclk_seam),
+      .rdata         (ram_rdata[c]),
+      .sample        (entry_data[c*16 +: 16]),
+      .mirror        (entry_mirror),
+      .use_seam      (!entry_in_strip),
+      .seam_index    (entry_seam),
+      .wdata         (ram_wdata[c]),
+      .column        (assembled[c])
+    );
+  end
+
+  // window feed state
+  logic [3:0]   read_pointer [3];
+  logic         feed_ready [3];
+  logic         feed_completing [3];
+  logic         feed_lf [3];
+  logic [3:0]   feed_flags [3];
+  logic [9:0]   feed_skipped [3];
+  logic         feed_load [3];
+  logic [1:0]   feed_mode [3];
+  logic [7:0]   feed_select [3];
+  logic         feed_popped [3];
+  logic         take [3];
+  logic [559:0] window [3];
+
+  // column queues, one per channel, and the control and LF fields they share
+
+  logic [111:0] column_read [3];
+  logic [29:0]  control_read;
+  logic [67:0]  lf_read;
+
+  for (genvar c = 0; c < 3; c++) begin : g_queue
+    lfr_upsample_queue #(
+      .WIDTH (112),
+      .READS (1)
+    ) u_queue (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .write_select (queue_select),
+      .write_data   (assembled[c]),
+      .read_select  (feed_select[c]),
+      .read_data    (column_read[c])
+    );
+  end
+
+  lfr_upsample_queue #(
+    .WIDTH (10),
+    .READS (3)
+  ) u_queue_control (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_select (queue_select),
+    .write_data   (entry_control),
+    .read_select  ({8'd1 << read_pointer[2][2:0], 8'd1 << read_pointer[1][2:0], 8'd1 << read_pointer[0][2:0]}),
+    .read_data    (control_read)
+  );
+
+  lfr_upsample_queue #(
+    .WIDTH (68),
+    .READS (1)
+  ) u_queue_lf (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_select (queue_select),
+    .write_data   ({entry_lf_flags, entry_tile, entry_data}),
+    .read_select  (feed_select[0]),
+    .read_data    (lf_read)
+  );
+
+  // window feeds and windows
+
+  for (genvar c = 0; c < 3; c++) begin : g_channel
+    lfr_upsample_feed u_feed (
+      .clk           (clk),
+      .rst           (rst),
+      .write_pointer (write_pointer),
+      .head          (control_read[c*10 +: 10]),
+      .take          (take[c]),
+      .read_pointer  (read_pointer[c]),
+      .ready         (feed_ready[c]),
+      .completing    (feed_completing[c]),
+      .carries_lf    (feed_lf[c]),
+      .out_flags     (feed_flags[c]),
+      .skipped       (feed_skipped[c]),
+      .load          (feed_load[c]),
+      .load_mode     (feed_mode[c]),
+      .load_select   (feed_select[c]),
+      .popped        (feed_popped[c])
+    );
+
+    lfr_upsample_window u_window (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (feed_load[c]),
+      .mode    (feed_mode[c]),
+      .column  (column_read[c]),
+      .window  (window[c])
+    );
+  end
+
+  assign st_credit = feed_popped[2];
+
+  // slot schedule: X loads its completing column in the cycle before slot
+  // cycle 0, Y before cycle SPAN and B before cycle 2*SPAN
+
+  logic                  start;
+  logic                  start_q;
+  logic                  run;
+  logic [COUNT_BITS-1:0] count;
+  logic                  next_run;
+  logic [COUNT_BITS-1:0] next_count;
+  logic                  busy [3];
+  logic                  due_y;
+  logic                  due_b;
+  logic                  can_start;
+  logic                  room;
+  logic                  caught_up;
+  logic                  lf_open;
+  logic [2:0]            lf_credits;
+  logic [4:0]            committed;
+  logic [4:0]            read_count;
+  logic [9:0]            behind_y;
+  logic [9:0]            behind_b;
+  logic [3:0]            flags_x;
+  logic [3:0]            flags_b;
+
+  always_comb begin
+    next_run = start_q || (run && count != COUNT_BITS'(SLOT - 1));
+    if (start_q) begin
+      next_count = '0;
+    end else begin
+      next_count = count + 1'b1;
+    end
+  end
+
+  // a window is busy from the load of its completing column to its last issue
+  assign busy[0] = next_run && next_count <= COUNT_BITS'(SPAN - 2);
+  assign busy[1] = next_run && next_count >= COUNT_BITS'(SPAN - 1) && next_count <= COUNT_BITS'(2 * SPAN - 2);
+  assign busy[2] = next_run && next_count >= COUNT_BITS'(2 * SPAN - 1) && next_count <= COUNT_BITS'(3 * SPAN - 2);
+  assign due_y = next_run && next_count == COUNT_BITS'(SPAN - 1);
+  assign due_b = next_run && next_count == COUNT_BITS'(2 * SPAN - 1);
+
+  assign can_start = !start_q && (!run || count >= COUNT_BITS'(SLOT - 2));
+  assign room = 5'(committed - read_count) <= 5'(PV_DEPTH - 12);
+  assign lf_open = lf_credits != 3'd0;
+
+  // Y and B must reach the same column before their own load cycles
+  assign behind_y = feed_skipped[0] - feed_skipped[1];
+  assign behind_b = feed_skipped[0] - feed_skipped[2];
+  assign caught_up = behind_y <= 10'(SPAN) && behind_b <= 10'(2 * SPAN);
+
+  assign start = can_start && feed_ready[0] && feed_completing[0] && room && caught_up && (lf_open || !feed_lf[0]);
+
+  assign take[0] = start || (!busy[0] && feed_ready[0] && !feed_completing[0] && (lf_open || !feed_lf[0]));
+  assign take[1] = due_y || (!busy[1] && feed_ready[1] && !feed_completing[1]);
+  assign take[2] = due_b || (!busy[2] && feed_ready[2] && !feed_completing[2]);
+
+  // Kept apart from the issue copies, which are the same function.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+      run <= 1'b0;
+      count <= '0;
+      committed <= '0;
+      lf_credits <= 3'd4;
+      lfq_push <= 1'b0;
+    end else begin
+      start_q <= start;
+      run <= next_run;
+      count <= next_count;
+      if (start) begin
+        committed <= committed + 5'd12;
+      end
+      lf_credits <= lf_credits - 3'(take[0] && feed_lf[0]) + 3'(lfq_credit);
+      lfq_push <= take[0] && feed_lf[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      flags_x <= feed_flags[0];
+    end
+    if (due_b) begin
+      flags_b <= feed_flags[2];
+    end
+  end
+
+  assign lfq_data = lf_read[47:0];
+  assign lfq_tile = lf_read[63:48];
+  assign lfq_flags = lf_read[67:64];
+
+  // issue registers, one copy per group of five lanes
+
+  logic [1:0]             next_chan;
+  logic [1:0]             next_phase;
+  logic [SAMPLE_OPTIONS-1:0] next_sample_pick;
+  logic [WEIGHT_OPTIONS-1:0] next_weight_pick;
+  logic                   next_first;
+  logic                   next_final;
+  logic [3:0]             next_flags;
+  logic [GROUPS-1:0]      issue;
+  logic [GROUPS-1:0]      issue_late;
+  logic [GROUPS-1:0][SAMPLE_OPTIONS-1:0] sample_pick;
+  logic [GROUPS-1:0][WEIGHT_OPTIONS-1:0] weight_pick;
+  logic                   side_issue;
+  logic [1:0]             side_chan;
+  logic [1:0]             side_phase;
+  logic                   side_first;
+  logic                   side_final;
+  logic [3:0]             side_flags;
+
+  always_comb begin
+    int pass;
+    next_chan = 2'(next_count / SPAN);
+    next_phase = 2'((next_count / PASSES) % 4);
+    pass = int'(next_count) % PASSES;
+    next_sample_pick = SAMPLE_OPTIONS'(1) << (int'(next_chan) * PASSES + pass);
+    next_weight_pick = WEIGHT_OPTIONS'(1) << (int'(next_phase) * PASSES + pass);
+    next_first = pass == 0;
+    next_final = pass == PASSES - 1;
+    next_flags[0] = next_chan == 2'd0 && next_phase == 2'd0 && flags_x[0];
+    next_flags[1] = next_chan == 2'd2 && next_phase == 2'd3 && flags_b[1];
+    next_flags[2] = next_chan == 2'd2 && next_phase == 2'd3 && flags_b[2];
+    next_flags[3] = next_chan == 2'd2 && next_phase == 2'd3 && flags_b[3];
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_issue
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        issue[g] <= 1'b0;
+        issue_late[g] <= 1'b0;
+      end else begin
+        issue[g] <= next_run;
+        issue_late[g] <= issue[g];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      sample_pick[g] <= next_sample_pick;
+      weight_pick[g] <= next_weight_pick;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_issue <= 1'b0;
+    end else begin
+      side_issue <= next_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_chan <= next_chan;
+    side_phase <= next_phase;
+    side_first <= next_first;
+    side_final <= next_final;
+    side_flags <= next_flags;
+  end
+
+  // MAC lanes: lane k owns window position k, then k + LANES in later passes
+
+  logic [LANES-1:0]                lane_issue;
+  logic [LANES-1:0]                lane_issue_late;
+  logic [LANES*SAMPLE_OPTIONS-1:0] lane_sample_pick;
+  logic [LANES*WEIGHT_OPTIONS-1:0] lane_weight_pick;
+  logic [LANES*3*PASSES*16-1:0]    lane_samples;
+  logic [LANES*4*PASSES*12-1:0]    lane_weights;
+  logic [LANES*28-1:0]             lane_products;
+
+  function automatic int weight_index(input int row, input int col);
+    int low;
+    int high;
+    low = row < col ? row : col;
+    high = row < col ? col : row;
+    return low * (9 - low) / 2 + high;
+  endfunction
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    if (k < ACTIVE) begin : g_used
+      assign lane_issue[k] = issue[k/5];
+      assign lane_issue_late[k] = issue_late[k/5];
+      assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = sample_pick[k/5];
+      assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = weight_pick[k/5];
+    end else begin : g_idle
+      assign lane_issue[k] = 1'b0;
+      assign lane_issue_late[k] = 1'b0;
+      assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = '0;
+      assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = '0;
+    end
+
+    for (genvar q = 0; q < PASSES; q++) begin : g_pass
+      localparam int POSITION = k + q * LANES;
+      localparam int ROW = POSITION / 5;
+      localparam int COL = POSITION % 5;
+
+      for (genvar c = 0; c < 3; c++) begin : g_sample
+        localparam int OPTION = (k * 3 * PASSES + c * PASSES + q) * 16;
+
+        if (POSITION < 25) begin : g_tap
+          assign lane_samples[OPTION +: 16] = window[c][COL*112 + ROW*16 +: 16];
+        end else begin : g_none
+          assign lane_samples[OPTION +: 16] = '0;
+        end
+      end
+
+      for (genvar p = 0; p < 4; p++) begin : g_weight
+        localparam int OPTION = (k * 4 * PASSES + p * PASSES + q) * 12;
+
+        if (POSITION < 25) begin : g_tap
+          localparam int KROW = (p / 2) != 0 ? 4 - ROW : ROW;
+          localparam int KCOL = (p % 2) != 0 ? 4 - COL : COL;
+          assign lane_weights[OPTION +: 12] = cfg_upw[weight_index(KROW, KCOL)*12 +: 12];
+        end else begin : g_none
+          assign lane_weights[OPTION +: 12] = '0;
+        end
+      end
+    end
+  end
+
+  lfr_mac_lane #(
+    .SAMPLES (3 * PASSES),
+    .WEIGHTS (4 * PASSES)
+  ) u_lane [LANES-1:0] (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .issue       (lane_issue),
+    .issue_late  (lane_issue_late),
+    .sample_pick (lane_sample_pick),
+    .weight_pick (lane_weight_pick),
+    .samples     (lane_samples),
+    .weights     (lane_weights),
+    .product     (lane_products)
+  );
+
+  // adder tree, round and clamp, preview queue
+
+  logic [479:0] extremes;
+  logic         allocate;
+  logic [23:0]  result;
+
+  for (genvar c = 0; c < 3; c++) begin : g_extremes
+    for (genvar j = 0; j < 5; j++) begin : g_column
+      assign extremes[c*160 + j*16 +: 16] = window[c][j*112 + 80 +: 16];
+      assign extremes[c*160 + 80 + j*16 +: 16] = window[c][j*112 + 96 +: 16];
+    end
+  end
+
+  lfr_upsample_tree #(
+    .LANES  (ACTIVE),
+    .PASSES (PASSES)
+  ) u_tree (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .issue      (side_issue),
+    .chan       (side_chan),
+    .phase      (side_phase),
+    .pass_first (side_first),
+    .pass_final (side_final),
+    .flags      (side_flags),
+    .extremes   (extremes),
+    .products   (lane_products[ACTIVE*28-1:0]),
+    .allocate   (allocate),
+    .result     (result)
+  );
+
+  lfr_upsample_preview #(
+    .DEPTH (PV_DEPTH)
+  ) u_preview (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .allocate      (allocate),
+    .write_data    (result),
+    .pv_out_ready  (pv_out_ready),
+    .pv_out_valid  (pv_out_valid),
+    .pv_out_data   (pv_out_data),
+    .pv_out_chan   (pv_out_chan),
+    .pv_out_phase  (pv_out_phase),
+    .pv_out_flags  (pv_out_flags),
+    .pv_out_fire   (pv_out_fire),
+    .pv_frame_done (pv_frame_done),
+    .read_count    (read_count)
+  );
+
+  // checks
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (due_y) begin
+        assert (feed_ready[1] && feed_completing[1]) else $error("Y window has no completing column at its slot cycle");
+      end
+      if (due_b) begin
+        assert (feed_ready[2] && feed_completing[2]) else $error("B window has no completing column at its slot cycle");
+      end
+      if (stage[4]) begin
+        assert (4'(write_pointer - read_pointer[2]) < 4'd8) else $error("column queue overflow");
+      end
+    end
+  end
+
+  // Latency bound: a sample is checked when pv_out_ready has been high from
+  // the slot decision (2 cycles before the X window is complete) to its
+  // transfer. Completion times travel in a shadow queue in issue order.
+  logic [7:0] check_now;
+  logic [7:0] check_ready_run;
+  logic [9:0] check_queue [32];
+  logic [4:0] check_write;
+  logic [4:0] check_read;
+  logic [9:0] check_head;
+  logic [7:0] check_age;
+  logic [7:0] check_lead;
+
+  assign check_head = check_queue[check_read];
+  assign check_age = check_now - check_head[7:0];
+  assign check_lead = 8'(2 + SPAN * int'(check_head[9:8]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_now <= '0;
+      check_ready_run <= '0;
+      check_write <= '0;
+      check_read <= '0;
+    end else begin
+      check_now <= check_now + 8'd1;
+      if (!pv_out_ready) begin
+        check_ready_run <= '0;
+      end else if (check_ready_run != 8'hff) begin
+        check_ready_run <= check_ready_run + 8'd1;
+      end
+      if (side_issue && side_final) begin
+        check_queue[check_write] <= {side_chan, 8'(check_now - 8'(int'(side_phase) * PASSES + PASSES - 1))};
+        check_write <= check_write + 5'd1;
+      end
+      if (pv_out_valid && pv_out_ready) begin
+        check_read <= check_read + 5'd1;
+        if (check_ready_run >= check_age + check_lead) begin
+          assert (check_age <= 8'(LATENCY_LIMIT)) else $error("preview sample left %0d cycles after its window was complete", check_age);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,123 @@
+module lfr_upsample_preview #(
+  parameter int DEPTH = 19
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        allocate,
+  input  logic [23:0] write_data,
+  input  logic        pv_out_ready,
+  output logic        pv_out_valid,
+  output logic [15:0] pv_out_data,
+  output logic [1:0]  pv_out_chan,
+  output logic [1:0]  pv_out_phase,
+  output logic [3:0]  pv_out_flags,
+  output logic        pv_out_fire,
+  output logic        pv_frame_done,
+  output logic [4:0]  read_count
+);
+
+  localparam int INDEX = $clog2(DEPTH);
+
+  logic [DEPTH-1:0] write_select;
+  logic [INDEX-1:0] write_index;
+  logic [4:0]       write_count;
+  logic             filled;
+  logic [INDEX-1:0] read_index;
+  logic             nonempty;
+  logic             load;
+  logic             gclk_out;
+  logic [23:0]      entry [DEPTH];
+  logic [23:0]      head;
+
+  // entry select is registered the cycle before the write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= '0;
+      write_index <= '0;
+      write_count <= '0;
+      filled <= 1'b0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        write_select[e] <= allocate && write_index == e;
+      end
+      if (allocate) begin
+        if (write_index == INDEX'(DEPTH - 1)) begin
+          write_index <= '0;
+        end else begin
+          write_index <= write_index + 1'b1;
+        end
+      end
+      if (|write_select) begin
+        write_count <= write_count + 5'd1;
+      end
+      filled <= |write_select;
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        gclk;
+    logic [23:0] stored;
+
+    lfr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (write_select[e]),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      stored <= write_data;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  // pv_out_ready reaches only the port register load and the read pointer
+  assign nonempty = write_count != read_count;
+  assign load = !pv_out_valid || pv_out_ready;
+  assign head = entry[read_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_index <= '0;
+      read_count <= '0;
+      pv_out_valid <= 1'b0;
+    end else if (load) begin
+      pv_out_valid <= nonempty;
+      if (nonempty) begin
+        read_count <= read_count + 5'd1;
+        if (read_index == INDEX'(DEPTH - 1)) begin
+          read_index <= '0;
+        end else begin
+          read_index <= read_index + 1'b1;
+        end
+      end
+    end
+  end
+
+  // the port register can only load while it is full or a write has just landed
+  lfr_clock_gate u_gate_out (
+    .clk     (clk),
+    .en      (pv_out_valid | filled),
+    .scan_en (scan_en),
+    .gclk    (gclk_out)
+  );
+
+  always_ff @(posedge gclk_out) begin
+    if (load && nonempty) begin
+      {pv_out_flags, pv_out_phase, pv_out_chan, pv_out_data} <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pv_out_fire <= 1'b0;
+      pv_frame_done <= 1'b0;
+    end else begin
+      pv_out_fire <= pv_out_valid && pv_out_ready;
+      pv_frame_done <= pv_out_valid && pv_out_ready && pv_out_flags[3];
+    end
+  end
+
+endmodule
