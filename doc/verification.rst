@@ -1,0 +1,197 @@
+============
+Verification
+============
+
+``lfr`` is verified at its ports. The reference model writes one case per
+frame into tests/cases, and the testbench drives each case through the block
+and compares every LF pixel and preview sample with the model's result.
+
+
+Testbench
+=========
+
+The testbench ``lfr_tb`` (tb/lfr_tb.sv) holds the block once, as ``dut``, with
+``LANES`` at its default. It is built with Verilator and run once for each
+plusargs entry of the design description, from the project root. A local
+build adds a behavioural model of the kit's clock gate cell
+(ICGx1_ASAP7_75t_L), which the sign-off flow takes from the kit::
+
+    verilator --binary --timing -Wno-fatal tb/lfr_tb.sv rtl/*.sv rtl/models/*.sv $ICG_MODEL
+    obj_dir/Vlfr_tb +test=workload +period_ns=1
+
+The optional plusarg ``+cases=DIR`` reads the cases from another folder.
+
+A run passes when its last line is ``BENCH PASS``. Every error is printed with
+its clk cycle and, for data, with the frame, strip, row and column and the
+expected and received fields. After 200 errors the run ends with
+``BENCH FAIL``.
+
+Clocks, resets and stimulus
+---------------------------
+
+clk runs at ``+period_ns`` (1.0 ns by default). pclk runs at 5.0 ns with its
+first rising edge at 1.3 ns, so no pclk edge falls on a clk edge. Every run
+starts with rst_n low for 16 clk cycles and presetn low for 4 pclk cycles, the
+minimum lengths of the interface document.
+
+The testbench drives every input and samples every output at the falling edge
+of its clock. A transfer decided there happens at the next rising edge, and
+that edge's number is the cycle stamped on the transfer. The APB master on
+pclk follows the same rule and completes an access on the first rising edge
+with psel, penable and pready high. Configuration is written register by
+register from the case, followed by CTRL.START. Frames after the first are
+programmed once STATUS shows the previous START has taken effect.
+
+Unless a run says otherwise, lf_in and tf_in are offered continuously from the
+case files and both output readies are high, so the block's readiness alone
+decides how the streams interleave. Runs with stalls use random segments: ready
+or valid high, low, or changing every cycle, with low stretches of up to 1,500
+cycles where the run asks for long ones. A valid input holds its beat until the
+transfer.
+
+Case files
+----------
+
+Each case folder holds meta.hex, cfg.hex, lf_in.hex, tf_in.hex, lf_out.hex and
+pv_out.hex. Cases of one run are loaded one after the other into the same
+arrays, so consecutive frames form one stream. Before a case is used, the
+entry count of every file must match meta.hex, and the counts must match the
+image size (one lf_in beat per raw column of every strip row, 512 tf_in beats
+for every LF group, 12 preview samples for every LF pixel). The arrays are
+sized for 16,384 lf_in beats, 8,192 tf_in beats, 16,384 LF pixels and 131,072
+preview samples per run.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Output data
+     - Every lf_out transfer equals the next expected pixel (flags, tile,
+       data), and every pv_out transfer the next expected sample (flags,
+       chan, phase, data).
+   * - Output hold
+     - Once lf_out_valid or pv_out_valid is high, it stays high with the same
+       payload until the transfer.
+   * - No output without a frame
+     - An output valid is an error when no expected output is left or when no
+       START was written since the last core reset.
+   * - Core reset
+     - lf_in_ready, tf_in_ready, lf_out_valid and pv_out_valid are low from
+       the sixth reset edge until rst_n rises. The first edges are not judged
+       because the reset reaches the port flops through the pin and
+       distribution registers. After the reset, lf_in_ready stays low until
+       the first START is written.
+   * - Frame order
+     - The first sample of a frame is taken only after its START was written
+       and after the previous frame's last LF pixel and last preview sample
+       have left.
+   * - Map order
+     - The first sample of a group's first row is taken only after the group's
+       map is complete, and the first beat of the next map only after the
+       group's last row was taken.
+   * - Unknown values
+     - After reset, no ready, valid, pready or pslverr is unknown, nor the
+       payload of a valid output or a completed access. Verilator is two-state,
+       so these checks act only in a four-state simulator.
+   * - End of run
+     - Every expected output has left, no output follows for 300 cycles, and
+       STATUS shows IDLE alone.
+   * - Watchdogs
+     - A run fails after 20,000 cycles without a transfer while work is left,
+       after 64 pclk cycles without pready, and after a time limit of its own.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Drives
+     - Checks
+   * - workload
+     - Case workload (768 x 10, three strips).
+     - Data, throughput and preview latency (figures below).
+   * - quarter
+     - Case quarter with lf_in offered once every 48 cycles.
+     - Data. Prints ``quarter_start_ns`` (first lf_in transfer) and
+       ``quarter_end_ns`` (last pv_out transfer) as the window for power.
+   * - idle
+     - Case idle, then 20 us with no traffic on any port.
+     - Data, no output in the idle time. Prints ``idle_start_ns`` and
+       ``idle_end_ns``.
+   * - backpressure
+     - Case stress, then case workload, with random gaps on lf_in and tf_in
+       and random output readies with long low stretches.
+     - Data, output hold and frame order under stalls.
+   * - widths
+     - Cases w1, w2, w3, w257, w258 and w259 as six frames.
+     - Data at narrow images and at one to three columns past a strip edge.
+   * - groups
+     - Case tall twice. In the second frame the second map is held for 3,000
+       cycles after the first group's last row was taken.
+     - While the map is held, lf_out stops exactly at the end of row 254 and
+       is still for at least 1,500 cycles. Data of both frames.
+   * - frames
+     - Cases frame_a and frame_b with their own configurations. frame_b's
+       configuration and START are written while frame_a is open, and frame_a
+       is held before its last row until the pending window has been tested.
+       frame_b's first sample is offered in the cycle after frame_a's last.
+     - STATUS shows START pending, every configuration write and a second
+       START end with pslverr and change nothing, and both frames match their
+       own expected results.
+   * - apb
+     - Register accesses, then case idle twice.
+     - Reset values of every register, read and write of every configuration
+       register (unused bits read 0), pslverr on writes to read-only
+       registers and on every access to 12 unmapped addresses, START pending
+       rules, STATUS in each state of a frame, and the three counters after
+       both frames.
+   * - resets
+     - Core reset in the middle of case stress, with case frame_a offered in
+       the first cycle after rst_n rises. APB resets that cut reads and
+       writes after 0 to 6 pclk cycles while case frame_b runs, each followed
+       by an access in the first cycle after presetn rises. Both resets
+       together from traffic with an access in flight, twice. A core reset
+       started at every core cycle from 18 before to 26 after an access, at
+       four pclk phases, and two resets long enough to hold a whole access.
+       presetn 0 to 29 core cycles after rst_n ends with a write in flight,
+       followed by a write to another register. Case frame_a at the end.
+     - Outputs stop and readies fall in the core reset, registers and
+       counters return to reset values, and the next frame passes. A cut
+       access leaves its register old or new and the next access completes
+       normally. An access ends with pslverr and no effect, or normally with
+       its effect, and one held inside a core reset ends with pslverr and
+       prdata 0. After each presetn step every configuration register holds
+       its reset value or the value written to it.
+   * - tiles
+     - Case h9 with lf_out_ready low in long stretches and low for 3,000
+       cycles from the last lf_in sample, while the map of case partial is
+       offered at once. Then case partial.
+     - Data of both frames, so a map accepted before h9's last tile row was
+       read shows as wrong tile factors.
+
+Figures
+-------
+
+The workload run prints three figures, each with two decimals. Throughput is
+counted over whole rows of the middle strip without its first and last three
+LF rows. ``lf_cycles_per_pixel`` is the number of cycles from the first lf_out
+transfer of the first counted row to the first lf_out transfer after the last
+counted row, divided by the number of LF pixels in the counted rows.
+``preview_cycles_per_sample`` is measured the same way on pv_out. The run fails
+above 12 and 1.
+
+LF pixel ``(r+2, c+2)`` leaves lf_out in the cycle in which the X window of
+``(r, c)`` is complete. ``preview_latency_cycles`` is the largest difference
+between a preview sample's transfer and that LF pixel's transfer, less 4
+cycles for Y and 8 for B, over every window that an in-strip pixel completes.
+Windows completed by an overlap, mirrored or flush column have no marker at
+the ports and are covered by the latency assertion in ``lfr_upsample``. The
+run fails when any sample is above 10.
