@@ -1,0 +1,116 @@
+include flow/config.mk
+
+SHELL    := /bin/bash
+B        := $(BUILD_DIR)
+STAMPS   := $(B)/stamps
+LOGS     := $(B)/logs
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+NLDM     := $(PLATFORM_DIR)/lib/NLDM
+
+export TMPDIR = /tmp
+
+.PHONY: synth floorplan place early check test-flow ci clean openroad FORCE
+
+synth: $(B)/synth.v
+floorplan: $(B)/scan.odb
+place: $(B)/place.odb
+
+# inputs of signoff's early check, and the floorplan check on them
+early: $(B)/place.odb $(B)/synth.v check
+
+check: $(B)/place.odb
+	python3 scripts/check_floorplan.py --reports $(REPORT_DIR) --config flow/config.mk
+
+test-flow:
+	bash tests/flow/run.sh
+
+ci: test-flow
+
+clean:
+	rm -rf $(B) $(PICTURE)
+
+# a session with the flow's settings, for example: make openroad SCRIPT=debug.tcl
+openroad:
+	openroad -no_init -no_splash -threads $(THREADS) $(SCRIPT)
+
+FORCE:
+
+# A stage reruns when the content of its inputs changes. Each stamp holds the md5 of the
+# stage's files and its settings, and is rewritten only when that content differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum /dev/null $(filter-out FORCE %/done,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS) $(REPORT_DIR)
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_DIR)/stage_times.txt
+endef
+
+# libraries, copied from the kit at run time
+LIB_SOURCES = $(filter-out %FAKE.lib,$(wildcard \
+    $(foreach vt,$(VT_MAIN) $(VT_FAST),$(foreach corner,SS FF,$(NLDM)/asap7sc7p5t_*_$(vt)_$(corner)_nldm_*.lib*))))
+
+$(STAMPS)/libs.md5: $(LIB_SOURCES) FORCE
+	$(call stamp,$(VT_MAIN) $(VT_FAST))
+
+$(B)/lib/done: $(STAMPS)/libs.md5
+	@rm -rf $(B)/lib && mkdir -p $(B)/lib/synth $(B)/lib/slow $(B)/lib/fast
+	@for source in $(LIB_SOURCES); do \
+	    name=$$(basename $$source .gz); \
+	    case $$name in *_SS_*) corner=slow;; *) corner=fast;; esac; \
+	    if [[ $$source == *.gz ]]; then zcat $$source > $(B)/lib/$$corner/$$name; else cp $$source $(B)/lib/$$corner/$$name; fi; \
+	    if [[ $$corner == slow && $$name == *_$(VT_MAIN)_* ]]; then cp $(B)/lib/$$corner/$$name $(B)/lib/synth/; fi; \
+	done
+	@touch $@
+
+# synthesis
+$(STAMPS)/synth.md5: $(RTL_FILES) flow/synth.tcl $(STAMPS)/libs.md5 $(B)/lib/done FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_DONT_USE) $(FLOP_DONT_USE) $(ABC_DELAY_PS) $(TIE_CELLS) $(BUFFER_CELL))
+
+$(B)/synth.v: $(STAMPS)/synth.md5
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+# physical stages, each from the database of the one before
+$(STAMPS)/floorplan.md5: $(B)/synth.v flow/setup.tcl flow/floorplan.tcl $(STAMPS)/libs.md5 FORCE
+	$(call stamp,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(SCAN_FLOP) $(PLAIN_FLOP) \
+	    $(ROUTING_LAYERS) $(CLOCK_LAYERS))
+
+$(STAMPS)/macros.md5: $(B)/floorplan.odb flow/macros.tcl FORCE
+	$(call stamp,$(REFERENCE_WIDTH) $(REFERENCE_HEIGHT) $(ZONE_WEST) $(ZONE_CENTRE) $(ZONE_EAST) \
+	    $(MACRO_HALO) $(PIN_CHANNEL))
+
+$(STAMPS)/pins.md5: $(B)/macros.odb flow/pins.tcl FORCE
+	$(call stamp,$(ZONE_NORTH) $(PIN_LAYER_HOR) $(PIN_LAYER_VER))
+
+$(STAMPS)/pdn.md5: $(B)/pins.odb flow/pdn.tcl FORCE
+	$(call stamp,$(TAP_CELL) $(TAP_DISTANCE) $(TOP_SUPPLY_LAYER))
+
+$(STAMPS)/scan.md5: $(B)/pdn.odb flow/scan_swap.tcl flow/report.tcl FORCE
+	$(call stamp,$(SCAN_FLOP) $(PLAIN_FLOP))
+
+$(STAMPS)/place.md5: $(B)/scan.odb flow/place.tcl flow/report.tcl flow/picture.py constraints/func.sdc FORCE
+	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH))
+
+$(B)/floorplan.odb: $(STAMPS)/floorplan.md5
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(B)/macros.odb: $(STAMPS)/macros.md5
+	$(call run_stage,macros,$(OPENROAD) flow/macros.tcl)
+
+$(B)/pins.odb: $(STAMPS)/pins.md5
+	$(call run_stage,pins,$(OPENROAD) flow/pins.tcl)
+
+$(B)/pdn.odb: $(STAMPS)/pdn.md5
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(B)/scan.odb: $(STAMPS)/scan.md5
+	$(call run_stage,scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(B)/place.odb: $(STAMPS)/place.md5
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	@mkdir -p $(dir $(PICTURE))
+	$(call run_stage,picture,klayout -zz -r flow/picture.py -rd def_path=$(B)/place.def -rd picture_path=$(PICTURE))

@@ -1,0 +1,348 @@
+==============================
+rakaia-lfr physical design
+==============================
+
+``lfr`` is laid out as one flat ASAP7 block with seven SRAM macros, closed at
+1.0 GHz at the slow corner. The flow in ``flow/`` takes the RTL through
+synthesis, floorplan, power grid, scan flop swap and placement. It is a
+sequence of Yosys and OpenROAD scripts that ``make`` runs from the project's
+root, with all settings in ``flow/config.mk``. The ASAP7 kit is read where it
+lies, and its Liberty files are unpacked into ``build/lfr/lib`` at run time.
+
+
+Flow
+====
+
+Each stage starts from the database of the stage before it and saves its own
+in ``build/lfr``:
+
+=========  ======================  ==============  ===========================================
+Stage      Script                  Saves           Work
+=========  ======================  ==============  ===========================================
+synth      ``flow/synth.tcl``      ``synth.v``     elaboration, mapping, cell count by unit
+floorplan  ``flow/floorplan.tcl``  floorplan.odb   core size, rows, tracks, routing layers
+macros     ``flow/macros.tcl``     macros.odb      SRAM placement and keep-outs
+pins       ``flow/pins.tcl``       pins.odb        port placement
+pdn        ``flow/pdn.tcl``        pdn.odb         taps, supply nets, grid
+scan       ``flow/scan_swap.tcl``  scan.odb        scan flops, floorplan report
+place      ``flow/place.tcl``      place.odb       placement, repair, reports, picture
+=========  ======================  ==============  ===========================================
+
+``make synth``, ``make floorplan`` (through the scan stage) and ``make place``
+build up to a stage. A stage is redone only when the content of its inputs
+changes. Its stamp in ``build/lfr/stamps`` holds the md5 of its scripts, of the
+database or netlist it starts from, and the values of its settings, and the
+stamp is rewritten only when that content differs. A stage whose output is
+byte for byte the same therefore stops the rebuild there. ``make early`` builds
+the placed database that sign-off's early check reads and runs the floorplan
+check. ``make clean`` removes ``build/lfr`` and the picture.
+
+Stage times and logs go to ``build/lfr/reports/stage_times.txt`` and
+``build/lfr/logs``.
+
+
+Libraries and corners
+=====================
+
+The standard cells are LVT, and SLVT is loaded for timing repair after the
+clock tree (at most 35% of the cells). Placement keeps SLVT in dont_use, and
+no RVT library is read.
+
+======  ===============================  ==========================
+Corner  Standard cells                   SRAMs
+======  ===============================  ==========================
+slow    SS, LVT and SLVT                 typical view, 10% derate
+fast    FF, LVT and SLVT                 typical view, 10% derate
+======  ===============================  ==========================
+
+Wire parasitics before routing use the kit's per-layer RC values for signal
+nets. Clock nets are estimated on M5 (19 ohm/um), because the kit's default
+clock estimate of 51 ohm/um would size the tree for a wire it will not have.
+
+
+Synthesis
+=========
+
+Yosys reads every ``rtl/*.sv`` with ``read_slang`` and keeps the hierarchy
+until mapping is done, so that the cell count can be reported by unit
+(``build/lfr/reports/synth_cells.txt``). The netlist is flattened only before
+it is written. Assertions are left out.
+
+* Multipliers are Booth encoded, and each one is listed with its operand widths
+  in ``synth_multipliers.txt``.
+* No adder map is used, so no FAx1 or HAxp5 cell appears. Carry chains get a
+  Kogge-Stone prefix.
+* ABC maps for delay with a target of 600 ps, leaving the rest of the 715 ps
+  logic and wire budget to wires and placement.
+* Every flop is mapped to DFFHQNx1_ASAP7_75t_L, whose scan twin is
+  SDFHx1_ASAP7_75t_L. DFFHQx4 and every other flop without a twin are in
+  dont_use.
+* The clock gates are instances of ICGx1_ASAP7_75t_L in ``lfr_clock_gate`` and
+  pass through unchanged.
+* Flops are named after the register they hold, with the suffix ``_reg``.
+
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is sized so that cells and SRAMs fill 54% of it, with an aspect ratio
+of 1.6 and the long side east to west. The cell area counts each flop at the
+size of its scan twin, because the swap happens after the core is sized. For a
+synthesis with 13,444 um2 of cells and 14,872 flops:
+
+==========================================  ==============
+Item                                        Value
+==========================================  ==============
+Cells after synthesis                       13,444 um2
+Scan flop growth (14,872 flops x 0.0729)    1,084 um2
+SRAMs (3 x 16.72 x 21.6 + 4 x 16.72 x 42)   3,892 um2
+Core area at 54%                            34,113 um2
+Width, sqrt(34,113 x 1.6)                   233.62 um
+Height, width / 1.6                         146.01 um
+Core, after rounding up                     233.712 x 146.88 um
+Die, with a 2.16 um margin                  238.032 x 151.2 um
+==========================================  ==============
+
+The height is rounded up to whole multiples of 2.16 um (8 rows of 0.27 um),
+and the width to multiples of 0.432 um, which is a whole number of both site
+widths (0.054 um) and M5 pitches (0.048 um). With these steps and the 2.16 um
+margin, every SRAM corner lies on a row boundary and its M4 pins lie on M4
+tracks. With taps and scan flops, the utilization at floorplan is 54.0%.
+
+The planned 7,000 um2 of cells would have given a core of about 180 by 112 um.
+The synthesis has 1.9 times that area, so the outline is larger than the
+plan's. It is derived again at every run until RTL freeze, when the values are
+written into ``CORE_SIZE`` and the outline is fixed.
+
+Zones
+-----
+
+The zones are defined on a 180 by 112 um reference core and scale with the real
+one. For the core above they scale by 1.2984 in x and 1.3114 in y. Core
+coordinates:
+
+===========  ===========  =============  =========================================
+Zone         Reference    This core      Contents
+===========  ===========  =============  =========================================
+West         x 0 to 35    x 0 to 45.44   lf_in and tf_in pins, tile map SRAM,
+                                         ingress, dequantizer, chroma from luma,
+                                         sequencer
+Centre west  x 35 to 75   x 45.44 to     smoothing SRAMs, smoothing datapath and
+                          97.38          seam registers
+North        x 10 to 70,  x 12.98 to     APB pins, bridge and registers
+             top 20 um    90.89, top
+                          26.23 um
+East         x 75 to 180  x 97.38 to     upsampler SRAMs, windows, lanes and adder
+                          233.71         tree, lf_out and pv_out pins
+===========  ===========  =============  =========================================
+
+Placed cell density in each zone must stay at or below 65% of its free row area.
+
+SRAMs
+-----
+
+Every fakeram macro has its signal pins on the west edge in R0, on M4, so MY
+turns them east. The macros are found by master and instance name, and placed
+as follows (core coordinates of the lower left corner, for the core above):
+
+======================  =============  ===========  ======  =========
+Instance                Master         Place        Orient  Pins face
+======================  =============  ===========  ======  =========
+u_front.u_tilemap.      fakeram_256    0, 0         MY      east
+u_ram.u_macro           x64
+u_front.u_smooth.       fakeram7_128   80.66, 0     R0      west
+u_ram_x.u_macro         x64
+u_front.u_smooth.       fakeram7_128   80.66, 21.6  R0      west
+u_ram_y.u_macro         x64
+u_front.u_smooth.       fakeram7_128   80.66, 43.2  R0      west
+u_ram_b.u_macro         x64
+u_upsample.u_ram_x.     fakeram_256    97.38, 0     MY      east
+u_macro                 x64
+u_upsample.u_ram_y.     fakeram_256    130.30, 0    R0      west
+u_macro                 x64
+u_upsample.u_ram_b.     fakeram_256    147.02, 0    MY      east
+u_macro                 x64
+======================  =============  ===========  ======  =========
+
+The smoothing column stands against the east boundary of its zone, so its
+east side abuts upsampler x. The three pin channels are:
+
+=========================================  ==========================  =========
+Channel                                    Between                     Width
+=========================================  ==========================  =========
+Tile map and smoothing column, face to     x 16.72 to 80.66            63.94 um
+face
+Upsampler x and y, face to face            x 114.10 to 130.30          16.20 um
+Upsampler b and the east core edge         x 163.74 to 233.71          69.97 um
+=========================================  ==========================  =========
+
+Every channel must be at least 15 um wide. Upsampler y and b stand back to
+back. The sides without pins either lie on the core edge, abut another macro,
+or carry a hard placement blockage 2.16 um deep along the part left open. These
+are the north sides of all macros and the east side of the smoothing column
+above upsampler x. The rows end 2.16 um from every macro, which keeps cells off
+the pin edges too.
+
+Pin plan
+--------
+
+Ports are on M4 on the west and east edges and on M5 on the north and south
+edges. Die coordinates:
+
+================================  =====  =======================================
+Ports                             Edge   Span
+================================  =====  =======================================
+clk, rst_n                        south  x 21.04 to 23.04, beside the tile map
+scan_en, scan_in, scan_out        south  x 23.04 to 80.66, west of the column
+lf_in_*, tf_in_*                  west   y 46.32 to 149.04, above the tile map
+lf_out_*, pv_out_*                east   y 2.16 to 149.04
+apb_*, pclk, presetn              north  x 15.14 to 93.05, the north zone
+================================  =====  =======================================
+
+Within its span the placer orders pins by wire length to the cells.
+
+Routing layers
+--------------
+
+Signal nets route on M1 to M7 and clock nets on M4 to M7. Nothing is routed or
+drawn above M7, which belongs to the chip.
+
+
+Power grid
+==========
+
+=====  =====================  =========  =========  ========  ======================
+Layer  Use                    Width      Pitch      Offset    Connects to
+=====  =====================  =========  =========  ========  ======================
+M1     rails on every row     0.018 um   0.54 um    0         M2
+M2     rails on every row     0.018 um   0.54 um    0         M5
+M4     SRAM supply pins       macro's    macro's              M5
+M5     vertical straps        0.12 um    5.4 um     0.3 um    M6
+M6     horizontal straps      0.288 um   5.4 um     0.513 um  M7
+M7     vertical block pins    0.544 um   10.8 um    1.0 um    chip M8
+=====  =====================  =========  =========  ========  ======================
+
+Each strap layer carries VDD and VSS in alternation. The M6 to M7 vias use a
+cut pitch of 0.34 by 0.08 um, since pdngen's default arrays break the V6 cut
+spacing. The M5 straps run over the SRAMs and meet their M4 supply pins through
+a macro grid. Taps (TAPCELL_ASAP7_75t_L) stand 50 um apart in each row and are
+staggered by 25 um from one row to the next. Each well, shared by two rows,
+therefore has a tap every 25 um, and no cell is more than 12.5 um from one
+along either of its wells, against the 30 um that sign-off allows. The same
+cell serves as end cap.
+
+Every supply pin must be on its net after each stage that adds cells, and both
+nets must pass the grid check.
+
+
+Clock plan
+==========
+
+clk enters on the south edge at x 21.1 um, next to the tile map. The tree is
+built later as an M6 and M7 trunk to a root at the core centre, at x 119.0 and
+y 75.6 um (die), and a tree below the taps. The trunk runs about 98 um east on
+M6 and 76 um north on M7:
+
+==============================  ============================================
+Item                            Value
+==============================  ============================================
+Trunk resistance                98 x 11.9 + 76 x 12.5 = 2.1 kohm
+Trunk capacitance               98 x 0.176 + 76 x 0.147 = 28 fF
+Trunk wire delay, 0.5 RC        about 30 ps
+Insertion delay budget          350 ps
+Skew budget                     80 ps
+Sinks                           14,872 scan flops behind 225 clock gates,
+                                7 SRAM clock pins
+==============================  ============================================
+
+The tree lists every gated net, uses LVT buffers of x12 and up, and is
+estimated on M5. Until it is built, the setup uncertainty carries the 80 ps
+skew budget (110 ps on clk, 230 ps on pclk). pclk enters on the north edge
+over the register zone and has only the bridge and registers to clock.
+
+
+Scan flops
+==========
+
+Before placement, every DFFHQNx1_ASAP7_75t_L is rebuilt as SDFHx1_ASAP7_75t_L
+under the same name, with its CLK, D and QN nets. SE goes to scan_en. Until the
+chains are stitched, SI takes the flop's own QN. Because the scan flop has only
+QN, every chain inverts at each stage, as the interface document states for
+scan_out. The stage stops if any flop other than a clock gate is left without
+its scan twin.
+
+
+Placement
+=========
+
+Global placement is timing driven at the target density of 0.60, with one
+site of padding on each side of every cell. Then the ports get buffers
+(BUFx2_ASAP7_75t_L, and scan_en by hand because it is under case analysis),
+``repair_design`` fixes slew, capacitance and long wires, and the cells are
+legalized and mirrored. Timing is reported at the slow corner with the 5%
+derates and the pre-tree uncertainty. ``build/lfr/reports/place.txt`` gives
+WNS, TNS, utilization, cell count, the area and density of each zone and the
+worst paths. ``runs/lfr_placed.png`` shows cells, SRAMs, blockages and the M7
+straps.
+
+
+Constraints
+===========
+
+==========================  ===============  ========  ======================
+File                        Mode             Periods   scan_en
+==========================  ===============  ========  ======================
+``constraints/func.sdc``    functional       1 ns, 5   0, by case analysis
+                                             ns
+``constraints/shift.sdc``   scan shift       10 ns     1, by case analysis
+==========================  ===============  ========  ======================
+
+Both are in ps and fF and are arranged by clock and interface. Port budgets
+count from the mean clock arrival. The APB crossing is bounded to 1,000 ps
+between pclk and clk in both directions, with hold checks between the two
+clocks removed. The flow reads ``func.sdc``.
+
+In the shift mode, OpenSTA passes no clock edge through a clock gate whose SE is
+held at 1, so the registers behind the gates show as unconstrained there. The
+flow therefore checks the functional mode alone.
+
+
+Checks
+======
+
+The flow stops on:
+
+* a constraint pattern that matches nothing, or any other warning while
+  ``func.sdc`` is read,
+* an unconstrained endpoint or any other finding of ``check_setup``,
+* an SRAM outside the core, off the manufacturing grid or overlapping another,
+* a port left unplaced,
+* an unconnected supply pin or a supply net that fails the grid check,
+* a flop without its scan twin,
+* any finding of ``check_placement``.
+
+``scripts/check_floorplan.py`` reads ``floorplan.json`` and ``place.json``,
+which ``flow/report.tcl`` writes, and the settings. It covers what sign-off
+does not:
+
+=============================  ===============================================
+Rule                           Limit
+=============================  ===============================================
+Utilization at floorplan       50% to 60%
+Placed density in each zone    at most 65%
+SRAM zone and orientation      as in the SRAM table, the 256x64 macros on the
+                               south edge, the 128x64 macros in one column
+Pin channel                    at least 15 um in front of every pin edge
+Sides without pins             core edge, another macro or a hard blockage
+Ports                          on their edge, the APB and clock ports within
+                               their zone
+Routing layers                 M1 to M7 in the settings and the database
+Supply wiring                  nothing above M7
+Scan                           no flop without its scan twin
+=============================  ===============================================
+
+``tests/flow/run.sh`` runs it on a legal floorplan and on a copy with
+upsampler y turned to MY, which it must reject.

@@ -1,0 +1,70 @@
+# design
+export DESIGN        = lfr
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export BUILD_DIR    ?= build/$(DESIGN)
+export REPORT_DIR    = $(BUILD_DIR)/reports
+export LIB_DIR       = $(BUILD_DIR)/lib
+export THREADS      ?= 4
+
+# libraries
+export VT_MAIN      = LVT
+export VT_FAST      = SLVT
+export SRAM_MASTERS = fakeram7_128x64 fakeram_256x64
+export TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export SRAM_LEFS    = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export SRAM_LIBS    = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# synthesis
+RTL_FILES              ?= $(sort $(wildcard rtl/*.sv))
+export RTL_FILES
+export SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* FAx1_ASAP7*
+export FLOP_DONT_USE    = DFFHQx4_ASAP7* DFFHQNx2_ASAP7* DFFHQNx3_ASAP7* DFFLQ* DFFASRHQNx1_ASAP7* \
+                          SDF* ICG* DHL* DLL*
+export ABC_DELAY_PS     = 600
+export TIE_CELLS        = TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
+export BUFFER_CELL      = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT      = 1.6
+export CORE_MARGIN      = 2.16
+export CORE_SIZE       ?=
+export SCAN_FLOP        = SDFHx1_ASAP7_75t_L
+export PLAIN_FLOP       = DFFHQNx1_ASAP7_75t_L
+export ROUTING_LAYERS   = M1-M7
+export CLOCK_LAYERS     = M4-M7
+
+# zones, in um of the 180 um reference core, scaled to the core width
+export REFERENCE_WIDTH  = 180
+export REFERENCE_HEIGHT = 112
+export ZONE_WEST        = 0 35
+export ZONE_CENTRE      = 35 75
+export ZONE_EAST        = 75 180
+export ZONE_NORTH       = 10 70
+export NORTH_DEPTH      = 20
+
+# macros
+export MACRO_HALO       = 2.16
+export PIN_CHANNEL      = 16.2
+export PIN_CHANNEL_MIN  = 15
+
+# pins
+export PIN_LAYER_HOR    = M4
+export PIN_LAYER_VER    = M5
+
+# power grid
+export TAP_CELL         = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+export TOP_SUPPLY_LAYER = M7
+
+# placement
+export PLACE_DENSITY    = 0.60
+export PLACE_PAD        = 1
+export ZONE_DENSITY_MAX = 65
+# slvt is held back for timing repair after the clock tree
+export FLOW_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* *_ASAP7_75t_SL
+export PICTURE          = runs/$(DESIGN)_placed.png

@@ -1,0 +1,55 @@
+source flow/setup.tcl
+open_design $build/macros.odb
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set halo $::env(MACRO_HALO)
+
+proc ports {args} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $args {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+        }
+    }
+    return $names
+}
+
+proc microns {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+foreach inst [$block getInsts] {
+    if {[string match *u_tilemap.u_ram.u_macro [$inst getName]]} { set tilemap [$inst getBBox] }
+    if {[string match *u_smooth.u_ram_x.u_macro [$inst getName]]} { set column [$inst getBBox] }
+}
+
+# west, above the tile map
+set low [expr {[microns [$tilemap yMax]] + $halo}]
+set high [expr {[microns [$die yMax]] - $halo}]
+set_io_pin_constraint -region left:$low-$high -pin_names [ports lf_in_* tf_in_*]
+
+# east
+set low $halo
+set high [expr {[microns [$die yMax]] - $halo}]
+set_io_pin_constraint -region right:$low-$high -pin_names [ports lf_out_* pv_out_*]
+
+# north, over the register zone
+lassign [zone_box north] left - right -
+set_io_pin_constraint -region top:[microns $left]-[microns $right] -pin_names [ports apb_* pclk presetn]
+
+# southwest corner, beside the tile map, with the scan ports next along the south edge
+set low [expr {[microns [$tilemap xMax]] + $halo}]
+set_io_pin_constraint -region bottom:$low-[expr {$low + 2}] -pin_names [ports clk rst_n]
+set low [expr {$low + 2}]
+set high [expr {[microns [$column xMin]] - $halo}]
+set_io_pin_constraint -region bottom:$low-$high -pin_names [ports scan_*]
+
+place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -corner_avoidance $halo
+
+foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] is not placed"
+    }
+}
+
+write_db $build/pins.odb

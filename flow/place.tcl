@@ -1,0 +1,32 @@
+source flow/setup.tcl
+open_design $build/scan.odb
+read_constraints constraints/func.sdc
+
+if {![check_setup -verbose]} { error "check_setup is not clean" }
+
+# global placement
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+# buffer_ports skips inputs under case analysis, so scan_en gets its buffer by hand
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[[ord::get_db_block] findBTerm scan_en] getNet] getName] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+repair_design
+global_connect
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+set report_stage place
+source flow/report.tcl
+
+write_db $build/place.odb
+write_def $build/place.def
