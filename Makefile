@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place early check test-flow ci clean openroad FORCE
+.PHONY: synth floorplan place early check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -24,7 +24,23 @@ check: $(B)/place.odb
 test-flow:
 	bash tests/flow/run.sh
 
-ci: test-flow
+test-model:
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
+
+test-units:
+	bash tests/unit/control/run.sh
+	bash tests/unit/front/run.sh
+	bash tests/unit/upsample/run.sh
+
+# function checks on the RTL: lock, design, bench and mutants
+signoff-bench:
+	signoff run signoff/lfr.toml --only lock,design,bench,mutants
+
+# constraints and taps on the placed database
+signoff-early: $(B)/place.odb
+	signoff run signoff/lfr.toml --early $(B)/place.odb
+
+ci: test-model test-units signoff-bench test-flow place check signoff-early
 
 clean:
 	rm -rf $(B) $(PICTURE)

@@ -11,18 +11,83 @@ module lfr_cfl (
 );
 
   logic               mul_valid_q;
-  logic signed [24:0] mul_low_q [2];
-  logic signed [23:0] mul_high_q [2];
-  logic        [1:0]  mul_up_q;
-  logic        [15:0] chroma_q [2];
+  logic        [31:0] mul_sum_q [2];
+  logic        [31:0] mul_carry_q [2];
   logic        [15:0] luma_q;
   logic               mul_gclk;
   logic               out_gclk;
 
   logic        [15:0] factor [2];
-  logic signed [33:0] sum [2];
-  logic signed [19:0] scaled [2];
+  logic        [15:0] chroma [2];
+  logic               up [2];
+  logic        [9:0][31:0] rows [2];
+  logic        [1:0][31:0] reduced [2];
+  logic signed [31:0] total [2];
+  logic signed [17:0] scaled [2];
   logic        [15:0] sample [2];
+
+  // radix-4 booth rows of a times b, the +1 of each negative row goes into a free low bit of the
+  // next row and the last one into row 8
+  function automatic logic [9:0][31:0] booth_rows(input logic [15:0] a, input logic signed [16:0] b);
+    logic [2:0]         digit;
+    logic               negative;
+    logic               previous;
+    logic signed [17:0] magnitude;
+    logic signed [17:0] term;
+    logic [31:0]        row;
+    logic [9:0][31:0]   result;
+
+    result = '0;
+    negative = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      previous = negative;
+      digit = {a[2*k+1], a[2*k], k == 0 ? 1'b0 : a[2*k-1]};
+      negative = digit[2] & ~(digit[1] & digit[0]);
+      if (digit[1] ^ digit[0]) begin
+        magnitude = 18'(b);
+      end else if ((digit == 3'b011) || (digit == 3'b100)) begin
+        magnitude = 18'(b) <<< 1;
+      end else begin
+        magnitude = '0;
+      end
+      term = negative ? ~magnitude : magnitude;
+      row = 32'(term) << (2 * k);
+      if (k > 0) begin
+        row[2*k-2] = previous;
+      end
+      result[k] = row;
+    end
+    result[8][14] = negative;
+    return result;
+  endfunction
+
+  // carry-save reduction, three rows into two per level
+  function automatic logic [1:0][31:0] compress(input logic [9:0][31:0] in_rows);
+    logic [9:0][31:0] current;
+    logic [31:0]      first;
+    logic [31:0]      second;
+    logic [31:0]      third;
+    int               count;
+    int               next;
+
+    current = in_rows;
+    for (count = 10; count > 2; count = next) begin
+      next = 0;
+      for (int k = 0; k + 2 < count; k += 3) begin
+        first = current[k];
+        second = current[k+1];
+        third = current[k+2];
+        current[next] = first ^ second ^ third;
+        current[next+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next += 2;
+      end
+      for (int k = count - count % 3; k < count; k++) begin
+        current[next] = current[k];
+        next += 1;
+      end
+    end
+    return current[1:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -37,29 +102,39 @@ module lfr_cfl (
   // x uses the first factor and b the second
   assign factor[0] = cfg_cfl[15:0];
   assign factor[1] = cfg_cfl[31:16];
+  assign chroma[0] = in_data[15:0];
+  assign chroma[1] = in_data[47:32];
 
-  // split products on the luma bytes
+  // product, chroma and rounding constant in carry-save form. The chroma is a multiple of
+  // 2^14 here, so adding it before the shift is exact, and 8191 + up rounds a negative
+  // product's ties down.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      up[c] = ~((|factor[c]) & (|in_data[31:16]) & (factor[c][15] ^ in_data[31]));
+      rows[c] = booth_rows(in_data[31:16], 17'($signed(factor[c])));
+      rows[c][9] = (32'($signed(chroma[c])) << 14) | 32'({up[c], {13{~up[c]}}});
+      reduced[c] = compress(rows[c]);
+    end
+  end
+
   lfr_clock_gate u_cg_mul (.clk(clk), .en(in_valid), .scan_en(scan_en), .gclk(mul_gclk));
 
   always_ff @(posedge mul_gclk) begin
     luma_q <= in_data[31:16];
-    chroma_q[0] <= in_data[15:0];
-    chroma_q[1] <= in_data[47:32];
     for (int c = 0; c < 2; c++) begin
-      mul_low_q[c] <= $signed(factor[c]) * $signed({1'b0, in_data[23:16]});
-      mul_high_q[c] <= $signed(factor[c]) * $signed(in_data[31:24]);
-      mul_up_q[c] <= ~((|factor[c]) & (|in_data[31:16]) & (factor[c][15] ^ in_data[31]));
+      mul_sum_q[c] <= reduced[c][0];
+      mul_carry_q[c] <= reduced[c][1];
     end
   end
 
-  // chroma joins the sum before the shift, which is exact because it is a multiple of 2^14
+  // add, round, saturate
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      sum[c] = 34'($signed(chroma_q[c])) * 34'sd16384 + 34'(mul_high_q[c]) * 34'sd256 + 34'(mul_low_q[c]) + 34'sd8191 + 34'(mul_up_q[c]);
-      scaled[c] = 20'(sum[c] >>> 14);
-      if (scaled[c] > 20'sd32767) begin
+      total[c] = mul_sum_q[c] + mul_carry_q[c];
+      scaled[c] = total[c][31:14];
+      if (scaled[c] > 18'sd32767) begin
         sample[c] = 16'h7fff;
-      end else if (scaled[c] < -20'sd32768) begin
+      end else if (scaled[c] < -18'sd32768) begin
         sample[c] = 16'h8000;
       end else begin
         sample[c] = scaled[c][15:0];

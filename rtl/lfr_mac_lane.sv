@@ -38,25 +38,27 @@ module lfr_mac_lane #(
     .gclk    (gclk_second)
   );
 
-  // operand choice, held at zero while idle
+  // operand choice, both operands are zero while the picks are clear
   always_comb begin
     sample = '0;
     weight = '0;
     for (int n = 0; n < SAMPLES; n++) begin
-      sample = sample | (samples[n*16 +: 16] & {16{issue & sample_pick[n]}});
+      sample = sample | (samples[n*16 +: 16] & {16{sample_pick[n]}});
     end
     for (int n = 0; n < WEIGHTS; n++) begin
-      weight = weight | (weights[n*12 +: 12] & {12{issue & weight_pick[n]}});
+      weight = weight | (weights[n*12 +: 12] & {12{weight_pick[n]}});
     end
   end
 
-  // radix-4 Booth rows of the weight, the +1 of each negative row goes into
-  // the free low bits of the next row
+  // Radix-4 Booth rows of the weight. Each row carries its inverted sign
+  // bit instead of a sign extension, and the last row holds the constant
+  // that makes up for it. The +1 of each negative row goes into the free low
+  // bits of the next row.
   always_comb begin
     logic [2:0]         digit;
     logic               negative;
     logic signed [16:0] magnitude;
-    logic signed [16:0] term;
+    logic [16:0]        term;
     logic [27:0]        row;
     logic [5:0]         negatives;
 
@@ -72,14 +74,14 @@ module lfr_mac_lane #(
         magnitude = '0;
       end
       term = negative ? ~magnitude : magnitude;
-      row = 28'(term) << (2 * k);
+      row = 28'({~term[16], term[15:0]}) << (2 * k);
       negatives[k] = negative;
       if (k > 0) begin
         row[2*k-2] = negatives[k-1];
       end
       rows[k*28 +: 28] = row;
     end
-    rows[6*28 +: 28] = 28'(negatives[5]) << 10;
+    rows[6*28 +: 28] = 28'haab0000 | (28'(negatives[5]) << 10);
   end
 
   lfr_upsample_compress #(
@@ -96,8 +98,10 @@ module lfr_mac_lane #(
     carry_q <= partial_carry;
   end
 
+  // this stage has time to spare, so the adder may be mapped for area
   lfr_upsample_adder #(
-    .WIDTH (28)
+    .WIDTH       (28),
+    .HOLD_LEVELS (1'b0)
   ) u_adder (
     .a   (sum_q),
     .b   (carry_q),

@@ -11,30 +11,105 @@ module lfr_smooth_blend (
   output logic [15:0] out
 );
 
-  logic signed [24:0] low_q;
-  logic signed [22:0] high_q;
+  logic        [30:0] sum_q;
+  logic        [30:0] carry_q;
   logic        [15:0] centre_q;
-  logic               negative_q;
   logic               product_gclk;
   logic               out_gclk;
 
-  logic signed [30:0] sum;
+  logic               product_negative;
+  logic        [8:0][30:0] rows;
+  logic        [1:0][30:0] reduced;
+  logic signed [30:0] total;
   logic signed [18:0] scaled;
 
-  // blend product split on the factor, which is at most 4096
+  // radix-4 booth rows of minus a times b for an unsigned a below 2^13. Every digit is negated,
+  // so a row is negative when its digit is positive. The +1 of each negative row goes into a free
+  // low bit of the next row and the last one into row 8.
+  function automatic logic [8:0][30:0] booth_rows(input logic [12:0] a, input logic signed [16:0] b);
+    logic [14:0]        digits;
+    logic [2:0]         digit;
+    logic               negative;
+    logic               previous;
+    logic signed [17:0] magnitude;
+    logic signed [17:0] term;
+    logic [30:0]        row;
+    logic [8:0][30:0]   result;
+
+    digits = {2'b00, a};
+    result = '0;
+    negative = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      previous = negative;
+      digit = {digits[2*k+1], digits[2*k], k == 0 ? 1'b0 : digits[2*k-1]};
+      negative = ~digit[2] & (digit[1] | digit[0]);
+      if (digit[1] ^ digit[0]) begin
+        magnitude = 18'(b);
+      end else if ((digit == 3'b011) || (digit == 3'b100)) begin
+        magnitude = 18'(b) <<< 1;
+      end else begin
+        magnitude = '0;
+      end
+      term = negative ? ~magnitude : magnitude;
+      row = 31'(term) << (2 * k);
+      if (k > 0) begin
+        row[2*k-2] = previous;
+      end
+      result[k] = row;
+    end
+    result[8][12] = negative;
+    return result;
+  endfunction
+
+  // carry-save reduction, three rows into two per level
+  function automatic logic [1:0][30:0] compress(input logic [8:0][30:0] in_rows);
+    logic [8:0][30:0] current;
+    logic [30:0]      first;
+    logic [30:0]      second;
+    logic [30:0]      third;
+    int               count;
+    int               next;
+
+    current = in_rows;
+    for (count = 9; count > 2; count = next) begin
+      next = 0;
+      for (int k = 0; k + 2 < count; k += 3) begin
+        first = current[k];
+        second = current[k+1];
+        third = current[k+2];
+        current[next] = first ^ second ^ third;
+        current[next+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next += 2;
+      end
+      for (int k = count - count % 3; k < count; k++) begin
+        current[next] = current[k];
+        next += 1;
+      end
+    end
+    return current[1:0];
+  endfunction
+
+  // p - rnd(k d, 12) in carry-save form. The centre joins before the shift, which is exact
+  // because it is a multiple of 2^12, and the rounding of the subtracted product turns into
+  // 2047 + negative.
+  assign product_negative = difference[16] & (|factor);
+
+  always_comb begin
+    rows = booth_rows(factor, $signed(difference));
+    rows[7] = (31'($signed(centre)) << 12) | 31'({product_negative, {11{~product_negative}}});
+    reduced = compress(rows);
+  end
+
   lfr_clock_gate u_cg_product (.clk(clk), .en(product_en), .scan_en(scan_en), .gclk(product_gclk));
 
   always_ff @(posedge product_gclk) begin
-    low_q <= $signed(difference) * $signed({1'b0, factor[6:0]});
-    high_q <= $signed(difference) * $signed({1'b0, factor[12:7]});
+    sum_q <= reduced[0];
+    carry_q <= reduced[1];
     centre_q <= centre;
-    negative_q <= difference[16] & (|factor);
   end
 
-  // p - rnd(k d, 12) as one sum: the centre joins before the shift, which is exact because it
-  // is a multiple of 2^12, and the rounding of the subtracted product turns into 2047 + negative
-  assign sum = 31'($signed(centre_q)) * 31'sd4096 - 31'(high_q) * 31'sd128 - 31'(low_q) + 31'sd2047 + 31'(negative_q);
-  assign scaled = 19'(sum >>> 12);
+  assign total = sum_q + carry_q;
+  assign scaled = total[30:12];
 
   lfr_clock_gate u_cg_out (.clk(clk), .en(out_en), .scan_en(scan_en), .gclk(out_gclk));
 

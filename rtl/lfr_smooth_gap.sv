@@ -23,8 +23,8 @@ module lfr_smooth_gap (
   logic signed [15:0] floor_q;
   logic               up_q;
   logic        [15:0] magnitude_q;
-  logic        [23:0] gap_low_q;
-  logic        [23:0] gap_high_q;
+  logic        [31:0] gap_sum_q;
+  logic        [31:0] gap_carry_q;
 
   logic sum_gclk;
   logic product_gclk;
@@ -36,11 +36,78 @@ module lfr_smooth_gap (
   logic signed [33:0] total;
   logic signed [16:0] below;
   logic signed [16:0] above;
-  logic        [24:0] gap;
+  logic        [8:0][31:0] rows;
+  logic        [1:0][31:0] reduced;
+  logic        [31:0] product;
+  logic        [23:0] gap;
 
   // column i and row j of the window, centre at (1, 1)
   function automatic logic signed [17:0] at(input logic [143:0] w, input int i, input int j);
     return 18'($signed(w[16*(3*i+j) +: 16]));
+  endfunction
+
+  // radix-4 booth rows of the unsigned a times b, the +1 of each negative row goes into a free
+  // low bit of the next row, and the top digit is never negative
+  function automatic logic [8:0][31:0] booth_rows(input logic [15:0] a, input logic signed [16:0] b);
+    logic [17:0]        digits;
+    logic [2:0]         digit;
+    logic               negative;
+    logic               previous;
+    logic signed [17:0] magnitude;
+    logic signed [17:0] term;
+    logic [31:0]        row;
+    logic [8:0][31:0]   result;
+
+    digits = {2'b00, a};
+    result = '0;
+    negative = 1'b0;
+    for (int k = 0; k < 9; k++) begin
+      previous = negative;
+      digit = {digits[2*k+1], digits[2*k], k == 0 ? 1'b0 : digits[2*k-1]};
+      negative = digit[2] & ~(digit[1] & digit[0]);
+      if (digit[1] ^ digit[0]) begin
+        magnitude = 18'(b);
+      end else if ((digit == 3'b011) || (digit == 3'b100)) begin
+        magnitude = 18'(b) <<< 1;
+      end else begin
+        magnitude = '0;
+      end
+      term = negative ? ~magnitude : magnitude;
+      row = 32'(term) << (2 * k);
+      if (k > 0) begin
+        row[2*k-2] = previous;
+      end
+      result[k] = row;
+    end
+    return result;
+  endfunction
+
+  // carry-save reduction, three rows into two per level
+  function automatic logic [1:0][31:0] compress(input logic [8:0][31:0] in_rows);
+    logic [8:0][31:0] current;
+    logic [31:0]      first;
+    logic [31:0]      second;
+    logic [31:0]      third;
+    int               count;
+    int               next;
+
+    current = in_rows;
+    for (count = 9; count > 2; count = next) begin
+      next = 0;
+      for (int k = 0; k + 2 < count; k += 3) begin
+        first = current[k];
+        second = current[k+1];
+        third = current[k+2];
+        current[next] = first ^ second ^ third;
+        current[next+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        next += 2;
+      end
+      for (int k = count - count % 3; k < count; k++) begin
+        current[next] = current[k];
+        next += 1;
+      end
+    end
+    return current[1:0];
   endfunction
 
   // neighbour sums
@@ -85,23 +152,30 @@ module lfr_smooth_gap (
     magnitude_q <= below[16] ? above[15:0] : below[15:0];
   end
 
-  // gap product split on the bytes of the inverse factor
+  // gap product and its rounding constant in carry-save form, the 128 takes the free bit 7 of row 4
+  always_comb begin
+    rows = booth_rows(magnitude_q, {1'b0, inv});
+    rows[4][7] = 1'b1;
+    reduced = compress(rows);
+  end
+
   lfr_clock_gate u_cg_gap (.clk(clk), .en(gap_en), .scan_en(scan_en), .gclk(gap_gclk));
 
   always_ff @(posedge gap_gclk) begin
-    gap_low_q <= magnitude_q * inv[7:0];
-    gap_high_q <= magnitude_q * inv[15:8];
+    gap_sum_q <= reduced[0];
+    gap_carry_q <= reduced[1];
   end
 
   // blend factor of this channel, 4 (3072 - gap) clamped to 0 .. 4096
-  assign gap = 25'(gap_high_q) + 25'(gap_low_q[23:8]) + 25'(gap_low_q[7]);
+  assign product = gap_sum_q + gap_carry_q;
+  assign gap = product[31:8];
 
   lfr_clock_gate u_cg_factor (.clk(clk), .en(factor_en), .scan_en(scan_en), .gclk(factor_gclk));
 
   always_ff @(posedge factor_gclk) begin
-    if (gap >= 25'd3072) begin
+    if (gap >= 24'd3072) begin
       factor <= '0;
-    end else if (gap <= 25'd2048) begin
+    end else if (gap <= 24'd2048) begin
       factor <= 13'd4096;
     end else begin
       factor <= 13'(14'd12288 - {gap[11:0], 2'b00});

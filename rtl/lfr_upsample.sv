@@ -85,6 +85,10 @@ module lfr_upsample #(
   logic              entry_in_strip;
   logic [1:0]        entry_seam;
 
+  // Window row i takes stream row s-4+i through the vertical mirror. The
+  // result is the slot of that row among rows s-4 to s (slot 4 is row s).
+  // Below row 4 only rows -1 and -2 need the top mirror, and only the two
+  // flush rows need the bottom one, so small counts are enough.
   function automatic logic [14:0] mirror_rows(input logic [2:0] row, input logic [1:0] flushed, input logic single);
     logic [2:0] slot;
     logic [14:0] rows;
@@ -204,7 +208,7 @@ module lfr_upsample #(
   logic [7:0]  ram_addr;
   logic [3:0]  seam_write;
   logic [7:0]  queue_select;
-  logic [3:0]  write_pointer;
+  logic [2:0]  write_index;
   logic        gclk_assemble;
   logic [3:0]  gclk_seam;
   logic [63:0] ram_rdata [3];
@@ -217,7 +221,7 @@ module lfr_upsample #(
       ram_ce <= 1'b0;
       seam_write <= '0;
       queue_select <= '0;
-      write_pointer <= '0;
+      write_index <= '0;
     end else begin
       stage <= {stage[3:1], st_valid};
       ram_ce <= (st_valid && in_strip_next) || (stage[3] && entry_in_strip);
@@ -225,10 +229,10 @@ module lfr_upsample #(
         seam_write[k] <= stage[2] && !entry_in_strip && entry_seam == k;
       end
       for (int e = 0; e < 8; e++) begin
-        queue_select[e] <= stage[3] && write_pointer[2:0] == e;
+        queue_select[e] <= stage[3] && write_index == e;
       end
       if (stage[4]) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_index <= write_index + 3'd1;
       end
     end
   end
@@ -300,12 +304,13 @@ module lfr_upsample #(
   end
 
   // window feed state
-  logic [3:0]   read_pointer [3];
+  logic [7:0]   read_select [3];
+  logic [7:0]   available [3];
   logic         feed_ready [3];
   logic         feed_completing [3];
   logic         feed_lf [3];
   logic [3:0]   feed_flags [3];
-  logic [9:0]   feed_skipped [3];
+  logic         feed_skipping [3];
   logic         feed_load [3];
   logic [1:0]   feed_mode [3];
   logic [7:0]   feed_select [3];
@@ -341,7 +346,7 @@ module lfr_upsample #(
     .scan_en      (scan_en),
     .write_select (queue_select),
     .write_data   (entry_control),
-    .read_select  ({8'd1 << read_pointer[2][2:0], 8'd1 << read_pointer[1][2:0], 8'd1 << read_pointer[0][2:0]}),
+    .read_select  ({read_select[2], read_select[1], read_select[0]}),
     .read_data    (control_read)
   );
 
@@ -363,15 +368,16 @@ module lfr_upsample #(
     lfr_upsample_feed u_feed (
       .clk           (clk),
       .rst           (rst),
-      .write_pointer (write_pointer),
+      .push          (stage[4]),
       .head          (control_read[c*10 +: 10]),
       .take          (take[c]),
-      .read_pointer  (read_pointer[c]),
+      .read_select   (read_select[c]),
+      .available     (available[c]),
       .ready         (feed_ready[c]),
       .completing    (feed_completing[c]),
       .carries_lf    (feed_lf[c]),
       .out_flags     (feed_flags[c]),
-      .skipped       (feed_skipped[c]),
+      .skipping      (feed_skipping[c]),
       .load          (feed_load[c]),
       .load_mode     (feed_mode[c]),
       .load_select   (feed_select[c]),
@@ -402,6 +408,9 @@ module lfr_upsample #(
   logic                  busy [3];
   logic                  due_y;
   logic                  due_b;
+  logic [4:0]            window_use_q;
+  logic [4:0]            use_after_start;
+  logic [4:0]            use_after_run;
   logic                  can_start;
   logic                  room;
   logic                  caught_up;
@@ -409,8 +418,12 @@ module lfr_upsample #(
   logic [2:0]            lf_credits;
   logic [4:0]            committed;
   logic [4:0]            read_count;
+  logic [2:0]            skipped;
   logic [9:0]            behind_y;
   logic [9:0]            behind_b;
+  logic [9:0]            lead_b;
+  logic                  follow_y;
+  logic                  follow_b;
   logic [3:0]            flags_x;
   logic [3:0]            flags_b;
 
@@ -423,45 +436,86 @@ module lfr_upsample #(
     end
   end
 
-  // a window is busy from the load of its completing column to its last issue
-  assign busy[0] = next_run && next_count <= COUNT_BITS'(SPAN - 2);
-  assign busy[1] = next_run && next_count >= COUNT_BITS'(SPAN - 1) && next_count <= COUNT_BITS'(2 * SPAN - 2);
-  assign busy[2] = next_run && next_count >= COUNT_BITS'(2 * SPAN - 1) && next_count <= COUNT_BITS'(3 * SPAN - 2);
-  assign due_y = next_run && next_count == COUNT_BITS'(SPAN - 1);
-  assign due_b = next_run && next_count == COUNT_BITS'(2 * SPAN - 1);
+  // A window is busy from the load of its completing column to its last
+  // issue. Busy and due refer to the load in the next cycle and are
+  // registered a cycle ahead, so that the start decision only selects.
+  function automatic logic [4:0] window_use(input logic running, input logic [COUNT_BITS-1:0] position);
+    logic [4:0] use_flags;
+    use_flags[0] = running && position <= COUNT_BITS'(SPAN - 2);
+    use_flags[1] = running && position >= COUNT_BITS'(SPAN - 1) && position <= COUNT_BITS'(2 * SPAN - 2);
+    use_flags[2] = running && position >= COUNT_BITS'(2 * SPAN - 1) && position <= COUNT_BITS'(3 * SPAN - 2);
+    use_flags[3] = running && position == COUNT_BITS'(SPAN - 1);
+    use_flags[4] = running && position == COUNT_BITS'(2 * SPAN - 1);
+    return use_flags;
+  endfunction
+
+  assign use_after_start = window_use(1'b1, '0);
+  assign use_after_run = window_use(next_run && next_count != COUNT_BITS'(SLOT - 1), next_count + 1'b1);
+  assign busy[0] = window_use_q[0];
+  assign busy[1] = window_use_q[1];
+  assign busy[2] = window_use_q[2];
+  assign due_y = window_use_q[3];
+  assign due_b = window_use_q[4];
 
   assign can_start = !start_q && (!run || count >= COUNT_BITS'(SLOT - 2));
   assign room = 5'(committed - read_count) <= 5'(PV_DEPTH - 12);
   assign lf_open = lf_credits != 3'd0;
 
-  // Y and B must reach the same column before their own load cycles
-  assign behind_y = feed_skipped[0] - feed_skipped[1];
-  assign behind_b = feed_skipped[0] - feed_skipped[2];
-  assign caught_up = behind_y <= 10'(SPAN) && behind_b <= 10'(2 * SPAN);
+  // Y and B must reach the same column before their own load cycles. The
+  // counts are the non-completing entries that X has taken and Y or B not
+  // yet. They are updated from registered takes, one cycle late, to keep the
+  // counter steps off the decision path, and the limits are one lower for it.
+  assign caught_up = behind_y < 10'(SPAN) && behind_b < 10'(2 * SPAN);
+
+  // Y only takes entries that X has taken, and B only those that Y has
+  // taken, because a B pop frees the entry for the front end. The counts are
+  // one cycle late, so the takes of the last cycle are added back here.
+  function automatic logic follows(input logic [9:0] late_count, input logic ahead_took, input logic own_took);
+    if (ahead_took && !own_took) begin
+      return 1'b1;
+    end else if (own_took && !ahead_took) begin
+      return late_count > 10'd1;
+    end else begin
+      return late_count != 10'd0;
+    end
+  endfunction
+
+  assign follow_y = follows(behind_y, skipped[0], skipped[1]);
+  assign follow_b = follows(lead_b, skipped[1], skipped[2]);
 
   assign start = can_start && feed_ready[0] && feed_completing[0] && room && caught_up && (lf_open || !feed_lf[0]);
 
   assign take[0] = start || (!busy[0] && feed_ready[0] && !feed_completing[0] && (lf_open || !feed_lf[0]));
-  assign take[1] = due_y || (!busy[1] && feed_ready[1] && !feed_completing[1]);
-  assign take[2] = due_b || (!busy[2] && feed_ready[2] && !feed_completing[2]);
+  assign take[1] = due_y || (!busy[1] && follow_y && feed_ready[1] && !feed_completing[1]);
+  assign take[2] = due_b || (!busy[2] && follow_b && feed_ready[2] && !feed_completing[2]);
 
   // Kept apart from the issue copies, which are the same function.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       start_q <= 1'b0;
+      window_use_q <= '0;
       run <= 1'b0;
       count <= '0;
       committed <= '0;
+      skipped <= '0;
+      behind_y <= '0;
+      behind_b <= '0;
+      lead_b <= '0;
       lf_credits <= 3'd4;
       lfq_push <= 1'b0;
     end else begin
       start_q <= start;
+      window_use_q <= start ? use_after_start : use_after_run;
       run <= next_run;
       count <= next_count;
-      if (start) begin
+      if (start_q) begin
         committed <= committed + 5'd12;
       end
+      skipped <= {feed_skipping[2], feed_skipping[1], feed_skipping[0]};
+      behind_y <= behind_y + 10'(skipped[0]) - 10'(skipped[1]);
+      behind_b <= behind_b + 10'(skipped[0]) - 10'(skipped[2]);
+      lead_b <= lead_b + 10'(skipped[1]) - 10'(skipped[2]);
       lf_credits <= lf_credits - 3'(take[0] && feed_lf[0]) + 3'(lfq_credit);
       lfq_push <= take[0] && feed_lf[0];
     end
@@ -480,33 +534,35 @@ module lfr_upsample #(
   assign lfq_tile = lf_read[63:48];
   assign lfq_flags = lf_read[67:64];
 
-  // issue registers, one copy per group of five lanes
+  // Issue registers, one copy per group of five lanes. The one-hot operand
+  // picks are all zero while no phase is issued, which isolates the lanes.
 
-  logic [1:0]             next_chan;
-  logic [1:0]             next_phase;
-  logic [SAMPLE_OPTIONS-1:0] next_sample_pick;
-  logic [WEIGHT_OPTIONS-1:0] next_weight_pick;
-  logic                   next_first;
-  logic                   next_final;
-  logic [3:0]             next_flags;
-  logic [GROUPS-1:0]      issue;
-  logic [GROUPS-1:0]      issue_late;
+  logic [1:0]                            next_chan;
+  logic [1:0]                            next_phase;
+  logic [SAMPLE_OPTIONS-1:0]             next_sample_pick;
+  logic [WEIGHT_OPTIONS-1:0]             next_weight_pick;
+  logic                                  next_first;
+  logic                                  next_final;
+  logic [3:0]                            next_flags;
+  logic [GROUPS-1:0]                     issue;
+  logic [GROUPS-1:0]                     issue_late;
   logic [GROUPS-1:0][SAMPLE_OPTIONS-1:0] sample_pick;
   logic [GROUPS-1:0][WEIGHT_OPTIONS-1:0] weight_pick;
-  logic                   side_issue;
-  logic [1:0]             side_chan;
-  logic [1:0]             side_phase;
-  logic                   side_first;
-  logic                   side_final;
-  logic [3:0]             side_flags;
+  logic                                  side_issue;
+  logic [1:0]                            side_chan;
+  logic [3:0][2:0]                       side_pick;
+  logic [1:0]                            side_phase;
+  logic                                  side_first;
+  logic                                  side_final;
+  logic [3:0]                            side_flags;
 
   always_comb begin
     int pass;
     next_chan = 2'(next_count / SPAN);
     next_phase = 2'((next_count / PASSES) % 4);
     pass = int'(next_count) % PASSES;
-    next_sample_pick = SAMPLE_OPTIONS'(1) << (int'(next_chan) * PASSES + pass);
-    next_weight_pick = WEIGHT_OPTIONS'(1) << (int'(next_phase) * PASSES + pass);
+    next_sample_pick = SAMPLE_OPTIONS'(next_run) << (int'(next_chan) * PASSES + pass);
+    next_weight_pick = WEIGHT_OPTIONS'(next_run) << (int'(next_phase) * PASSES + pass);
     next_first = pass == 0;
     next_final = pass == PASSES - 1;
     next_flags[0] = next_chan == 2'd0 && next_phase == 2'd0 && flags_x[0];
@@ -540,6 +596,13 @@ module lfr_upsample #(
       side_issue <= 1'b0;
     end else begin
       side_issue <= next_run;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_side_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      side_pick[q] <= 3'd1 << next_chan;
     end
   end
 
@@ -643,19 +706,20 @@ module lfr_upsample #(
     .LANES  (ACTIVE),
     .PASSES (PASSES)
   ) u_tree (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .issue      (side_issue),
-    .chan       (side_chan),
-    .phase      (side_phase),
-    .pass_first (side_first),
-    .pass_final (side_final),
-    .flags      (side_flags),
-    .extremes   (extremes),
-    .products   (lane_products[ACTIVE*28-1:0]),
-    .allocate   (allocate),
-    .result     (result)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .issue        (side_issue),
+    .chan         (side_chan),
+    .extreme_pick (side_pick),
+    .phase        (side_phase),
+    .pass_first   (side_first),
+    .pass_final   (side_final),
+    .flags        (side_flags),
+    .extremes     (extremes),
+    .products     (lane_products[ACTIVE*28-1:0]),
+    .allocate     (allocate),
+    .result       (result)
   );
 
   lfr_upsample_preview #(
@@ -688,7 +752,7 @@ module lfr_upsample #(
         assert (feed_ready[2] && feed_completing[2]) else $error("B window has no completing column at its slot cycle");
       end
       if (stage[4]) begin
-        assert (4'(write_pointer - read_pointer[2]) < 4'd8) else $error("column queue overflow");
+        assert (!available[2][7]) else $error("column queue overflow");
       end
     end
   end
@@ -703,11 +767,11 @@ module lfr_upsample #(
   logic [4:0] check_read;
   logic [9:0] check_head;
   logic [7:0] check_age;
-  logic [7:0] check_lead;
+  logic [7:0] check_offset;
 
   assign check_head = check_queue[check_read];
   assign check_age = check_now - check_head[7:0];
-  assign check_lead = 8'(2 + SPAN * int'(check_head[9:8]));
+  assign check_offset = 8'(2 + SPAN * int'(check_head[9:8]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -728,7 +792,7 @@ module lfr_upsample #(
       end
       if (pv_out_valid && pv_out_ready) begin
         check_read <= check_read + 5'd1;
-        if (check_ready_run >= check_age + check_lead) begin
+        if (9'(check_ready_run) >= 9'(check_age) + 9'(check_offset)) begin
           assert (check_age <= 8'(LATENCY_LIMIT)) else $error("preview sample left %0d cycles after its window was complete", check_age);
         end
       end

@@ -1,5 +1,6 @@
 module lfr_upsample_adder #(
-  parameter int WIDTH = 28
+  parameter int WIDTH = 28,
+  parameter bit HOLD_LEVELS = 1'b1
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -8,34 +9,56 @@ module lfr_upsample_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [WIDTH-1:0] generate_bits [LEVELS+1];
-  logic [WIDTH-1:0] propagate_bits [LEVELS+1];
+  logic [WIDTH-1:0] carries;
 
-  assign generate_bits[0] = a & b;
-  assign propagate_bits[0] = a ^ b;
+  function automatic logic [WIDTH-1:0] merge_generate(input logic [WIDTH-1:0] g, input logic [WIDTH-1:0] p, input int span);
+    logic [WIDTH-1:0] merged;
+    merged = g;
+    for (int i = span; i < WIDTH; i++) begin
+      merged[i] = g[i] | (p[i] & g[i-span]);
+    end
+    return merged;
+  endfunction
 
-  // Kogge-Stone prefix levels. Each level is kept as a net so that logic
-  // mapping cannot fold the tree back into a ripple carry chain.
+  function automatic logic [WIDTH-1:0] merge_propagate(input logic [WIDTH-1:0] p, input int span);
+    logic [WIDTH-1:0] merged;
+    merged = p;
+    for (int i = span; i < WIDTH; i++) begin
+      merged[i] = p[i] & p[i-span];
+    end
+    return merged;
+  endfunction
+
+  // Kogge-Stone prefix levels. With HOLD_LEVELS each level is kept as a net,
+  // because logic mapping otherwise folds the tree back into a ripple chain.
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int SPAN = 1 << l;
+    logic [WIDTH-1:0] generate_in;
+    logic [WIDTH-1:0] propagate_in;
 
-    (* keep *) logic [WIDTH-1:0] level_generate;
-    (* keep *) logic [WIDTH-1:0] level_propagate;
+    if (HOLD_LEVELS) begin : g_held
+      (* keep *) logic [WIDTH-1:0] generate_out;
+      (* keep *) logic [WIDTH-1:0] propagate_out;
 
-    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-      if (i >= SPAN) begin : g_merge
-        assign level_generate[i] = generate_bits[l][i] | (propagate_bits[l][i] & generate_bits[l][i-SPAN]);
-        assign level_propagate[i] = propagate_bits[l][i] & propagate_bits[l][i-SPAN];
-      end else begin : g_pass
-        assign level_generate[i] = generate_bits[l][i];
-        assign level_propagate[i] = propagate_bits[l][i];
-      end
+      assign generate_out = merge_generate(generate_in, propagate_in, 1 << l);
+      assign propagate_out = merge_propagate(propagate_in, 1 << l);
+    end else begin : g_held
+      logic [WIDTH-1:0] generate_out;
+      logic [WIDTH-1:0] propagate_out;
+
+      assign generate_out = merge_generate(generate_in, propagate_in, 1 << l);
+      assign propagate_out = merge_propagate(propagate_in, 1 << l);
     end
 
-    assign generate_bits[l+1] = level_generate;
-    assign propagate_bits[l+1] = level_propagate;
+    if (l == 0) begin : g_first
+      assign generate_in = a & b;
+      assign propagate_in = a ^ b;
+    end else begin : g_next
+      assign generate_in = g_level[l-1].g_held.generate_out;
+      assign propagate_in = g_level[l-1].g_held.propagate_out;
+    end
   end
 
-  assign sum = propagate_bits[0] ^ {generate_bits[LEVELS][WIDTH-2:0], 1'b0};
+  assign carries = g_level[LEVELS-1].g_held.generate_out;
+  assign sum = a ^ b ^ {carries[WIDTH-2:0], 1'b0};
 
 endmodule

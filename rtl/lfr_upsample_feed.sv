@@ -1,15 +1,16 @@
 module lfr_upsample_feed (
   input  logic       clk,
   input  logic       rst,
-  input  logic [3:0] write_pointer,
+  input  logic       push,
   input  logic [9:0] head,
   input  logic       take,
-  output logic [3:0] read_pointer,
+  output logic [7:0] read_select,
+  output logic [7:0] available,
   output logic       ready,
   output logic       completing,
   output logic       carries_lf,
   output logic [3:0] out_flags,
-  output logic [9:0] skipped,
+  output logic       skipping,
   output logic       load,
   output logic [1:0] load_mode,
   output logic [7:0] load_select,
@@ -33,8 +34,7 @@ module lfr_upsample_feed (
 
   state_t     state;
   action_t    action;
-  logic [2:0] index;
-  logic [3:0] available;
+  logic [7:0] index;
   logic [2:0] entries;
   logic       row_completes;
   logic [1:0] copies;
@@ -63,33 +63,31 @@ module lfr_upsample_feed (
   assign head_strip_last = head[8];
   assign head_frame_last = head[9];
 
-  assign available = write_pointer - read_pointer;
-
   // next window entry of the row
   always_comb begin
     action = DO_POP;
-    index = read_pointer[2:0];
+    index = read_select;
     ready = 1'b0;
     case (state)
       ROW_START: begin
         if (head_peek) begin
           action = DO_PEEK;
           if (head_single) begin
-            ready = available != 4'd0;
+            ready = available[0];
           end else begin
-            index = read_pointer[2:0] + 3'd1;
-            ready = available >= 4'd2;
+            index = {read_select[6:0], read_select[7]};
+            ready = available[1];
           end
         end else begin
-          ready = available != 4'd0;
+          ready = available[0];
         end
       end
       PEEK_ZERO: begin
         action = DO_PEEK;
-        ready = available != 4'd0;
+        ready = available[0];
       end
       POP: begin
-        ready = available != 4'd0;
+        ready = available[0];
       end
       COPY_FOUR: begin
         action = DO_COPY_FOUR;
@@ -144,8 +142,7 @@ module lfr_upsample_feed (
     if (rst) begin
       state <= ROW_START;
       entries <= '0;
-      read_pointer <= '0;
-      skipped <= '0;
+      read_select <= 8'd1;
     end else if (take) begin
       case (state)
         ROW_START: begin
@@ -178,15 +175,23 @@ module lfr_upsample_feed (
         entries <= entries + 3'd1;
       end
       if (action == DO_POP) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
-      if (completing) begin
-        skipped <= '0;
-      end else begin
-        skipped <= skipped + 10'd1;
+        read_select <= {read_select[6:0], read_select[7]};
       end
     end
   end
+
+  // queue fill as a thermometer code, bit n set while more than n entries wait
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      available <= '0;
+    end else if (push && !(take && action == DO_POP)) begin
+      available <= {available[6:0], 1'b1};
+    end else if (!push && take && action == DO_POP) begin
+      available <= {1'b0, available[7:1]};
+    end
+  end
+
+  assign skipping = take && !completing;
 
   // row properties, taken from the first and last entries
   always_ff @(posedge clk) begin
@@ -218,7 +223,7 @@ module lfr_upsample_feed (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      load_select <= 8'd1 << index;
+      load_select <= index;
       if (action == DO_COPY_FOUR) begin
         load_mode <= 2'd1;
       end else if (action == DO_COPY_TWO) begin

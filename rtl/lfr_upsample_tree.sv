@@ -7,6 +7,7 @@ module lfr_upsample_tree #(
   input  logic                 scan_en,
   input  logic                 issue,
   input  logic [1:0]           chan,
+  input  logic [11:0]          extreme_pick,
   input  logic [1:0]           phase,
   input  logic                 pass_first,
   input  logic                 pass_final,
@@ -31,7 +32,7 @@ module lfr_upsample_tree #(
   } side_t;
 
   logic [4:1]                gclk_stage;
-  logic [4:1]                valid;
+  logic [3:1]                valid;
   side_t                     side_one;
   side_t                     side_two;
   side_t                     side_three;
@@ -47,8 +48,11 @@ module lfr_upsample_tree #(
   logic [32:0]               total_carry;
   logic [32:0]               total;
   logic [32:0]               total_q;
-  logic [34:0]               extended;
+  logic [2:0]                negative;
+  logic [34:0]               extended [3];
   logic [34:0]               bias;
+  logic [34:0]               low_bias;
+  logic [34:0]               high_bias;
   logic [34:0]               rounded;
   logic [3*35-1:0]           low_rows;
   logic [3*35-1:0]           high_rows;
@@ -84,20 +88,22 @@ module lfr_upsample_tree #(
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:1], issue};
+      valid <= {valid[2:1], issue};
     end
   end
 
-  // window minimum and maximum of the issued channel
+  // window minimum and maximum of the issued channel, each copy of the
+  // one-hot channel pick serves a quarter of the column extremes
   always_comb begin
-    minima = '0;
-    maxima = '0;
-    for (int c = 0; c < 3; c++) begin
-      if (chan == c) begin
-        minima = extremes[c*160 +: 80];
-        maxima = extremes[c*160 + 80 +: 80];
+    logic [159:0] picked;
+    picked = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int c = 0; c < 3; c++) begin
+        picked[q*40 +: 40] = picked[q*40 +: 40] | (extremes[c*160 + q*40 +: 40] & {40{extreme_pick[q*3+c]}});
       end
     end
+    minima = picked[79:0];
+    maxima = picked[159:80];
   end
 
   lfr_upsample_range u_minimum (
@@ -163,14 +169,13 @@ module lfr_upsample_tree #(
     end
   end
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_total_row
+    assign total_rows[g*33 +: 33] = 33'($signed(group_q[g]));
+  end
+
   // later passes add to the first
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      total_rows[g*33 +: 33] = 33'($signed(group_q[g]));
-    end
-    if (PASSES > 1) begin
-      total_rows[GROUPS*33 +: 33] = side_three.first ? 33'd0 : total_q;
-    end
+  if (PASSES > 1) begin : g_accumulate
+    assign total_rows[GROUPS*33 +: 33] = side_three.first ? 33'd0 : total_q;
   end
 
   lfr_upsample_compress #(
@@ -195,21 +200,36 @@ module lfr_upsample_tree #(
     total_q <= total;
   end
 
+  // one sign copy for each of the three sums below, to split the fanout
+  for (genvar k = 0; k < 3; k++) begin : g_sign
+    (* keep *)
+    always_ff @(posedge gclk_stage[4]) begin
+      negative[k] <= total[32];
+    end
+  end
+
   assign allocate = valid[3] && side_three.final_pass;
 
   // Round half away from zero and compare with the window range in parallel.
   // The rounded value is below the minimum when total + bias - minimum * 2^11
   // is negative, and above the maximum when total + bias - 2^11 - maximum *
   // 2^11 is not negative.
-  assign extended = 35'($signed(total_q));
-  assign bias = total_q[32] ? 35'd1023 : 35'd1024;
-  assign low_rows = {~(35'($signed(side_four.minimum)) << 11), bias, extended};
-  assign high_rows = {~(35'($signed(side_four.maximum)) << 11), bias - 35'd2048, extended};
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      extended[k] = {{2{negative[k]}}, total_q};
+    end
+  end
+
+  assign bias = {24'd0, ~negative[0], {10{negative[0]}}};
+  assign low_bias = {24'd0, ~negative[1], {10{negative[1]}}};
+  assign high_bias = {24'hffffff, ~negative[2], {10{negative[2]}}};
+  assign low_rows = {~(35'($signed(side_four.minimum)) << 11), low_bias, extended[1]};
+  assign high_rows = {~(35'($signed(side_four.maximum)) << 11), high_bias, extended[2]};
 
   lfr_upsample_adder #(
     .WIDTH (35)
   ) u_adder_round (
-    .a   (extended),
+    .a   (extended[0]),
     .b   (bias),
     .sum (rounded)
   );
@@ -248,6 +268,7 @@ module lfr_upsample_tree #(
     .sum (high_difference)
   );
 
+  // the window range lies inside 16 bits, so the clamp also saturates
   always_comb begin
     if (low_difference[34]) begin
       clamped = side_four.minimum;

@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# Runs the upsampler unit testbench in Verilator for LANES = 25, 15 and 30.
+# The clock gate cell has no simulation model in the kit, so a behavioural
+# stand-in is written to the build folder for these runs only.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/upsample
+out=${OUT:-$root/build/unit_upsample}
+mkdir -p "$out"
+cd "$root"
+
+cat > "$out/icg_standin.sv" <<'MODEL'
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic open_q;
+  always @(negedge CLK) open_q <= ENA | SE;
+  assign GCLK = CLK & open_q;
+endmodule
+MODEL
+
+rtl=${RTL:-rtl}
+sources=(
+  $rtl/lfr_clock_gate.sv
+  $rtl/lfr_sram_256x64.sv
+  ${MODELS:-$rtl/models/fakeram_256x64.sv}
+  $rtl/lfr_upsample_adder.sv
+  $rtl/lfr_upsample_compress.sv
+  $rtl/lfr_mac_lane.sv
+  $rtl/lfr_upsample_range.sv
+  $rtl/lfr_upsample_column.sv
+  $rtl/lfr_upsample_queue.sv
+  $rtl/lfr_upsample_feed.sv
+  $rtl/lfr_upsample_window.sv
+  $rtl/lfr_upsample_tree.sv
+  $rtl/lfr_upsample_preview.sv
+  $rtl/lfr_upsample.sv
+  $rtl/lfr_lf_out.sv
+  "$out/icg_standin.sv"
+  $here/upsample_bench.sv
+)
+
+build() {
+  local lanes=$1
+  verilator --cc --exe --build --assert -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+    -GLANES="$lanes" --top-module upsample_bench -Mdir "$out/lanes$lanes" -o upsample_tb \
+    "${sources[@]}" "$here/tb_upsample.cpp" > "$out/build_lanes$lanes.log" 2>&1
+}
+
+cases() {
+  python3 "$here/upsample_cases.py" --out "$out/$1" --seed "$2" --frames "$3"
+}
+
+status=0
+
+run() {
+  local name=$1 lanes=$2
+  shift 2
+  if "$out/lanes$lanes/upsample_tb" "$@" > "$out/$name.log" 2>&1 && tail -n 1 "$out/$name.log" | grep -q "UPSAMPLE UNIT PASS"; then
+    echo "$name: pass"
+  else
+    echo "$name: FAIL (see $out/$name.log)"
+    status=1
+  fi
+}
+
+build 25
+build 15
+build 30
+
+# image edge strips, small heights, random back-pressure on both outputs
+cases edge 11 "1x1:random,2x2:random,3x5:extreme,12x5:random,1x5:random,2x1:extreme,3x2:random,12x1:random,12x2:extreme,1x2:random,2x5,12x5"
+run edge 25 --case "$out/edge" --pv-ready 60 --lf-ready 70 --gap 6 --seed 3
+
+# strips with overlap columns: one right overlap column, both sides, short last strips
+cases inner 12 "515x5:random,257x2:extreme,258x5:random,259x1:random"
+run inner 25 --case "$out/inner" --pv-ready 75 --lf-ready 60 --gap 3 --seed 4
+
+# long stretches with either output stopped, so the LF credits run out and X waits
+run stall 25 --case "$out/inner" --pv-ready 80 --lf-ready 80 --gap 1 --seed 9 --stall 1500
+run stall_edge 25 --case "$out/edge" --pv-ready 80 --lf-ready 80 --gap 1 --seed 10 --stall 1500
+
+# both readies high and a source that keeps up: exact latency, no idle cycle in the inner strip
+cases sustained 13 "600x5:random"
+run sustained 25 --case "$out/sustained" --sustain
+
+cases lanes 14 "3x5:random,12x2:extreme,258x2:random"
+run lanes15 15 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 5 --stall 400
+run lanes30 30 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 6
+
+exit $status
