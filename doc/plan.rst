@@ -295,8 +295,11 @@ when no phase is issued (operand isolation). The pipeline after the window
 register has six stages: two of multiply, two of adder tree, one of round,
 clamp and saturate, and the preview queue's output register. The window's
 minimum and maximum come from the five column minima and maxima and travel
-with the phase. The preview queue holds 16 samples, and a slot starts only when
-the queue has room for every sample in flight.
+with the phase. The preview queue holds 19 samples, and a slot starts only when
+the queue has room for every sample in flight. When the next slot is
+decided, 7 samples of the running slot have not reached the output register
+yet, so 19 entries (7 plus 12) keep slots back to back, and 16 would stretch
+each slot to 15 cycles.
 
 LF output
 ---------

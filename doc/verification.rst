@@ -195,3 +195,48 @@ cycles for Y and 8 for B, over every window that an in-strip pixel completes.
 Windows completed by an overlap, mirrored or flush column have no marker at
 the ports and are covered by the latency assertion in ``lfr_upsample``. The
 run fails when any sample is above 10.
+
+
+Unit testbenches
+================
+
+Each large unit has a testbench of its own, which checks the unit against an
+independent computation of the specification and runs in ``make test-units``.
+
+======================  ==================================================================
+Testbench               Covers
+======================  ==================================================================
+tests/unit/control      register map and reset values, START pending and its pslverr
+                        rules, counters, the APB bridge across pclk phases, core and APB
+                        resets at every cycle of an access, SRAM wrapper write-twice
+tests/unit/front        every stream entry (data, tile, flags, flush rows) for widths 1
+                        to 3, 12, 257 to 259 and 513 to 515, heights 1, 2, 3, 9, two
+                        groups, random credit returns, and the lf_in and tf_in order rules
+tests/unit/upsample     preview and LF output from a stream for edge and inner strips,
+                        heights 1, 2 and 5, long output stalls, the sustained case with
+                        no idle preview cycle across rows, and LANES 15 and 30
+======================  ==================================================================
+
+
+Mutants
+=======
+
+``signoff run signoff/lfr.toml --only lock,design,bench,mutants`` drew its
+mutants over all modules and over control logic, and the bench caught enough of
+each draw to pass both bars (run on commit 9556710). Four mutants survived.
+Each is a known weakness of the bench and still needs a better test:
+
+======================================================  ==========================================
+Mutant                                                  Why the bench misses it
+======================================================  ==========================================
+lfr_tilemap, reset of ``capture_q`` lost                the capture register is reloaded before it
+                                                        is read after every reset in the runs
+lfr_sram_128x64, read strobe also set on writes         the model holds its read data on a write,
+                                                        so the extra capture reloads the same word
+lfr_regs, ``start_strobe`` also on a refused START      a refused START arrives only while START is
+                                                        pending, when a second request is idle
+lfr_sequencer, slot phase counter bit 1 inverted        slots start on phase 2 instead of phase 0,
+                                                        which moves every access by the same amount
+======================================================  ==========================================
+
+Coverage is not yet measured. It joins CI at RTL freeze.

@@ -50,5 +50,15 @@ placement parasitics. Stages not reached leave their columns empty.
      -
      - 14,938
      - 55.1%
+   * - place-4
+     - 9556710
+     - detailed placement
+     - +15.3
+     - 0
+     -
+     -
+     -
+     - 14,052
+     - 54.2%
 
 Records of the runs that decided something are in this folder, one file each.
