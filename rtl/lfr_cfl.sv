@@ -89,6 +89,15 @@ module lfr_cfl (
     return current[1:0];
   endfunction
 
+  // kogge-stone prefix merges
+  function automatic logic [31:0] merge_generate(input logic [31:0] g, input logic [31:0] p, input int span);
+    return g | (p & (g << span));
+  endfunction
+
+  function automatic logic [31:0] merge_propagate(input logic [31:0] p, input int span);
+    return p & ((p << span) | ~({32{1'b1}} << span));
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mul_valid_q <= 1'b0;
@@ -127,10 +136,28 @@ module lfr_cfl (
     end
   end
 
-  // add, round, saturate
+  // add, with every prefix level kept as a net because mapping otherwise folds the tree back
+  // into a ripple chain
+  for (genvar c = 0; c < 2; c++) begin : g_add
+    for (genvar l = 0; l <= 5; l++) begin : g_level
+      (* keep *) logic [31:0] carry_generate;
+      (* keep *) logic [31:0] carry_propagate;
+
+      if (l == 0) begin : g_first
+        assign carry_generate = mul_sum_q[c] & mul_carry_q[c];
+        assign carry_propagate = mul_sum_q[c] ^ mul_carry_q[c];
+      end else begin : g_merge
+        assign carry_generate = merge_generate(g_level[l-1].carry_generate, g_level[l-1].carry_propagate, 1 << (l - 1));
+        assign carry_propagate = merge_propagate(g_level[l-1].carry_propagate, 1 << (l - 1));
+      end
+    end
+
+    assign total[c] = mul_sum_q[c] ^ mul_carry_q[c] ^ {g_level[5].carry_generate[30:0], 1'b0};
+  end
+
+  // round, saturate
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      total[c] = mul_sum_q[c] + mul_carry_q[c];
       scaled[c] = total[c][31:14];
       if (scaled[c] > 18'sd32767) begin
         sample[c] = 16'h7fff;

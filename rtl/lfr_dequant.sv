@@ -139,7 +139,7 @@ module lfr_dequant (
   // add, with every prefix level kept as a net because mapping otherwise folds the tree back
   // into a ripple chain
   for (genvar c = 0; c < 3; c++) begin : g_add
-    for (genvar l = 0; l < 7; l++) begin : g_level
+    for (genvar l = 0; l <= 6; l++) begin : g_level
       (* keep *) logic [32:0] carry_generate;
       (* keep *) logic [32:0] carry_propagate;
 

@@ -89,6 +89,15 @@ module lfr_smooth_blend (
     return current[1:0];
   endfunction
 
+  // kogge-stone prefix merges
+  function automatic logic [30:0] merge_generate(input logic [30:0] g, input logic [30:0] p, input int span);
+    return g | (p & (g << span));
+  endfunction
+
+  function automatic logic [30:0] merge_propagate(input logic [30:0] p, input int span);
+    return p & ((p << span) | ~({31{1'b1}} << span));
+  endfunction
+
   // p - rnd(k d, 12) in carry-save form. The centre joins before the shift, which is exact
   // because it is a multiple of 2^12, and the rounding of the subtracted product turns into
   // 2047 + negative.
@@ -108,7 +117,23 @@ module lfr_smooth_blend (
     centre_q <= centre;
   end
 
-  assign total = sum_q + carry_q;
+  // add, with every prefix level kept as a net because mapping otherwise folds the tree back
+  // into a ripple chain
+  for (genvar l = 0; l <= 5; l++) begin : g_level
+    (* keep *) logic [30:0] carry_generate;
+    (* keep *) logic [30:0] carry_propagate;
+
+    if (l == 0) begin : g_first
+      assign carry_generate = sum_q & carry_q;
+      assign carry_propagate = sum_q ^ carry_q;
+    end else begin : g_merge
+      assign carry_generate = merge_generate(g_level[l-1].carry_generate, g_level[l-1].carry_propagate, 1 << (l - 1));
+      assign carry_propagate = merge_propagate(g_level[l-1].carry_propagate, 1 << (l - 1));
+    end
+  end
+
+  assign total = sum_q ^ carry_q ^ {g_level[5].carry_generate[29:0], 1'b0};
+
   assign scaled = total[30:12];
 
   lfr_clock_gate u_cg_out (.clk(clk), .en(out_en), .scan_en(scan_en), .gclk(out_gclk));
