@@ -223,8 +223,9 @@ Mutants
 
 ``signoff run signoff/lfr.toml --only lock,design,bench,mutants`` drew its
 mutants over all modules and over control logic, and the bench caught enough of
-each draw to pass both bars (run on commit 9556710). Four mutants survived.
-Each is a known weakness of the bench and still needs a better test:
+each draw to pass both bars (run on commit 19709e4 in ``make ci``). Three
+mutants survived. Each is a known weakness of the bench and still needs a
+better test:
 
 ======================================================  ==========================================
 Mutant                                                  Why the bench misses it
@@ -233,8 +234,6 @@ lfr_tilemap, reset of ``capture_q`` lost                the capture register is 
                                                         is read after every reset in the runs
 lfr_sram_128x64, read strobe also set on writes         the model holds its read data on a write,
                                                         so the extra capture reloads the same word
-lfr_regs, ``start_strobe`` also on a refused START      a refused START arrives only while START is
-                                                        pending, when a second request is idle
 lfr_sequencer, slot phase counter bit 1 inverted        slots start on phase 2 instead of phase 0,
                                                         which moves every access by the same amount
 ======================================================  ==========================================

@@ -60,5 +60,15 @@ placement parasitics. Stages not reached leave their columns empty.
      -
      - 14,052
      - 54.2%
+   * - place-5
+     - 19709e4
+     - detailed placement
+     - +38.2
+     - 0
+     -
+     -
+     -
+     - 14,164
+     - 54.3%
 
 Records of the runs that decided something are in this folder, one file each.
