@@ -202,9 +202,9 @@ module lfr_smooth (
     end
   end
 
-  lfr_sram_128x64 u_ram_x (.clk(clk), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata[0]), .rdata(ram_rdata[0]));
-  lfr_sram_128x64 u_ram_y (.clk(clk), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata[1]), .rdata(ram_rdata[1]));
-  lfr_sram_128x64 u_ram_b (.clk(clk), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata[2]), .rdata(ram_rdata[2]));
+  lfr_sram_128x64 u_ram_x (.clk(clk), .scan_en(scan_en), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata[0]), .rdata(ram_rdata[0]));
+  lfr_sram_128x64 u_ram_y (.clk(clk), .scan_en(scan_en), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata[1]), .rdata(ram_rdata[1]));
+  lfr_sram_128x64 u_ram_b (.clk(clk), .scan_en(scan_en), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata[2]), .rdata(ram_rdata[2]));
 
   lfr_clock_gate u_cg_even (.clk(clk), .en(even_we), .scan_en(scan_en), .gclk(even_gclk));
 

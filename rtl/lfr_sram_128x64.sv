@@ -1,5 +1,6 @@
 module lfr_sram_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -24,11 +25,10 @@ module lfr_sram_128x64 (
     read_q <= ce && !we;
   end
 
-  // the wrapper has no scan_en, so the test enable of this gate is tied low
   lfr_clock_gate u_capture_gate (
     .clk(clk),
     .en(read_q),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .gclk(capture_gclk)
   );
 

@@ -165,7 +165,7 @@ module lfr_tilemap (
     end
   end
 
-  lfr_sram_256x64 u_ram (.clk(clk), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata({high_q, low_q}), .rdata(ram_rdata));
+  lfr_sram_256x64 u_ram (.clk(clk), .scan_en(scan_en), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata({high_q, low_q}), .rdata(ram_rdata));
 
   // tile row cache
   for (genvar a = 0; a < 8; a++) begin : g_cache

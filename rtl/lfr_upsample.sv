@@ -263,7 +263,8 @@ module lfr_upsample #(
   end
 
   lfr_sram_256x64 u_ram_x (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
@@ -272,7 +273,8 @@ module lfr_upsample #(
   );
 
   lfr_sram_256x64 u_ram_y (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
@@ -281,7 +283,8 @@ module lfr_upsample #(
   );
 
   lfr_sram_256x64 u_ram_b (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
