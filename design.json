@@ -26,7 +26,8 @@
       "+test=frames",
       "+test=apb",
       "+test=resets",
-      "+test=tiles"
+      "+test=tiles",
+      "+test=rows"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,8 @@ entry count of every file must match meta.hex, and the counts must match the
 image size (one lf_in beat per raw column of every strip row, 512 tf_in beats
 for every LF group, 12 preview samples for every LF pixel). The arrays are
 sized for 16,384 lf_in beats, 8,192 tf_in beats, 16,384 LF pixels and 131,072
-preview samples per run.
+preview samples per run. The rows run empties them after each of its core
+resets, which drop every stream in flight.
 
 Checks in every run
 -------------------
@@ -176,6 +177,14 @@ Runs
        offered at once. Then case partial.
      - Data of both frames, so a map accepted before h9's last tile row was
        read shows as wrong tile factors.
+   * - rows
+     - Cases h1a (12 x 1) and h1b (1 x 1) in turn, 40 times. Each frame is cut
+       by a core reset 0 to 39 cycles after its last lf_in sample, which steps
+       the reset over the tile row load that follows, and the next two frames
+       are started after the reset.
+     - Data of every frame that follows a reset. Its map must stay closed
+       until its own tile row is in the cache, so a map reopened by state
+       left from the cut load shows as the next frame's tile factors.
 
 Figures
 -------
@@ -186,7 +195,8 @@ LF rows. ``lf_cycles_per_pixel`` is the number of cycles from the first lf_out
 transfer of the first counted row to the first lf_out transfer after the last
 counted row, divided by the number of LF pixels in the counted rows.
 ``preview_cycles_per_sample`` is measured the same way on pv_out. The run fails
-above 12 and 1.
+above 12 and 1. ``full_start_ns`` and ``full_end_ns`` give the times of the two
+lf_out transfers that bound the count, as the full-load window for power.
 
 LF pixel ``(r+2, c+2)`` leaves lf_out in the cycle in which the X window of
 ``(r, c)`` is complete. ``preview_latency_cycles`` is the largest difference
@@ -208,7 +218,9 @@ Testbench               Covers
 ======================  ==================================================================
 tests/unit/control      register map and reset values, START pending and its pslverr
                         rules, counters, the APB bridge across pclk phases, core and APB
-                        resets at every cycle of an access, SRAM wrapper write-twice
+                        resets at every cycle of an access, SRAM wrapper write-twice,
+                        and read data held across a write while the macro output is
+                        forced to another word
 tests/unit/front        every stream entry (data, tile, flags, flush rows) for widths 1
                         to 3, 12, 257 to 259 and 513 to 515, heights 1, 2, 3, 9, two
                         groups, random credit returns, and the lf_in and tf_in order rules
@@ -218,24 +230,47 @@ tests/unit/upsample     preview and LF output from a stream for edge and inner s
 ======================  ==================================================================
 
 
+Coverage
+========
+
+``signoff run signoff/lfr.toml --only coverage`` counts line and branch
+coverage of the RTL over every run of the testbench. The bar is 90% of both.
+The last run reached 100% of lines (1,438 of 1,438) and 100% of branches (371
+of 371). Without the rows run it reached 99.4% and 98.9%, because no case was
+one LF row high and the upsampler's one-row mirror was never used.
+
+One exclusion stands in signoff/coverage.toml. The blend output of
+``lfr_smooth_blend`` has saturation arms that no input reaches: with ``k`` at
+most 4096 the result lies between the sample and its saturated average, which
+are both 16-bit values. Three points are left out by it.
+
+
 Mutants
 =======
 
-``signoff run signoff/lfr.toml --only lock,design,bench,mutants`` drew its
-mutants over all modules and over control logic, and the bench caught enough of
-each draw to pass both bars (run on commit 19709e4 in ``make ci``). Three
-mutants survived. Each is a known weakness of the bench and still needs a
-better test:
+``signoff run signoff/lfr.toml --only mutants`` caught 28 of 30 mutants drawn
+over all modules (bar 26) and 19 of 20 in control logic (bar 14). The three
+survivors cannot be caught from the ports with the project's macro models:
 
 ======================================================  ==========================================
-Mutant                                                  Why the bench misses it
+Mutant                                                  Why no port test catches it
 ======================================================  ==========================================
-lfr_tilemap, reset of ``capture_q`` lost                the capture register is reloaded before it
-                                                        is read after every reset in the runs
-lfr_sram_128x64, read strobe also set on writes         the model holds its read data on a write,
-                                                        so the extra capture reloads the same word
-lfr_sequencer, slot phase counter bit 1 inverted        slots start on phase 2 instead of phase 0,
-                                                        which moves every access by the same amount
+lfr_tilemap, ``capture_q`` loses its reset              ``capture_q`` follows ``read_q``, which the
+                                                        reset clears in its first cycle, so the two
+                                                        differ only for a reset of one cycle. The
+                                                        interface document requires at least 16.
+lfr_sram_128x64, read strobe also set on writes         the macro model holds its output across a
+                                                        write, so the extra capture reloads the
+                                                        word already held. The control unit
+                                                        testbench forces the macro output after a
+                                                        write and catches this mutant in both
+                                                        wrappers.
+lfr_sequencer, bit 1 of the slot phase counter          the counter then reads 2, 1, 0, 3 from
+inverted                                                reset, so it reaches 3 on the same cycles
+                                                        and every slot starts as before. Every run
+                                                        gives the same output cycle by cycle.
 ======================================================  ==========================================
 
-Coverage is not yet measured. It joins CI at RTL freeze.
+The rows run catches a tile map whose ``capture_q`` holds its value through a
+reset, which is the form of the first fault that a reset of legal length can
+show.

@@ -57,6 +57,8 @@ CASES = (
     Case("frame_b", 20, 6, 1014, realistic((0x1800, 0x3000, 0x2400), cfl=(-0x0800, 0x3400), upw=SHARP_UPW)),
     Case("stress", 40, 7, 1015, realistic((0xFFFF, 0x0001, 0x8000), cfl=(0x7FFF, -0x8000), upw=STRESS_UPW),
          content="stress", coverage=STRESS_COVERAGE),
+    Case("h1a", 12, 1, 1016, realistic((96, 160, 128)), coverage=()),
+    Case("h1b", 1, 1, 1017, realistic((96, 160, 128)), coverage=()),
 )
 
 

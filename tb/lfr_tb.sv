@@ -17,6 +17,7 @@ module lfr_tb;
   localparam int STALL_LIMIT   = 20000;
   localparam int MAX_REPORTS   = 20;
   localparam int MAX_ERRORS    = 200;
+  localparam int ROW_STEPS     = 40;
 
   // rst_n reaches the port flops through the pin and distribution registers,
   // so outputs are judged only from this many reset edges on
@@ -280,6 +281,11 @@ module lfr_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
+  endfunction
+
+  // time of the rising edge that a cycle number stamps
+  function automatic real edge_ns(int stamp);
+    return real'(stamp) * period_ns + period_ns / 2.0;
   endfunction
 
   // geometry
@@ -817,6 +823,15 @@ module lfr_tb;
     end
   endtask
 
+  // only the registers that differ from the shadow set
+  task automatic program_changes(int f);
+    for (int i = 0; i < CFG_REGS; i++)
+      if (({16'h0, frame_cfg[f][i]} & cfg_mask(i)) != shadow_model[i]) begin
+        apb_write(cfg_addr(i), {16'h0, frame_cfg[f][i]});
+        shadow_model[i] = {16'h0, frame_cfg[f][i]} & cfg_mask(i);
+      end
+  endtask
+
   task automatic write_start(bit want_err = 1'b0);
     apb_write(ADDR_CTRL, 32'h1, want_err);
   endtask
@@ -926,6 +941,8 @@ module lfr_tb;
     end
 
     $display("FIGURE lf_cycles_per_pixel %0.2f", lf_rate);
+    $display("FIGURE full_start_ns %0.2f", edge_ns(lf_out_at[first]));
+    $display("FIGURE full_end_ns %0.2f", edge_ns(lf_out_at[stop]));
     $display("FIGURE preview_cycles_per_sample %0.2f", pv_rate);
     $display("FIGURE preview_latency_cycles %0.2f", real'(worst));
     if (lf_rate > 12.0) report($sformatf("lf_out took %0.2f cycles per pixel over the inner strip, limit 12", lf_rate));
@@ -1115,6 +1132,48 @@ module lfr_tb;
     run_frames(h, p);
     while (lf_out_next < frame_lf_first[p]) @(posedge clk);
     set_flow(CH_LF_OUT, FLOW_FULL);
+    finish_traffic();
+  endtask
+
+  // the store is emptied only after a core reset has abandoned its streams
+  function automatic void clear_cases();
+    lf_in_total = 0;
+    tf_total = 0;
+    lf_out_total = 0;
+    pv_total = 0;
+    lf_in_next = 0;
+    tf_next = 0;
+    lf_out_next = 0;
+    pv_next = 0;
+    frame_count = 0;
+    frame_base = 0;
+    in_frame = 0;
+  endfunction
+
+  // One-row frames, each cut by a core reset at a cycle stepped over the tile
+  // row load that follows its last sample. The frame after the reset is one
+  // row high too, so its map may reopen only once the cache holds its own
+  // tile row, and the next frame's map, offered at once, would otherwise
+  // show in its tile factors.
+  task automatic run_rows();
+    int f, g;
+    f = load_case("h1a");
+    program_changes(f);
+    write_start();
+    for (int step = 0; step < ROW_STEPS; step++) begin
+      while (lf_in_next < frame_lf_in_first[f] + frame_lf_in_count[f]) @(posedge clk);
+      repeat (step) @(posedge clk);
+      core_reset();
+      clear_cases();
+      g = load_case((step % 2 == 0) ? "h1b" : "h1a");
+      f = load_case((step % 2 == 0) ? "h1a" : "h1b");
+      program_changes(g);
+      write_start();
+      wait_start_taken();
+      write_start();
+      wait_lf_out(frame_lf_first[f]);
+    end
+    $display("%0d one-row frames checked, each after a core reset stepped over the previous frame's tile row load", ROW_STEPS);
     finish_traffic();
   endtask
 
@@ -1405,6 +1464,7 @@ module lfr_tb;
     else if (test_name == "apb") watchdog_ns = 50000.0;
     else if (test_name == "resets") watchdog_ns = 300000.0;
     else if (test_name == "tiles") watchdog_ns = 300000.0;
+    else if (test_name == "rows") watchdog_ns = 100000.0;
     else begin
       $display("ERROR unknown test %s", test_name);
       $display("BENCH FAIL");
@@ -1437,6 +1497,7 @@ module lfr_tb;
     else if (test_name == "apb") run_apb();
     else if (test_name == "resets") run_resets();
     else if (test_name == "tiles") run_tiles();
+    else if (test_name == "rows") run_rows();
     end_run();
   end
 

@@ -141,9 +141,11 @@ module lfr_ctl_tb;
   logic [7:0]  large_addr = '0;
   logic [63:0] large_wdata = '0;
   logic [63:0] large_rdata;
+  logic [63:0] macro_forced;
 
   lfr_sram_128x64 u_small (
     .clk(clk),
+    .scan_en(1'b0),
     .ce(small_ce),
     .we(small_we),
     .addr(small_addr),
@@ -153,6 +155,7 @@ module lfr_ctl_tb;
 
   lfr_sram_256x64 u_large (
     .clk(clk),
+    .scan_en(1'b0),
     .ce(large_ce),
     .we(large_we),
     .addr(large_addr),
@@ -835,6 +838,26 @@ module lfr_ctl_tb;
       check(small_rdata === ~first && large_rdata === ~first, "read data held over writes and idle cycles");
       @(negedge clk);
     end
+
+    // The kit's macros drive new output data after a write too, where the
+    // project's model holds it, so the macro output is forced here.
+    small_ce = 1'b1;
+    small_we = 1'b1;
+    large_ce = 1'b1;
+    large_we = 1'b1;
+    @(negedge clk);
+    small_ce = 1'b0;
+    large_ce = 1'b0;
+    macro_forced = second;
+    force u_small.u_macro.rd_out = macro_forced;
+    force u_large.u_macro.rd_out = macro_forced;
+    repeat (4) begin
+      @(negedge clk);
+      check(small_rdata === ~first, $sformatf("128x64 read data taken after a write: %h, expected %h", small_rdata, ~first));
+      check(large_rdata === ~first, $sformatf("256x64 read data taken after a write: %h, expected %h", large_rdata, ~first));
+    end
+    release u_small.u_macro.rd_out;
+    release u_large.u_macro.rd_out;
   endtask
 
   // four-state start: handshake flops must be known after both resets
