@@ -9,11 +9,16 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place early check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch cts groute route gds views signoff early check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
 place: $(B)/place.odb
+stitch: $(B)/stitch.odb
+cts: $(B)/cts.odb
+groute: $(B)/groute.odb
+route: $(B)/droute.odb
+gds: $(B)/final.gds
 
 # inputs of signoff's early check, and the floorplan check on them
 early: $(B)/place.odb $(B)/synth.v check
@@ -34,13 +39,21 @@ test-units:
 
 # function checks on the RTL: lock, design, bench and mutants
 signoff-bench:
-	signoff run signoff/lfr.toml --only lock,design,bench,mutants
+	signoff run signoff/lfr.toml --only lock,design,bench,mutants,coverage
 
 # constraints and taps on the placed database
 signoff-early: $(B)/place.odb
 	signoff run signoff/lfr.toml --early $(B)/place.odb
 
 ci: test-model test-units signoff-bench test-flow place check signoff-early
+
+# the whole level from a clean checkout: GDS, views, sign-off and the project's own checks
+signoff: views
+	DATABASE=$(B)/final.odb OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
+	signoff run signoff/lfr.toml --record > $(LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(LOGS)/signoff.log
+	tail -3 $(LOGS)/signoff.log
+	bash scripts/project_checks.sh $(B)
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
 
 clean:
 	rm -rf $(B) $(PICTURE)
@@ -130,3 +143,55 @@ $(B)/place.odb: $(STAMPS)/place.md5
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 	@mkdir -p $(dir $(PICTURE))
 	$(call run_stage,picture,klayout -zz -r flow/picture.py -rd def_path=$(B)/place.def -rd picture_path=$(PICTURE))
+
+# clock tree, scan chains by clock leaf, timing repair, routing and the final views
+$(STAMPS)/stitch.md5: $(B)/tree.odb flow/stitch.tcl flow/report.tcl constraints/func.sdc FORCE
+	$(call stamp,$(SCAN_CHAINS))
+
+$(STAMPS)/tree.md5: $(B)/place.odb flow/cts.tcl constraints/func.sdc FORCE
+	$(call stamp,$(CLOCK_TRUNK_CELL) $(CLOCK_ROOT_CELL) $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) \
+	    $(CLOCK_CLUSTER_DIAMETER))
+
+$(STAMPS)/cts.md5: $(B)/stitch.odb flow/cts_repair.tcl flow/report.tcl constraints/func.sdc FORCE
+	$(call stamp,$(SETUP_MARGIN) $(HOLD_MARGIN) $(FLOW_DONT_USE) $(CLOCK_PAD_CELL) $(CLOCK_PAD_WINDOW) $(CLOCK_PAD_PASSES))
+
+$(STAMPS)/groute.md5: $(B)/cts.odb flow/groute.tcl flow/report.tcl constraints/func.sdc FORCE
+	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(STAMPS)/droute.md5: $(B)/groute.odb flow/droute.tcl FORCE
+	$(call stamp,$(SIGNAL_ROUTE_LAYERS))
+
+$(STAMPS)/final.md5: $(B)/droute.odb flow/final.tcl flow/report.tcl FORCE
+	$(call stamp,$(FILL_CELLS))
+
+$(STAMPS)/gds.md5: $(B)/final.odb flow/gds.py FORCE
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(CELL_GDS))
+
+$(B)/stitch.odb: $(STAMPS)/stitch.md5
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(B)/tree.odb: $(STAMPS)/tree.md5
+	$(call run_stage,tree,$(OPENROAD) flow/cts.tcl)
+
+$(B)/cts.odb: $(STAMPS)/cts.md5
+	$(call run_stage,cts,$(OPENROAD) flow/cts_repair.tcl)
+
+$(B)/groute.odb: $(STAMPS)/groute.md5
+	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
+
+$(B)/droute.odb: $(STAMPS)/droute.md5
+	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
+
+$(B)/final.odb: $(STAMPS)/final.md5
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+$(B)/final.gds: $(STAMPS)/gds.md5
+	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd def_path=$(B)/final.def -rd gds_path=$@)
+
+# hand-off views: LEF, Liberty at SS and FF, netlist, parasitics and constraints
+views: $(B)/final.gds
+	@mkdir -p $(B)/views
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/views_slow.log 2>&1
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
+	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/views/
+	cp constraints/func.sdc constraints/shift.sdc $(B)/views/

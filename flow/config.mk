@@ -4,7 +4,7 @@ export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 export BUILD_DIR    ?= build/$(DESIGN)
 export REPORT_DIR    = $(BUILD_DIR)/reports
 export LIB_DIR       = $(BUILD_DIR)/lib
-export THREADS      ?= 4
+export THREADS      ?= 8
 
 # libraries
 export VT_MAIN      = LVT
@@ -68,3 +68,29 @@ export ZONE_DENSITY_MAX = 65
 # slvt is held back for timing repair after the clock tree
 export FLOW_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* *_ASAP7_75t_SL
 export PICTURE          = runs/$(DESIGN)_placed.png
+
+# scan
+export SCAN_CHAINS      = 16
+
+# clock tree
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_ROOT_CELL  = BUFx24_ASAP7_75t_L
+export CLOCK_BUFFERS    = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_CLUSTER_SIZE     = 24
+export CLOCK_CLUSTER_DIAMETER = 40
+export SETUP_MARGIN     = 10
+export HOLD_MARGIN      = 10
+
+# routing, with M1 left to the cells' pins and rails
+export SIGNAL_ROUTE_LAYERS = M2-M7
+export ROUTING_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1
+
+# fill
+export FILL_CELLS       = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                          DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+export CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                          $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export LAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CLOCK_PAD_CELL   = BUFx4f_ASAP7_75t_L
+export CLOCK_PAD_WINDOW = 60
+export CLOCK_PAD_PASSES = 0

@@ -121,14 +121,16 @@ set summary [list \
     zones [json_list $zones] \
     ports [json_list $ports]]
 
-if {$report_stage eq "place"} {
+if {$report_stage ne "floorplan"} {
     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    lappend summary wns_ps [format %.1f $wns] tns_ps [format %.1f $tns]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    lappend summary wns_ps [format %.1f $wns] tns_ps [format %.1f $tns] hold_ps [format %.1f $hold]
 
-    set out [open $reports/place.txt w]
-    puts $out [format "wns               %10.1f ps (slow corner, 5%% derates, pre-tree uncertainty)" $wns]
+    set out [open $reports/$report_stage.txt w]
+    puts $out [format "wns               %10.1f ps (worst corner, 5%% derates)" $wns]
     puts $out [format "tns               %10.1f ps" $tns]
+    puts $out [format "hold              %10.1f ps" $hold]
     puts $out [format "utilization       %10.1f %%" $utilization]
     puts $out [format "cells             %10d" $cell_count]
     puts $out [format "cell area         %10.1f um2" [expr {$cell_area / $dbu / $dbu}]]
@@ -139,7 +141,7 @@ if {$report_stage eq "place"} {
     puts $out ""
     close $out
     report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
-        -fields {slew cap fanout} -digits 1 >> $reports/place.txt
+        -fields {slew cap fanout} -digits 1 >> $reports/$report_stage.txt
 }
 
 set out [open $reports/$report_stage.json w]

@@ -1,4 +1,4 @@
-include = "signoff/lfr.limits.toml"
+include = ["signoff/lfr.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -30,3 +30,32 @@ reason = "scan flops are swapped in before placement and stitched after it"
 
 [power]
 workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_reg"]
+reason = "APB request level, synchronized into clk by u_bridge.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_reg"]
+reason = "acknowledge level, synchronized into pclk by u_bridge.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.acc_write_reg", "u_bridge.acc_addr*", "u_bridge.acc_wdata*"]
+reason = "held from the start of a request until the synchronized acknowledge falls, and read by the core only after req_sync rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.result_rdata*", "u_bridge.result_err_reg"]
+reason = "held while the acknowledge is high, and loaded into apb_prdata only once ack_sync has risen"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+         "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "no register field lies above bit 15, and address bits 1 and 0 are ignored (Interface, Registers)"

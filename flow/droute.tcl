@@ -1,0 +1,15 @@
+source flow/setup.tcl
+open_design $build/groute.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} { error "groute.odb holds no global routes" }
+
+lassign [split $::env(SIGNAL_ROUTE_LAYERS) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+check_antennas -report_file $reports/antenna_droute.rpt
+
+write_db $build/droute.odb

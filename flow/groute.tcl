@@ -1,0 +1,44 @@
+source flow/setup.tcl
+open_design $build/cts.odb
+read_constraints constraints/func.sdc
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# signal and clock layers, with room left on the lower layers for pin access
+set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose
+
+# repair with global-route parasitics, then route the changed nets again
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [lsearch -all -inline -not -exact $::env(FLOW_DONT_USE) *_ASAP7_75t_SL]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+check_placement -verbose
+global_connect
+check_supplies
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing to repair.
+check_antennas -report_file $reports/antenna_groute.rpt
+
+estimate_parasitics -global_routing
+set report_stage groute
+source flow/report.tcl
+
+write_db $build/groute.odb

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# usage: scripts/project_checks.sh BUILD_DIR
+set -uo pipefail
+cd "$(dirname "$0")/.."
+build=${1:-build/lfr}
+out=$build/checks
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+
+run() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    "$@" > "$out/$name.log" 2>&1
+    local status=$?
+    local verdict=PASS
+    [[ $status -eq 0 ]] || verdict=FAIL
+    printf '%-14s %s  %4d s  %s\n' "$name" "$verdict" $(( $(date +%s) - start )) "$out/$name.log" | tee -a "$summary"
+}
+
+run floorplan python3 scripts/check_floorplan.py --reports "$build/reports" --config flow/config.mk
+run scan_shift bash scripts/scan_shift.sh "$build/final.v" "$build/scan_chains.tsv" "$out/scan_shift"
+run four_state bash scripts/four_state.sh "$out/four_state"
+run measure bash scripts/measure.sh "$build/final.odb" "$build/final.spef"
+run power bash scripts/power_ratios.sh --odb "$build/final.odb" --netlist "$build/final.v" --spef "$build/final.spef" \
+    --out "$out/power" --work "$out/power_work"
+
+! grep -q ' FAIL ' "$summary"
