@@ -146,7 +146,7 @@ $(B)/place.odb: $(STAMPS)/place.md5
 
 # clock tree, scan chains by clock leaf, timing repair, routing and the final views
 $(STAMPS)/stitch.md5: $(B)/tree.odb flow/stitch.tcl flow/report.tcl constraints/func.sdc FORCE
-	$(call stamp,$(SCAN_CHAINS))
+	$(call stamp,$(SCAN_CHAINS) $(SCAN_ENABLE_FANOUT))
 
 $(STAMPS)/tree.md5: $(B)/place.odb flow/cts.tcl constraints/func.sdc FORCE
 	$(call stamp,$(CLOCK_TRUNK_CELL) $(CLOCK_ROOT_CELL) $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) \

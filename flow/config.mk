@@ -71,6 +71,7 @@ export PICTURE          = runs/$(DESIGN)_placed.png
 
 # scan
 export SCAN_CHAINS      = 16
+export SCAN_ENABLE_FANOUT = 32
 
 # clock tree
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L

@@ -227,8 +227,13 @@ foreach chain [lsort -integer [dict keys $plan]] {
     }
 }
 
-# the new wires may be long, so repair and legalize again
+# The new wires may be long, so repair and legalize again. scan_en is held by case
+# analysis in both modes, so repair_design would leave its 15,000 loads on one net. The
+# case analysis is lifted, and a fanout limit set, while that net gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $::env(SCAN_ENABLE_FANOUT) [current_design]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
 check_placement -verbose
