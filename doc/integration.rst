@@ -48,7 +48,9 @@ Power grid
 The block's supply pins are vertical M7 straps for VDD and VSS. The chip owns M8
 and M9. Its M8 supply straps run east to west across the block at a pitch of
 24 um for each net (VDD and VSS alternate every 12 um), and connect to the
-block's M7 straps where they cross. The block's IR-drop figure is computed with
+block's M7 straps where they cross. The block assumes the VDD straps at
+y = 6 + 24k um and the VSS straps at y = 18 + 24k um from the die's south edge,
+which gives 132 feed points on each net. The block's IR-drop figure is computed with
 feed points at those crossings. The chip's own drop on M8 and M9 comes on top,
 so the 2% limit is shared between the chip grid and the block.
 

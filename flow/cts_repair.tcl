@@ -99,7 +99,7 @@ for {set pass 0} {$pass < $::env(CLOCK_PAD_PASSES)} {incr pass} {
     foreach leaf $leaves {
         lassign $leaf net arrival
         if {$arrival >= $latest - $::env(CLOCK_PAD_WINDOW)} continue
-        insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -net [$net getName] -buffer_name clock_pad -net_name clock_pad
+        insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -net [$net getName] -buffer_name clock_pad -net_name clock_pad_net
         incr padded
     }
     puts "pad pass $pass: latest sink [format %.1f $latest] ps, [llength $leaves] leaves, $padded padded"

@@ -10,6 +10,7 @@ lassign [split $::env(SIGNAL_ROUTE_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-check_antennas -report_file $reports/antenna_droute.rpt
+# ASAP7's technology LEF has no antenna rules, so there is nothing to check or repair
+# here, and check_antennas takes most of an hour on this block for an empty report.
 
 write_db $build/droute.odb

@@ -34,9 +34,6 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# ASAP7's technology LEF has no antenna rules, so this finds nothing to repair.
-check_antennas -report_file $reports/antenna_groute.rpt
-
 estimate_parasitics -global_routing
 set report_stage groute
 source flow/report.tcl
