@@ -70,9 +70,22 @@ module lfr_lf_out (
   always_ff @(posedge gclk_out) begin
     if (load) begin
       if (!empty) begin
-        {lf_out_flags, lf_out_tile, lf_out_data} <= entry[read_pointer[1:0]];
+        {lf_out_tile, lf_out_data} <= entry[read_pointer[1:0]][63:0];
       end else if (lfq_push) begin
-        {lf_out_flags, lf_out_tile, lf_out_data} <= incoming;
+        {lf_out_tile, lf_out_data} <= incoming[63:0];
+      end
+    end
+  end
+
+  // The flags are control outputs, so they take the reset and stay off the gated bank.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lf_out_flags <= '0;
+    end else if (load) begin
+      if (!empty) begin
+        lf_out_flags <= entry[read_pointer[1:0]][67:64];
+      end else if (lfq_push) begin
+        lf_out_flags <= incoming[67:64];
       end
     end
   end

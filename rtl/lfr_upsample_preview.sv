@@ -106,7 +106,16 @@ module lfr_upsample_preview #(
 
   always_ff @(posedge gclk_out) begin
     if (load && nonempty) begin
-      {pv_out_flags, pv_out_phase, pv_out_chan, pv_out_data} <= head;
+      pv_out_data <= head[15:0];
+    end
+  end
+
+  // The tags are control outputs, so they take the reset and stay off the gated bank.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {pv_out_flags, pv_out_phase, pv_out_chan} <= '0;
+    end else if (load && nonempty) begin
+      {pv_out_flags, pv_out_phase, pv_out_chan} <= head[23:16];
     end
   end
 
