@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch cts groute route gds views signoff early check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch cts groute route gds views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -45,7 +45,15 @@ signoff-bench:
 signoff-early: $(B)/place.odb
 	signoff run signoff/lfr.toml --early $(B)/place.odb
 
-ci: test-model test-units signoff-bench test-flow place check signoff-early
+# the project's own checks on the RTL and on their small inputs, each with its bad input
+test-checks:
+	bash scripts/four_state.sh $(B)/checks/four_state
+	bash tests/four_state/run_bad.sh $(B)/checks/four_state_bad
+	OUT=$(B)/checks/measure bash tests/measure/run.sh
+	bash tests/scan_shift/run_bad.sh $(B)/checks/scan_shift_bad
+	bash tests/power/run.sh
+
+ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
 
 # the whole level from a clean checkout: GDS, views, sign-off and the project's own checks
 signoff: views

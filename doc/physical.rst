@@ -4,7 +4,8 @@ rakaia-lfr physical design
 
 ``lfr`` is laid out as one flat ASAP7 block with seven SRAM macros, closed at
 1.0 GHz at the slow corner. The flow in ``flow/`` takes the RTL through
-synthesis, floorplan, power grid, scan flop swap and placement. It is a
+synthesis, floorplan, power grid, scan, placement, clock tree, routing and the
+final views. It is a
 sequence of Yosys and OpenROAD scripts that ``make`` runs from the project's
 root, with all settings in ``flow/config.mk``. The ASAP7 kit is read where it
 lies, and its Liberty files are unpacked into ``build/lfr/lib`` at run time.
@@ -26,10 +27,28 @@ pins       ``flow/pins.tcl``       pins.odb        port placement
 pdn        ``flow/pdn.tcl``        pdn.odb         taps, supply nets, grid
 scan       ``flow/scan_swap.tcl``  scan.odb        scan flops, floorplan report
 place      ``flow/place.tcl``      place.odb       placement, repair, reports, picture
+tree       ``flow/cts.tcl``        tree.odb        clock tree, trunk rule, SRAM clock pins set
+                                                   aside
+stitch     ``flow/stitch.tcl``     stitch.odb      scan chains by clock leaf, scan_en tree
+cts        ``flow/cts_repair.tcl`` cts.odb         SRAM clock pins on the register tree,
+                                                   setup and hold repair
+groute     ``flow/groute.tcl``     groute.odb      global routing, repair on its parasitics
+droute     ``flow/droute.tcl``     droute.odb      detailed routing
+final      ``flow/final.tcl``      final.odb       fill, netlist, DEF, extraction, SPEF
+gds        ``flow/gds.py``         final.gds       GDS with the platform's layer map
 =========  ======================  ==============  ===========================================
 
-``make synth``, ``make floorplan`` (through the scan stage) and ``make place``
-build up to a stage. A stage is redone only when the content of its inputs
+``make views`` writes the hand-off views to ``build/lfr/views``: the GDS, the
+abstract LEF, Liberty timing models at the slow and fast corners (each written
+in a session of its own, so that one corner's delays never leak into the
+other's model), the netlist, the SPEF and both SDC files. ``make signoff``
+builds everything from a clean checkout, writes the feed points, runs
+``signoff run signoff/lfr.toml --record`` and then the project's own checks
+(``scripts/project_checks.sh``).
+
+``make synth``, ``make floorplan`` (through the scan stage), ``make place``,
+``make cts``, ``make groute``, ``make route`` and ``make gds`` build up to a
+stage. A stage is redone only when the content of its inputs
 changes. Its stamp in ``build/lfr/stamps`` holds the md5 of its scripts, of the
 database or netlist it starts from, and the values of its settings, and the
 stamp is rewritten only when that content differs. A stage whose output is
@@ -207,8 +226,9 @@ Within its span the placer orders pins by wire length to the cells.
 Routing layers
 --------------
 
-Signal nets route on M1 to M7 and clock nets on M4 to M7. Nothing is routed or
-drawn above M7, which belongs to the chip.
+Signal nets may use M1 to M7 and clock nets M4 to M7. The router is given M2
+to M7 for signals, because M1 carries the cells' pins and rails. Nothing is
+routed or drawn above M7, which belongs to the chip.
 
 
 Power grid
@@ -273,6 +293,38 @@ chains are stitched, SI takes the flop's own QN. Because the scan flop has only
 QN, every chain inverts at each stage, as the interface document states for
 scan_out. The stage stops if any flop other than a clock gate is left without
 its scan twin.
+
+Scan chains
+-----------
+
+The chains are stitched after the clock tree, so that each chain can follow
+the clock leaves. Flops that share a leaf net are stitched one after another,
+and the hold check from one flop to the next then sees almost no skew. With
+chains ordered by location alone, 9,893 endpoints missed hold after the tree
+(worst -123 ps, mostly at SI pins). Ordered by leaf, 2,585 did.
+
+=========  ========  ======  ===============================================
+Chains     Clock     Flops   Order
+=========  ========  ======  ===============================================
+0 to 14    clk       994     leaf groups sorted west to east and cut into
+                             slabs of equal length
+15         pclk      70      the bridge and register flops of pclk
+=========  ========  ======  ===============================================
+
+Within its slab, a chain starts at the south end, runs north along the west
+half and returns south along the east half, so that both of its ends lie near
+the scan ports. The two stages of each synchronizer stay together, first stage
+ahead of the second, so no chain ends on a first stage and a first stage feeds
+only the stage after it. The RTL ties scan_out low. Stitching moves each
+scan_out port buffer onto the last flop of its chain and removes the tie cell,
+and scan_in ports get buffers. ``build/lfr/scan_chains.tsv`` lists every
+chain, position, instance and clock, and ``scripts/scan_shift.sh`` shifts a
+pattern through the netlist against it.
+
+scan_en is held by case analysis in both modes, so ``repair_design`` leaves a
+net under it alone. The stitch stage lifts the case analysis and sets a fanout
+limit of 32 while it repairs, which gives scan_en a buffer tree in place of one
+net with 15,206 pins.
 
 
 Placement

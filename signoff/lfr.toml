@@ -1,5 +1,6 @@
 include = ["signoff/lfr.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/lfr/synth.v"
