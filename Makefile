@@ -46,10 +46,10 @@ signoff-early: $(B)/place.odb
 	signoff run signoff/lfr.toml --early $(B)/place.odb
 
 # the project's own checks on the RTL and on their small inputs, each with its bad input
-test-checks:
+test-checks: $(B)/lib/done
 	bash scripts/four_state.sh $(B)/checks/four_state
 	bash tests/four_state/run_bad.sh $(B)/checks/four_state_bad
-	OUT=$(B)/checks/measure bash tests/measure/run.sh
+	LIB_DIR=$(LIB_DIR)/slow OUT=$(B)/checks/measure bash tests/measure/run.sh
 	bash tests/scan_shift/run_bad.sh $(B)/checks/scan_shift_bad
 	bash tests/power/run.sh
 

@@ -283,6 +283,45 @@ estimated on M5. Until it is built, the setup uncertainty carries the 80 ps
 skew budget (110 ps on clk, 230 ps on pclk). pclk enters on the north edge
 over the register zone and has only the bridge and registers to clock.
 
+Clock tree as built
+-------------------
+
+The first tree departs from this plan in two ways. The trunk is the tree
+builder's own: it starts at the clk port and drives the root of an H-tree near
+the core centre through two repeaters. The nets from the port to the first
+branch get a rule of double width and spacing on M5 to M7, but the router
+chooses their layers, so the trunk is not held to M6 and M7. A trunk of
+buffers placed by the flow was tried first, and the tree builder skipped its
+root net, because that net was already driven by a buffer (CTS-0105).
+
+``clock_tree_synthesis`` gets the clk and pclk port nets and the output net of
+each of the 225 clock gates in ``-clk_nets``, so every gated net gets a tree of
+its own. The SRAM clock pins are taken off the clock net before the tree is
+built, since the builder would give them a macro tree clocked far ahead of the
+registers that capture their data. After the tree each joins the nearest leaf
+net of the ungated register tree. The early branches are not padded. A pass
+that padded every leaf more than 60 ps ahead of the latest sink added about 900
+buffers and left the skew where it was (169.5 ps with it, 170.7 ps without),
+because the latest sinks sit behind deep gated branches rather than on early
+ones.
+
+Measured by ``scripts/clock_tree.tcl`` at SS on the placed tree of run
+route-1, over 14,910 registers and 7 SRAM clock pins:
+
+===========================  ==========  ==========
+Figure                       Measured    Limit
+===========================  ==========  ==========
+Insertion delay, latest      530.1 ps    350 ps
+Insertion delay, earliest    359.5 ps
+Skew                         170.7 ps    80 ps
+===========================  ==========  ==========
+
+The latest sinks are the upsampler's seam registers, behind one clock gate that
+drives hundreds of flops through a three-level subtree. A latest path spends
+about 150 ps reaching the H-tree root, 140 ps in three levels to the gate,
+57 ps in the ICGx1 itself and 130 ps in the gated subtree. Both limits are
+missed, and the tree is the first item of the next pass.
+
 
 Scan flops
 ==========
