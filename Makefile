@@ -167,7 +167,7 @@ $(STAMPS)/groute.md5: $(B)/cts.odb flow/groute.tcl flow/report.tcl constraints/f
 	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(STAMPS)/droute.md5: $(B)/groute.odb flow/droute.tcl FORCE
-	$(call stamp,$(SIGNAL_ROUTE_LAYERS))
+	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS))
 
 $(STAMPS)/final.md5: $(B)/droute.odb flow/final.tcl flow/report.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
