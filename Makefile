@@ -195,6 +195,8 @@ $(B)/final.odb: $(STAMPS)/final.md5
 
 $(B)/final.gds: $(STAMPS)/gds.md5
 	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd def_path=$(B)/final.def -rd gds_path=$@)
+	$(call run_stage,picture,klayout -zz -r flow/picture.py -rd def_path=$(B)/final.def -rd style=routed \
+	    -rd picture_path=$(ROUTED_PICTURE))
 
 # hand-off views: LEF, Liberty at SS and FF, netlist, parasitics and constraints
 views: $(B)/final.gds

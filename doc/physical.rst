@@ -17,26 +17,27 @@ Flow
 Each stage starts from the database of the stage before it and saves its own
 in ``build/lfr``:
 
-=========  ======================  ==============  ===========================================
-Stage      Script                  Saves           Work
-=========  ======================  ==============  ===========================================
-synth      ``flow/synth.tcl``      ``synth.v``     elaboration, mapping, cell count by unit
-floorplan  ``flow/floorplan.tcl``  floorplan.odb   core size, rows, tracks, routing layers
-macros     ``flow/macros.tcl``     macros.odb      SRAM placement and keep-outs
-pins       ``flow/pins.tcl``       pins.odb        port placement
-pdn        ``flow/pdn.tcl``        pdn.odb         taps, supply nets, grid
-scan       ``flow/scan_swap.tcl``  scan.odb        scan flops, floorplan report
-place      ``flow/place.tcl``      place.odb       placement, repair, reports, picture
-tree       ``flow/cts.tcl``        tree.odb        clock tree, trunk rule, SRAM clock pins set
-                                                   aside
-stitch     ``flow/stitch.tcl``     stitch.odb      scan chains by clock leaf, scan_en tree
-cts        ``flow/cts_repair.tcl`` cts.odb         SRAM clock pins on the register tree,
-                                                   setup and hold repair
-groute     ``flow/groute.tcl``     groute.odb      global routing, repair on its parasitics
-droute     ``flow/droute.tcl``     droute.odb      detailed routing
-final      ``flow/final.tcl``      final.odb       fill, netlist, DEF, extraction, SPEF
-gds        ``flow/gds.py``         final.gds       GDS with the platform's layer map
-=========  ======================  ==============  ===========================================
+=========  ========================  ==============  ===========================================
+Stage      Script                    Saves           Work
+=========  ========================  ==============  ===========================================
+synth      ``flow/synth.tcl``        ``synth.v``     elaboration, mapping, cell count by unit
+floorplan  ``flow/floorplan.tcl``    floorplan.odb   core size, rows, tracks, routing layers
+macros     ``flow/macros.tcl``       macros.odb      SRAM placement and keep-outs
+pins       ``flow/pins.tcl``         pins.odb        port placement
+pdn        ``flow/pdn.tcl``          pdn.odb         taps, supply nets, grid
+scan       ``flow/scan_swap.tcl``    scan.odb        scan flops, floorplan report
+place      ``flow/place.tcl``        place.odb       placement, repair, reports, picture
+tree       ``flow/cts.tcl``          tree.odb        clock tree, trunk rule, SRAM clock pins set
+                                                     aside
+stitch     ``flow/stitch.tcl``       stitch.odb      scan chains by clock leaf, scan_en tree
+cts        ``flow/cts_repair.tcl``   cts.odb         SRAM clock pins on the register tree,
+                                                     setup and hold repair
+groute     ``flow/groute.tcl``       groute.odb      global routing, repair on its parasitics
+droute     ``flow/droute.tcl``       droute.odb      detailed routing
+final      ``flow/final.tcl``        final.odb       fill, netlist, DEF, extraction, SPEF
+gds        ``flow/gds.py``           final.gds       GDS with the platform's layer map, routed
+                                                     picture
+=========  ========================  ==============  ===========================================
 
 ``make views`` writes the hand-off views to ``build/lfr/views``: the GDS, the
 abstract LEF, Liberty timing models at the slow and fast corners (each written

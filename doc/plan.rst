@@ -1,6 +1,6 @@
-=====================================
+========================================
 rakaia-lfr design plan and specification
-=====================================
+========================================
 
 rakaia-lfr is the LF reconstruction stage of a JPEG XL decode pipeline. It
 takes the quantized LF coefficients (1/8 scale) of X, Y and B in raster order,
@@ -184,7 +184,8 @@ APB bridge     ``lfr_apb_bridge``       four-phase request and acknowledge betwe
 Wrappers       ``lfr_sram_128x64``,     SRAM macros with the project's behavioural model, ICG with
                ``lfr_sram_256x64``,     SE on scan_en, two-flop synchronizer, reset distribution
                ``lfr_clock_gate``,
-               ``lfr_sync``, ``lfr_reset_dist``
+               ``lfr_sync``,
+               ``lfr_reset_dist``
 =============  =======================  ==========================================================
 
 Passes and the stream

@@ -274,3 +274,47 @@ inverted                                                reset, so it reaches 3 o
 The rows run catches a tile map whose ``capture_q`` holds its value through a
 reset, which is the form of the first fault that a reset of legal length can
 show.
+
+
+Checks of the project's own
+===========================
+
+Sign-off does not trace scan chains, simulate from an unknown state or measure
+this block's clock tree, Vt mix, gating and power ratios. Short scripts do, and
+each exits non-zero on a miss or on anything it cannot read. ``make ci`` runs
+the four-state simulation on the RTL and every bad-input test (``make
+test-checks``), and ``make signoff`` runs all of them on the final database
+(``scripts/project_checks.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Bad input that must fail
+   * - ``scripts/four_state.sh``
+     - RTL in Icarus from unknown state, both resets at their minimum length, then 800 cycles in which every control output must be 0 or 1, and one APB write and read
+     - a copy of lfr_lf_out without the reset of write_pointer
+   * - ``scripts/scan_shift.sh``
+     - traces the 16 chains of a netlist against ``scan_chains.tsv`` and shifts a random pattern through each with scan_en high (Verilator, cells from the kit's typical Liberty)
+     - swapped SI connections, an SI tied low, a name clash
+   * - ``scripts/clock_tree.tcl``
+     - insertion delay and skew of clk at SS over every register and SRAM clock pin (350 ps, 80 ps)
+     - a database without a tree, a sink off the tree
+   * - ``scripts/vt_share.tcl``
+     - share of SLVT cells (at most 35%)
+     - a copy with 40% SLVT
+   * - ``scripts/gated_share.tcl``
+     - share of flops behind a clock gate (at least 90%)
+     - a netlist of ungated flops
+   * - ``scripts/power_ratios.sh``
+     - gate-level runs of the full, quarter and idle windows, SAIF, ``report_power`` at TT with the SPEF, and the two ratios (15%, 40%)
+     - idle with every gate open, windows swapped, a missing figure or report
+   * - ``scripts/check_floorplan.py``
+     - floorplan and scan plan rules on the placed design
+     - upsampler y turned to MY
+
+Icarus takes a known branch where an ``if`` or ``case`` condition is unknown,
+so the four-state check can miss an unknown that a pessimistic simulator would
+show. The scan shift simulation has no delays, so shift timing rests on the
+shift mode's STA. The power runs count no glitches.

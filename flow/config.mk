@@ -68,6 +68,7 @@ export ZONE_DENSITY_MAX = 65
 # slvt is held back for timing repair after the clock tree
 export FLOW_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* *_ASAP7_75t_SL
 export PICTURE          = runs/$(DESIGN)_placed.png
+export ROUTED_PICTURE   = runs/$(DESIGN)_routed.png
 
 # scan
 export SCAN_CHAINS      = 16

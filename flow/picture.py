@@ -22,7 +22,8 @@ index = view.load_layout(def_path, options, technology.name)
 view.set_config("background-color", "#ffffff")
 view.max_hier()
 
-# cell outlines, blockages, SRAMs, M7 straps and pins, leaving out the rails and vias that would hide the cells
+# placed: cell outlines, blockages, SRAMs, M7 straps and pins, leaving out the rails and
+# vias that would hide the cells; routed: the signal layers over the cell outlines
 styles = {
     "DIEAREA": (0x000000, 1),
     "OUTLINE": (0x3060c0, 1),
@@ -32,6 +33,17 @@ styles = {
     "M4.PIN": (0x000000, 0),
     "M5.PIN": (0x000000, 0),
 }
+if globals().get("style") == "routed":
+    styles = {
+        "DIEAREA": (0x000000, 1),
+        "OUTLINE": (0xb0b0b0, 1),
+        "M2": (0x4060d0, 1),
+        "M3": (0x40a040, 1),
+        "M4": (0xd08030, 1),
+        "M5": (0xa040a0, 1),
+        "M6": (0x40a0a0, 1),
+        "M7": (0xc0a020, 1),
+    }
 layout = view.cellview(index).layout()
 view.clear_layers()
 for layer in layout.layer_indexes():
