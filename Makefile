@@ -156,9 +156,12 @@ $(B)/place.odb: $(STAMPS)/place.md5
 $(STAMPS)/stitch.md5: $(B)/tree.odb flow/stitch.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(SCAN_CHAINS) $(SCAN_ENABLE_FANOUT))
 
-$(STAMPS)/tree.md5: $(B)/place.odb flow/cts.tcl constraints/func.sdc FORCE
-	$(call stamp,$(CLOCK_TRUNK_CELL) $(CLOCK_ROOT_CELL) $(CLOCK_BUFFERS) $(CLOCK_CLUSTER_SIZE) \
-	    $(CLOCK_CLUSTER_DIAMETER))
+$(STAMPS)/gates.md5: $(B)/place.odb flow/clone_gates.tcl constraints/func.sdc FORCE
+	$(call stamp,$(GATE_CLUSTER_SIZE) $(GATE_CLUSTER_LOAD) $(GATE_CLUSTER_SPAN))
+
+$(STAMPS)/tree.md5: $(B)/gates.odb flow/cts.tcl constraints/func.sdc FORCE
+	$(call stamp,$(CLOCK_PORT_CELL) $(CLOCK_ROOT_CELL) $(CLOCK_BUFFERS) $(CLOCK_LEAF_CELL) $(CLOCK_CLUSTER_SIZE) \
+	    $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_GATE_CLUSTER_SIZE) $(CLOCK_GATE_CLUSTER_DIAMETER) $(CLOCK_MAX_FANOUT))
 
 $(STAMPS)/cts.md5: $(B)/stitch.odb flow/cts_repair.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(SETUP_MARGIN) $(HOLD_MARGIN) $(FLOW_DONT_USE) $(CLOCK_PAD_CELL) $(CLOCK_PAD_WINDOW) $(CLOCK_PAD_PASSES))
@@ -177,6 +180,9 @@ $(STAMPS)/gds.md5: $(B)/final.odb flow/gds.py FORCE
 
 $(B)/stitch.odb: $(STAMPS)/stitch.md5
 	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(B)/gates.odb: $(STAMPS)/gates.md5
+	$(call run_stage,gates,$(OPENROAD) flow/clone_gates.tcl)
 
 $(B)/tree.odb: $(STAMPS)/tree.md5
 	$(call run_stage,tree,$(OPENROAD) flow/cts.tcl)

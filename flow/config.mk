@@ -74,12 +74,21 @@ export ROUTED_PICTURE   = runs/$(DESIGN)_routed.png
 export SCAN_CHAINS      = 16
 export SCAN_ENABLE_FANOUT = 32
 
+# clock gates cloned per cluster of flops
+export GATE_CLUSTER_SIZE = 32
+export GATE_CLUSTER_LOAD = 16
+export GATE_CLUSTER_SPAN = 25
+
 # clock tree
-export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_PORT_CELL  = BUFx24_ASAP7_75t_L
 export CLOCK_ROOT_CELL  = BUFx24_ASAP7_75t_L
 export CLOCK_BUFFERS    = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_LEAF_CELL  = BUFx12f_ASAP7_75t_L
 export CLOCK_CLUSTER_SIZE     = 24
 export CLOCK_CLUSTER_DIAMETER = 40
+export CLOCK_GATE_CLUSTER_SIZE     = 8
+export CLOCK_GATE_CLUSTER_DIAMETER = 25
+export CLOCK_MAX_FANOUT = 8
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 10
 
