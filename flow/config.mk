@@ -97,8 +97,11 @@ export SIGNAL_ROUTE_LAYERS = M2-M7
 export ROUTING_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1
 
 # fill
+# rows that hold SLVT cells take SLVT fill, since the implant differs
 export FILL_CELLS       = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                          DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+                          DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
+                          FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
+                          DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 export CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export LAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
