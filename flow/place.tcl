@@ -15,6 +15,11 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # buffer_ports skips inputs under case analysis, so scan_en gets its buffer by hand
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[[ord::get_db_block] findBTerm scan_en] getNet] getName] \
     -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+# Synthesis leaves tie cells that drive up to 200 pins of constant logic in the
+# compressors, and repair_design leaves constant nets alone. Each load gets its own tie.
+foreach {cell pin} $::env(TIE_CELLS) {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins $cell/$pin] 0]
+}
 repair_design
 global_connect
 
