@@ -74,6 +74,9 @@ Bit    Name             Set on
 7      ``img_right``    image column W - 1
 =====  ===============  ==============================================================
 
+The block follows rows and strips from ``row_last`` and ``strip_last`` and does
+not read ``row_first`` or ``strip_first``. A source still sets them as stated.
+
 A row has ``ovl_l + w + ovl_r`` samples. ``ovl_l`` is 0 for strip 0 and 3 for
 every other strip. ``ovl_r`` is ``min(3, W - 256k - w)`` for strip ``k`` of
 width ``w``. Every row of a strip has the same structure.

@@ -381,6 +381,28 @@ worst paths. ``runs/lfr_placed.png`` shows cells, SRAMs, blockages and the M7
 straps.
 
 
+Routing
+=======
+
+Global routing runs on M2 to M7 for signals and M4 to M7 for clocks, with
+resources cut by 30% on M2, 25% on M3, 20% on M4, 15% on M5 and 10% on M6 and
+M7 to leave room for pin access. It allows 50 extra passes to clear overflow.
+Slew, setup and hold are then repaired on the global-route parasitics, with a
+margin of 10 ps each and SLVT allowed, and the changed nets are routed again.
+Detailed routing follows on the same layers. ASAP7's technology LEF has no
+antenna rules, so no antenna repair is made.
+
+The final stage fills every gap in the rows with LVT or SLVT fill and decap
+cells (SLVT beside SLVT cells), writes the database, the DEF and the netlist,
+and extracts parasitics with the kit's rules before it writes the SPEF. The GDS
+is streamed by KLayout with the platform's layer map, the cells kept as
+instances and the SRAMs as the empty cells that the platform ships.
+
+In route-1 global routing used 19% of the resources with no overflow, and M5
+to M7 stayed nearly empty. Detailed routing took 110 minutes and left two
+markers (runs/route-1.rst).
+
+
 Constraints
 ===========
 

@@ -3,9 +3,11 @@ Runs
 ====
 
 Each row is one run of the flow on the full-size design (all units, 25 lanes,
-seven SRAMs) at 1.0 GHz. Timing is at the slow corner with 5% derates, the SRAM
-derate and the pre-tree setup uncertainty of 110 ps, with ideal clocks and
-placement parasitics. Stages not reached leave their columns empty.
+seven SRAMs) at 1.0 GHz. Timing is at the slow corner with 5% derates and the
+SRAM derate. Placement rows use the pre-tree setup uncertainty of 110 ps with
+ideal clocks and placement parasitics; later stages use propagated clocks.
+route-1's timing is sign-off's, with extracted parasitics (worst over corners,
+hold at FF). Stages not reached leave their columns empty.
 
 .. list-table::
    :header-rows: 1
@@ -70,5 +72,46 @@ placement parasitics. Stages not reached leave their columns empty.
      -
      - 14,164
      - 54.3%
+
+   * - place-6
+     - e830d79 (frozen RTL and outline)
+     - detailed placement
+     - +45.4
+     - 0
+     -
+     -
+     -
+     - 14,189
+     - 54.4%
+   * - route-1
+     - d671ea5 with the fixes of e87360b and a45d92f
+     - GDS, whole sign-off
+     - +0.6
+     - 0
+     - -1.0
+     - 0
+     - 5 router markers, DRC 0
+     - 15,561
+     - 58.8%
+   * - tree-2
+     - 9444a54 placement, cloned gates
+     - clock tree (trial)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - cts-2
+     - ebc7271 flow on the frozen RTL
+     - timing repair after the tree
+     - +11.2
+     - 0
+     - +8.3
+     -
+     -
+     -
+     - 56.7%
 
 Records of the runs that decided something are in this folder, one file each.

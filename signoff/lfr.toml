@@ -58,5 +58,11 @@ reason = "held while the acknowledge is high, and loaded into apb_prdata only on
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
-         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_paddr[0]", "apb_paddr[1]"]
-reason = "no register field lies above bit 15, and address bits 1 and 0 are ignored (Interface, Registers)"
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "lf_in_flags[0]",
+         "lf_in_flags[2]"]
+reason = "no register field lies above bit 15 (Interface, Registers), and the block follows rows and strips from the last-sample flags, so it reads neither the row-first nor the strip-first flag"
+
+[[retimed]]
+registers = ["u_front.u_cfl.mul_sum_q*", "u_front.u_cfl.mul_carry_q*", "u_front.u_dequant.mul_sum_q*",
+             "u_front.u_dequant.mul_carry_q*"]
+reason = "each product is held as a carry-save pair whose split between the two registers synthesis chooses for itself, so only their sum matches the RTL"
