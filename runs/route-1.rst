@@ -90,9 +90,10 @@ shift   TT      +0.5109   +0.0085
 shift   FF      +0.6302   -0.0010
 ======  ======  ========  ========
 
-With ``[[retimed]]`` for the carry-save pairs and the unread inputs listed as
-the routed netlist has them, structure passed on this database when run again
-alone.
+With ``[[retimed]]`` for the carry-save pairs, the rtl check passed on this
+database when run again alone (137 of 45,593 compare points rest on 20,000
+random cycles), and with the unread inputs listed as the routed netlist has
+them, so did structure.
 
 Project checks
 ==============
