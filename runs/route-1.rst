@@ -90,6 +90,14 @@ shift   TT      +0.5109   +0.0085
 shift   FF      +0.6302   -0.0010
 ======  ======  ========  ========
 
+Run again whole with the pending list and the configuration of a360caa, the
+same database ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lfr (not signed off): 25 passed; open: routing, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 With ``[[retimed]]`` for the carry-save pairs, the rtl check passed on this
 database when run again alone (137 of 45,593 compare points rest on 20,000
 random cycles), and with the unread inputs listed as the routed netlist has
@@ -120,7 +128,9 @@ What follows
   clock gates per cluster of flops and meets skew (63.5 ps) with insertion at
   380.3 ps. The flow now uses it. On the frozen RTL it gave, after stitching
   and repair (cts-2), insertion 395.3 ps, skew 72.0 ps, 1,069 hold endpoints
-  (4,433 hold buffers) and WNS +11.2 ps.
+  (4,433 hold buffers) and WNS +11.2 ps. Global routing of that database (four
+threads, a trial outside the stage stamps) had no overflow, WNS +11.6 ps after
+repair and 41 hold endpoints before hold repair.
 * Tie nets of up to 199 loads broke the slew limit. The placement stage now
   gives each load its own tie. The constant logic itself should go in
   synthesis, since the hierarchy kept until mapping stops constants from
