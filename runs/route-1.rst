@@ -129,8 +129,8 @@ What follows
   380.3 ps. The flow now uses it. On the frozen RTL it gave, after stitching
   and repair (cts-2), insertion 395.3 ps, skew 72.0 ps, 1,069 hold endpoints
   (4,433 hold buffers) and WNS +11.2 ps. Global routing of that database (four
-threads, a trial outside the stage stamps) had no overflow, WNS +11.6 ps after
-repair and 41 hold endpoints before hold repair.
+  threads, a trial outside the stage stamps) had no overflow, WNS +11.6 ps
+  after repair and 41 hold endpoints before hold repair.
 * Tie nets of up to 199 loads broke the slew limit. The placement stage now
   gives each load its own tie. The constant logic itself should go in
   synthesis, since the hierarchy kept until mapping stops constants from
