@@ -77,6 +77,14 @@ module lfr #(
   logic         lf_out_fire;
   logic         pv_out_fire;
 
+  // zone
+  logic zone_q;
+  logic zone_clk;
+  logic busy_front;
+  logic busy_upsample;
+  logic busy_lf_out;
+  logic cfg_event;
+
   // register access
   logic        acc_valid;
   logic        acc_write;
@@ -104,10 +112,11 @@ module lfr #(
   );
 
   lfr_front u_front (
-    .clk(clk),
+    .clk(zone_clk),
     .rst(rst_front),
     .rst_ahead(rst_ahead_front),
     .scan_en(scan_en),
+    .zone_open(zone_q),
     .lf_in_valid(lf_in_valid),
     .lf_in_data(lf_in_data),
     .lf_in_flags(lf_in_flags),
@@ -127,13 +136,14 @@ module lfr #(
     .st_lf_flags(st_lf_flags),
     .frame_in_done(frame_in_done),
     .map_complete(map_complete),
-    .lf_in_fire(lf_in_fire)
+    .lf_in_fire(lf_in_fire),
+    .busy(busy_front)
   );
 
   lfr_upsample #(
     .LANES(LANES)
   ) u_upsample (
-    .clk(clk),
+    .clk(zone_clk),
     .rst(rst_upsample),
     .rst_ahead(rst_ahead_upsample),
     .scan_en(scan_en),
@@ -156,11 +166,12 @@ module lfr #(
     .pv_out_phase(pv_out_phase),
     .pv_out_flags(pv_out_flags),
     .pv_frame_done(pv_frame_done),
-    .pv_out_fire(pv_out_fire)
+    .pv_out_fire(pv_out_fire),
+    .busy(busy_upsample)
   );
 
   lfr_lf_out u_lf_out (
-    .clk(clk),
+    .clk(zone_clk),
     .rst(rst_lf_out),
     .rst_ahead(rst_ahead_lf_out),
     .scan_en(scan_en),
@@ -175,7 +186,8 @@ module lfr #(
     .lf_out_tile(lf_out_tile),
     .lf_out_flags(lf_out_flags),
     .lf_frame_done(lf_frame_done),
-    .lf_out_fire(lf_out_fire)
+    .lf_out_fire(lf_out_fire),
+    .busy(busy_lf_out)
   );
 
   lfr_regs u_regs (
@@ -200,7 +212,8 @@ module lfr #(
     .cfg_inv(cfg_inv),
     .cfg_cfl(cfg_cfl),
     .cfg_upw(cfg_upw),
-    .frame_open(frame_open)
+    .frame_open(frame_open),
+    .cfg_event(cfg_event)
   );
 
   lfr_apb_bridge u_bridge (
@@ -223,6 +236,25 @@ module lfr #(
     .acc_wdata(acc_wdata),
     .acc_rdata(acc_rdata),
     .acc_err(acc_err)
+  );
+
+  // Zone gate. The front end, the upsampler and the LF output queue stop while none of them
+  // has work, because at idle the clock tree above their bank gates would otherwise switch
+  // every cycle. zone_q passes the edge at the end of its cycle, so it is loaded one cycle
+  // ahead from the units' busy terms, which cover every register change at the next edge,
+  // and from everything that can make a unit busy in the cycle after: a valid input, a reset
+  // about to reach the units and a configuration change. The front end takes inputs only
+  // while zone_q is high.
+  always_ff @(posedge clk) begin
+    zone_q <= busy_front || busy_upsample || busy_lf_out || lf_in_valid || tf_in_valid
+              || rst_ahead_front || rst_ahead_upsample || rst_ahead_lf_out || cfg_event;
+  end
+
+  lfr_clock_gate u_zone_gate (
+    .clk(clk),
+    .en(zone_q),
+    .scan_en(scan_en),
+    .gclk(zone_clk)
   );
 
   // chains are stitched in the flow

@@ -7,7 +7,8 @@ module lfr_cfl (
   input  logic [47:0] in_data,
   input  logic [31:0] cfg_cfl,
   output logic        out_valid,
-  output logic [47:0] out_data
+  output logic [47:0] out_data,
+  output logic        busy
 );
 
   logic               mul_valid_q;
@@ -107,6 +108,8 @@ module lfr_cfl (
       out_valid <= mul_valid_q;
     end
   end
+
+  assign busy = in_valid | mul_valid_q | out_valid;
 
   // x uses the first factor and b the second
   assign factor[0] = cfg_cfl[15:0];

@@ -7,7 +7,8 @@ module lfr_dequant (
   input  logic [47:0] in_data,
   input  logic [47:0] cfg_dq,
   output logic        out_valid,
-  output logic [47:0] out_data
+  output logic [47:0] out_data,
+  output logic        busy
 );
 
   logic               coef_valid_q;
@@ -108,6 +109,8 @@ module lfr_dequant (
       out_valid <= mul_valid_q;
     end
   end
+
+  assign busy = in_valid | coef_valid_q | mul_valid_q | out_valid;
 
   // the skid buffer's head select is too slow to feed a multiplier directly
   lfr_clock_gate u_cg_coef (.clk(clk), .en(in_valid), .scan_en(scan_en), .gclk(coef_gclk));

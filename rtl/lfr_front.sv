@@ -3,6 +3,7 @@ module lfr_front (
   input  logic        rst,
   input  logic        rst_ahead,
   input  logic        scan_en,
+  input  logic        zone_open,
   input  logic        lf_in_valid,
   input  logic [47:0] lf_in_data,
   input  logic [7:0]  lf_in_flags,
@@ -22,7 +23,8 @@ module lfr_front (
   output logic [3:0]  st_lf_flags,
   output logic        frame_in_done,
   output logic        map_complete,
-  output logic        lf_in_fire
+  output logic        lf_in_fire,
+  output logic        busy
 );
 
   logic        lf_head_valid;
@@ -61,11 +63,19 @@ module lfr_front (
   logic [47:0] dequant_data;
   logic [47:0] cfl_data;
 
+  logic        ingress_busy;
+  logic        seq_busy;
+  logic        dequant_busy;
+  logic        cfl_busy;
+  logic        smooth_busy;
+  logic        tilemap_busy;
+
   lfr_ingress u_ingress (
     .clk(clk),
     .rst(rst),
     .rst_ahead(rst_ahead),
     .scan_en(scan_en),
+    .zone_open(zone_open),
     .lf_in_valid(lf_in_valid),
     .lf_in_data(lf_in_data),
     .lf_in_flags(lf_in_flags),
@@ -86,7 +96,8 @@ module lfr_front (
     .frame_in_done(frame_in_done),
     .group_done(group_done),
     .group_last_row(group_last_row),
-    .lf_in_fire(lf_in_fire)
+    .lf_in_fire(lf_in_fire),
+    .busy(ingress_busy)
   );
 
   lfr_sequencer u_seq (
@@ -114,7 +125,8 @@ module lfr_front (
     .cmd_flags(cmd_flags),
     .cmd_lf_flags(cmd_lf_flags),
     .tile_load(tile_load),
-    .tile_row(tile_row)
+    .tile_row(tile_row),
+    .busy(seq_busy)
   );
 
   lfr_dequant u_dequant (
@@ -126,7 +138,8 @@ module lfr_front (
     .in_data(lf_head_data),
     .cfg_dq(cfg_dq),
     .out_valid(dequant_valid),
-    .out_data(dequant_data)
+    .out_data(dequant_data),
+    .busy(dequant_busy)
   );
 
   lfr_cfl u_cfl (
@@ -138,7 +151,8 @@ module lfr_front (
     .in_data(dequant_data),
     .cfg_cfl(cfg_cfl),
     .out_valid(),
-    .out_data(cfl_data)
+    .out_data(cfl_data),
+    .busy(cfl_busy)
   );
 
   lfr_smooth u_smooth (
@@ -169,7 +183,8 @@ module lfr_front (
     .st_data(st_data),
     .st_tile(st_tile),
     .st_flags(st_flags),
-    .st_lf_flags(st_lf_flags)
+    .st_lf_flags(st_lf_flags),
+    .busy(smooth_busy)
   );
 
   lfr_tilemap u_tilemap (
@@ -188,7 +203,10 @@ module lfr_front (
     .map_open(map_open),
     .map_done(map_done),
     .map_complete(map_complete),
-    .tile_factors(tile_factors)
+    .tile_factors(tile_factors),
+    .busy(tilemap_busy)
   );
+
+  assign busy = scan_en | ingress_busy | seq_busy | dequant_busy | cfl_busy | smooth_busy | tilemap_busy;
 
 endmodule

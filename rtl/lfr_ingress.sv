@@ -3,6 +3,7 @@ module lfr_ingress (
   input  logic        rst,
   input  logic        rst_ahead,
   input  logic        scan_en,
+  input  logic        zone_open,
   input  logic        lf_in_valid,
   input  logic [47:0] lf_in_data,
   input  logic [7:0]  lf_in_flags,
@@ -23,7 +24,8 @@ module lfr_ingress (
   output logic        frame_in_done,
   output logic        group_done,
   output logic [7:0]  group_last_row,
-  output logic        lf_in_fire
+  output logic        lf_in_fire,
+  output logic        busy
 );
 
   localparam int ROW_LAST = 1;
@@ -33,6 +35,7 @@ module lfr_ingress (
   // lf skid buffer
   logic [1:0]  lf_load_q;
   logic [1:0]  lf_full_q;
+  logic        lf_ready_q;
   logic        lf_wr_q;
   logic        lf_rd_q;
   logic [47:0] lf_data_q [2];
@@ -47,6 +50,7 @@ module lfr_ingress (
   // tile map skid buffer
   logic [1:0]  tf_load_q;
   logic [1:0]  tf_full_q;
+  logic        tf_ready_q;
   logic        tf_wr_q;
   logic        tf_rd_q;
   logic [31:0] tf_data_q [2];
@@ -70,6 +74,16 @@ module lfr_ingress (
   logic        frame_closed_next;
   logic        group_open_next;
   logic        map_closed_next;
+
+  // busy
+  logic        lf_ready_held;
+  logic [1:0]  lf_load_held;
+  logic        tf_ready_held;
+  logic [1:0]  tf_load_held;
+
+  // the ports are shut while the zone clock may be stopped
+  assign lf_in_ready = lf_ready_q & zone_open;
+  assign tf_in_ready = tf_ready_q & zone_open;
 
   assign lf_push = lf_in_valid & lf_in_ready;
   assign tf_push = tf_in_valid & tf_in_ready;
@@ -101,7 +115,7 @@ module lfr_ingress (
       lf_wr_q <= 1'b0;
       lf_rd_q <= 1'b0;
       lf_load_q <= '0;
-      lf_in_ready <= 1'b0;
+      lf_ready_q <= 1'b0;
       frame_open_q <= 1'b0;
       frame_closed_q <= 1'b1;
       group_open_q <= 1'b0;
@@ -113,7 +127,7 @@ module lfr_ingress (
       lf_full_q <= lf_full_next;
       lf_wr_q <= lf_wr_next;
       lf_rd_q <= lf_rd_next;
-      lf_in_ready <= ~(&lf_full_next) & group_open_next & frame_open_q & ~frame_closed_next;
+      lf_ready_q <= ~(&lf_full_next) & group_open_next & frame_open_q & ~frame_closed_next;
       lf_load_q[0] <= ~(&lf_full_next) & ~lf_wr_next;
       lf_load_q[1] <= ~(&lf_full_next) & lf_wr_next;
       frame_open_q <= frame_open;
@@ -134,9 +148,9 @@ module lfr_ingress (
     end
   end
 
-  // the port writes straight into the entry that the write pointer will name
+  // the port writes straight into the entry that the write pointer will name, while the zone is open
   for (genvar i = 0; i < 2; i++) begin : g_lf_entry
-    lfr_clock_gate u_cg (.clk(clk), .en(lf_load_q[i]), .scan_en(scan_en), .gclk(lf_gclk[i]));
+    lfr_clock_gate u_cg (.clk(clk), .en(lf_load_q[i] & zone_open), .scan_en(scan_en), .gclk(lf_gclk[i]));
 
     logic [47:0] data_q;
     logic [7:0]  flags_q;
@@ -173,14 +187,14 @@ module lfr_ingress (
       tf_wr_q <= 1'b0;
       tf_rd_q <= 1'b0;
       tf_load_q <= '0;
-      tf_in_ready <= 1'b0;
+      tf_ready_q <= 1'b0;
       beat_q <= '0;
       map_closed_q <= 1'b0;
     end else begin
       tf_full_q <= tf_full_next;
       tf_wr_q <= tf_wr_next;
       tf_rd_q <= tf_rd_next;
-      tf_in_ready <= ~(&tf_full_next) & map_open & ~map_closed_next;
+      tf_ready_q <= ~(&tf_full_next) & map_open & ~map_closed_next;
       tf_load_q[0] <= ~(&tf_full_next) & ~tf_wr_next;
       tf_load_q[1] <= ~(&tf_full_next) & tf_wr_next;
       map_closed_q <= map_closed_next;
@@ -191,7 +205,7 @@ module lfr_ingress (
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_tf_entry
-    lfr_clock_gate u_cg (.clk(clk), .en(tf_load_q[i]), .scan_en(scan_en), .gclk(tf_gclk[i]));
+    lfr_clock_gate u_cg (.clk(clk), .en(tf_load_q[i] & zone_open), .scan_en(scan_en), .gclk(tf_gclk[i]));
 
     logic [31:0] data_q;
 
@@ -204,5 +218,19 @@ module lfr_ingress (
 
   assign tf_head_valid = |tf_full_q;
   assign tf_head_data = tf_data_q[tf_rd_q];
+
+  // The ready and load flags follow the state one edge late, so each is compared with the value
+  // that the present state gives. A free entry follows the port data on every edge and is left
+  // out, because it is read only after the push that fills it.
+  assign lf_ready_held = ~(&lf_full_q) & group_open_q & frame_open_q & ~frame_closed_q;
+  assign lf_load_held = {~(&lf_full_q) & lf_wr_q, ~(&lf_full_q) & ~lf_wr_q};
+  assign tf_ready_held = ~(&tf_full_q) & map_open & ~map_closed_q;
+  assign tf_load_held = {~(&tf_full_q) & tf_wr_q, ~(&tf_full_q) & ~tf_wr_q};
+
+  assign busy = lf_push | lf_pop | map_done | frame_in_done | group_done | lf_in_fire
+              | (frame_open ^ frame_open_q) | (frame_closed_q & ~frame_open_q)
+              | (lf_ready_q ^ lf_ready_held) | (lf_load_q != lf_load_held)
+              | tf_push | tf_pop | (map_closed_q & ~map_open)
+              | (tf_ready_q ^ tf_ready_held) | (tf_load_q != tf_load_held);
 
 endmodule

@@ -14,7 +14,8 @@ module lfr_lf_out (
   output logic [15:0] lf_out_tile,
   output logic [3:0]  lf_out_flags,
   output logic        lf_frame_done,
-  output logic        lf_out_fire
+  output logic        lf_out_fire,
+  output logic        busy
 );
 
   logic [2:0]  write_pointer;
@@ -102,5 +103,9 @@ module lfr_lf_out (
   end
 
   assign lfq_credit = lf_out_fire;
+
+  // The queue is empty whenever lf_out_valid is low, so lf_out_ready moves nothing then. A
+  // waiting pixel keeps busy high, because its handshake can complete in any cycle.
+  assign busy = scan_en | lfq_push | lf_out_valid | lf_out_fire | lf_frame_done;
 
 endmodule

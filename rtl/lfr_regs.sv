@@ -20,7 +20,8 @@ module lfr_regs (
   output logic [47:0]  cfg_inv,
   output logic [31:0]  cfg_cfl,
   output logic [179:0] cfg_upw,
-  output logic         frame_open
+  output logic         frame_open,
+  output logic         cfg_event
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4C465201;
@@ -301,5 +302,8 @@ module lfr_regs (
   end
 
   assign status = {28'h0000000, map_complete, frame_open, pending, idle};
+
+  // the configuration outputs change at the next edge
+  assign cfg_event = go || frame_in_done;
 
 endmodule

@@ -23,7 +23,8 @@ module lfr_sequencer (
   output logic [8:0] cmd_flags,
   output logic [3:0] cmd_lf_flags,
   output logic       tile_load,
-  output logic [4:0] tile_row
+  output logic [4:0] tile_row,
+  output logic       busy
 );
 
   localparam int ROW_LAST = 1;
@@ -117,7 +118,10 @@ module lfr_sequencer (
       slot_send <= 1'b0;
       cmd_go <= 1'b0;
     end else begin
-      phase_q <= phase_q + 2'd1;
+      // the phase waits at 3 until a slot can start, so that an idle sequencer holds still
+      if ((phase_q != 2'd3) | go_next) begin
+        phase_q <= phase_q + 2'd1;
+      end
       credit_q <= st_credit;
       credits_q <= credits_q + 4'(credit_q) - 4'(slot_send);
       slot_go <= go_next;
@@ -291,5 +295,7 @@ module lfr_sequencer (
       tile_load <= slot_go & output_pass & (pos_q == 9'd0) & ~flush_slot & (row_q[2:0] == 3'd0);
     end
   end
+
+  assign busy = (phase_q != 2'd3) | go_next | slot_go | cmd_go | tile_load | st_credit | credit_q;
 
 endmodule

@@ -26,7 +26,8 @@ module lfr_smooth (
   output logic [47:0] st_data,
   output logic [15:0] st_tile,
   output logic [8:0]  st_flags,
-  output logic [3:0]  st_lf_flags
+  output logic [3:0]  st_lf_flags,
+  output logic        busy
 );
 
   localparam int LF = 0;
@@ -344,5 +345,10 @@ module lfr_smooth (
     st_lf_flags <= band3_lf_flags;
     st_tile <= band3_flags[LF] ? band3_tile : 16'd0;
   end
+
+  // the row memories' read capture runs in the go5 cycle of its slot
+  assign busy = cmd_go | go2_q | go3_q | go4_q | go5_q | go6_q | ram_ce | even_we | (|seam_we)
+              | sum_q | product_q | average_q | difference_q | gap_q | factor_q | min_q | blend_q
+              | out_q | st_valid;
 
 endmodule

@@ -14,7 +14,8 @@ module lfr_tilemap (
   output logic        map_open,
   output logic        map_done,
   output logic        map_complete,
-  output logic [15:0] tile_factors
+  output logic [15:0] tile_factors,
+  output logic        busy
 );
 
   // map writes
@@ -53,6 +54,9 @@ module lfr_tilemap (
   logic [4:0]  target_row_q;
   logic        reopen;
 
+  // tile factor select follows a cache write one edge late
+  logic        cache_written_q;
+
   assign tf_pop = tf_head_valid & ~map_complete & ~loading_q;
   assign low_we = tf_pop & ~beat_q[0];
   assign high_we = tf_pop & beat_q[0];
@@ -70,6 +74,7 @@ module lfr_tilemap (
       cache_we <= '0;
       cache_fresh_q <= 1'b0;
       done_pending_q <= 1'b0;
+      cache_written_q <= 1'b0;
     end else begin
       map_done <= tf_pop & (&beat_q);
       if (tf_pop) begin
@@ -96,6 +101,7 @@ module lfr_tilemap (
       for (int a = 0; a < 8; a++) begin
         cache_we[a] <= capture_q & (capture_word_q == 3'(a));
       end
+      cache_written_q <= |cache_we;
       if (tile_load | reopen) begin
         cache_fresh_q <= 1'b0;
       end else if (cache_done) begin
@@ -183,5 +189,10 @@ module lfr_tilemap (
   always_ff @(posedge clk) begin
     tile_factors <= cache_q[tile_col[4:2]][16*tile_col[1:0] +: 16];
   end
+
+  // A new tile_col is covered by the smoothing stage, which stays busy for the cycle after it
+  // loads one. The memory's read capture runs in the capture_q cycles.
+  assign busy = tf_pop | map_done | reopen | group_done | tile_load | loading_q | read_q | capture_q
+              | (|cache_we) | cache_written_q | ram_ce;
 
 endmodule

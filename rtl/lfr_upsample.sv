@@ -24,7 +24,8 @@ module lfr_upsample #(
   output logic [1:0]   pv_out_phase,
   output logic [3:0]   pv_out_flags,
   output logic         pv_frame_done,
-  output logic         pv_out_fire
+  output logic         pv_out_fire,
+  output logic         busy
 );
 
   localparam int PASSES = (25 + LANES - 1) / LANES;
@@ -237,11 +238,13 @@ module lfr_upsample #(
     end
   end
 
+  // The address only loads with a stream entry or a write back, so it holds
+  // while the zone clock is stopped. The macro ignores it while ce is low.
   always_ff @(posedge clk) begin
     ram_we <= stage[3];
     if (stage[3]) begin
       ram_addr <= column[7:0];
-    end else begin
+    end else if (st_valid) begin
       ram_addr <= column_next[7:0];
     end
   end
@@ -318,6 +321,7 @@ module lfr_upsample #(
   logic [1:0]   feed_mode [3];
   logic [7:0]   feed_select [3];
   logic         feed_popped [3];
+  logic         feed_active [3];
   logic         take [3];
   logic [559:0] window [3];
 
@@ -384,7 +388,8 @@ module lfr_upsample #(
       .load          (feed_load[c]),
       .load_mode     (feed_mode[c]),
       .load_select   (feed_select[c]),
-      .popped        (feed_popped[c])
+      .popped        (feed_popped[c]),
+      .active        (feed_active[c])
     );
 
     lfr_upsample_window u_window (
@@ -408,7 +413,7 @@ module lfr_upsample #(
   logic [COUNT_BITS-1:0] count;
   logic                  next_run;
   logic [COUNT_BITS-1:0] next_count;
-  logic                  busy [3];
+  logic                  in_use [3];
   logic                  due_y;
   logic                  due_b;
   logic [4:0]            window_use_q;
@@ -439,8 +444,8 @@ module lfr_upsample #(
     end
   end
 
-  // A window is busy from the load of its completing column to its last
-  // issue. Busy and due refer to the load in the next cycle and are
+  // A window is in use from the load of its completing column to its last
+  // issue. Use and due refer to the load in the next cycle and are
   // registered a cycle ahead, so that the start decision only selects.
   function automatic logic [4:0] window_use(input logic running, input logic [COUNT_BITS-1:0] position);
     logic [4:0] use_flags;
@@ -454,9 +459,9 @@ module lfr_upsample #(
 
   assign use_after_start = window_use(1'b1, '0);
   assign use_after_run = window_use(next_run && next_count != COUNT_BITS'(SLOT - 1), next_count + 1'b1);
-  assign busy[0] = window_use_q[0];
-  assign busy[1] = window_use_q[1];
-  assign busy[2] = window_use_q[2];
+  assign in_use[0] = window_use_q[0];
+  assign in_use[1] = window_use_q[1];
+  assign in_use[2] = window_use_q[2];
   assign due_y = window_use_q[3];
   assign due_b = window_use_q[4];
 
@@ -488,9 +493,9 @@ module lfr_upsample #(
 
   assign start = can_start && feed_ready[0] && feed_completing[0] && room && caught_up && (lf_open || !feed_lf[0]);
 
-  assign take[0] = start || (!busy[0] && feed_ready[0] && !feed_completing[0] && (lf_open || !feed_lf[0]));
-  assign take[1] = due_y || (!busy[1] && follow_y && feed_ready[1] && !feed_completing[1]);
-  assign take[2] = due_b || (!busy[2] && follow_b && feed_ready[2] && !feed_completing[2]);
+  assign take[0] = start || (!in_use[0] && feed_ready[0] && !feed_completing[0] && (lf_open || !feed_lf[0]));
+  assign take[1] = due_y || (!in_use[1] && follow_y && feed_ready[1] && !feed_completing[1]);
+  assign take[2] = due_b || (!in_use[2] && follow_b && feed_ready[2] && !feed_completing[2]);
 
   // Kept apart from the issue copies, which are the same function.
   (* keep *)
@@ -511,7 +516,9 @@ module lfr_upsample #(
       start_q <= start;
       window_use_q <= start ? use_after_start : use_after_run;
       run <= next_run;
-      count <= next_count;
+      if (start_q || run) begin
+        count <= next_count;
+      end
       if (start_q) begin
         committed <= committed + 5'd12;
       end
@@ -602,19 +609,24 @@ module lfr_upsample #(
     end
   end
 
+  // The side fields only matter with side_issue, so they hold between slots.
   for (genvar q = 0; q < 4; q++) begin : g_side_pick
     (* keep *)
     always_ff @(posedge clk) begin
-      side_pick[q] <= 3'd1 << next_chan;
+      if (next_run) begin
+        side_pick[q] <= 3'd1 << next_chan;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    side_chan <= next_chan;
-    side_phase <= next_phase;
-    side_first <= next_first;
-    side_final <= next_final;
-    side_flags <= next_flags;
+    if (next_run) begin
+      side_chan <= next_chan;
+      side_phase <= next_phase;
+      side_first <= next_first;
+      side_final <= next_final;
+      side_flags <= next_flags;
+    end
   end
 
   // MAC lanes: lane k owns window position k, then k + LANES in later passes
@@ -697,6 +709,8 @@ module lfr_upsample #(
   logic [479:0] extremes;
   logic         allocate;
   logic [23:0]  result;
+  logic         tree_busy;
+  logic         preview_busy;
 
   for (genvar c = 0; c < 3; c++) begin : g_extremes
     for (genvar j = 0; j < 5; j++) begin : g_column
@@ -722,7 +736,8 @@ module lfr_upsample #(
     .extremes     (extremes),
     .products     (lane_products[ACTIVE*28-1:0]),
     .allocate     (allocate),
-    .result       (result)
+    .result       (result),
+    .busy         (tree_busy)
   );
 
   lfr_upsample_preview #(
@@ -741,8 +756,32 @@ module lfr_upsample #(
     .pv_out_flags  (pv_out_flags),
     .pv_out_fire   (pv_out_fire),
     .pv_frame_done (pv_frame_done),
-    .read_count    (read_count)
+    .read_count    (read_count),
+    .busy          (preview_busy)
   );
+
+  // zone busy
+  // The SRAM read capture and the queue and seam writes follow stage, the
+  // window use, issue, pick and side registers follow run or start_q, and
+  // skipped and lfq_push follow the feed load.
+  logic [11:0] busy_terms;
+
+  assign busy_terms = {
+    preview_busy,
+    tree_busy,
+    issue_late[0],
+    start_q || run,
+    feed_active[2],
+    feed_active[1],
+    feed_active[0],
+    ram_ce || ram_we,
+    stage != '0,
+    lfq_credit,
+    st_valid,
+    scan_en
+  };
+
+  assign busy = busy_terms != '0;
 
   // checks
 

@@ -14,7 +14,8 @@ module lfr_upsample_feed (
   output logic       load,
   output logic [1:0] load_mode,
   output logic [7:0] load_select,
-  output logic       popped
+  output logic       popped,
+  output logic       active
 );
 
   typedef enum logic [2:0] {
@@ -214,6 +215,10 @@ module lfr_upsample_feed (
       popped <= take && action == DO_POP;
     end
   end
+
+  // A take needs ready, which needs a waiting entry or a copy state. The
+  // peek case of ready is left out to keep the head entry off this path.
+  assign active = available[0] || state == COPY_FOUR || state == COPY_TWO || load;
 
   always_ff @(posedge clk) begin
     if (!rst && take && state == ROW_START) begin

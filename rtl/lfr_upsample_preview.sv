@@ -14,7 +14,8 @@ module lfr_upsample_preview #(
   output logic [3:0]  pv_out_flags,
   output logic        pv_out_fire,
   output logic        pv_frame_done,
-  output logic [4:0]  read_count
+  output logic [4:0]  read_count,
+  output logic        busy
 );
 
   localparam int INDEX = $clog2(DEPTH);
@@ -128,5 +129,9 @@ module lfr_upsample_preview #(
       pv_frame_done <= pv_out_valid && pv_out_ready && pv_out_flags[3];
     end
   end
+
+  // A waiting sample keeps the output gate open. Without one the queue is
+  // empty, apart from the cycle after a write, which sets filled.
+  assign busy = allocate || write_select != '0 || filled || pv_out_valid || pv_out_fire;
 
 endmodule

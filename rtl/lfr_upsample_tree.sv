@@ -15,7 +15,8 @@ module lfr_upsample_tree #(
   input  logic [479:0]         extremes,
   input  logic [LANES*28-1:0]  products,
   output logic                 allocate,
-  output logic [23:0]          result
+  output logic [23:0]          result,
+  output logic                 busy
 );
 
   localparam int GROUPS = (LANES + 4) / 5;
@@ -209,6 +210,7 @@ module lfr_upsample_tree #(
   end
 
   assign allocate = valid[3] && side_three.final_pass;
+  assign busy = issue || valid != '0;
 
   // Round half away from zero and compare with the window range in parallel.
   // The rounded value is below the minimum when total + bias - minimum * 2^11

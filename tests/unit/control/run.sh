@@ -16,7 +16,7 @@ module ICGx1_ASAP7_75t_L (
   input  logic CLK
 );
   logic open_q;
-  always @(negedge CLK) open_q <= ENA | SE;
+  always_latch if (!CLK) open_q = ENA | SE;
   assign GCLK = CLK & open_q;
 endmodule
 MODEL

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # The clock gate cell has no simulation model in the kit, so a behavioural
-# stand-in is written to the build folder for these runs only.
+# stand-in is written to the build folder for these runs only. Its latch is open
+# while the clock is low, as in the cell, because the gated copy of the lockstep
+# runs sees a clock that stops low for many cycles.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -17,7 +19,9 @@ module ICGx1_ASAP7_75t_L (
   input  logic CLK
 );
   logic open_q;
-  always @(negedge CLK) open_q <= ENA | SE;
+  always_latch begin
+    if (!CLK) open_q = ENA | SE;
+  end
   assign GCLK = CLK & open_q;
 endmodule
 MODEL
@@ -61,6 +65,8 @@ cases=(
   "groups    12x265:smooth,20x257:mixed                    +lf_gap=0 +tf_gap=0 +credit_max=3"
   "late_map  12x9:smooth,30x17:mixed,12x9:smooth           +tf_hold=3000 +lf_gap=0"
   "slow      40x10:smooth                                  +credit_min=10 +credit_max=48"
+  "quarter   40x10:smooth,12x9:mixed                       +lf_gap=98 +tf_gap=0 +credit_max=30"
+  "zone      12x9:smooth,3x3:mixed,259x2:smooth            +zone_gap=40 +credit_max=30"
 )
 
 # the project's cases, as further inputs to the same reference
@@ -80,7 +86,7 @@ for entry in "${cases[@]}"; do
   python3 "$here/front_ref.py" --seed "$seed" "${args[@]}" --out "$out/cases/$name.txt"
   # shellcheck disable=SC2086
   if "$out/verilator/tb_front" +case="$out/cases/$name.txt" +seed="$seed" $options > "$out/$name.log" 2>&1; then
-    echo "$name: pass"
+    echo "$name: pass, $(grep '^busy low' "$out/$name.log")"
   else
     echo "$name: FAIL (see $out/$name.log)"
     status=1
@@ -108,12 +114,47 @@ for frame in 12x9:smooth 259x4:mixed 1x1:smooth 2x3:extreme; do
 done
 
 # every check must fail on a bad expectation
-for mutation in 1 2 3; do
-  if "$out/verilator/tb_front" +case="$out/cases/w12_h9.txt" +mutate=$mutation > "$out/mutate_$mutation.log" 2>&1; then
+for mutation in 1 2 3 4; do
+  if "$out/verilator/tb_front" +case="$out/cases/w12_h9.txt" +mutate=$mutation +zone_gap=40 > "$out/mutate_$mutation.log" 2>&1; then
     echo "mutation $mutation: not detected"
     status=1
   else
     echo "mutation $mutation: detected"
+  fi
+done
+
+# the lockstep check must fail when busy loses its credit term
+if "$out/verilator/tb_front" +case="$out/cases/slow.txt" +credit_min=10 +credit_max=48 +drop_credit=1 > "$out/drop_credit.log" 2>&1; then
+  echo "drop_credit: not detected"
+  status=1
+elif grep -q "lockstep:" "$out/drop_credit.log"; then
+  echo "drop_credit: detected"
+else
+  echo "drop_credit: failed without a lockstep mismatch (see $out/drop_credit.log)"
+  status=1
+fi
+
+# LF output queue, free and gated copies in lockstep
+lf_out_sources=($rtl/lfr_lf_out.sv $rtl/lfr_clock_gate.sv "$out/icg_standin.sv" "$here/tb_lf_out.sv")
+for run in "seed1 1 0" "seed2 2 0" "seed3 3 0" "drop_valid 1 1"; do
+  read -r name seed drop <<< "$run"
+  mkdir -p "$out/lf_out"
+  iverilog -g2012 -s tb_lf_out -o "$out/lf_out/$name.vvp" -Ptb_lf_out.SEED="$seed" -Ptb_lf_out.DROP_VALID="$drop" \
+    "${lf_out_sources[@]}" > "$out/lf_out/$name.build.log" 2>&1 \
+    || { echo "lf_out $name: FAIL (build, see $out/lf_out/$name.build.log)"; status=1; continue; }
+  vvp -n "$out/lf_out/$name.vvp" > "$out/lf_out/$name.log" 2>&1 || true
+  if [ "$drop" = 0 ]; then
+    if grep -q "LF OUT LOCKSTEP PASS" "$out/lf_out/$name.log"; then
+      echo "lf_out $name: pass, $(grep 'busy low' "$out/lf_out/$name.log")"
+    else
+      echo "lf_out $name: FAIL (see $out/lf_out/$name.log)"
+      status=1
+    fi
+  elif grep -q "LF OUT LOCKSTEP FAIL" "$out/lf_out/$name.log" && grep -q "lockstep:" "$out/lf_out/$name.log"; then
+    echo "lf_out $name: detected"
+  else
+    echo "lf_out $name: not detected (see $out/lf_out/$name.log)"
+    status=1
   fi
 done
 

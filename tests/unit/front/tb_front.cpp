@@ -49,6 +49,43 @@ static void fail(uint64_t cycle, const char *fmt, ...) {
     errors++;
 }
 
+// second copy, clocked only in cycles where its own busy (or reset) is high
+static void copy_inputs(const Vlfr_front *from, Vlfr_front *to) {
+    to->rst = from->rst;
+    to->rst_ahead = from->rst_ahead;
+    to->scan_en = from->scan_en;
+    to->zone_open = from->zone_open;
+    to->lf_in_valid = from->lf_in_valid;
+    to->lf_in_data = from->lf_in_data;
+    to->lf_in_flags = from->lf_in_flags;
+    to->tf_in_valid = from->tf_in_valid;
+    to->tf_in_data = from->tf_in_data;
+    to->st_credit = from->st_credit;
+    to->cfg_dq = from->cfg_dq;
+    to->cfg_inv = from->cfg_inv;
+    to->cfg_cfl = from->cfg_cfl;
+    to->frame_open = from->frame_open;
+}
+
+static void compare_outputs(uint64_t cycle, const Vlfr_front *a, const Vlfr_front *b) {
+#define SAME(port)                                                                                              \
+    if (a->port != b->port)                                                                                    \
+        fail(cycle, "lockstep: " #port " %llx in the free copy, %llx in the gated copy", (unsigned long long)a->port, \
+             (unsigned long long)b->port);
+    SAME(lf_in_ready)
+    SAME(tf_in_ready)
+    SAME(st_valid)
+    SAME(st_data)
+    SAME(st_tile)
+    SAME(st_flags)
+    SAME(st_lf_flags)
+    SAME(frame_in_done)
+    SAME(map_complete)
+    SAME(lf_in_fire)
+    SAME(busy)
+#undef SAME
+}
+
 static uint32_t option(int argc, char **argv, const char *name, uint32_t fallback) {
     size_t n = strlen(name);
     for (int i = 1; i < argc; i++)
@@ -66,7 +103,7 @@ static const char *text_option(int argc, char **argv, const char *name) {
 int main(int argc, char **argv) {
     const char *path = text_option(argc, argv, "+case");
     if (!path) {
-        printf("usage: tb_front +case=FILE [+seed=N] [+credit_max=N] [+lf_gap=PCT] [+tf_gap=PCT] [+tf_hold=N] [+mutate=N]\n");
+        printf("usage: tb_front +case=FILE [+seed=N] [+credit_max=N] [+lf_gap=PCT] [+tf_gap=PCT] [+tf_hold=N] [+zone_gap=PCT] [+mutate=N] [+drop_credit=1]\n");
         return 2;
     }
     uint32_t seed = option(argc, argv, "+seed", 1);
@@ -76,10 +113,16 @@ int main(int argc, char **argv) {
     uint32_t tf_gap = option(argc, argv, "+tf_gap", 20);
     uint32_t tf_hold = option(argc, argv, "+tf_hold", 0);
     uint32_t open_delay = option(argc, argv, "+open_delay", 30);
-    // 1 corrupts one expected entry, 2 demands one more map beat before a group, 3 one more cache load
+    // 1 corrupts one expected entry, 2 demands one more map beat before a group, 3 one more cache load,
+    // 4 keeps zone_open high in the copies while the ready check takes it as low
     uint32_t mutate = option(argc, argv, "+mutate", 0);
     uint32_t trace = option(argc, argv, "+trace", 0);
+    // percentage of cycles with zone_open low, in both copies
+    uint32_t zone_gap = option(argc, argv, "+zone_gap", 0);
+    // bad input: the gated copy's clock decision leaves out the st_credit term of busy
+    uint32_t drop_credit = option(argc, argv, "+drop_credit", 0);
     std::mt19937 rng(seed);
+    std::mt19937 zone_rng(seed ^ 0x5a5a5a5au);
 
     std::vector<FrameCfg> frames;
     std::vector<LfBeat> lf;
@@ -129,6 +172,7 @@ int main(int argc, char **argv) {
 
     Verilated::commandArgs(argc, argv);
     Vlfr_front *top = new Vlfr_front;
+    Vlfr_front *gated = new Vlfr_front;
     auto *root = top->rootp;
 
     size_t lf_next = 0, tf_next = 0, st_next = 0;
@@ -149,10 +193,15 @@ int main(int argc, char **argv) {
     const uint64_t limit = option(argc, argv, "+max_cycles", 2000000);
     uint64_t cycle = 0;
     uint64_t idle_since = 0;
+    uint64_t busy_low = 0, counted = 0, last_busy = 0;
 
     top->clk = 0;
     top->scan_en = 0;
+    top->zone_open = 1;
     top->eval();
+    copy_inputs(top, gated);
+    gated->clk = 0;
+    gated->eval();
 
     for (cycle = 0; cycle < limit; cycle++) {
         bool in_reset = cycle < (uint64_t)reset_cycles + 1;
@@ -196,6 +245,9 @@ int main(int argc, char **argv) {
         }
         if (top->tf_in_valid) top->tf_in_data = tf[tf_next];
 
+        bool zone_shut = zone_gap != 0 && zone_rng() % 100 < zone_gap;
+        top->zone_open = !zone_shut || mutate == 4;
+
         // credits
         top->st_credit = 0;
         if (!credit_due.empty() && credit_due.front() <= cycle) {
@@ -207,6 +259,27 @@ int main(int argc, char **argv) {
         // inputs change after the rising edge, so the gate latches see them on the falling edge
         top->clk = 0;
         top->eval();
+        copy_inputs(top, gated);
+        gated->clk = 0;
+        gated->eval();
+        compare_outputs(cycle, top, gated);
+        if (zone_shut && (top->lf_in_ready || top->tf_in_ready))
+            fail(cycle, "ready high while zone_open is low: lf %d tf %d", top->lf_in_ready, top->tf_in_ready);
+
+        bool clock_gated = gated->busy || gated->rst;
+        if (drop_credit && gated->st_credit) {
+            gated->st_credit = 0;
+            gated->eval();
+            clock_gated = gated->busy || gated->rst;
+            gated->st_credit = 1;
+            gated->eval();
+        }
+        if (!in_reset) {
+            counted++;
+            if (!gated->busy) busy_low++;
+            else last_busy = cycle;
+        }
+
         bool lf_accept = top->lf_in_valid && top->lf_in_ready;
         bool tf_accept = top->tf_in_valid && top->tf_in_ready;
 
@@ -241,6 +314,10 @@ int main(int argc, char **argv) {
 
         top->clk = 1;
         top->eval();
+        if (clock_gated) {
+            gated->clk = 1;
+            gated->eval();
+        }
 
         // outputs of the flops just clocked
         if (top->lf_in_fire != lf_accept) fail(cycle, "lf_in_fire %d for accept %d", top->lf_in_fire, lf_accept);
@@ -286,17 +363,22 @@ int main(int argc, char **argv) {
             if (st_next - credits_back > 8) fail(cycle, "%zu entries in flight", st_next - credits_back);
         }
 
-        bool finished = lf_next == lf.size() && tf_next == tf.size() && st_next >= st.size();
+        bool finished = lf_next == lf.size() && tf_next == tf.size() && st_next >= st.size() && credit_due.empty();
         if (!finished) idle_since = cycle;
         if (finished && cycle > idle_since + 200) break;
         if (errors > 50) break;
     }
 
     if (cycle >= limit) fail(cycle, "timeout: lf %zu/%zu tf %zu/%zu st %zu/%zu", lf_next, lf.size(), tf_next, tf.size(), st_next, st.size());
+    if (cycle < limit && last_busy + 100 > cycle) fail(cycle, "busy still high %llu cycles before the end", (unsigned long long)(cycle - last_busy));
     if (maps_seen != tf.size() / 512) fail(cycle, "map_complete rose %zu times for %zu maps", maps_seen, tf.size() / 512);
     printf("%s: %zu lf beats, %zu tf beats, %zu stream entries, %llu cycles\n", path, lf_next, tf_next, st_next, (unsigned long long)cycle);
+    printf("busy low in %llu of %llu cycles after reset (%.1f%%)\n", (unsigned long long)busy_low, (unsigned long long)counted,
+           counted ? 100.0 * busy_low / counted : 0.0);
     printf("%s\n", errors ? "FRONT UNIT FAIL" : "FRONT UNIT PASS");
     top->final();
+    gated->final();
     delete top;
+    delete gated;
     return errors ? 1 : 0;
 }

@@ -30,6 +30,8 @@ module tb_front_ivl;
   logic        frame_in_done;
   logic        map_complete;
   logic        lf_in_fire;
+  logic        zone_open = 1'b1;
+  logic        busy;
 
   logic [15:0] cfg [8];
   logic [55:0] lf [LF_BEATS];
@@ -88,6 +90,10 @@ module tb_front_ivl;
 
   // every entry is compared with !==, so an X anywhere counts as an error
   always @(posedge clk) begin
+    if (!rst && busy !== 1'b0 && busy !== 1'b1) begin
+      errors <= errors + 1;
+      $display("busy is %b", busy);
+    end
     st_credit <= owed > 0;
     owed <= owed + int'(st_valid) - int'(owed > 0);
     if (st_valid) begin

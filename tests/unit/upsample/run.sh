@@ -1,7 +1,11 @@
 #!/usr/bin/env bash
 # Runs the upsampler unit testbench in Verilator for LANES = 25, 15 and 30.
+# Every run also checks a copy of the upsampler clocked only while its busy
+# output is high against the free-running one, cycle by cycle.
 # The clock gate cell has no simulation model in the kit, so a behavioural
-# stand-in is written to the build folder for these runs only.
+# stand-in is written to the build folder for these runs only. It is a
+# latch, as in the cell, because gates under the stopped clock of the gated
+# copy must still follow their enables.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -18,7 +22,9 @@ module ICGx1_ASAP7_75t_L (
   input  logic CLK
 );
   logic open_q;
-  always @(negedge CLK) open_q <= ENA | SE;
+  always_latch begin
+    if (!CLK) open_q = ENA | SE;
+  end
   assign GCLK = CLK & open_q;
 endmodule
 MODEL
@@ -57,11 +63,26 @@ cases() {
 
 status=0
 
+# bad-input runs, which must fail with the given message
+expect_failure() {
+  local name=$1 message=$2 lanes=$3
+  shift 3
+  if "$out/lanes$lanes/upsample_tb" "$@" > "$out/$name.log" 2>&1; then
+    echo "$name: FAIL (passed on a bad input, see $out/$name.log)"
+    status=1
+  elif grep -q "$message" "$out/$name.log"; then
+    echo "$name: pass (failed as expected: $message)"
+  else
+    echo "$name: FAIL (ended without \"$message\", see $out/$name.log)"
+    status=1
+  fi
+}
+
 run() {
   local name=$1 lanes=$2
   shift 2
   if "$out/lanes$lanes/upsample_tb" "$@" > "$out/$name.log" 2>&1 && tail -n 1 "$out/$name.log" | grep -q "UPSAMPLE UNIT PASS"; then
-    echo "$name: pass"
+    echo "$name: pass, $(grep "^busy low" "$out/$name.log")"
   else
     echo "$name: FAIL (see $out/$name.log)"
     status=1
@@ -91,5 +112,16 @@ run sustained 25 --case "$out/sustained" --sustain
 cases lanes 14 "3x5:random,12x2:extreme,258x2:random"
 run lanes15 15 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 5 --stall 400
 run lanes30 30 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 6
+
+# quarter load: one stream entry every 48 cycles, both readies high
+run quarter 25 --case "$out/edge" --period 48
+
+# The gated copy must drift from the free one when a busy term is left out of
+# its clock enable. Terms 1 and 2 are st_valid and lfq_credit.
+expect_failure drop_st_valid "lockstep mismatch" 25 --case "$out/edge" --pv-ready 60 --lf-ready 70 --gap 6 --seed 3 +drop_busy_term=1
+expect_failure drop_lfq_credit "lockstep mismatch" 25 --case "$out/edge" --pv-ready 80 --lf-ready 80 --gap 1 --seed 10 --stall 1500 +drop_busy_term=2
+
+# outputs never taken, so busy must stay high through the idle stretch
+expect_failure hold_outputs "busy does not settle low at idle" 25 --case "$out/edge" --gap 1 --seed 3 --hold-outputs
 
 exit $status

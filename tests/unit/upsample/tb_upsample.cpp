@@ -105,6 +105,8 @@ int main(int argc, char** argv) {
     unsigned seed = 1;
     bool sustain = false;
     int stall = 0;
+    int period = 0;
+    bool hold_outputs = false;
     for (int n = 1; n < argc; n++) {
         std::string arg = argv[n];
         if (arg == "--case") prefix = argv[++n];
@@ -114,6 +116,8 @@ int main(int argc, char** argv) {
         else if (arg == "--seed") seed = atoi(argv[++n]);
         else if (arg == "--sustain") sustain = true;
         else if (arg == "--stall") stall = atoi(argv[++n]);
+        else if (arg == "--period") period = atoi(argv[++n]);
+        else if (arg == "--hold-outputs") hold_outputs = true;
     }
     load(prefix);
 
@@ -131,7 +135,18 @@ int main(int argc, char** argv) {
         errors++;
     };
 
+    // lockstep and busy figures, taken once per cycle before the edge
+    long busy_cycles = 0, busy_low = 0, lockstep_errors = 0;
     auto tick = [&]() {
+        top->eval();
+        if (!top->rst) {
+            busy_cycles++;
+            if (!top->busy) busy_low++;
+            if (!top->lockstep_match) {
+                if (lockstep_errors == 0) fail("lockstep mismatch between the free and the gated copy");
+                lockstep_errors++;
+            }
+        }
         top->clk = 0;
         top->eval();
         context->timeInc(1);
@@ -171,6 +186,9 @@ int main(int argc, char** argv) {
         long frame_start = cycle;
 
         while (!(pv_done && lf_done && sent == frame.stream.size()) && !context->gotFinish()) {
+            // with --hold-outputs the idle stretch starts as soon as the last entry is sent
+            if (hold_outputs && f + 1 == frames.size() && sent == frame.stream.size()) break;
+
             if (cycle - frame_start > 2000000) {
                 fail("timeout");
                 break;
@@ -197,7 +215,7 @@ int main(int argc, char** argv) {
                 top->st_flags = entry.flags;
                 top->st_lf_flags = entry.lf_flags;
                 credits--;
-                wait = 4 + (gap > 0 ? (int)(rng() % (gap + 1)) : 0);
+                wait = period > 0 ? period : 4 + (gap > 0 ? (int)(rng() % (gap + 1)) : 0);
             }
 
             // with --stall, each output also stops for stretches of up to that many cycles
@@ -289,6 +307,23 @@ int main(int argc, char** argv) {
         printf("frame %zu: %zu stream entries, %zu lf_out, %zu pv_out, %ld cycles\n", f, sent, lf_seen, pv_seen,
                cycle - frame_start);
     }
+
+    printf("busy low in %ld of %ld cycles (%.1f%%)\n", busy_low, busy_cycles, 100.0 * busy_low / std::max(busy_cycles, 1L));
+
+    // idle: busy must fall and stay low once the sources stop and both outputs are taken
+    top->st_valid = 0;
+    top->pv_out_ready = !hold_outputs;
+    top->lf_out_ready = !hold_outputs;
+    long settle = -1;
+    for (int n = 0; n < 400; n++) {
+        if (!top->busy && settle < 0) settle = n;
+        if (top->busy) settle = -1;
+        tick();
+    }
+    if (settle < 0 || settle > 200) fail("busy does not settle low at idle");
+    printf("idle: busy low from drain cycle %ld of 400\n", settle);
+    if (lockstep_errors) printf("lockstep: %ld mismatching cycles\n", lockstep_errors);
+    else printf("lockstep: outputs of the gated copy match in all %ld cycles\n", busy_cycles);
 
     if (sustain) {
         printf("latency: %d samples measured, worst %d cycles, %d not at 6+phase\n", latency_count, latency_worst, latency_off);
