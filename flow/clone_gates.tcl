@@ -79,8 +79,12 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
+# the zone gate is cloned at the taps of the tree, not here
+set zone_gate [$block findInst $::env(ZONE_GATE)]
+if {$zone_gate eq "NULL"} { error "no zone gate $::env(ZONE_GATE)" }
 set gates {}
 foreach inst [$block getInsts] {
+    if {$inst eq $zone_gate} continue
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
 
@@ -151,8 +155,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The registers that no gate drives hang on the clk net in clusters behind a buffer of
-# their own, so that every register on the tree sits one cell below a leaf, as the gated
+# The registers that no bank gate drives hang on the clk net or on the zone gate's net in
+# clusters behind a buffer of their own, so that every register on the tree sits one cell below a leaf, as the gated
 # ones do, and the tree balances gated and free registers alike.
 proc buffer_master {load} {
     foreach {limit size} {4 BUFx2 7 BUFx3 11 BUFx4f} {
@@ -161,33 +165,35 @@ proc buffer_master {load} {
     return BUFx6f_ASAP7_75t_$::env(CLOCK_CELL_VT)
 }
 
-set clk_net [[$block findBTerm clk] getNet]
-set items {}
-foreach iterm [$clk_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    lappend items [list {*}[pin_centre $iterm] $iterm]
-}
 set number 0
 set sizes {}
-foreach cluster [split_loads $items $cluster_size $cluster_span $cluster_load] {
-    set master [$db findMaster [buffer_master [cluster_load $cluster]]]
-    set buffer [odb::dbInst_create $block $master clk_cluster_$number]
-    set net [odb::dbNet_create $block clk_cluster_${number}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $clk_net
-    [$buffer findITerm Y] connect $net
-    foreach item $cluster {
-        set iterm [lindex $item 2]
-        $iterm disconnect
-        $iterm connect $net
+foreach clock_net [list [[$block findBTerm clk] getNet] [[$zone_gate findITerm GCLK] getNet]] {
+    set items {}
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        lappend items [list {*}[pin_centre $iterm] $iterm]
     }
-    place_at $buffer [centroid $cluster]
-    dict incr sizes [$master getName]
-    incr number
+    set first $number
+    foreach cluster [split_loads $items $cluster_size $cluster_span $cluster_load] {
+        set master [$db findMaster [buffer_master [cluster_load $cluster]]]
+        set buffer [odb::dbInst_create $block $master clk_cluster_$number]
+        set net [odb::dbNet_create $block clk_cluster_${number}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm Y] connect $net
+        foreach item $cluster {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at $buffer [centroid $cluster]
+        dict incr sizes [$master getName]
+        incr number
+    }
+    puts "free registers on [$clock_net getName]: [llength $items] in [expr {$number - $first}] clusters"
 }
-puts "free registers: [llength $items] in $number clusters"
 dict for {master count} $sizes { puts "  $master $count" }
 
 # the enable nets now reach several gates

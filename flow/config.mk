@@ -86,9 +86,14 @@ export CLOCK_CELL_VT    = SL
 
 # clock tree, SLVT throughout since it is worth about 40 ps of insertion
 export CLOCK_PORT_CELL  = BUFx24_ASAP7_75t_SL
+export ZONE_GATE        = u_zone_gate.u_icg
+export ZONE_GATE_CELL   = ICGx5_ASAP7_75t_SL
 export CLOCK_ROOT_CELL  = BUFx16f_ASAP7_75t_SL
 export CLOCK_TOP_CELL   = BUFx24_ASAP7_75t_SL
 export CLOCK_TAP_CELL   = BUFx16f_ASAP7_75t_SL
+export ISLAND_TAP_SINKS = 24
+export ISLAND_PAD_CELL  = BUFx12f_ASAP7_75t_SL
+export ISLAND_PAD_PS    = 22
 export CLOCK_BUFFERS    = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_CELL  = BUFx12f_ASAP7_75t_SL
 export CLOCK_SRAM_CELL  = BUFx6f_ASAP7_75t_SL

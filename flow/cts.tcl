@@ -40,7 +40,7 @@ set net $trunk
 
 # The top of the clk tree is built here rather than by the tree builder, which spends one
 # buffer level on every two-way branch. From the port buffer a centre buffer drives four
-# quadrant buffers and each of those four taps, every buffer at the centroid of the sinks
+# quadrant buffers and each of those four taps, every cell at the centroid of the sinks
 # below it. Each tap's share of the sinks comes from cutting the sink set at the median
 # across its longer side, so the taps carry equal numbers of sinks and their subtrees
 # come out equally deep.
@@ -70,44 +70,117 @@ proc centroid {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+proc place_centred {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc move_sinks {sinks net} {
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # a buffer at the centroid of its loads, driving them on a net of its own
 proc drive_sinks {name master sinks} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    foreach sink $sinks {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
+    move_sinks $sinks $net
     [$buffer findITerm Y] connect $net
     lassign [centroid $sinks] x y
-    set width [[$buffer getMaster] getWidth]
-    set height [[$buffer getMaster] getHeight]
-    $buffer setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-    $buffer setPlacementStatus PLACED
+    place_centred $buffer $x $y
     return [list [$buffer findITerm A] $x $y $buffer]
 }
 
-set sinks {}
-foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-    lappend sinks [list $iterm $x $y]
+proc sinks_on {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
 }
+
+# The zone gate stops the clock of the front end, the upsampler and the LF output queue at
+# idle. It is cloned at each of the sixteen taps, so that at idle only the top of the tree
+# switches. The clones share the gate's clock, enable and scan enable.
+set zone_gate [$block findInst $::env(ZONE_GATE)]
+if {$zone_gate eq "NULL"} { error "no zone gate $::env(ZONE_GATE)" }
+$zone_gate swapMaster [[ord::get_db] findMaster $::env(ZONE_GATE_CELL)]
+set zone_net [[$zone_gate findITerm GCLK] getNet]
+set zone_sinks [sinks_on $zone_net]
+set zone_clock [$zone_gate findITerm CLK]
+
+proc zone_tap {number sinks} {
+    global block zone_gate zone_net
+    if {$number == 0} {
+        set gate $zone_gate
+    } else {
+        set gate [odb::dbInst_create $block [$zone_gate getMaster] "[$zone_gate getName]_clone$number"]
+        foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$zone_gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$zone_net getName]_clone$number"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        move_sinks $sinks $net
+    }
+    lassign [centroid $sinks] x y
+    place_centred $gate $x $y
+    return [list [$gate findITerm CLK] $x $y $gate]
+}
+
+# The free-running registers (the register file, the APB bridge's clk side, the reset
+# distribution and the zone register) get taps of their own in each quadrant, at the
+# centroid of those nearest to that quadrant's sinks. A quadrant's share is cut in two when
+# it is large, so that no subtree spans much more than a zone tap's.
+set island_sinks {}
+foreach sink [sinks_on $net] {
+    if {[lindex $sink 0] ne $zone_clock} { lappend island_sinks $sink }
+}
+set quarters [quarter_sinks $zone_sinks]
+set quarter_centres [lmap quarter $quarters { centroid $quarter }]
+set island_parts [lrepeat 4 {}]
+foreach sink $island_sinks {
+    set nearest 0
+    set best -1
+    for {set index 0} {$index < 4} {incr index} {
+        lassign [lindex $quarter_centres $index] x y
+        set distance [expr {abs($x - [lindex $sink 1]) + abs($y - [lindex $sink 2])}]
+        if {$best < 0 || $distance < $best} { set best $distance; set nearest $index }
+    }
+    lset island_parts $nearest [concat [lindex $island_parts $nearest] [list $sink]]
+}
+
 set top_buffers {}
 set taps {}
+set island_taps {}
 set quadrants {}
-foreach quarter [quarter_sinks $sinks] {
+set number 0
+foreach quarter $quarters {
     set quadrant [llength $quadrants]
     set tap_inputs {}
     foreach part [quarter_sinks $quarter] {
-        set tap [drive_sinks clk_tap_${quadrant}_[llength $tap_inputs] $::env(CLOCK_TAP_CELL) $part]
+        set tap [zone_tap $number $part]
         lappend tap_inputs $tap
-        lappend taps [[[lindex $tap 3] findITerm Y] getNet]
+        lappend taps [[[lindex $tap 3] findITerm GCLK] getNet]
         lappend top_buffers [lindex $tap 3]
+        incr number
+    }
+    set part [lindex $island_parts $quadrant]
+    set parts [expr {[llength $part] > $::env(ISLAND_TAP_SINKS) ? [cut_sinks $part] : [list $part]}]
+    foreach part $parts {
+        if {![llength $part]} continue
+        set island [drive_sinks clk_tap_island_[llength $island_taps] $::env(CLOCK_TAP_CELL) $part]
+        lappend tap_inputs $island
+        lappend taps [[[lindex $island 3] findITerm Y] getNet]
+        lappend top_buffers [lindex $island 3]
+        lappend island_taps [lindex $island 3]
     }
     set driver [drive_sinks clk_quadrant_$quadrant $::env(CLOCK_TOP_CELL) $tap_inputs]
     lappend quadrants $driver
@@ -116,11 +189,12 @@ foreach quarter [quarter_sinks $sinks] {
 set centre [drive_sinks clk_centre $::env(CLOCK_TOP_CELL) $quadrants]
 lappend top_buffers [lindex $centre 3]
 [lindex $centre 0] connect $net
+if {[llength [sinks_on $net]] != 1} { error "the trunk still has [llength [sinks_on $net]] loads" }
 global_connect
 detailed_placement
 foreach buffer $top_buffers { $buffer setPlacementStatus FIRM }
 foreach tap $taps { lappend clock_nets [$tap getName] }
-puts "clock top: [llength $top_buffers] buffers, [llength $taps] taps of [llength $sinks] sinks"
+puts "clock top: [llength $top_buffers] cells, [llength $taps] taps, [llength $zone_sinks] zone sinks, [llength $island_sinks] free-running sinks"
 
 # Each clock gate drives a small cluster of flops, so the gated nets need no tree of their
 # own and are not listed. The tree from each tap ends at the gates and the ungated flops.
@@ -143,28 +217,76 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $::env(CLOCK_ROO
     -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 report_cts
 
-# The tree builder starts each tap's tree with a root buffer of its own, which leaves the
-# tap driving that one buffer. Such a tap only adds a stage, so the root buffer takes its
-# place on the quadrant net.
-set merged 0
-foreach tap $taps {
-    set loads {}
-    foreach iterm [$tap getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    foreach iterm [$tap getITerms] {
-        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-    }
-    set input [[$buffer findITerm A] getNet]
-    [lindex $loads 0] disconnect
-    [lindex $loads 0] connect $input
-    set top_buffers [lsearch -all -inline -not -exact $top_buffers $buffer]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $tap
-    incr merged
+# The free-running taps carry far fewer sinks than the zone taps, so their subtrees can
+# come out shallower. Each one whose registers arrive early on average is padded with
+# buffers ahead of its tap.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M6
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the database escapes brackets in names and the timer does not
+proc clock_arrival {inst} {
+    return [get_property [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise]
 }
-puts "taps merged into their root buffers: $merged of [llength $taps]"
+
+proc mean_arrival {tap} {
+    set total 0.0
+    set count 0
+    set queue [list [[$tap findITerm Y] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                set total [expr {$total + [clock_arrival $inst]}]
+                incr count
+            } else {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+set zone_total 0.0
+set zone_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set name [$inst getName]
+    if {[string match u_front.* $name] || [string match u_upsample.* $name] || [string match u_lf_out.* $name]} {
+        set zone_total [expr {$zone_total + [clock_arrival $inst]}]
+        incr zone_count
+    }
+}
+set zone_mean [expr {$zone_total / $zone_count}]
+puts [format "zone registers: %d, mean arrival %.1f ps" $zone_count $zone_mean]
+set padding 0
+foreach tap $island_taps {
+    set mean [mean_arrival $tap]
+    set count [expr {int(round(($zone_mean - $mean) / $::env(ISLAND_PAD_PS)))}]
+    puts [format "%s: mean arrival %.1f ps, %d padding buffers" [$tap getName] $mean [expr {max($count, 0)}]]
+    set input [$tap findITerm A]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ISLAND_PAD_CELL)] clk_island_pad_$padding]
+        set net [odb::dbNet_create $block clk_island_pad_${padding}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm Y] connect $net
+        lassign [$tap getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        incr padding
+    }
+}
 
 # The tree ignores the SRAMs as obstructions, so buffers that land on a macro are moved
 # off it now.
@@ -179,8 +301,10 @@ check_supplies
 create_ndr -name clock_trunk -width {M5 0.12 M6:M7 0.16} -spacing {M5:M7 0.144}
 set trunk [list [[$port getNet] getName]]
 foreach buffer [concat $port_buffer $top_buffers] {
-    if {[lsearch -exact $taps [[$buffer findITerm Y] getNet]] >= 0} continue
-    lappend trunk [[[$buffer findITerm Y] getNet] getName]
+    foreach iterm [$buffer getITerms] {
+        if {![$iterm isOutputSignal] || [lsearch -exact $taps [$iterm getNet]] >= 0} continue
+        lappend trunk [[$iterm getNet] getName]
+    }
 }
 foreach name $trunk { assign_ndr -ndr clock_trunk -net $name }
 puts "trunk: [join $trunk { }]"

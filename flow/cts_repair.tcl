@@ -10,10 +10,10 @@ proc driver_of {net} {
     return ""
 }
 
-# true for a net reached from the clk port through buffers alone
-proc below_root {net root} {
+# true for a net reached from one of the roots through buffers alone
+proc below_root {net roots} {
     for {set depth 0} {$depth < 32} {incr depth} {
-        if {$net eq $root} { return 1 }
+        if {[lsearch -exact $roots $net] >= 0} { return 1 }
         set driver [driver_of $net]
         if {$driver eq ""} { return 0 }
         set inst [$driver getInst]
@@ -24,7 +24,15 @@ proc below_root {net root} {
     return 0
 }
 
-set root_net [[$block findBTerm clk] getNet]
+# The SRAMs belong to the zone units, so their leaf nets lie below the zone gate and its
+# clones.
+set zone_roots {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] eq $::env(ZONE_GATE) || [string match "$::env(ZONE_GATE)_clone*" [$inst getName]]} {
+        lappend zone_roots [[$inst findITerm GCLK] getNet]
+    }
+}
+if {![llength $zone_roots]} { error "no zone gate $::env(ZONE_GATE)" }
 
 set sram_clocks {}
 set in [open $build/sram_clocks.txt]
@@ -48,10 +56,10 @@ foreach iterm $leaf_loads {
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
     set driver [driver_of $net]
-    if {$driver eq "" || ![below_root $net $root_net]} continue
+    if {$driver eq "" || ![below_root $net $zone_roots]} continue
     dict set leaves [$net getName] [list $net [[$driver getInst] getBBox]]
 }
-if {![dict size $leaves]} { error "the clk tree has no leaf nets" }
+if {![dict size $leaves]} { error "the zone has no leaf nets" }
 
 set number 0
 foreach entry $sram_clocks {
