@@ -120,6 +120,10 @@ The block enforces the order at its inputs:
 - lf_in_ready is low at the first sample of a frame until START has taken
   effect (see CTRL below), and after the frame's last sample until then.
 
+- lf_in_ready and tf_in_ready are low while the block's zone clock is stopped.
+  After an idle period the block restarts it in the cycle after lf_in_valid or
+  tf_in_valid rises, so the first transfer after idle waits one cycle longer.
+
 LF output of a row needs the next row, so a source that holds the map back
 until its first LF row stalls lf_out, which is expected. A source that sends
 the first LF rows before the map is held by lf_in_ready and does not deadlock

@@ -424,6 +424,38 @@ reset edge. The gated flop share target is 90%. MAC lanes take their gate and
 isolation enables from a registered valid that is replicated once per five
 lanes and kept through synthesis.
 
+Above the bank gates, one zone gate (``u_zone_gate``) stops the clock of the
+front end, the upsampler and the LF output queue while none of them has work.
+The register file, the core half of the APB bridge, the reset distribution and
+the zone register ``zone_q`` stay on the free-running clock. The zone gate
+passes the edge at the end of a cycle only when ``zone_q`` is high in that
+cycle, so ``zone_q`` is loaded one cycle ahead with the OR of these terms:
+
+=====================  ===========================================================
+Term                   Covers
+=====================  ===========================================================
+busy of each unit      every register, memory and output change of the unit at
+                       the next edge, for the present state and inputs
+lf_in_valid,           a transfer that could start in the next cycle
+tf_in_valid
+rst_ahead of each      a reset that reaches the unit at the next edge
+unit
+cfg_event              a change of the configuration sets or of frame_open at
+                       the next edge (START taking effect, or the last sample
+                       of a frame accepted)
+=====================  ===========================================================
+
+lf_in_ready and tf_in_ready are ANDed with ``zone_q``, and the lf and tf entry
+gates take it in their enables, so that no input reaches a register while the
+zone may be stopped. If busy is low and none of the other terms is high, the
+next edge changes nothing in the zone, and the zone's inputs do not change
+before the edge after it, so stopping both edges is invisible. A busy term may
+be high when nothing changes, which costs only power. Each unit's busy is
+checked in its unit testbench by a copy that is clocked only in its busy cycles
+and runs in lockstep with a free copy. Two free skid entries of the ingress
+follow the port data on every edge but have no busy term, because an entry is
+read only after the push that fills it, which the zone always clocks.
+
 
 Timing budget
 =============
@@ -447,8 +479,9 @@ adds the 80 ps skew budget to the setup uncertainty (110 ps).
 
 Port budgets count from the mean clock arrival at the registers. Every input
 goes to a flop (or a flop's enable) in the first rank behind the pin, and every
-output leaves from a flop. An output ready drives only its port register and
-queue pointer.
+output leaves from a flop, except lf_in_ready and tf_in_ready, which leave
+through an AND with ``zone_q``. An output ready drives only its port register
+and queue pointer.
 
 
 Floorplan

@@ -125,8 +125,9 @@ Runs
        ``quarter_end_ns`` (last pv_out transfer) as the window for power.
    * - idle
      - Case idle, then 20 us with no traffic on any port.
-     - Data, no output in the idle time. Prints ``idle_start_ns`` and
-       ``idle_end_ns``.
+     - Data, no output in the idle time, and lf_in_ready and tf_in_ready low
+       from 200 ns after the last output, when the zone clock must have
+       stopped. Prints ``idle_start_ns`` and ``idle_end_ns``.
    * - backpressure
      - Case stress, then case workload, with random gaps on lf_in and tf_in
        and random output readies with long low stretches.
@@ -228,6 +229,17 @@ tests/unit/upsample     preview and LF output from a stream for edge and inner s
                         heights 1, 2 and 5, long output stalls, the sustained case with
                         no idle preview cycle across rows, and LANES 15 and 30
 ======================  ==================================================================
+
+The front end, LF output queue and upsampler benches also check each unit's
+busy output for the zone gate. A second copy of the unit, clocked only in the
+cycles in which its own busy (or reset) is high, runs in lockstep with the
+free-running copy, and every output of the two must match in every cycle. Each
+bench then shows that busy falls and stays low at idle. Bad-input runs drop one
+busy term from the gated copy's clock (the credit return in the front end,
+lf_out_valid in the queue, st_valid and the LF credit in the upsampler), and
+run.sh fails unless each of them is caught. Quarter-load cases (one entry
+every 48 to 50 cycles) leave busy low in 48% (upsampler) and 65% (front end)
+of their cycles.
 
 
 Coverage

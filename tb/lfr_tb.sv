@@ -965,7 +965,14 @@ module lfr_tb;
     run_frames(f, f);
     wait_done();
     start_ns = last_out_ns;
-    #(start_ns + 20000.0 - $realtime);
+
+    // once drained, the block stops its zone clock and shuts both input ports
+    #(start_ns + 200.0 - $realtime);
+    while ($realtime < start_ns + 20000.0) begin
+      @(posedge clk);
+      if (lf_in_ready !== 1'b0 || tf_in_ready !== 1'b0)
+        report($sformatf("input ready high at idle (lf_in_ready %b, tf_in_ready %b)", lf_in_ready, tf_in_ready));
+    end
     $display("FIGURE idle_start_ns %0.2f", start_ns);
     $display("FIGURE idle_end_ns %0.2f", start_ns + 20000.0);
     finish_traffic();
