@@ -5,6 +5,21 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# The tree builder gives the net from each tap to its root buffer a rule of its own. These
+# nets span a few um, and with their rules the global router's edge usage wraps below zero
+# (GRT-0228), so they route with the default rule.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || ![string match CTS_NDR* [$rule getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {[string match $::env(ZONE_GATE)* $name] || [string match clk_tap_island_* $name]} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # signal and clock layers, with room left on the lower layers for pin access
 set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
