@@ -153,5 +153,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 6 DRC (M5.W.3)
      - 14,628
      - 56.0%
+   * - route-4
+     - 4d79c38 (stages from the pins on)
+     - GDS, whole sign-off, own checks
+     - +37.5
+     - 0
+     - +0.9
+     - 0
+     - 0 router markers, 0 DRC
+     - 14,629
+     - 56.0%
 
 Records of the runs that decided something are in this folder, one file each.
