@@ -273,26 +273,43 @@ Level  Cells                                       Placed at
 =====  ==========================================  =================================
 port   BUFx24, fixed                               the clk pin
 top    one centre and four quadrant BUFx24         centroid of the sinks below each
-tap    sixteen BUFx16f, merged after the tree      centroid of a sixteenth of the
-       into the tree builder's root buffers        sinks
+tap    sixteen clones of the zone gate (ICGx5)     centroid of a sixteenth of the
+                                                   zone's sinks
+       free-running taps (BUFx16f), one or two     centroid of the free-running
+       per quadrant, padded with BUFx12f where     sinks nearest that quadrant
+       their registers arrive early
 tree   the tree builder's buffers, fanout 8,       below each tap
        BUFx12f leaves
-gate   1,095 clock gates cloned per cluster of     centroid of the cluster
-       up to 32 flops, 72 cluster buffers for
-       the 492 ungated flops, one buffer for
-       each SRAM
+gate   about 1,085 bank gates cloned per           centroid of the cluster
+       cluster of up to 32 flops, about 70
+       cluster buffers for the ungated flops,
+       one buffer for each SRAM
 =====  ==========================================  =================================
 
-The sinks are cut at the median across the longer side of their box, twice for
-the quadrants and twice more for the taps, so that every tap carries the same
-number of sinks and every subtree comes out equally deep. A tree built by the
-tree builder from the port spends one buffer level on each two-way branch and
-reached 380 ps (tree-2). Every register sits exactly one cell below a leaf:
-gated flops behind their clone of the gate, ungated flops behind a cluster
-buffer, and each SRAM behind a BUFx6f beside its clock pin on the nearest leaf
-net, so that gated and free registers balance alike and an SRAM's large pin
-loads no register cluster. Clock buffers and gates are SLVT (about 1,500
-cells, 1.5% of the block).
+The zone gate stops the front end, the upsampler and the LF output queue at
+idle (design plan, Clocks, resets and gating). It stands at the taps rather
+than at the root, so that the free-running registers (the register file, the
+bridge's clk side, the reset distribution and ``zone_q``) can hang on taps of
+their own at the same depth. At idle only the port buffer, the trunk, the
+centre and quadrant buffers, the zone gates' clock pins and the free-running
+subtrees switch. ``zone_q`` is clocked at the leaves like any register, and the
+zone gates at the taps sample it about 150 ps after their own edge, so the
+enable path has most of a cycle and no early clock is needed.
+
+The zone's sinks are cut at the median across the longer side of their box,
+twice for the quadrants and twice more for the taps, so that every zone tap
+carries the same number of sinks and every subtree comes out equally deep. The
+free-running sinks are far fewer (about 66 against about 68 for each zone
+tap), and their subtrees come out shallower. After the tree is built, each
+free-running tap whose registers arrive earlier on average than the zone's by
+more than half of 22 ps gets one BUFx12f ahead of it for every 22 ps. A tree
+built by the tree builder from the port spends one buffer level on each two-way
+branch and reached 380 ps (tree-2). Every register sits exactly one cell below
+a leaf: gated flops behind their clone of the gate, ungated flops behind a
+cluster buffer, and each SRAM behind a BUFx6f beside its clock pin on the
+nearest leaf net below the zone gate, so that gated and free registers balance
+alike and an SRAM's large pin loads no register cluster. Clock buffers and
+gates are SLVT (about 1,500 cells, 1.5% of the block).
 
 Clock nets above the gates are routed on M6 and M7 (the global router holds
 its clock layer range to nets that drive no register), and the nets from the
@@ -312,13 +329,14 @@ Item                                              ps
 clk pin and port buffer                           35
 repeater on the 180 um trunk to the centre        35
 centre and quadrant buffers with their wire       100
+zone gate at the tap                              25
 tap root and two levels of the tree builder       90
 clock gate or cluster buffer, wire to the flop    40
-Total                                             300
+Total                                             325
 Limit                                             350
 ================================================  ========
 
-The 50 ps left covers the hold buffers and resizing of the later stages and the
+The 25 ps left covers the hold buffers and resizing of the later stages and the
 difference between estimated and extracted wire, both measured below for the
 same tree.
 
@@ -409,9 +427,13 @@ changed nets are routed again. Detailed routing follows on the same layers.
 ASAP7's technology LEF has no antenna rules, so no antenna repair is made.
 
 The ECO stage then extracts the routed wires, repairs setup and hold at SS and
-FF on those parasitics with 5 ps of hold kept for the chip, legalizes only the
+FF on those parasitics with a hold target of 10 ps, legalizes only the
 new and resized cells and routes their nets again. The extraction runs in a
 session of its own, because it replaces the wires of the database it reads.
+The chip needs 5 ps of hold margin from the block. In route-3 and route-4 the
+extraction after the repair read 3 to 4 ps less at FF than the repair's target,
+because the new cells' nets carry no wire until then, so the target is 5 ps
+above the margin.
 
 The final stage fills every gap in the rows with LVT or SLVT fill and decap
 cells (SLVT beside SLVT cells), writes the database, the DEF and the netlist,

@@ -104,8 +104,10 @@ export CLOCK_GATE_CLUSTER_DIAMETER = 25
 export CLOCK_MAX_FANOUT = 8
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 10
-# the last repair, on extracted parasitics, keeps 5 ps for the chip
-export ECO_HOLD_MARGIN  = 5
+# The last repair, on extracted parasitics, keeps 5 ps for the chip. It aims 5 ps higher,
+# because its new cells' nets carry no wire until the next extraction, which read 3 to 4 ps
+# less hold at FF than the repair's target in route-3 and route-4.
+export ECO_HOLD_MARGIN  = 10
 
 # routing, with M1 left to the cells' pins and rails
 export SIGNAL_ROUTE_LAYERS = M2-M7
