@@ -26,8 +26,11 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Overflow left after a round of extra iterations sits on rule nets of the clock, and the
+# router takes the rule off such a net only between rounds. Rounds of 50 iterations ran an
+# hour on route-5's tree; rounds of three ended without overflow.
 pin_access
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 3 -verbose
 
 # repair with global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
