@@ -5,18 +5,22 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# The tree builder gives the net from each tap to its root buffer a rule of its own. These
-# nets span a few um, and with their rules the global router's edge usage wraps below zero
-# (GRT-0228), so they route with the default rule.
+# The router takes a net's rule off where it cannot route it with the rule, but keeps the
+# rule in the database, so an incremental route that rips that net up later takes more
+# usage off the edges than it put on, and stops with usage wrapped below zero (GRT-0228).
+# The tree builder's rules on the short root nets below the taps are taken off here, and
+# every cell on a trunk net is held in place, so that no trunk net is ripped up.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || ![string match CTS_NDR* [$rule getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set name [[$driver getInst] getName]
-    if {[string match $::env(ZONE_GATE)* $name] || [string match clk_tap_island_* $name]} {
+    if {$rule eq "NULL"} continue
+    if {[string match CTS_NDR* [$rule getName]]} {
         $net setNonDefaultRule NULL
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus FIRM }
     }
 }
 
@@ -27,8 +31,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 
 # Overflow left after a round of extra iterations sits on rule nets of the clock, and the
-# router takes the rule off such a net only between rounds. Rounds of 50 iterations ran an
-# hour on route-5's tree; rounds of three ended without overflow.
+# router takes the rule off such a net only between rounds. Rounds of 50 iterations ran for
+# 25 minutes on route-5's tree without ending; rounds of three ended without overflow.
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 3 -verbose
 
