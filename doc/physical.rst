@@ -420,8 +420,15 @@ Routing
 Global routing runs on M2 to M7 for signals and M6 to M7 for clocks, with
 resources cut by 65% on M2, 50% on M3, 30% on M4, 15% on M5 and 10% on M6 and
 M7. The cuts leave room for pin access and send long nets to the upper layers,
-since detailed routing spends most of its time on a crowded M2. It allows 50
-extra passes to clear overflow. Slew, setup and hold are then repaired on the
+since detailed routing spends most of its time on a crowded M2. The overflow
+that is left after the first pass lies on clock nets with a wide rule, and
+the router takes a rule off such a net only between rounds of extra passes, so
+the rounds are kept to three passes each. The tree builder's own rules on the
+short root nets below the taps are removed before routing, and every cell on a
+trunk net is held in place. A net whose rule the router has dropped still
+carries it in the database, and an incremental route that rips it up stops
+with negative edge usage (GRT-0228), which route-5 hit twice before these
+changes. Slew, setup and hold are then repaired on the
 global-route parasitics, with margins of 10 ps each and SLVT allowed, and the
 changed nets are routed again. Detailed routing follows on the same layers.
 ASAP7's technology LEF has no antenna rules, so no antenna repair is made.

@@ -163,5 +163,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 14,629
      - 56.0%
+   * - route-5
+     - 890b5af to 6c42816, stage by stage from synthesis
+     - GDS, whole sign-off, own checks
+     - +32.8
+     - 0
+     - +9.9
+     - 0
+     - 0 router markers, 0 DRC
+     - 14,632
+     - 56.0%
 
 Records of the runs that decided something are in this folder, one file each.
