@@ -26,6 +26,15 @@ The SRAMs are left out of both sides of each ratio.
 Results
 =======
 
+Run route-5 (6c42816, runs/route-5.rst) added the zone gate above the bank
+gates (design plan, Clocks, resets and gating). At TT with its SPEF it reads
+25.581 mW at full load, 12.691 mW at quarter load and 0.898 mW at idle, so the
+idle ratio is 3.5% and passes, and the quarter ratio is 49.6% and misses. At
+idle the clock tree takes 0.628 mW. At quarter load the zone is open in most
+cycles, because an offered map beat on tf_in opens it even while tf_in_ready is
+low, and the front end and the upsampler are busy at different times. The
+tables below are route-2's, before the zone gate.
+
 Every figure in this section comes from run route-2, whose database was built
 from commit aef2c9a (runs/route-2.rst) and measured by ``make signoff`` with the
 checks of that commit. The figures are at the typical corner on the routed
