@@ -79,12 +79,16 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
-# the zone gate is cloned at the taps of the tree, not here
-set zone_gate [$block findInst $::env(ZONE_GATE)]
-if {$zone_gate eq "NULL"} { error "no zone gate $::env(ZONE_GATE)" }
+# the zone gates are cloned at the taps of the tree, not here
+set zone_gates {}
+foreach name $::env(ZONE_GATES) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no zone gate $name" }
+    lappend zone_gates $inst
+}
 set gates {}
 foreach inst [$block getInsts] {
-    if {$inst eq $zone_gate} continue
+    if {[lsearch -exact $zone_gates $inst] >= 0} continue
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
 
@@ -155,7 +159,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The registers that no bank gate drives hang on the clk net or on the zone gate's net in
+# The registers that no bank gate drives hang on the clk net or on a zone gate's net in
 # clusters behind a buffer of their own, so that every register on the tree sits one cell below a leaf, as the gated
 # ones do, and the tree balances gated and free registers alike.
 proc buffer_master {load} {
@@ -167,7 +171,9 @@ proc buffer_master {load} {
 
 set number 0
 set sizes {}
-foreach clock_net [list [[$block findBTerm clk] getNet] [[$zone_gate findITerm GCLK] getNet]] {
+set clock_nets [list [[$block findBTerm clk] getNet]]
+foreach gate $zone_gates { lappend clock_nets [[$gate findITerm GCLK] getNet] }
+foreach clock_net $clock_nets {
     set items {}
     foreach iterm [$clock_net getITerms] {
         if {![$iterm isInputSignal]} continue

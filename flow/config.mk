@@ -86,7 +86,7 @@ export CLOCK_CELL_VT    = SL
 
 # clock tree, SLVT throughout since it is worth about 40 ps of insertion
 export CLOCK_PORT_CELL  = BUFx24_ASAP7_75t_SL
-export ZONE_GATE        = u_zone_gate.u_icg
+export ZONE_GATES       = u_zone_front_gate.u_icg u_zone_back_gate.u_icg
 export ZONE_GATE_CELL   = ICGx5_ASAP7_75t_SL
 export CLOCK_ROOT_CELL  = BUFx16f_ASAP7_75t_SL
 export CLOCK_TOP_CELL   = BUFx24_ASAP7_75t_SL

@@ -108,31 +108,48 @@ proc sinks_on {net} {
     return $sinks
 }
 
-# The zone gate stops the clock of the front end, the upsampler and the LF output queue at
-# idle. It is cloned at each of the sixteen taps, so that at idle only the top of the tree
-# switches. The clones share the gate's clock, enable and scan enable.
-set zone_gate [$block findInst $::env(ZONE_GATE)]
-if {$zone_gate eq "NULL"} { error "no zone gate $::env(ZONE_GATE)" }
-$zone_gate swapMaster [[ord::get_db] findMaster $::env(ZONE_GATE_CELL)]
-set zone_net [[$zone_gate findITerm GCLK] getNet]
-set zone_sinks [sinks_on $zone_net]
-set zone_clock [$zone_gate findITerm CLK]
+# The zone gates stop the clock of the front end, and of the upsampler with the LF output
+# queue, while they have no work. Both zones' sinks are cut into sixteen taps by place, and
+# each tap gets a clone of the gate of each zone that has sinks there, so that at idle only
+# the top of the tree switches. The clones share their gate's clock, enable and scan enable.
+set zone_gates {}
+set zone_sinks {}
+set zone_clocks {}
+foreach name $::env(ZONE_GATES) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} { error "no zone gate $name" }
+    $gate swapMaster [[ord::get_db] findMaster $::env(ZONE_GATE_CELL)]
+    lappend zone_gates $gate
+    lappend zone_clocks [$gate findITerm CLK]
+    foreach sink [sinks_on [[$gate findITerm GCLK] getNet]] { lappend zone_sinks [list {*}$sink $gate] }
+}
+set zone_clones [dict create]
 
-proc zone_tap {number sinks} {
-    global block zone_gate zone_net
-    if {$number == 0} {
-        set gate $zone_gate
-    } else {
-        set gate [odb::dbInst_create $block [$zone_gate getMaster] "[$zone_gate getName]_clone$number"]
-        foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$zone_gate findITerm $pin] getNet] }
-        set net [odb::dbNet_create $block "[$zone_net getName]_clone$number"]
-        $net setSigType CLOCK
-        [$gate findITerm GCLK] connect $net
-        move_sinks $sinks $net
+# the gates at one tap: the original gate where its zone first appears, clones after that
+proc zone_taps {sinks} {
+    global block zone_gates zone_clones
+    set taps {}
+    foreach zone_gate $zone_gates {
+        set own [lsearch -all -inline -exact -index 3 $sinks $zone_gate]
+        if {![llength $own]} continue
+        if {![dict exists $zone_clones $zone_gate]} {
+            dict set zone_clones $zone_gate 0
+            set gate $zone_gate
+        } else {
+            dict incr zone_clones $zone_gate
+            set number [dict get $zone_clones $zone_gate]
+            set gate [odb::dbInst_create $block [$zone_gate getMaster] "[$zone_gate getName]_clone$number"]
+            foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$zone_gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block "[[[$zone_gate findITerm GCLK] getNet] getName]_clone$number"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            move_sinks $own $net
+        }
+        lassign [centroid $own] x y
+        place_centred $gate $x $y
+        lappend taps [list [$gate findITerm CLK] $x $y $gate]
     }
-    lassign [centroid $sinks] x y
-    place_centred $gate $x $y
-    return [list [$gate findITerm CLK] $x $y $gate]
+    return $taps
 }
 
 # The free-running registers (the register file, the APB bridge's clk side, the reset
@@ -141,7 +158,7 @@ proc zone_tap {number sinks} {
 # it is large, so that no subtree spans much more than a zone tap's.
 set island_sinks {}
 foreach sink [sinks_on $net] {
-    if {[lindex $sink 0] ne $zone_clock} { lappend island_sinks $sink }
+    if {[lsearch -exact $zone_clocks [lindex $sink 0]] < 0} { lappend island_sinks $sink }
 }
 set quarters [quarter_sinks $zone_sinks]
 set quarter_centres [lmap quarter $quarters { centroid $quarter }]
@@ -166,11 +183,12 @@ foreach quarter $quarters {
     set quadrant [llength $quadrants]
     set tap_inputs {}
     foreach part [quarter_sinks $quarter] {
-        set tap [zone_tap $number $part]
-        lappend tap_inputs $tap
-        lappend taps [[[lindex $tap 3] findITerm GCLK] getNet]
-        lappend top_buffers [lindex $tap 3]
-        incr number
+        foreach tap [zone_taps $part] {
+            lappend tap_inputs $tap
+            lappend taps [[[lindex $tap 3] findITerm GCLK] getNet]
+            lappend top_buffers [lindex $tap 3]
+            incr number
+        }
     }
     set part [lindex $island_parts $quadrant]
     set parts [expr {[llength $part] > $::env(ISLAND_TAP_SINKS) ? [cut_sinks $part] : [list $part]}]
@@ -194,7 +212,7 @@ global_connect
 detailed_placement
 foreach buffer $top_buffers { $buffer setPlacementStatus FIRM }
 foreach tap $taps { lappend clock_nets [$tap getName] }
-puts "clock top: [llength $top_buffers] cells, [llength $taps] taps, [llength $zone_sinks] zone sinks, [llength $island_sinks] free-running sinks"
+puts "clock top: [llength $top_buffers] cells, [llength $taps] taps, $number zone gates, [llength $zone_sinks] zone sinks, [llength $island_sinks] free-running sinks"
 
 # Each clock gate drives a small cluster of flops, so the gated nets need no tree of their
 # own and are not listed. The tree from each tap ends at the gates and the ungated flops.

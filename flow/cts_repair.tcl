@@ -24,15 +24,17 @@ proc below_root {net roots} {
     return 0
 }
 
-# The SRAMs belong to the zone units, so their leaf nets lie below the zone gate and its
+# The SRAMs belong to the zone units, so their leaf nets lie below the zone gates and their
 # clones.
 set zone_roots {}
 foreach inst [$block getInsts] {
-    if {[$inst getName] eq $::env(ZONE_GATE) || [string match "$::env(ZONE_GATE)_clone*" [$inst getName]]} {
-        lappend zone_roots [[$inst findITerm GCLK] getNet]
+    foreach gate $::env(ZONE_GATES) {
+        if {[$inst getName] eq $gate || [string match "${gate}_clone*" [$inst getName]]} {
+            lappend zone_roots [[$inst findITerm GCLK] getNet]
+        }
     }
 }
-if {![llength $zone_roots]} { error "no zone gate $::env(ZONE_GATE)" }
+if {![llength $zone_roots]} { error "no zone gate of $::env(ZONE_GATES)" }
 
 set sram_clocks {}
 set in [open $build/sram_clocks.txt]

@@ -78,8 +78,13 @@ module lfr #(
   logic         pv_out_fire;
 
   // zone
-  logic zone_q;
-  logic zone_clk;
+  logic zone_front_q;
+  logic zone_back_q;
+  logic zone_front_clk;
+  logic zone_back_clk;
+  logic wake_front;
+  logic st_valid_next;
+  logic st_credit_next;
   logic busy_front;
   logic busy_upsample;
   logic busy_lf_out;
@@ -112,11 +117,11 @@ module lfr #(
   );
 
   lfr_front u_front (
-    .clk(zone_clk),
+    .clk(zone_front_clk),
     .rst(rst_front),
     .rst_ahead(rst_ahead_front),
     .scan_en(scan_en),
-    .zone_open(zone_q),
+    .zone_open(zone_front_q),
     .lf_in_valid(lf_in_valid),
     .lf_in_data(lf_in_data),
     .lf_in_flags(lf_in_flags),
@@ -130,6 +135,7 @@ module lfr #(
     .lf_in_ready(lf_in_ready),
     .tf_in_ready(tf_in_ready),
     .st_valid(st_valid),
+    .st_valid_next(st_valid_next),
     .st_data(st_data),
     .st_tile(st_tile),
     .st_flags(st_flags),
@@ -137,13 +143,14 @@ module lfr #(
     .frame_in_done(frame_in_done),
     .map_complete(map_complete),
     .lf_in_fire(lf_in_fire),
-    .busy(busy_front)
+    .busy(busy_front),
+    .wake(wake_front)
   );
 
   lfr_upsample #(
     .LANES(LANES)
   ) u_upsample (
-    .clk(zone_clk),
+    .clk(zone_back_clk),
     .rst(rst_upsample),
     .rst_ahead(rst_ahead_upsample),
     .scan_en(scan_en),
@@ -156,6 +163,7 @@ module lfr #(
     .lfq_credit(lfq_credit),
     .pv_out_ready(pv_out_ready),
     .st_credit(st_credit),
+    .st_credit_next(st_credit_next),
     .lfq_push(lfq_push),
     .lfq_data(lfq_data),
     .lfq_tile(lfq_tile),
@@ -171,7 +179,7 @@ module lfr #(
   );
 
   lfr_lf_out u_lf_out (
-    .clk(zone_clk),
+    .clk(zone_back_clk),
     .rst(rst_lf_out),
     .rst_ahead(rst_ahead_lf_out),
     .scan_en(scan_en),
@@ -238,23 +246,34 @@ module lfr #(
     .acc_err(acc_err)
   );
 
-  // Zone gate. The front end, the upsampler and the LF output queue stop while none of them
-  // has work, because at idle the clock tree above their bank gates would otherwise switch
-  // every cycle. zone_q passes the edge at the end of its cycle, so it is loaded one cycle
-  // ahead from the units' busy terms, which cover every register change at the next edge,
-  // and from everything that can make a unit busy in the cycle after: a valid input, a reset
-  // about to reach the units and a configuration change. The front end takes inputs only
-  // while zone_q is high.
+  // Zone gates. Above their bank gates, the clock of the front end stops while it has no
+  // work, and so does the clock of the upsampler with the LF output queue (the back zone),
+  // because the clock tree above the bank gates would otherwise switch every cycle. A zone
+  // gate passes the edge at the end of a cycle only when its zone register is high in that
+  // cycle, so the register is loaded one cycle ahead from the zone's busy terms, which cover
+  // every register change at the next edge, and from everything that can make the zone busy
+  // in the cycle after: a reset about to reach it, a configuration change, an input that the
+  // front end would take (wake_front), and a change of the signals that one zone passes to
+  // the other, which each zone announces one cycle ahead (st_valid_next, st_credit_next).
+  // The front end takes inputs only while zone_front_q is high.
   always_ff @(posedge clk) begin
-    zone_q <= busy_front || busy_upsample || busy_lf_out || lf_in_valid || tf_in_valid
-              || rst_ahead_front || rst_ahead_upsample || rst_ahead_lf_out || cfg_event;
+    zone_front_q <= busy_front || wake_front || st_credit_next || rst_ahead_front || cfg_event;
+    zone_back_q <= busy_upsample || busy_lf_out || st_valid_next
+                   || rst_ahead_upsample || rst_ahead_lf_out || cfg_event;
   end
 
-  lfr_clock_gate u_zone_gate (
+  lfr_clock_gate u_zone_front_gate (
     .clk(clk),
-    .en(zone_q),
+    .en(zone_front_q),
     .scan_en(scan_en),
-    .gclk(zone_clk)
+    .gclk(zone_front_clk)
+  );
+
+  lfr_clock_gate u_zone_back_gate (
+    .clk(clk),
+    .en(zone_back_q),
+    .scan_en(scan_en),
+    .gclk(zone_back_clk)
   );
 
   // chains are stitched in the flow

@@ -17,6 +17,7 @@ module lfr_front (
   output logic        lf_in_ready,
   output logic        tf_in_ready,
   output logic        st_valid,
+  output logic        st_valid_next,
   output logic [47:0] st_data,
   output logic [15:0] st_tile,
   output logic [8:0]  st_flags,
@@ -24,7 +25,8 @@ module lfr_front (
   output logic        frame_in_done,
   output logic        map_complete,
   output logic        lf_in_fire,
-  output logic        busy
+  output logic        busy,
+  output logic        wake
 );
 
   logic        lf_head_valid;
@@ -97,7 +99,8 @@ module lfr_front (
     .group_done(group_done),
     .group_last_row(group_last_row),
     .lf_in_fire(lf_in_fire),
-    .busy(ingress_busy)
+    .busy(ingress_busy),
+    .wake(wake)
   );
 
   lfr_sequencer u_seq (
@@ -180,6 +183,7 @@ module lfr_front (
     .tile_factors(tile_factors),
     .tile_col(tile_col),
     .st_valid(st_valid),
+    .st_valid_next(st_valid_next),
     .st_data(st_data),
     .st_tile(st_tile),
     .st_flags(st_flags),

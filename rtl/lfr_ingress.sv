@@ -25,7 +25,8 @@ module lfr_ingress (
   output logic        group_done,
   output logic [7:0]  group_last_row,
   output logic        lf_in_fire,
-  output logic        busy
+  output logic        busy,
+  output logic        wake
 );
 
   localparam int ROW_LAST = 1;
@@ -232,5 +233,9 @@ module lfr_ingress (
               | (lf_ready_q ^ lf_ready_held) | (lf_load_q != lf_load_held)
               | tf_push | tf_pop | (map_closed_q & ~map_open)
               | (tf_ready_q ^ tf_ready_held) | (tf_load_q != tf_load_held);
+
+  // A valid input that the present state would take. An input that it would refuse needs no
+  // clock: the ready state changes only through busy cycles.
+  assign wake = (lf_in_valid & lf_ready_q) | (tf_in_valid & tf_ready_q);
 
 endmodule

@@ -23,6 +23,7 @@ module lfr_smooth (
   input  logic [15:0] tile_factors,
   output logic [4:0]  tile_col,
   output logic        st_valid,
+  output logic        st_valid_next,
   output logic [47:0] st_data,
   output logic [15:0] st_tile,
   output logic [8:0]  st_flags,
@@ -350,5 +351,8 @@ module lfr_smooth (
   assign busy = cmd_go | go2_q | go3_q | go4_q | go5_q | go6_q | ram_ce | even_we | (|seam_we)
               | sum_q | product_q | average_q | difference_q | gap_q | factor_q | min_q | blend_q
               | out_q | st_valid;
+
+  // st_valid at the next edge, for the upsampler's zone
+  assign st_valid_next = out_q;
 
 endmodule

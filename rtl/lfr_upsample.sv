@@ -14,6 +14,7 @@ module lfr_upsample #(
   input  logic         lfq_credit,
   input  logic         pv_out_ready,
   output logic         st_credit,
+  output logic         st_credit_next,
   output logic         lfq_push,
   output logic [47:0]  lfq_data,
   output logic [15:0]  lfq_tile,
@@ -321,6 +322,7 @@ module lfr_upsample #(
   logic [1:0]   feed_mode [3];
   logic [7:0]   feed_select [3];
   logic         feed_popped [3];
+  logic         feed_popping [3];
   logic         feed_active [3];
   logic         take [3];
   logic [559:0] window [3];
@@ -389,6 +391,7 @@ module lfr_upsample #(
       .load_mode     (feed_mode[c]),
       .load_select   (feed_select[c]),
       .popped        (feed_popped[c]),
+      .popping       (feed_popping[c]),
       .active        (feed_active[c])
     );
 
@@ -403,6 +406,8 @@ module lfr_upsample #(
   end
 
   assign st_credit = feed_popped[2];
+  // st_credit at the next edge: the front end's zone opens for it one cycle ahead
+  assign st_credit_next = feed_popping[2];
 
   // slot schedule: X loads its completing column in the cycle before slot
   // cycle 0, Y before cycle SPAN and B before cycle 2*SPAN
@@ -623,9 +628,22 @@ module lfr_upsample #(
     if (next_run) begin
       side_chan <= next_chan;
       side_phase <= next_phase;
-      side_first <= next_first;
-      side_final <= next_final;
       side_flags <= next_flags;
+    end
+  end
+
+  // With one pass a slot every slot is the first and the final pass. These are constants
+  // rather than registers: a register with a constant input and no reset is undefined until
+  // its first load in the RTL, while synthesis ties it off.
+  if (PASSES == 1) begin : g_one_pass
+    assign side_first = 1'b1;
+    assign side_final = 1'b1;
+  end else begin : g_passes
+    always_ff @(posedge clk) begin
+      if (next_run) begin
+        side_first <= next_first;
+        side_final <= next_final;
+      end
     end
   end
 

@@ -15,6 +15,7 @@ module lfr_upsample_feed (
   output logic [1:0] load_mode,
   output logic [7:0] load_select,
   output logic       popped,
+  output logic       popping,
   output logic       active
 );
 
@@ -212,9 +213,12 @@ module lfr_upsample_feed (
       popped <= 1'b0;
     end else begin
       load <= take;
-      popped <= take && action == DO_POP;
+      popped <= popping;
     end
   end
+
+  // popped at the next edge, for the front end's zone
+  assign popping = take && action == DO_POP;
 
   // A take needs ready, which needs a waiting entry or a copy state. The
   // peek case of ready is left out to keep the head entry off this path.

@@ -114,7 +114,7 @@ for frame in 12x9:smooth 259x4:mixed 1x1:smooth 2x3:extreme; do
 done
 
 # every check must fail on a bad expectation
-for mutation in 1 2 3 4; do
+for mutation in 1 2 3 4 5; do
   if "$out/verilator/tb_front" +case="$out/cases/w12_h9.txt" +mutate=$mutation +zone_gap=40 > "$out/mutate_$mutation.log" 2>&1; then
     echo "mutation $mutation: not detected"
     status=1

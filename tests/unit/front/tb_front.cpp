@@ -83,6 +83,8 @@ static void compare_outputs(uint64_t cycle, const Vlfr_front *a, const Vlfr_fron
     SAME(map_complete)
     SAME(lf_in_fire)
     SAME(busy)
+    SAME(wake)
+    SAME(st_valid_next)
 #undef SAME
 }
 
@@ -114,7 +116,8 @@ int main(int argc, char **argv) {
     uint32_t tf_hold = option(argc, argv, "+tf_hold", 0);
     uint32_t open_delay = option(argc, argv, "+open_delay", 30);
     // 1 corrupts one expected entry, 2 demands one more map beat before a group, 3 one more cache load,
-    // 4 keeps zone_open high in the copies while the ready check takes it as low
+    // 4 keeps zone_open high in the copies while the ready check takes it as low,
+    // 5 takes st_valid in place of st_valid_next as the announcement of the next st_valid
     uint32_t mutate = option(argc, argv, "+mutate", 0);
     uint32_t trace = option(argc, argv, "+trace", 0);
     // percentage of cycles with zone_open low, in both copies
@@ -194,6 +197,7 @@ int main(int argc, char **argv) {
     uint64_t cycle = 0;
     uint64_t idle_since = 0;
     uint64_t busy_low = 0, counted = 0, last_busy = 0;
+    bool announced = false, announced_known = false;
 
     top->clk = 0;
     top->scan_en = 0;
@@ -263,6 +267,12 @@ int main(int argc, char **argv) {
         gated->clk = 0;
         gated->eval();
         compare_outputs(cycle, top, gated);
+        // st_valid_next opens the upsampler's zone one cycle ahead, so it must equal st_valid
+        // after every edge without reset
+        if (announced_known && top->st_valid != announced)
+            fail(cycle, "st_valid %d after st_valid_next %d", top->st_valid, announced);
+        announced = mutate == 5 ? top->st_valid : top->st_valid_next;
+        announced_known = !top->rst;
         if (zone_shut && (top->lf_in_ready || top->tf_in_ready))
             fail(cycle, "ready high while zone_open is low: lf %d tf %d", top->lf_in_ready, top->tf_in_ready);
 

@@ -32,6 +32,8 @@ module tb_front_ivl;
   logic        lf_in_fire;
   logic        zone_open = 1'b1;
   logic        busy;
+  logic        wake;
+  logic        st_valid_next;
 
   logic [15:0] cfg [8];
   logic [55:0] lf [LF_BEATS];

@@ -121,6 +121,9 @@ run quarter 25 --case "$out/edge" --period 48
 expect_failure drop_st_valid "lockstep mismatch" 25 --case "$out/edge" --pv-ready 60 --lf-ready 70 --gap 6 --seed 3 +drop_busy_term=1
 expect_failure drop_lfq_credit "lockstep mismatch" 25 --case "$out/edge" --pv-ready 80 --lf-ready 80 --gap 1 --seed 10 --stall 1500 +drop_busy_term=2
 
+# the check of st_credit_next must fail when it takes st_credit as the announcement
+expect_failure announce_late "st_credit differs from st_credit_next" 25 --case "$out/edge" --pv-ready 60 --lf-ready 70 --gap 6 --seed 3 +announce_late
+
 # outputs never taken, so busy must stay high through the idle stretch
 expect_failure hold_outputs "busy does not settle low at idle" 25 --case "$out/edge" --gap 1 --seed 3 --hold-outputs
 

@@ -142,6 +142,7 @@ int main(int argc, char** argv) {
         if (!top->rst) {
             busy_cycles++;
             if (!top->busy) busy_low++;
+            if (!top->announce_match) fail("st_credit differs from st_credit_next of the cycle before");
             if (!top->lockstep_match) {
                 if (lockstep_errors == 0) fail("lockstep mismatch between the free and the gated copy");
                 lockstep_errors++;

@@ -27,7 +27,8 @@ module upsample_bench #(
   output logic         lf_frame_done,
   output logic         lf_out_fire,
   output logic         busy,
-  output logic         lockstep_match
+  output logic         lockstep_match,
+  output logic         announce_match
 );
 
   logic        lfq_push;
@@ -35,6 +36,23 @@ module upsample_bench #(
   logic [15:0] lfq_tile;
   logic [3:0]  lfq_flags;
   logic        lfq_credit;
+  logic        st_credit_next;
+
+  // st_credit_next opens the front end's zone one cycle ahead, so st_credit must equal it
+  // after every edge without reset. With +announce_late the check takes st_credit itself as
+  // the announcement, which must fail.
+  logic announced;
+  logic announced_known;
+  logic announce_late;
+
+  initial announce_late = $test$plusargs("announce_late");
+
+  always_ff @(posedge clk) begin
+    announced <= announce_late ? st_credit : st_credit_next;
+    announced_known <= !rst;
+  end
+
+  assign announce_match = !announced_known || st_credit === announced;
 
   lfr_upsample #(
     .LANES (LANES)
@@ -52,6 +70,7 @@ module upsample_bench #(
     .lfq_credit    (lfq_credit),
     .pv_out_ready  (pv_out_ready),
     .st_credit     (st_credit),
+    .st_credit_next(st_credit_next),
     .lfq_push      (lfq_push),
     .lfq_data      (lfq_data),
     .lfq_tile      (lfq_tile),
