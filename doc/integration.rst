@@ -125,7 +125,7 @@ Port timing
 
 Every input is registered in the first rank of flops, and every output leaves
 a flop, except lf_in_ready and tf_in_ready, which pass through one AND gate
-with the zone register. The budgets count from the mean clock arrival at the block's
+with the front zone register. The budgets count from the mean clock arrival at the block's
 registers, so the decoder times its paths to and from the block against that
 arrival. Each budget is the external delay at the pin, with a minimum of 0. The
 constraints drive every input with BUFx2_ASAP7_75t_L and load every output with

@@ -120,9 +120,11 @@ The block enforces the order at its inputs:
 - lf_in_ready is low at the first sample of a frame until START has taken
   effect (see CTRL below), and after the frame's last sample until then.
 
-- lf_in_ready and tf_in_ready are low while the block's zone clock is stopped.
-  After an idle period the block restarts it in the cycle after lf_in_valid or
-  tf_in_valid rises, so the first transfer after idle waits one cycle longer.
+- lf_in_ready and tf_in_ready are low while the block's front-end clock is
+  stopped. After an idle period the block restarts it in the cycle after
+  lf_in_valid or tf_in_valid rises, if the block would take that input, so the
+  first transfer after idle waits one cycle longer. A valid input that the
+  block is not ready for leaves the clock stopped.
 
 LF output of a row needs the next row, so a source that holds the map back
 until its first LF row stalls lf_out, which is expected. A source that sends

@@ -273,8 +273,8 @@ Level  Cells                                       Placed at
 =====  ==========================================  =================================
 port   BUFx24, fixed                               the clk pin
 top    one centre and four quadrant BUFx24         centroid of the sinks below each
-tap    sixteen clones of the zone gate (ICGx5)     centroid of a sixteenth of the
-                                                   zone's sinks
+tap    a clone of each zone gate (ICGx5) with      centroid of that zone's sinks in
+       sinks in each of sixteen parts              a sixteenth of all zone sinks
        free-running taps (BUFx16f), one or two     centroid of the free-running
        per quadrant, padded with BUFx12f where     sinks nearest that quadrant
        their registers arrive early
@@ -286,19 +286,22 @@ gate   about 1,085 bank gates cloned per           centroid of the cluster
        one buffer for each SRAM
 =====  ==========================================  =================================
 
-The zone gate stops the front end, the upsampler and the LF output queue at
-idle (design plan, Clocks, resets and gating). It stands at the taps rather
-than at the root, so that the free-running registers (the register file, the
-bridge's clk side, the reset distribution and ``zone_q``) can hang on taps of
-their own at the same depth. At idle only the port buffer, the trunk, the
-centre and quadrant buffers, the zone gates' clock pins and the free-running
-subtrees switch. ``zone_q`` is clocked at the leaves like any register, and the
-zone gates at the taps sample it about 150 ps after their own edge, so the
-enable path has most of a cycle and no early clock is needed.
+The zone gates stop the front end, and the upsampler with the LF output queue,
+while they have no work (design plan, Clocks, resets and gating). They stand at
+the taps rather than at the root, so that the free-running registers (the
+register file, the bridge's clk side, the reset distribution and the two zone
+registers) can hang on taps of their own at the same depth. At idle only the
+port buffer, the trunk, the centre and quadrant buffers, the zone gates' clock
+pins and the free-running subtrees switch. The zone registers are clocked at
+the leaves like any register, and the zone gates at the taps sample them about
+150 ps after their own edge, so the enable path has most of a cycle and no
+early clock is needed.
 
-The zone's sinks are cut at the median across the longer side of their box,
-twice for the quadrants and twice more for the taps, so that every zone tap
-carries the same number of sinks and every subtree comes out equally deep. The
+The sinks of both zones together are cut at the median across the longer side
+of their box, twice for the quadrants and twice more for the sixteen parts, so
+that every part carries the same number of sinks and every subtree comes out
+about equally deep. A part whose sinks belong to both zones gets a clone of
+each zone gate, each at the centroid of its own zone's sinks there. The
 free-running sinks are far fewer (about 66 against about 68 for each zone
 tap), and their subtrees come out shallower. After the tree is built, each
 free-running tap whose registers arrive earlier on average than the zone's by
@@ -307,7 +310,7 @@ built by the tree builder from the port spends one buffer level on each two-way
 branch and reached 380 ps (tree-2). Every register sits exactly one cell below
 a leaf: gated flops behind their clone of the gate, ungated flops behind a
 cluster buffer, and each SRAM behind a BUFx6f beside its clock pin on the
-nearest leaf net below the zone gate, so that gated and free registers balance
+nearest leaf net below a zone gate, so that gated and free registers balance
 alike and an SRAM's large pin loads no register cluster. Clock buffers and
 gates are SLVT (about 1,500 cells, 1.5% of the block).
 

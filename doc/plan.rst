@@ -424,37 +424,56 @@ reset edge. The gated flop share target is 90%. MAC lanes take their gate and
 isolation enables from a registered valid that is replicated once per five
 lanes and kept through synthesis.
 
-Above the bank gates, one zone gate (``u_zone_gate``) stops the clock of the
-front end, the upsampler and the LF output queue while none of them has work.
-The register file, the core half of the APB bridge, the reset distribution and
-the zone register ``zone_q`` stay on the free-running clock. The zone gate
-passes the edge at the end of a cycle only when ``zone_q`` is high in that
-cycle, so ``zone_q`` is loaded one cycle ahead with the OR of these terms:
+Above the bank gates, two zone gates stop the clock of a zone while it has no
+work: ``u_zone_front_gate`` the front end, and ``u_zone_back_gate`` the
+upsampler with the LF output queue (the back zone). The register file, the core
+half of the APB bridge, the reset distribution and the zone registers
+``zone_front_q`` and ``zone_back_q`` stay on the free-running clock. A zone gate
+passes the edge at the end of a cycle only when its zone register is high in
+that cycle, so the register is loaded one cycle ahead with the OR of these
+terms:
 
-=====================  ===========================================================
-Term                   Covers
-=====================  ===========================================================
-busy of each unit      every register, memory and output change of the unit at
-                       the next edge, for the present state and inputs
-lf_in_valid,           a transfer that could start in the next cycle
-tf_in_valid
-rst_ahead of each      a reset that reaches the unit at the next edge
+=====================  ===================  =================================================
+Term                   Zone                 Covers
+=====================  ===================  =================================================
+busy of each unit      its own              every register, memory and output change of the
+                                            unit at the next edge, for the present state and
+                                            inputs
+wake                   front                an lf_in or tf_in transfer that the present ready
+                                            state would take in the next cycle
+st_credit_next         front                st_credit after the next edge (the upsampler's
+                                            D input of st_credit)
+st_valid_next          back                 st_valid after the next edge (the smoothing
+                                            stage's D input of st_valid)
+rst_ahead of each      its own              a reset that reaches the unit at the next edge
 unit
-cfg_event              a change of the configuration sets or of frame_open at
-                       the next edge (START taking effect, or the last sample
-                       of a frame accepted)
-=====================  ===========================================================
+cfg_event              both                 a change of the configuration sets or of
+                                            frame_open at the next edge (START taking
+                                            effect, or the last sample of a frame accepted)
+=====================  ===================  =================================================
 
-lf_in_ready and tf_in_ready are ANDed with ``zone_q``, and the lf and tf entry
-gates take it in their enables, so that no input reaches a register while the
-zone may be stopped. If busy is low and none of the other terms is high, the
+lf_in_ready and tf_in_ready are ANDed with ``zone_front_q``, and the lf and tf
+entry gates take it in their enables, so that no input reaches a register while
+the front zone may be stopped. If a zone's terms are all low in a cycle, the
 next edge changes nothing in the zone, and the zone's inputs do not change
-before the edge after it, so stopping both edges is invisible. A busy term may
-be high when nothing changes, which costs only power. Each unit's busy is
+before the edge after it: a port valid that its ready state refuses stays
+refused, since the ready state changes only in busy cycles, and the signals
+that cross between the zones (st_valid one way, st_credit the other) are
+announced one cycle ahead. Stopping both edges is then invisible. A busy term
+may be high when nothing changes, which costs only power. Each unit's busy is
 checked in its unit testbench by a copy that is clocked only in its busy cycles
-and runs in lockstep with a free copy. Two free skid entries of the ingress
-follow the port data on every edge but have no busy term, because an entry is
-read only after the push that fills it, which the zone always clocks.
+and runs in lockstep with a free copy; the front end and upsampler benches also
+check every cycle that st_valid_next and st_credit_next equal st_valid and
+st_credit after the edge. Two free skid entries of the ingress follow the port
+data on every edge but have no busy term, because an entry is read only after
+the push that fills it, which the zone always clocks.
+
+With one zone, the quarter-load window of the bench kept the zone open in 95%
+of its cycles: the front end (44% busy) and the upsampler (39%) work at
+different times, and tf_in_valid (the next map offered while tf_in_ready is
+low) opened it. RTL counts over the same window with the two zones: front zone
+open 48.5%, back zone 41.2%, either open 72.0% (100,584 cycles, Verilator run of
+tb/lfr_tb.sv test quarter with counters added to a scratch copy of lfr.sv).
 
 
 Timing budget
@@ -480,7 +499,7 @@ adds the 80 ps skew budget to the setup uncertainty (110 ps).
 Port budgets count from the mean clock arrival at the registers. Every input
 goes to a flop (or a flop's enable) in the first rank behind the pin, and every
 output leaves from a flop, except lf_in_ready and tf_in_ready, which leave
-through an AND with ``zone_q``. An output ready drives only its port register
+through an AND with ``zone_front_q``. An output ready drives only its port register
 and queue pointer.
 
 

@@ -231,7 +231,7 @@ tests/unit/upsample     preview and LF output from a stream for edge and inner s
 ======================  ==================================================================
 
 The front end, LF output queue and upsampler benches also check each unit's
-busy output for the zone gate. A second copy of the unit, clocked only in the
+busy output for the zone gates. A second copy of the unit, clocked only in the
 cycles in which its own busy (or reset) is high, runs in lockstep with the
 free-running copy, and every output of the two must match in every cycle. Each
 bench then shows that busy falls and stays low at idle. Bad-input runs drop one
@@ -239,7 +239,17 @@ busy term from the gated copy's clock (the credit return in the front end,
 lf_out_valid in the queue, st_valid and the LF credit in the upsampler), and
 run.sh fails unless each of them is caught. Quarter-load cases (one entry
 every 48 to 50 cycles) leave busy low in 48% (upsampler) and 65% (front end)
-of their cycles.
+of their cycles. The front end bench also checks in every cycle that
+st_valid_next equals st_valid after the next edge, and the upsampler bench the
+same of st_credit_next and st_credit; each check fails when it takes the
+present value as the announcement (front end mutation 5, upsampler run
+announce_late).
+
+The two zone terms that cross between the zones were also dropped in scratch
+copies of lfr.sv, one at a time, and the testbench run on each (tests quarter
+and workload, Verilator): without st_valid_next in the back zone, or without
+st_credit_next in the front zone, both tests fail with no transfer for 20,000
+cycles. These runs are not part of a script.
 
 
 Coverage
