@@ -230,6 +230,40 @@ set failed [catch {
             $latest [dict get $limits insertion] $skew [dict get $limits skew] [llength $times]]
     }
 
+    # The zone gates' enables. ZONE_GATES holds patterns of the zone gates' instance names
+    # (clones included); each gate's ENA is timed with the propagated latencies of the gate
+    # and of the zone register. A pattern that matches no gate, an untimed enable or a
+    # negative slack fails.
+    if {[info exists ::env(ZONE_GATES)] && $::env(ZONE_GATES) ne ""} {
+        set enables {}
+        foreach pattern $::env(ZONE_GATES) {
+            set found [get_pins -quiet $pattern/ENA]
+            if {![llength $found]} { lappend problems "no zone gate enable matches $pattern" }
+            lappend enables {*}$found
+        }
+        set worst [dict create max {} min {}]
+        foreach pin $enables {
+            foreach side {max min} {
+                set slack [get_property $pin slack_$side]
+                if {![string is double -strict $slack] || abs($slack) > 1e9} {
+                    lappend problems "zone enable [get_full_name $pin] is not timed ($side)"
+                    continue
+                }
+                if {[dict get $worst $side] eq "" || $slack < [lindex [dict get $worst $side] 0]} {
+                    dict set worst $side [list $slack [get_full_name $pin]]
+                }
+            }
+        }
+        puts "zone gate enables: [llength $enables] pins"
+        foreach {side label} {max setup min hold} {
+            if {[dict get $worst $side] eq ""} continue
+            lassign [dict get $worst $side] slack name
+            puts [format "  worst %-5s slack %7.1f ps  %s" $label $slack $name]
+            if {$slack < 0} { lappend problems [format "zone enable %s slack %.1f ps at %s" $label $slack $name] }
+        }
+        puts ""
+    }
+
     # every register and macro must hang on one of the two clocks
     set unclocked {}
     dict for {name sink} $sinks {

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/measure.sh DATABASE [SPEF]
-# Runs the clock tree, SLVT share and gated flop share checks on one database.
+# Runs the clock tree, SLVT share and gated flop share checks on one database. ZONE_GATES
+# (patterns of instance names) adds the zone gates' enable slack to the clock tree check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -22,7 +22,7 @@ run() {
 run floorplan python3 scripts/check_floorplan.py --reports "$build/reports" --config flow/config.mk
 run scan_shift bash scripts/scan_shift.sh "$build/final.v" "$build/scan_chains.tsv" "$out/scan_shift"
 run four_state bash scripts/four_state.sh "$out/four_state"
-run measure env LIB_DIR="$build/lib/slow" bash scripts/measure.sh "$build/final.odb" "$build/final.spef"
+run measure env LIB_DIR="$build/lib/slow" ZONE_GATES="u_zone_front_gate.u_icg* u_zone_back_gate.u_icg*" bash scripts/measure.sh "$build/final.odb" "$build/final.spef"
 run power bash scripts/power_ratios.sh --odb "$build/final.odb" --netlist "$build/final.v" --spef "$build/final.spef" \
     --out "$out/power" --work "$out/power_work"
 

@@ -43,6 +43,11 @@ expect looser_limit fail "at most 80" clock_tree INPUT=$here/tree.v $small MAX_S
 expect clock_missing fail "cannot read" clock_tree INPUT=$here/absent.v $small
 expect spef_missing fail "cannot read" clock_tree INPUT=$here/tree.v $small SPEF=$here/absent.spef
 
+# zone gate enables: found and timed, missing, and late
+expect zone_enable pass "" clock_tree INPUT=$here/tree.v $small ZONE_GATES="gate_a gate_b"
+expect zone_missing fail "no zone gate enable" clock_tree INPUT=$here/tree.v $small ZONE_GATES="gate_a absent_gate"
+expect zone_late fail "zone enable setup slack" clock_tree INPUT=$here/tree.v SDC=$here/zone_late.sdc ZONE_GATES=gate_a
+
 # slvt share
 expect vt pass "" vt_share INPUT=$here/tree.v
 expect vt_slvt fail "SLVT share" vt_share INPUT=$here/slvt.v
