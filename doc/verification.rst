@@ -317,7 +317,7 @@ inputs on the views it writes.
      - Bad input that must fail
    * - ``scripts/four_state.sh``
      - RTL in Icarus from unknown state, both resets at their minimum length, then 800 cycles in which every control output must be 0 or 1, and one APB write and read
-     - a copy of lfr_lf_out without the reset of write_pointer
+     - a copy of lfr_lf_out without the reset of lf_out_valid
    * - ``scripts/scan_shift.sh``
      - traces the 16 chains of a netlist against ``scan_chains.tsv`` and shifts a random pattern through each with scan_en high (Verilator, cells from the kit's typical Liberty)
      - swapped SI connections, an SI tied low, a name clash

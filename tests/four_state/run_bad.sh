@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # usage: tests/four_state/run_bad.sh [build_dir]
-# The lf_out queue's write pointer loses its reset in a copy of the RTL. It then
-# stays X, so the check must fail and name lf_out_valid.
+# The lf_out queue's valid register loses its reset in a copy of the RTL. It then
+# stays X, so the check must fail and name lf_out_valid. (A write pointer without reset
+# no longer serves: the LF output queue's zone clock stops after reset, so the pointer's X
+# never reaches lf_out_valid while the block is idle.)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,9 +14,9 @@ rm -rf "$out/rtl"
 mkdir -p "$out/rtl/models"
 cp "$root"/rtl/*.sv "$out/rtl/" && cp "$root"/rtl/models/*.sv "$out/rtl/models/" || exit 1
 target=$out/rtl/lfr_lf_out.sv
-line="      write_pointer <= '0;"
+line="      lf_out_valid <= 1'b0;"
 if [ "$(grep -cxF "$line" "$target")" -ne 1 ]; then
-  echo "BAD-INPUT TEST BROKEN: the reset line of write_pointer was not found once in lfr_lf_out.sv"
+  echo "BAD-INPUT TEST BROKEN: the reset line of lf_out_valid was not found once in lfr_lf_out.sv"
   exit 1
 fi
 grep -vxF "$line" "$root/rtl/lfr_lf_out.sv" > "$target"
