@@ -322,8 +322,8 @@ inputs on the views it writes.
      - traces the 16 chains of a netlist against ``scan_chains.tsv`` and shifts a random pattern through each with scan_en high (Verilator, cells from the kit's typical Liberty)
      - swapped SI connections, an SI tied low, a name clash
    * - ``scripts/clock_tree.tcl``
-     - insertion delay and skew of clk at SS over every register and SRAM clock pin (350 ps, 80 ps)
-     - a database without a tree, a sink off the tree
+     - insertion delay and skew of clk at SS over every register and SRAM clock pin (350 ps, 80 ps); with ZONE_GATES, the setup and hold slack at each zone gate's enable, with propagated latencies
+     - a database without a tree, a sink off the tree, a zone gate pattern that matches nothing, an enable that arrives after the gate's setup check
    * - ``scripts/vt_share.tcl``
      - share of SLVT cells (at most 35%)
      - a copy with 40% SLVT
