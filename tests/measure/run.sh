@@ -8,6 +8,8 @@ here=tests/measure
 out=${OUT:-build/measure}
 mkdir -p "$out"
 openroad="openroad -no_init -no_splash -exit -threads 4"
+# make exports the flow's ZONE_GATES; the cases below set it where they test it
+unset ZONE_GATES
 passed=0
 failed=0
 
