@@ -108,6 +108,9 @@ export HOLD_MARGIN      = 10
 # because its new cells' nets carry no wire until the next extraction, which read 3 to 4 ps
 # less hold at FF than the repair's target in route-3 and route-4.
 export ECO_HOLD_MARGIN  = 10
+# percent of the slew limit kept by the ECO's repair: route-6 left three scan enable pins
+# 0.1 ps over 320 ps in sign-off's extraction after a repair to the limit in OpenROAD's
+export ECO_SLEW_MARGIN  = 5
 
 # routing, with M1 left to the cells' pins and rails
 export SIGNAL_ROUTE_LAYERS = M2-M7

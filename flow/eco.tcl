@@ -89,10 +89,12 @@ global_route -start_incremental
 
 # repair on extracted parasitics
 # Slew is repaired here too: a long wire from a chain's last flop to its scan_out buffer
-# passed at placement and read 338 ps against 320 on the extracted wire (route-2).
+# passed at placement and read 338 ps against 320 on the extracted wire (route-2). A margin
+# is kept because this extraction and sign-off's differ slightly (route-6: three pins at
+# 320.1 ps in sign-off after a repair to the limit here).
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [lsearch -all -inline -not -exact $::env(FLOW_DONT_USE) *_ASAP7_75t_SL]
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
