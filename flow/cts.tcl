@@ -177,6 +177,7 @@ foreach sink $island_sinks {
 set top_buffers {}
 set taps {}
 set island_taps {}
+set zone_gate_taps {}
 set quadrants {}
 set number 0
 foreach quarter $quarters {
@@ -187,6 +188,7 @@ foreach quarter $quarters {
             lappend tap_inputs $tap
             lappend taps [[[lindex $tap 3] findITerm GCLK] getNet]
             lappend top_buffers [lindex $tap 3]
+            lappend zone_gate_taps [lindex $tap 3]
             incr number
         }
     }
@@ -236,8 +238,10 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $::env(CLOCK_ROO
 report_cts
 
 # The free-running taps carry far fewer sinks than the zone taps, so their subtrees can
-# come out shallower. Each one whose registers arrive early on average is padded with
-# buffers ahead of its tap.
+# come out shallower, and so can a zone gate that serves only a corner of a part where
+# both zones have sinks (route-6: one front-end register 51.6 ps ahead of the mean, over
+# the port skew limit). Each tap whose registers arrive early on average is padded with
+# buffers ahead of it.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
@@ -248,10 +252,16 @@ proc clock_arrival {inst} {
     return [get_property [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise]
 }
 
+# a tap's clock input and output: a zone gate's, or a buffer's
+proc tap_pin {tap side} {
+    set gate [string match ICG* [[$tap getMaster] getName]]
+    return [dict get [expr {$gate ? {input CLK output GCLK} : {input A output Y}}] $side]
+}
+
 proc mean_arrival {tap} {
     set total 0.0
     set count 0
-    set queue [list [[$tap findITerm Y] getNet]]
+    set queue [list [[$tap findITerm [tap_pin $tap output]] getNet]]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
@@ -284,15 +294,19 @@ foreach inst [$block getInsts] {
 }
 set zone_mean [expr {$zone_total / $zone_count}]
 puts [format "zone registers: %d, mean arrival %.1f ps" $zone_count $zone_mean]
+# every tap's mean first, then the padding, so that no pad sways another tap's figure
+set means {}
+foreach tap [concat $island_taps $zone_gate_taps] { lappend means $tap [mean_arrival $tap] }
 set padding 0
-foreach tap $island_taps {
-    set mean [mean_arrival $tap]
+set padded 0
+foreach {tap mean} $means {
     set count [expr {int(round(($zone_mean - $mean) / $::env(ISLAND_PAD_PS)))}]
     puts [format "%s: mean arrival %.1f ps, %d padding buffers" [$tap getName] $mean [expr {max($count, 0)}]]
-    set input [$tap findITerm A]
+    if {$count > 0} { incr padded }
+    set input [$tap findITerm [tap_pin $tap input]]
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ISLAND_PAD_CELL)] clk_island_pad_$padding]
-        set net [odb::dbNet_create $block clk_island_pad_${padding}_out]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ISLAND_PAD_CELL)] clk_tap_pad_$padding]
+        set net [odb::dbNet_create $block clk_tap_pad_${padding}_out]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [$input getNet]
         $input disconnect
@@ -305,6 +319,7 @@ foreach tap $island_taps {
         incr padding
     }
 }
+puts "tap padding: $padding buffers ahead of $padded of [expr {[llength $means] / 2}] taps"
 
 # The tree ignores the SRAMs as obstructions, so buffers that land on a macro are moved
 # off it now.
