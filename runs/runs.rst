@@ -173,5 +173,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 14,632
      - 56.0%
+   * - route-6
+     - 442801e to 7e3eda3, stage by stage from synthesis
+     - GDS, whole sign-off, own checks
+     - +42.7
+     - 0
+     - +6.9
+     - 0
+     - 0 router markers, 0 DRC
+     - 14,676
+     - 56.2%
 
 Records of the runs that decided something are in this folder, one file each.
