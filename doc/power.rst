@@ -26,33 +26,23 @@ The SRAMs are left out of both sides of each ratio.
 Results
 =======
 
-Run route-5 (6c42816, runs/route-5.rst) added the zone gate above the bank
-gates (design plan, Clocks, resets and gating). At TT with its SPEF it reads
-25.581 mW at full load, 12.691 mW at quarter load and 0.898 mW at idle, so the
-idle ratio is 3.5% and passes, and the quarter ratio is 49.6% and misses. At
-idle the clock tree takes 0.628 mW. At quarter load the zone is open in most
-cycles, because an offered map beat on tf_in opens it even while tf_in_ready is
-low, and the front end and the upsampler are busy at different times. The
-tables below are route-2's, before the zone gate.
-
-Every figure in this section comes from run route-2, whose database was built
-from commit aef2c9a (runs/route-2.rst) and measured by ``make signoff`` with the
-checks of that commit. The figures are at the typical corner on the routed
-netlist with its extracted SPEF. Both ratios miss their limits on this run, and
-the block's power is not signed off.
+Every figure in this table comes from run route-6 (442801e to 7e3eda3,
+runs/route-6.rst), measured by ``make signoff`` with the checks of 7e3eda3, at
+the typical corner on the routed netlist with its extracted SPEF. Both ratios
+meet their limits.
 
 ===========================  =============  =============  =============
-route-2, aef2c9a, TT (mW)    Full           Quarter        Idle
+route-6, TT (mW)             Full           Quarter        Idle
 ===========================  =============  =============  =============
-Window (ns)                  41,004.5 to    964.5 to       1,987.5 to
-                             53,292.5       99,731.5       21,987.5
-Standard-cell internal       16.143         8.732          6.437
-Standard-cell switching      9.188          4.148          2.594
-Standard-cell leakage        0.193          0.200          0.226
-Standard-cell total          25.524         13.080         9.258
-Ratio to full load           100%           51.2%          36.3%
+Window (ns)                  40,994.5 to    964.5 to       1,980.5 to
+                             53,282.5       101,558.5      21,980.5
+Standard-cell internal       16.258         5.313          0.404
+Standard-cell switching      9.212          2.765          0.234
+Standard-cell leakage        0.193          0.206          0.247
+Standard-cell total          25.663         8.284          0.884
+Ratio to full load           100%           32.3%          3.4%
 SRAM at 2.0 and 1.2 mW       11.6           11.6           11.6
-SRAM from the Liberty        19.765         19.742         19.732
+SRAM from the Liberty        19.765         9.451          0.903
 Pins annotated from the run  100.0%         100.0%         100.0%
 ===========================  =============  =============  =============
 
@@ -60,21 +50,24 @@ The SRAM row at 2.0 and 1.2 mW counts each of the four 256x64 macros at 2.0 mW
 and each of the three 128x64 macros at 1.2 mW, the figures that the integration
 notes give for the IR-drop analysis. These are planning figures, not a
 measurement, and they do not change with the load. The Liberty row is what
-``report_power`` gives for the seven macros. It is shown for comparison only
-(see the limits below).
+``report_power`` gives for the seven macros; their clock stops with the zone
+clock, so it now follows the load. It is shown for comparison only (see the
+limits below).
 
 ================================  ============  ============  ======  ==============
-Check (route-2, aef2c9a)          Measured      Limit         Result  Script
+Check (route-6)                   Measured      Limit         Result  Script
 ================================  ============  ============  ======  ==============
-Quarter-load ratio                51.2%         at most 40%   fail    power_ratios
-Idle ratio                        36.3%         at most 15%   fail    power_ratios
-Gated flop share                  96.66%        at least 90%  pass    gated_share
+Quarter-load ratio                32.3%         at most 40%   pass    power_ratios
+Idle ratio                        3.4%          at most 15%   pass    power_ratios
+Gated flop share                  99.87%        at least 90%  pass    gated_share
 ================================  ============  ============  ======  ==============
 
-The gated flop share counts the 14,954 flops of the routed netlist.
+The gated flop share counts the 14,958 flops of the routed netlist; the 19
+ungated ones are the zone registers, the reset distribution and a few
+registers of the bridge and register file.
 
-Idle power
-----------
+Where the power goes
+--------------------
 
 The power check splits standard-cell power into three parts. The clock tree is
 the internal and switching power of the clock group of ``report_power``, which
@@ -83,28 +76,29 @@ gates and the cluster and SRAM clock buffers. Leakage is the leakage of every
 standard cell. The rest is the internal and switching power of the sequential
 and combinational cells.
 
-===================  ==============  ==============  ==============  ==============
-TT (mW)              Full            Quarter         Idle            Idle, route-1
-===================  ==============  ==============  ==============  ==============
-Clock tree           9.665           8.579           8.208           2.829
-Leakage              0.193           0.200           0.226           0.190
-Rest                 15.666          4.301           0.824           0.813
-Standard-cell total  25.524          13.080          9.258           3.832
-===================  ==============  ==============  ==============  ==============
+=================  =======  =======  =======  ========  ========  ========
+TT (mW)            Full     Quarter  Idle     Quarter,  Idle,     Idle,
+                   route-6  route-6  route-6  route-5   route-5   route-2
+=================  =======  =======  =======  ========  ========  ========
+Clock tree         9.770    4.312    0.614    8.339     0.628     8.208
+Leakage            0.193    0.206    0.247    0.201     0.247     0.226
+Rest               15.700   3.766    0.024    4.151     0.023     0.824
+Standard-cell      25.663   8.284    0.884    12.691    0.898     9.258
+total
+Ratio to full      100%     32.3%    3.4%     49.6%     3.5%      36.3%
+=================  =======  =======  =======  ========  ========  ========
 
-At idle the clock tree takes 8.2 of the 9.3 mW. In route-1 the 225 clock gates
-sat near the top of their own subtrees, so at idle most of the 1,581 buffers
-stood still behind closed gates (2.8 mW). The tree of route-2 was built for
-insertion delay and skew: every gate is cloned into clusters of at most 32
-flops at the leaves (1,092 gates), so the whole tree above them, 435 buffers
-routed on M6 and M7, and every gate's latch switch on every edge whatever the
-load. Gating has moved from the subtrees to the leaves, and the idle and quarter
-ratios rose from 15.7% and 35.3% to 36.3% and 51.2%.
-
-The fix lies in the RTL and the tree together. A gate per zone above the cloned
-gates, closed while the block is idle, would stop the top of the tree and the
-gates' latches. Its enable must come from a register on the same early branch,
-timed with the real latencies. This is not yet done.
+Route-2's tree cloned every bank gate into clusters of at most 32 flops at the
+leaves for insertion delay and skew, so the whole tree above them switched on
+every edge whatever the load (36.3% at idle, 51.2% at quarter load). Route-5
+added one zone gate above the bank gates, cloned at the sixteen taps of the
+tree, which took idle to 3.5%; at quarter load that zone was open in 95% of the
+cycles, because the front end and the upsampler work at different times and an
+offered map beat opened it even while tf_in_ready was low (49.6%). Route-6 has
+a zone per unit group (design plan, Clocks, resets and gating): the front
+zone opens only for an input that the block would take, and the front and
+back zones were open in 48.5% and 41.2% of the quarter window in RTL
+simulation. The clock tree's quarter-load power halved.
 
 
 Method
@@ -137,8 +131,8 @@ idle     ``+test=idle``        ``FIGURE idle_start_ns``      ``FIGURE idle_end_n
 
 The corner is the ASAP7 TT view (0.70 V, 25 C) of the LVT and SLVT cells. The SS
 view (0.63 V, 100 C) is reported for information only. It gives
-23.443, 13.369 and 10.482 mW of standard-cell power at full load, quarter load
-and idle (route-2). Leakage makes up most of the rise at idle.
+23.580, 8.894 and 2.686 mW of standard-cell power at full load, quarter load
+and idle (route-6). Leakage makes up most of the rise at idle.
 
 
 Running the check
@@ -173,7 +167,8 @@ Limits of the figures
 * Activity comes from a zero-delay simulation, so glitch power is not included.
 * The fakeram macros have a typical view only, and their Liberty charges the
   same energy on every clock edge whether the macro is enabled or not. The
-  Liberty SRAM figures are therefore estimates that do not follow the load.
+  Liberty SRAM figures are therefore estimates that follow the load only
+  through the cycles in which the zone clock stops.
 * Leakage is state dependent, which is why idle leakage is slightly above
   full-load leakage.
 * The idle window keeps the clock running. A chip that stops the block's clock
