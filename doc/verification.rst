@@ -270,9 +270,10 @@ are both 16-bit values. Three points are left out by it.
 Mutants
 =======
 
-``signoff run signoff/lfr.toml --only mutants`` caught 28 of 30 mutants drawn
-over all modules (bar 26) and 19 of 20 in control logic (bar 14). The three
-survivors cannot be caught from the ports with the project's macro models:
+In route-6's sign-off (7e3eda3), ``signoff run signoff/lfr.toml --only
+mutants`` caught 27 of 30 mutants drawn over all modules (bar 26) and 20 of 20
+in control logic (bar 14). The three survivors are not caught from the ports
+by the top testbench:
 
 ======================================================  ==========================================
 Mutant                                                  Why no port test catches it
@@ -287,10 +288,14 @@ lfr_sram_128x64, read strobe also set on writes         the macro model holds it
                                                         testbench forces the macro output after a
                                                         write and catches this mutant in both
                                                         wrappers.
-lfr_sequencer, bit 1 of the slot phase counter          the counter then reads 2, 1, 0, 3 from
-inverted                                                reset, so it reaches 3 on the same cycles
-                                                        and every slot starts as before. Every run
-                                                        gives the same output cycle by cycle.
+lfr_front, the tile map's busy term stuck at 0 in       the front zone then stops while only the
+the front end's busy                                    tile map works; in the top testbench
+                                                        another unit of the front end is busy in
+                                                        those cycles or the stopped edges change
+                                                        nothing. The front end unit bench catches
+                                                        it with the lockstep copy on case
+                                                        h9_partial. Listed as a weakness of the
+                                                        top testbench.
 ======================================================  ==========================================
 
 The rows run catches a tile map whose ``capture_q`` holds its value through a
