@@ -288,11 +288,10 @@ lfr_sram_128x64, read strobe also set on writes         the macro model holds it
                                                         testbench forces the macro output after a
                                                         write and catches this mutant in both
                                                         wrappers.
-lfr_front, the tile map's busy term stuck at 0 in       the front zone then stops while only the
-the front end's busy                                    tile map works; in the top testbench
-                                                        another unit of the front end is busy in
-                                                        those cycles or the stopped edges change
-                                                        nothing. The front end unit bench catches
+lfr_front, the tile map's busy term stuck at 0 in       every run of the top testbench passes
+the front end's busy                                    with it; why no run reaches a cycle in
+                                                        which only the tile map works was not
+                                                        traced. The front end unit bench catches
                                                         it with the lockstep copy on case
                                                         h9_partial. Listed as a weakness of the
                                                         top testbench.
