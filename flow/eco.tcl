@@ -186,11 +186,30 @@ foreach line [split [read $in] \n] {
     if {[string match "violation type:*" $line]} { incr routed_violations }
 }
 close $in
+
+# A rerouted net can end with spacing markers that the router's own passes do not clear
+# (route-7: two on M5 on clk_quadrant_1_out). The nets that the markers name lose their
+# wires and are routed again from their guides, up to twice.
+for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > $routed_violations} {incr round} {
+    set in [open $reports/eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline -- {net:[^ \t\n]+} [read $in]]]
+    close $in
+    if {![llength $names]} { error "the ECO route leaves markers that name no net" }
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL"} { error "marker on $name, which the database does not have" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: round $round, wires of [llength $names] nets removed: [join $names { }]"
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations routing violations, $routed_violations after the full route"
+# kept for a look at the markers, and renamed to eco.odb only when the stage passes
+write_db $build/eco_routed.odb
 if {$violations > $routed_violations} { error "the ECO route leaves $violations violations" }
 
-write_db $build/eco_routed.odb
 extract $build/eco_routed.odb $build/eco.spef
 load_parasitics $build/eco.spef
 check_slack after [report_slack after]
