@@ -303,9 +303,12 @@ that every part carries the same number of sinks and every subtree comes out
 about equally deep. A part whose sinks belong to both zones gets a clone of
 each zone gate, each at the centroid of its own zone's sinks there. The
 free-running sinks are far fewer (about 66 against about 68 for each zone
-tap), and their subtrees come out shallower. After the tree is built, each
-free-running tap whose registers arrive earlier on average than the zone's by
-more than half of 22 ps gets one BUFx12f ahead of it for every 22 ps. A tree
+tap), and their subtrees come out shallower, as does a zone gate that serves
+only a corner of a part where both zones have sinks. After the tree is built,
+each free-running tap and each zone gate whose registers arrive earlier on
+average than the zones' by more than half of 22 ps gets one BUFx12f ahead of it
+for every 22 ps (route-6 was run before zone gates were padded, and one
+front-end register stood 51.6 ps ahead of the mean). A tree
 built by the tree builder from the port spends one buffer level on each two-way
 branch and reached 380 ps (tree-2). Every register sits exactly one cell below
 a leaf: gated flops behind their clone of the gate, ungated flops behind a

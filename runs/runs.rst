@@ -183,5 +183,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 14,676
      - 56.2%
+   * - route-7
+     - e6201b2 and 45564bd, from the tree on route-6's database
+     - ECO (stopped: two routing markers)
+     -
+     -
+     -
+     - 0
+     - 0 router markers after detailed route, 2 after the ECO
+     -
+     -
 
 Records of the runs that decided something are in this folder, one file each.
