@@ -61,7 +61,8 @@ to ``clk_tap_pad_4`` (77.8, 34.8), the first of the two padding buffers ahead of
 the original back zone gate, just northeast of the smoothing stage's SRAM
 ``u_ram_y`` (from 81.2, 25.9). The region is 0.072 um wide between two M5
 shapes of the same net. route-6, without the pads, routed this trunk clean
-through its ECO. The wire geometry, whether the ECO changed the net's pins and
-why it reroutes the net at all were not examined; ``eco_routed.odb`` of the
-stopped stage holds the state for that. The figures of route-6 stand until
+through its ECO. The net has the same seven pins before and after the ECO
+(droute.odb and the stopped stage's eco_routed.odb, read in OpenROAD), so the
+ECO did not change it; why its wires come back with these markers, and the
+wire geometry, were not examined. The figures of route-6 stand until
 a run passes.
