@@ -9,6 +9,34 @@ if {[info exists ::env(EXTRACT_DB)]} {
     exit
 }
 
+# The nets named in REROUTE_NETS lose their wires and are routed again, in a session of its
+# own, from the guides kept in the database.
+if {[info exists ::env(REROUTE_DB)]} {
+    open_design $::env(REROUTE_DB)
+    set block [ord::get_db_block]
+    set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+    foreach name $::env(REROUTE_NETS) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "marker on net $name, which the database does not have" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    write_db $::env(REROUTE_DB)
+    exit
+}
+
+# markers in a router report
+proc count_markers {report} {
+    set count 0
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $in
+    return $count
+}
+
 proc extract {database spef} {
     set ::env(EXTRACT_DB) $database
     set ::env(EXTRACT_SPEF) $spef
@@ -180,34 +208,31 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # no more routing violations than the full route left
-set routed_violations 0
-set in [open $reports/droute_drc.rpt]
-foreach line [split [read $in] \n] {
-    if {[string match "violation type:*" $line]} { incr routed_violations }
-}
-close $in
+set routed_violations [count_markers $reports/droute_drc.rpt]
 
-# A rerouted net can end with spacing markers that the router's own passes do not clear
-# (route-7: two on M5 on clk_quadrant_1_out). The nets that the markers name lose their
-# wires and are routed again from their guides, up to twice.
-for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > $routed_violations} {incr round} {
+# A rerouted net can end with spacing markers that the router's passes in this session do
+# not clear. In route-7, two M5 spacing markers on the trunk net clk_quadrant_1_out came back
+# after its wires were removed and routed again twice in this session; the same step in a
+# session of its own, from the written database, left none. So the nets that the markers name
+# lose their wires and are routed again in a new session, up to twice. The rest of this
+# session reads no signal wiring: extraction reads the written database, and the stage report
+# counts cells and supply wires.
+write_db $build/eco_routed.odb
+set violations [drt::detailed_route_num_drvs]
+for {set round 1} {$round <= 2 && $violations > $routed_violations} {incr round} {
     set in [open $reports/eco_drc.rpt]
-    set names [lsort -unique [regexp -all -inline -- {net:[^ \t\n]+} [read $in]]]
+    set names [lsort -unique [lmap name [regexp -all -inline -- {net:[^ \t\n]+} [read $in]] { string range $name 4 end }]]
     close $in
     if {![llength $names]} { error "the ECO route leaves markers that name no net" }
-    foreach name $names {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net eq "NULL"} { error "marker on $name, which the database does not have" }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: round $round, wires of [llength $names] nets removed: [join $names { }]"
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    puts "eco: round $round, wires of [llength $names] nets removed and routed again in a new session: [join $names { }]"
+    set ::env(REROUTE_DB) $build/eco_routed.odb
+    set ::env(REROUTE_NETS) $names
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+    unset ::env(REROUTE_DB) ::env(REROUTE_NETS)
+    set violations [count_markers $reports/eco_drc.rpt]
 }
-set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations routing violations, $routed_violations after the full route"
-# kept for a look at the markers, and renamed to eco.odb only when the stage passes
-write_db $build/eco_routed.odb
+# eco_routed.odb is kept for a look at the markers, and renamed to eco.odb only when the stage passes
 if {$violations > $routed_violations} { error "the ECO route leaves $violations violations" }
 
 extract $build/eco_routed.odb $build/eco.spef
