@@ -174,7 +174,7 @@ $(STAMPS)/droute.md5: $(B)/groute.odb flow/droute.tcl FORCE
 	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS))
 
 # repair on extracted parasitics, and the changed nets routed again
-$(STAMPS)/eco.md5: $(B)/droute.odb flow/eco.tcl flow/report.tcl constraints/func.sdc FORCE
+$(STAMPS)/eco.md5: $(B)/droute.odb flow/eco.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/eco_session.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN))
 
 $(STAMPS)/final.md5: $(B)/eco.odb flow/final.tcl flow/report.tcl FORCE
@@ -203,6 +203,7 @@ $(B)/droute.odb: $(STAMPS)/droute.md5
 
 $(B)/eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_finish,$(OPENROAD) flow/eco_finish.tcl)
 
 $(B)/final.odb: $(STAMPS)/final.md5
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)

@@ -34,7 +34,8 @@ cts        ``flow/cts_repair.tcl``   cts.odb         SRAM clock pins on the regi
                                                      setup and hold repair
 groute     ``flow/groute.tcl``       groute.odb      global routing, repair on its parasitics
 droute     ``flow/droute.tcl``       droute.odb      detailed routing
-eco        ``flow/eco.tcl``          eco.odb         repair on extracted parasitics, reroute
+eco        ``flow/eco.tcl``,         eco.odb         repair on extracted parasitics, reroute,
+           ``flow/eco_finish.tcl``                   markers, slack after the ECO
 final      ``flow/final.tcl``        final.odb       fill, netlist, DEF, extraction, SPEF
 gds        ``flow/gds.py``           final.gds       GDS with the platform's layer map, routed
                                                      picture
@@ -447,6 +448,16 @@ The chip needs 5 ps of hold margin from the block. In route-3 and route-4 the
 extraction after the repair read 3 to 4 ps less at FF than the repair's target,
 because the new cells' nets carry no wire until then, so the target is 5 ps
 above the margin.
+
+A second session (``flow/eco_finish.tcl``) takes the routed result. If the
+ECO route leaves more markers than the full route, the nets that the markers
+name lose their wires and are routed again in a session of their own, up to
+twice. In route-7 two M5 spacing markers on the trunk net
+``clk_quadrant_1_out``, over the SRAM ``u_front.u_smooth.u_ram_y``, came back
+when the net was rerouted twice in the ECO's own session, and were gone after
+one reroute in a new session from the written database. The reroute cannot
+run beside the ECO's session: the two routers together ran out of memory on
+this 47 GB machine in route-8's first attempt.
 
 The final stage fills every gap in the rows with LVT or SLVT fill and decap
 cells (SLVT beside SLVT cells), writes the database, the DEF and the netlist,

@@ -1,82 +1,5 @@
 source flow/setup.tcl
-
-# Extraction rewrites every wire and drops the router's patches, so each database is
-# extracted in a session of its own and the wiring of this one is never extracted.
-if {[info exists ::env(EXTRACT_DB)]} {
-    open_design $::env(EXTRACT_DB)
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(EXTRACT_SPEF)
-    exit
-}
-
-# The nets named in REROUTE_NETS lose their wires and are routed again, in a session of its
-# own, from the guides kept in the database.
-if {[info exists ::env(REROUTE_DB)]} {
-    open_design $::env(REROUTE_DB)
-    set block [ord::get_db_block]
-    set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
-    foreach name $::env(REROUTE_NETS) {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "marker on net $name, which the database does not have" }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    write_db $::env(REROUTE_DB)
-    exit
-}
-
-# markers in a router report
-proc count_markers {report} {
-    set count 0
-    set in [open $report]
-    foreach line [split [read $in] \n] {
-        if {[string match "violation type:*" $line]} { incr count }
-    }
-    close $in
-    return $count
-}
-
-proc extract {database spef} {
-    set ::env(EXTRACT_DB) $database
-    set ::env(EXTRACT_SPEF) $spef
-    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
-    unset ::env(EXTRACT_DB) ::env(EXTRACT_SPEF)
-}
-
-# One set of RC rules serves both corners, but each corner takes the parasitics only from
-# its own read_spef. The port budgets follow the clock arrival, so the constraints are
-# read again on the new parasitics.
-proc load_parasitics {spef} {
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
-    read_constraints constraints/func.sdc
-    set_propagated_clock [all_clocks]
-}
-
-proc report_slack {stage} {
-    set report $::reports/eco_$stage.rpt
-    file delete $report
-    set worst {}
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-        puts [format "%-6s %-4s setup %8.2f ps  hold %8.2f ps" $stage $corner $setup $hold]
-        lappend worst $setup $hold
-        report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 2 >> $report
-        report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 2 >> $report
-    }
-    return $worst
-}
-
-# A miss left after the repair is reported and goes on to sign-off, which judges it.
-proc check_slack {stage slack} {
-    foreach {setup hold} $slack {
-        if {$setup < 0 || $hold < 0} {
-            puts [format "eco: timing is missed $stage the ECO: setup %.2f ps, hold %.2f ps" $setup $hold]
-        }
-    }
-}
+source flow/eco_common.tcl
 
 # cell masters and places, and the pins on each net
 proc snapshot {} {
@@ -147,11 +70,10 @@ dict for {name cell} $cells_before {
 }
 puts "eco: [expr {[llength $changed] - $resized}] cells inserted, $resized resized, $removed removed"
 
+# nothing to route: the full route goes on to the finishing step as it is
 if {![llength $changed] && !$removed} {
-    check_slack before $slack_before
-    set report_stage eco
-    source flow/report.tcl
-    file copy -force $build/droute.odb $build/eco.odb
+    file copy -force $build/droute.odb $build/eco_routed.odb
+    file copy -force $reports/droute_drc.rpt $reports/eco_drc.rpt
     exit
 }
 
@@ -207,38 +129,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
 }
 
-# no more routing violations than the full route left
-set routed_violations [count_markers $reports/droute_drc.rpt]
-
-# A rerouted net can end with spacing markers that the router's passes in this session do
-# not clear. In route-7, two M5 spacing markers on the trunk net clk_quadrant_1_out came back
-# after its wires were removed and routed again twice in this session; the same step in a
-# session of its own, from the written database, left none. So the nets that the markers name
-# lose their wires and are routed again in a new session, up to twice. The rest of this
-# session reads no signal wiring: extraction reads the written database, and the stage report
-# counts cells and supply wires.
+# Markers, extraction and the slack after the ECO are taken by flow/eco_finish.tcl in a
+# new session, since a reroute in a second session beside this one's router ran out of
+# memory (route-8, 47 GB).
 write_db $build/eco_routed.odb
-set violations [drt::detailed_route_num_drvs]
-for {set round 1} {$round <= 2 && $violations > $routed_violations} {incr round} {
-    set in [open $reports/eco_drc.rpt]
-    set names [lsort -unique [lmap name [regexp -all -inline -- {net:[^ \t\n]+} [read $in]] { string range $name 4 end }]]
-    close $in
-    if {![llength $names]} { error "the ECO route leaves markers that name no net" }
-    puts "eco: round $round, wires of [llength $names] nets removed and routed again in a new session: [join $names { }]"
-    set ::env(REROUTE_DB) $build/eco_routed.odb
-    set ::env(REROUTE_NETS) $names
-    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
-    unset ::env(REROUTE_DB) ::env(REROUTE_NETS)
-    set violations [count_markers $reports/eco_drc.rpt]
-}
-puts "eco: $violations routing violations, $routed_violations after the full route"
-# eco_routed.odb is kept for a look at the markers, and renamed to eco.odb only when the stage passes
-if {$violations > $routed_violations} { error "the ECO route leaves $violations violations" }
-
-extract $build/eco_routed.odb $build/eco.spef
-load_parasitics $build/eco.spef
-check_slack after [report_slack after]
-set report_stage eco
-source flow/report.tcl
-
-file rename -force $build/eco_routed.odb $build/eco.odb

@@ -1,0 +1,59 @@
+# markers in a router report
+proc count_markers {report} {
+    set count 0
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $in
+    return $count
+}
+
+proc extract {database spef} {
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_session.tcl >@ stdout 2>@ stderr
+    unset ::env(EXTRACT_DB) ::env(EXTRACT_SPEF)
+}
+
+# The marker nets lose their wires and are routed again in a session of its own.
+proc reroute {database names} {
+    set ::env(REROUTE_DB) $database
+    set ::env(REROUTE_NETS) $names
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_session.tcl >@ stdout 2>@ stderr
+    unset ::env(REROUTE_DB) ::env(REROUTE_NETS)
+}
+
+# One set of RC rules serves both corners, but each corner takes the parasitics only from
+# its own read_spef. The port budgets follow the clock arrival, so the constraints are
+# read again on the new parasitics.
+proc load_parasitics {spef} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    read_constraints constraints/func.sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc report_slack {stage} {
+    set report $::reports/eco_$stage.rpt
+    file delete $report
+    set worst {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "%-6s %-4s setup %8.2f ps  hold %8.2f ps" $stage $corner $setup $hold]
+        lappend worst $setup $hold
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 2 >> $report
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 2 >> $report
+    }
+    return $worst
+}
+
+# A miss left after the repair is reported and goes on to sign-off, which judges it.
+proc check_slack {stage slack} {
+    foreach {setup hold} $slack {
+        if {$setup < 0 || $hold < 0} {
+            puts [format "eco: timing is missed $stage the ECO: setup %.2f ps, hold %.2f ps" $setup $hold]
+        }
+    }
+}

@@ -1,0 +1,29 @@
+source flow/setup.tcl
+
+# Extraction rewrites every wire and drops the router's patches, so each database is
+# extracted in a session of its own and the wiring of the calling one is never extracted.
+if {[info exists ::env(EXTRACT_DB)]} {
+    open_design $::env(EXTRACT_DB)
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(EXTRACT_SPEF)
+    exit
+}
+
+# The nets named in REROUTE_NETS lose their wires and are routed again, in a session of its
+# own, from the guides kept in the database.
+if {[info exists ::env(REROUTE_DB)]} {
+    open_design $::env(REROUTE_DB)
+    set block [ord::get_db_block]
+    set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+    foreach name $::env(REROUTE_NETS) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "marker on net $name, which the database does not have" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    write_db $::env(REROUTE_DB)
+    exit
+}
+
+error "flow/eco_session.tcl: neither EXTRACT_DB nor REROUTE_DB is set"
