@@ -175,9 +175,13 @@ Runs
    * - tiles
      - Case h9 with lf_out_ready low in long stretches and low for 3,000
        cycles from the last lf_in sample, while the map of case partial is
-       offered at once. Then case partial.
+       offered at once. Then case partial. Then case h18 (1 x 18) with
+       lf_out_ready held low after its fourth pixel and its last row offered
+       after 300 idle cycles, and the map of case h1b offered at once.
      - Data of both frames, so a map accepted before h9's last tile row was
-       read shows as wrong tile factors.
+       read shows as wrong tile factors. The map of h1b is taken within
+       1,000 cycles of h18's last row while lf_out is held: the tile row copy
+       that this slot starts ends with no port activity.
    * - rows
      - Cases h1a (12 x 1) and h1b (1 x 1) in turn, 40 times. Each frame is cut
        by a core reset 0 to 39 cycles after its last lf_in sample, which steps
@@ -272,8 +276,8 @@ Mutants
 
 In route-6's sign-off (7e3eda3), ``signoff run signoff/lfr.toml --only
 mutants`` caught 27 of 30 mutants drawn over all modules (bar 26) and 20 of 20
-in control logic (bar 14). The three survivors are not caught from the ports
-by the top testbench:
+in control logic (bar 14). The three survivors were not caught from the ports
+by the top testbench; the tiles run now has a case for the third:
 
 ======================================================  ==========================================
 Mutant                                                  Why no port test catches it
@@ -288,13 +292,17 @@ lfr_sram_128x64, read strobe also set on writes         the macro model holds it
                                                         testbench forces the macro output after a
                                                         write and catches this mutant in both
                                                         wrappers.
-lfr_front, the tile map's busy term stuck at 0 in       every run of the top testbench passes
-the front end's busy                                    with it; why no run reaches a cycle in
-                                                        which only the tile map works was not
-                                                        traced. The front end unit bench catches
-                                                        it with the lockstep copy on case
-                                                        h9_partial. Listed as a weakness of the
-                                                        top testbench.
+lfr_front, the tile map's busy term stuck at 0 in       a tile row copy was the front end's only
+the front end's busy                                    work only while the sequencer waited for
+                                                        lf_in, and the next sample woke the zone
+                                                        long before the copy was needed. The
+                                                        tiles run now ends with case h18, where
+                                                        lf_out holds so that no credit comes
+                                                        back after the slot that starts the
+                                                        group's last copy, and the next map must
+                                                        still be taken. That run fails with this
+                                                        mutant in Verilator. No sign-off run has
+                                                        counted it yet.
 ======================================================  ==========================================
 
 The rows run catches a tile map whose ``capture_q`` holds its value through a

@@ -59,6 +59,7 @@ CASES = (
          content="stress", coverage=STRESS_COVERAGE),
     Case("h1a", 12, 1, 1016, realistic((96, 160, 128)), coverage=()),
     Case("h1b", 1, 1, 1017, realistic((96, 160, 128)), coverage=()),
+    Case("h18", 1, 18, 1018, realistic((96, 160, 128)), coverage=()),
 )
 
 

@@ -191,6 +191,8 @@ module lfr_tb;
   int  lf_out_block_at = -1;
   int  lf_out_block_cycles = 0;
   int  lf_out_blocked_until = 0;
+  int  lf_out_hold_at = -1;
+  bit  lf_out_held = 1'b0;
   int  flow_mode  [4] = '{FLOW_FULL, FLOW_FULL, FLOW_FULL, FLOW_FULL};
   int  flow_left  [4] = '{0, 0, 0, 0};
   int  flow_kind  [4] = '{SEG_ON, SEG_ON, SEG_ON, SEG_ON};
@@ -479,6 +481,7 @@ module lfr_tb;
     outputs_blocked = 1'b0;
     block_outputs_at = -1;
     lf_out_blocked_until = 0;
+    lf_out_held = 1'b0;
   endfunction
 
   function automatic void step_reset();
@@ -610,7 +613,7 @@ module lfr_tb;
     logic [67:0] got = {lf_out_flags, lf_out_tile, lf_out_data};
     logic [67:0] want;
     bit on = flow_step(CH_LF_OUT);
-    lf_out_ready = on && !outputs_blocked && cycle >= lf_out_blocked_until;
+    lf_out_ready = on && !outputs_blocked && !lf_out_held && cycle >= lf_out_blocked_until;
 
     if (reset_settling()) begin
       lf_hold = 1'b0;
@@ -638,6 +641,7 @@ module lfr_tb;
                            got[67:64], got[63:48], got[47:0]));
         lf_out_at[lf_out_next] = cycle;
         lf_out_next++;
+        if (lf_out_next == lf_out_hold_at) lf_out_held = 1'b1;
         last_out_ns = $realtime + period_ns / 2.0;
         last_progress = cycle;
       end
@@ -1130,15 +1134,47 @@ module lfr_tb;
   task automatic run_tiles();
     int h = load_case("h9");
     int p = load_case("partial");
+    int n = load_case("h18");
+    int g = load_case("h1b");
+    int last = frame_lf_in_first[n] + frame_lf_in_count[n] - 1;
+    int taken_at;
 
     // lf_out stalls in long stretches, and hard for 3000 cycles once the
     // last row is in, while the next map waits on tf_in
     set_flow(CH_LF_OUT, FLOW_SLOW);
     lf_out_block_at = frame_lf_in_first[h] + frame_lf_in_count[h] - 1;
     lf_out_block_cycles = 3000;
+    lf_in_limit = last;
     run_frames(h, p);
     while (lf_out_next < frame_lf_first[p]) @(posedge clk);
     set_flow(CH_LF_OUT, FLOW_FULL);
+
+    // h18's last tile row (rows 16 and 17) is copied from the slot that
+    // takes row 17, which sends nothing. lf_out holds after four pixels, so
+    // with the four in the LF output queue eight credits come back, enough
+    // to reach that slot and no further. Row 17 comes after 300 idle cycles,
+    // so the copy is the front end's only work, and the next map must still
+    // be taken while lf_out holds.
+    lf_out_hold_at = frame_lf_first[n] + 4;
+    wait_start_taken();
+    program_frame(n);
+    write_start();
+    while (lf_in_next < last) @(posedge clk);
+    repeat (300) @(posedge clk);
+    lf_in_limit = LF_IN_MAX;
+    while (lf_in_next <= last) @(posedge clk);
+    taken_at = cycle;
+    while (tf_next <= frame_tf_first[g] && cycle - taken_at < 1000) @(posedge clk);
+    if (tf_next <= frame_tf_first[g])
+      report($sformatf("tf_in took no beat of the map of %s in 1000 cycles after the last row of %s, with lf_out held after its fourth pixel",
+                       frame_name[g], frame_name[n]));
+    else
+      $display("map of %s taken %0d cycles after the last row of %s, lf_out held", frame_name[g], cycle - taken_at, frame_name[n]);
+    lf_out_held = 1'b0;
+    lf_out_hold_at = -1;
+    wait_start_taken();
+    program_frame(g);
+    write_start();
     finish_traffic();
   endtask
 
