@@ -16,6 +16,56 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
+# Slew at the loads on the extracted wires
+#
+# repair_design judges a net here by its driver's slew on a wire load model
+# (EST-0027), so a weak driver whose loads lie a long wire away passes it: in route-8 a
+# BUFx2 at 293.5 ps fed twelve scan enable pins at up to 322.9 ps (limit 320). Drivers
+# of loads within the margin of the limit are sized up, one step a round.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc slew_report {args} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -digits 2 {*}$args
+    return [sta::redirect_string_end]
+}
+
+proc size_up_slew_drivers {margin} {
+    if {![regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+} [slew_report] -> limit]} {
+        error "no slew limit in report_check_types"
+    }
+    set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
+    set sized {}
+    for {set round 1} {$round <= 6} {incr round} {
+        set drivers {}
+        foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [slew_report -violators]] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        if {![dict size $drivers]} break
+        set count 0
+        foreach name [dict keys $drivers] {
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} $master -> size flavor]} {
+                puts "eco: slew driver $name ($master) is not a buffer and is left as it is"
+                continue
+            }
+            set step [lsearch -exact $::buffer_sizes $size]
+            if {$step < 0 || $step == [llength $::buffer_sizes] - 1} continue
+            set next [lindex $::buffer_sizes [expr {$step + 1}]]_$flavor
+            replace_cell $name $next
+            dict set sized $name $next
+            incr count
+        }
+        puts "eco: slew round $round, [dict size $drivers] drivers, $count sized up"
+        if {!$count} break
+    }
+    dict for {name master} $sized { puts "eco: $name sized up to $master" }
+    return [dict size $sized]
+}
+
 open_design $build/droute.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -40,12 +90,11 @@ global_route -start_incremental
 
 # repair on extracted parasitics
 # Slew is repaired here too: a long wire from a chain's last flop to its scan_out buffer
-# passed at placement and read 338 ps against 320 on the extracted wire (route-2). A margin
-# is kept because this extraction and sign-off's differ slightly (route-6: three pins at
-# 320.1 ps in sign-off after a repair to the limit here).
+# passed at placement and read 338 ps against 320 on the extracted wire (route-2).
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [lsearch -all -inline -not -exact $::env(FLOW_DONT_USE) *_ASAP7_75t_SL]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+size_up_slew_drivers $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
