@@ -308,8 +308,9 @@ tap), and their subtrees come out shallower, as does a zone gate that serves
 only a corner of a part where both zones have sinks. After the tree is built,
 each free-running tap and each zone gate whose registers arrive earlier on
 average than the zones' by more than half of 22 ps gets one BUFx12f ahead of it
-for every 22 ps (route-6 was run before zone gates were padded, and one
-front-end register stood 51.6 ps ahead of the mean). A tree
+for every 22 ps. In route-6, before zone gates were padded, one front-end
+register stood 51.6 ps ahead of the mean; with eight buffers on six of the 22
+taps, route-9's worst port register stands 26.9 ps ahead (sign-off, SS). A tree
 built by the tree builder from the port spends one buffer level on each two-way
 branch and reached 380 ps (tree-2). Every register sits exactly one cell below
 a leaf: gated flops behind their clone of the gate, ungated flops behind a

@@ -26,21 +26,21 @@ The SRAMs are left out of both sides of each ratio.
 Results
 =======
 
-Every figure in this table comes from run route-6 (442801e to 7e3eda3,
-runs/route-6.rst), measured by ``make signoff`` with the checks of 7e3eda3, at
+Every figure in this table comes from run route-9 (signed off at 2c6c1ba,
+runs/route-9.rst), measured by ``make signoff`` with the checks of 2c6c1ba, at
 the typical corner on the routed netlist with its extracted SPEF. Both ratios
 meet their limits.
 
 ===========================  =============  =============  =============
-route-6, TT (mW)             Full           Quarter        Idle
+route-9, TT (mW)             Full           Quarter        Idle
 ===========================  =============  =============  =============
 Window (ns)                  40,994.5 to    964.5 to       1,980.5 to
                              53,282.5       101,558.5      21,980.5
-Standard-cell internal       16.258         5.313          0.404
-Standard-cell switching      9.212          2.765          0.234
-Standard-cell leakage        0.193          0.206          0.247
-Standard-cell total          25.663         8.284          0.884
-Ratio to full load           100%           32.3%          3.4%
+Standard-cell internal       16.308         5.363          0.453
+Standard-cell switching      9.220          2.773          0.242
+Standard-cell leakage        0.194          0.206          0.247
+Standard-cell total          25.721         8.342          0.942
+Ratio to full load           100%           32.4%          3.7%
 SRAM at 2.0 and 1.2 mW       11.6           11.6           11.6
 SRAM from the Liberty        19.765         9.451          0.903
 Pins annotated from the run  100.0%         100.0%         100.0%
@@ -55,10 +55,10 @@ clock, so it now follows the load. It is shown for comparison only (see the
 limits below).
 
 ================================  ============  ============  ======  ==============
-Check (route-6)                   Measured      Limit         Result  Script
+Check (route-9)                   Measured      Limit         Result  Script
 ================================  ============  ============  ======  ==============
-Quarter-load ratio                32.3%         at most 40%   pass    power_ratios
-Idle ratio                        3.4%          at most 15%   pass    power_ratios
+Quarter-load ratio                32.4%         at most 40%   pass    power_ratios
+Idle ratio                        3.7%          at most 15%   pass    power_ratios
 Gated flop share                  99.87%        at least 90%  pass    gated_share
 ================================  ============  ============  ======  ==============
 
@@ -76,17 +76,17 @@ gates and the cluster and SRAM clock buffers. Leakage is the leakage of every
 standard cell. The rest is the internal and switching power of the sequential
 and combinational cells.
 
-=================  =======  =======  =======  ========  ========  ========
-TT (mW)            Full     Quarter  Idle     Quarter,  Idle,     Idle,
-                   route-6  route-6  route-6  route-5   route-5   route-2
-=================  =======  =======  =======  ========  ========  ========
-Clock tree         9.770    4.312    0.614    8.339     0.628     8.208
-Leakage            0.193    0.206    0.247    0.201     0.247     0.226
-Rest               15.700   3.766    0.024    4.151     0.023     0.824
-Standard-cell      25.663   8.284    0.884    12.691    0.898     9.258
+=================  =======  =======  =======  ========  ========  ========  ========
+TT (mW)            Full     Quarter  Idle     Quarter,  Idle,     Quarter,  Idle,
+                   route-9  route-9  route-9  route-6   route-6   route-5   route-2
+=================  =======  =======  =======  ========  ========  ========  ========
+Clock tree         9.829    4.370    0.671    4.312     0.614     8.339     8.208
+Leakage            0.194    0.206    0.247    0.206     0.247     0.201     0.226
+Rest               15.699   3.766    0.024    3.766     0.024     4.151     0.824
+Standard-cell      25.721   8.342    0.942    8.284     0.884     12.691    9.258
 total
-Ratio to full      100%     32.3%    3.4%     49.6%     3.5%      36.3%
-=================  =======  =======  =======  ========  ========  ========
+Ratio to full      100%     32.4%    3.7%     32.3%     3.4%      49.6%     36.3%
+=================  =======  =======  =======  ========  ========  ========  ========
 
 Route-2's tree cloned every bank gate into clusters of at most 32 flops at the
 leaves for insertion delay and skew, so the whole tree above them switched on
@@ -98,7 +98,9 @@ offered map beat opened it even while tf_in_ready was low (49.6%). Route-6 has
 a zone per unit group (design plan, Clocks, resets and gating): the front
 zone opens only for an input that the block would take, and the front and
 back zones were open in 48.5% and 41.2% of the quarter window in RTL
-simulation. The clock tree's quarter-load power halved.
+simulation. The clock tree's quarter-load power halved. Route-9's tree also pads
+the early zone gates with eight BUFx12f for port skew; its clock power is
+0.06 mW above route-6's in each window.
 
 
 Method
@@ -131,8 +133,8 @@ idle     ``+test=idle``        ``FIGURE idle_start_ns``      ``FIGURE idle_end_n
 
 The corner is the ASAP7 TT view (0.70 V, 25 C) of the LVT and SLVT cells. The SS
 view (0.63 V, 100 C) is reported for information only. It gives
-23.580, 8.894 and 2.686 mW of standard-cell power at full load, quarter load
-and idle (route-6). Leakage makes up most of the rise at idle.
+23.631, 8.946 and 2.738 mW of standard-cell power at full load, quarter load
+and idle (route-9). Leakage makes up most of the rise at idle.
 
 
 Running the check

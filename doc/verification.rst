@@ -274,10 +274,10 @@ are both 16-bit values. Three points are left out by it.
 Mutants
 =======
 
-In route-6's sign-off (7e3eda3), ``signoff run signoff/lfr.toml --only
-mutants`` caught 27 of 30 mutants drawn over all modules (bar 26) and 20 of 20
-in control logic (bar 14). The three survivors were not caught from the ports
-by the top testbench; the tiles run now has a case for the third:
+In route-9's sign-off (2c6c1ba), ``signoff run signoff/lfr.toml --only
+mutants`` caught 28 of 30 mutants drawn over all modules (bar 26) and 20 of 20
+in control logic (bar 14). route-6's sign-off (7e3eda3) caught 27 of 30; the
+third survivor below then got a case in the tiles run:
 
 ======================================================  ==========================================
 Mutant                                                  Why no port test catches it
@@ -301,8 +301,8 @@ the front end's busy                                    work only while the sequ
                                                         back after the slot that starts the
                                                         group's last copy, and the next map must
                                                         still be taken. That run fails with this
-                                                        mutant in Verilator. No sign-off run has
-                                                        counted it yet.
+                                                        mutant in Verilator, and route-9's sign-off
+                                                        counts it as caught.
 ======================================================  ==========================================
 
 The rows run catches a tile map whose ``capture_q`` holds its value through a

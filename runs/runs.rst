@@ -193,5 +193,25 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers after detailed route, 2 after the ECO
      -
      -
+   * - route-8
+     - 3e93dda to 2bfc430, from route-7's detailed route
+     - GDS, whole sign-off (fail: slew), own checks
+     - +39.2
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, 0 DRC
+     - 14,680
+     - 56.2%
+   * - route-9
+     - 1763e8b to 2c6c1ba, from route-7's detailed route
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +39.5
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, 0 DRC
+     - 14,680
+     - 56.2%
 
 Records of the runs that decided something are in this folder, one file each.
