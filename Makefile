@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch cts groute route eco gds views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -57,7 +57,7 @@ test-checks: $(B)/lib/done
 ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
 
 # the whole level from a clean checkout: GDS, views, sign-off and the project's own checks
-signoff: views
+signoff: views pictures
 	DATABASE=$(B)/final.odb OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	signoff run signoff/lfr.toml --record > $(LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(LOGS)/signoff.log
 	tail -3 $(LOGS)/signoff.log
@@ -65,7 +65,7 @@ signoff: views
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
 
 clean:
-	rm -rf $(B) $(PICTURE)
+	rm -rf $(B)
 
 # a session with the flow's settings, for example: make openroad SCRIPT=debug.tcl
 openroad:
@@ -130,7 +130,7 @@ $(STAMPS)/pdn.md5: $(B)/pins.odb flow/pdn.tcl FORCE
 $(STAMPS)/scan.md5: $(B)/pdn.odb flow/scan_swap.tcl flow/report.tcl FORCE
 	$(call stamp,$(SCAN_FLOP) $(PLAIN_FLOP))
 
-$(STAMPS)/place.md5: $(B)/scan.odb flow/place.tcl flow/report.tcl flow/picture.py constraints/func.sdc FORCE
+$(STAMPS)/place.md5: $(B)/scan.odb flow/place.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan.md5
@@ -150,8 +150,6 @@ $(B)/scan.odb: $(STAMPS)/scan.md5
 
 $(B)/place.odb: $(STAMPS)/place.md5
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
-	@mkdir -p $(dir $(PICTURE))
-	$(call run_stage,picture,klayout -zz -r flow/picture.py -rd def_path=$(B)/place.def -rd picture_path=$(PICTURE))
 
 # clock tree, scan chains by clock leaf, timing repair, routing and the final views
 $(STAMPS)/stitch.md5: $(B)/tree.odb flow/stitch.tcl flow/report.tcl constraints/func.sdc FORCE
@@ -210,9 +208,15 @@ $(B)/final.odb: $(STAMPS)/final.md5
 
 $(B)/final.gds: $(STAMPS)/gds.md5
 	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd def_path=$(B)/final.def -rd gds_path=$@)
-	$(call run_stage,picture,klayout -zz -r flow/picture.py -rd def_path=$(B)/final.def -rd style=routed \
+
+# pictures of the placed and final layouts, drawn after the stages and read by none
+pictures: $(B)/place.odb $(B)/final.gds
+	@mkdir -p $(dir $(PICTURE))
+	$(call run_stage,picture_placed,klayout -zz -r flow/picture.py -rd def_path=$(B)/place.def \
+	    -rd picture_path=$(PICTURE))
+	$(call run_stage,picture_routed,klayout -zz -r flow/picture.py -rd def_path=$(B)/final.def -rd style=routed \
 	    -rd picture_path=$(ROUTED_PICTURE))
-	$(call run_stage,overview,klayout -zz -r flow/picture.py -rd def_path=$(B)/final.def -rd style=overview \
+	$(call run_stage,picture_overview,klayout -zz -r flow/picture.py -rd def_path=$(B)/final.def -rd style=overview \
 	    -rd picture_path=$(OVERVIEW_PICTURE))
 
 # hand-off views: LEF, Liberty at SS and FF, netlist, parasitics and constraints

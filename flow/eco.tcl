@@ -21,8 +21,52 @@ proc snapshot {} {
 # repair_design judges a net here by its driver's slew on a wire load model
 # (EST-0027), so a weak driver whose loads lie a long wire away passes it: in route-8 a
 # BUFx2 at 293.5 ps fed twelve scan enable pins at up to 322.9 ps (limit 320). Drivers
-# of loads within the margin of the limit are sized up, one step a round.
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+# of loads within the margin of the limit are sized up, one step a round, to the next
+# drive of the same cell and Vt. A cell name gives its drive after the x (xp5 is 0.5,
+# x1p5 is 1.5), and an f variant follows the plain one of the same drive.
+proc drive_of {master} {
+    if {![regexp {^([A-Z][A-Za-z0-9]*?)x(p?)(\d+)(p\d+)?(f?)_(ASAP7_75t_\w+)$} $master -> family below whole part fast flavor]} {
+        return {}
+    }
+    set drive [expr {$below eq "p" ? double("0.$whole") : double("$whole[string map {p .} $part]")}]
+    return [list $family $flavor $drive [expr {$fast eq "f"}]]
+}
+
+proc dont_use {name} {
+    foreach pattern $::eco_dont_use {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc pin_names {master} {
+    return [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+}
+
+proc next_drive {master_name} {
+    set current [drive_of $master_name]
+    if {![llength $current]} { return {} }
+    lassign $current family flavor drive fast
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || [$master isSequential]} { return {} }
+    set best {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            set other [drive_of $name]
+            if {![llength $other] || [lrange $other 0 1] ne [list $family $flavor]} continue
+            if {[dont_use $name]} continue
+            if {[pin_names $candidate] ne [pin_names $master]} continue
+            set key [lrange $other 2 3]
+            if {[lindex $key 0] < $drive || ([lindex $key 0] == $drive && [lindex $key 1] <= $fast)} continue
+            if {![llength $best] || [lindex $key 0] < [lindex $best 1] ||
+                ([lindex $key 0] == [lindex $best 1] && [lindex $key 1] < [lindex $best 2])} {
+                set best [list $name {*}$key]
+            }
+        }
+    }
+    return [lindex $best 0]
+}
 
 proc slew_report {args} {
     sta::redirect_string_begin
@@ -48,13 +92,12 @@ proc size_up_slew_drivers {margin} {
         foreach name [dict keys $drivers] {
             set inst [[ord::get_db_block] findInst $name]
             set master [[$inst getMaster] getName]
-            if {![regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} $master -> size flavor]} {
-                puts "eco: slew driver $name ($master) is not a buffer and is left as it is"
+            set next [next_drive $master]
+            if {$next eq ""} {
+                puts "eco: slew driver $name ($master) has no stronger drive and is left as it is"
                 continue
             }
-            set step [lsearch -exact $::buffer_sizes $size]
-            if {$step < 0 || $step == [llength $::buffer_sizes] - 1} continue
-            set next [lindex $::buffer_sizes [expr {$step + 1}]]_$flavor
+            puts "eco: slew round $round, $name $master -> $next"
             replace_cell $name $next
             dict set sized $name $next
             incr count
@@ -92,7 +135,8 @@ global_route -start_incremental
 # Slew is repaired here too: a long wire from a chain's last flop to its scan_out buffer
 # passed at placement and read 338 ps against 320 on the extracted wire (route-2).
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [lsearch -all -inline -not -exact $::env(FLOW_DONT_USE) *_ASAP7_75t_SL]
+set eco_dont_use [lsearch -all -inline -not -exact $::env(FLOW_DONT_USE) *_ASAP7_75t_SL]
+set_dont_use $eco_dont_use
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 size_up_slew_drivers $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100

@@ -136,21 +136,23 @@ if overview:
     if not trunk_nets:
         raise RuntimeError(f"no clock trunk from port {clock_port} in {def_path}")
 
-    # units: named cells from their instance path, the tree's buffers and dummy loads
-    # as clock tree, and every other cell from the cells it connects to
+    # units: named cells from their instance path, the tree's buffers, dummy loads and the
+    # zone gates as clock cells, and every other cell from the cells it connects to
+    clock = "clock cells"
+    zone_gate = re.compile(r"u_zone_\w+_gate$")
     labels = {}
     for inst in nets_of:
         if masters.get(inst) in sram_masters:
             continue
-        if nets_of[inst] <= clock_nets:
-            labels[inst] = "clock tree"
+        if nets_of[inst] <= clock_nets or zone_gate.match(unit_of(inst) or ""):
+            labels[inst] = clock
         elif unit_of(inst):
             labels[inst] = unit_of(inst)
     signal_nets = [pins for net, pins in nets.items() if net not in clock_nets and len(pins) <= 32]
     while True:
         votes = defaultdict(Counter)
         for pins in signal_nets:
-            found = Counter(labels[inst] for inst, _ in pins if labels.get(inst) not in (None, "clock tree"))
+            found = Counter(labels[inst] for inst, _ in pins if labels.get(inst) not in (None, clock))
             if not found:
                 continue
             for inst, _ in pins:
@@ -185,12 +187,14 @@ if overview:
     view.clear_layers()
     palette = [0x4e79a7, 0xf28e2b, 0x59a14f, 0xe15759, 0xb07aa1, 0x76b7b2, 0xedc948, 0xff9da7,
                0x9c755f, 0x8cd17d, 0x6b3fa0, 0x17becf]
-    units = sorted((unit for unit in regions if unit not in ("clock tree", "unassigned")),
+    units = sorted((unit for unit in regions if unit not in (clock, "unassigned")),
                    key=lambda unit: -regions[unit].count())
-    colors = {unit: palette[number % len(palette)] for number, unit in enumerate(units)}
-    colors["clock tree"] = 0x505050
+    if len(units) > len(palette):
+        raise RuntimeError(f"{len(units)} units and {len(palette)} colours")
+    colors = dict(zip(units, palette))
+    colors[clock] = 0x505050
     colors["unassigned"] = 0xd8d8d8
-    legend = [unit for unit in units + ["clock tree", "unassigned"] if unit in regions]
+    legend = [unit for unit in units + [clock, "unassigned"] if unit in regions]
 
     die = top.dbbox()
     die_layer = add_layer(1000, "DIE", 0x000000, 1, 2)
