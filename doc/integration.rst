@@ -7,8 +7,9 @@ decode pipeline, between the entropy decoder (lf_in, tf_in on the west edge) and
 the VarDCT merge and preview DMA (lf_out, pv_out on the east edge). Software
 reaches its registers over APB on the north edge.
 
-The figures below come from run route-2 (commit aef2c9a) unless a line says
-otherwise, and each one names the run that produced it.
+The figures below come from release 1.0 (run release-1.0, commit c9206c5),
+built by one ``make signoff`` from a clean checkout, unless a line says
+otherwise.
 
 Views
 =====
@@ -60,22 +61,24 @@ must be reached from outside the block on M4 or M5.
 Pins
 ====
 
-Die size is 234.144 by 149.04 um (route-2). Die coordinates:
+Die size is 234.144 by 149.04 um. The plan's span is where the pin script may
+put each group. The used span is where the pins of release 1.0's LEF lie,
+since within its span the placer orders the pins by wire length to the cells.
+Die coordinates:
 
-================================  =====  =====  ======================================
-Ports                             Edge   Layer  Span
-================================  =====  =====  ======================================
-clk, rst_n                        south  M5     x 21.04 to 23.04, beside the tile map
-scan_en, scan_in, scan_out        south  M5     x 23.04 to 79.04
-lf_in_*, tf_in_*                  west   M4     y 46.32 to 146.88, above the tile map
-lf_out_*, pv_out_*                east   M4     y 2.16 to 146.88
-apb_*, pclk, presetn              north  M5     x 14.93 to 91.54, the register zone
-VDD, VSS                          top    M7     22 vertical straps each, see Power
-================================  =====  =====  ======================================
+==========================  =====  =====  ===========================  ========================
+Ports                       Edge   Layer  Plan's span (um)             Used span (um)
+==========================  =====  =====  ===========================  ========================
+clk, rst_n                  south  M5     x 21.04 to 23.04             x 21.312 to 22.968
+scan_en, scan_in, scan_out  south  M5     x 23.04 to 79.04             x 23.040 to 79.032
+lf_in_*, tf_in_*            west   M4     y 46.32 to 146.88            y 70.272 to 146.808
+lf_out_*, pv_out_*          east   M4     y 2.16 to 146.88             y 69.792 to 78.936
+apb_*, pclk, presetn        north  M5     x 14.93 to 91.54             x 83.616 to 91.512
+VDD, VSS                    top    M7     22 vertical straps each      see Power grid
+==========================  =====  =====  ===========================  ========================
 
-Within its span the placer orders the pins by wire length to the cells, so the
-pins cover only part of each span. The clk pin is 0.144 um wide on M5 at
-x 21.300 to 21.444 um (route-2), as wide as the trunk wire that meets it.
+The clk pin is 0.12 um wide on M5 at x 21.312 to 21.432 um, as wide as the
+trunk wire that meets it.
 
 Clocks and resets
 =================
@@ -86,22 +89,21 @@ decoder's clock against the block's insertion delay, which the Liberty models
 give as clock tree paths from the pin to the registers (rising edge, ideal edge
 at the pin):
 
-=====  =======  =================  =================  ===========
-Clock  Corner   Earliest (ps)      Latest (ps)        Run
-=====  =======  =================  =================  ===========
-clk    SS       215.7              271.1              route-2
-clk    FF       153.2              201.7              route-2
-pclk   SS       47.7               65.8               route-2
-pclk   FF       32.9               44.0               route-2
-=====  =======  =================  =================  ===========
+=====  =======  =============  ===========  =============  ===========
+Clock  Corner   Rising edge    Rising edge  Falling edge   Falling edge
+                earliest (ps)  latest (ps)  earliest (ps)  latest (ps)
+=====  =======  =============  ===========  =============  ===========
+clk    SS       226.9          285.9        242.7          306.3
+clk    FF       159.0          207.7        165.5          221.0
+pclk   SS       47.4           63.3         52.9           65.8
+pclk   FF       32.6           42.0         32.9           41.5
+=====  =======  =============  ===========  =============  ===========
 
-The figures are for a rising edge. A falling edge at the pin arrives up to
-20 ps later at SS.
-
-The clock plan allows 350 ps of insertion and 80 ps of skew on clk. route-2
-measures 297.5 ps and 48.4 ps at SS in its clock tree check, which drives the
-pin through the constraints' BUFx2 rather than an ideal edge. A slower edge at
-the pin adds to the insertion, and the models do not show by how much.
+The clock plan allows 350 ps of insertion and 80 ps of skew on clk. The
+project's clock tree check reads 313.5 ps and 51.7 ps at SS with the SPEF,
+driving the pin through the constraints' BUFx2 rather than an ideal edge, and
+sign-off reads 46.8 ps of skew. A slower edge at the pin adds to the
+insertion, and the models do not show by how much.
 
 Both resets are synchronous to their own clocks and are timed as data inputs.
 They are independent, so no order is required between them.
@@ -159,12 +161,12 @@ Scan
 The block has 16 chains. Each chain is stitched by clock leaf, and its output
 is inverted, because the scan flop (SDFHx1_ASAP7_75t_L) has only QN.
 
-======  =====  ==========  ===========
-Chains  Clock  Flops       Run
-======  =====  ==========  ===========
-0-14    clk    992 or 993  route-2
-15      pclk   70          route-2
-======  =====  ==========  ===========
+======  =====  ==========
+Chains  Clock  Flops
+======  =====  ==========
+0-14    clk    992 or 993
+15      pclk   70
+======  =====  ==========
 
 scan_en is high for the whole shift and low in the functional mode. The
 constraints hold it constant in both modes, so its switching is not timed in
@@ -185,8 +187,9 @@ chip's straps keep these offsets.
 
 The specification's IR-drop limit is 2% on each rail, counted from the chip's
 supply to the cells, and the chip grid and the block share it. With feed points
-at the M8 crossings the block's own drop is 1.25% (8.8 mV, route-2), which
-leaves 0.75% for the chip's M8 and M9 down to the crossings.
+at the M8 crossings the block's own drop is 1.08% on VDD (7.6 mV) and 1.23%
+on VSS (8.6 mV), which leaves 0.77% for the chip's M8 and M9 down to the
+crossings.
 
 The SRAMs are counted at 2.0 mW for each 256x64 and 1.2 mW for each 128x64
 (four and three of them, 11.6 mW in all) in the IR-drop analysis, because their
@@ -198,17 +201,15 @@ Timing at the chip
 The chip must time the block flat, with the block's netlist and SPEF, in these
 cases:
 
-* Hold at the block's boundary. The flow repairs hold inside the block with a
-  margin of 10 ps, and about 5 ps of it are kept for the chip, because flat
-  timing reads hold inside a block a few ps worse than the block alone.
-  The ECO stage repairs to 5 ps on the extracted wire. route-2 ended with
-  +3.5 ps at FF and route-3 with +2.0 ps, so up to 3 ps of that margin is not
-  there yet.
+* Hold at the block's boundary. Flat timing reads hold inside a block a few
+  ps worse than the block alone, so 5 ps of hold are kept for the chip. The
+  ECO repairs hold to 10 ps on its own extraction, and sign-off reads +7.8 ps
+  at FF (a smoothing SRAM's data input) and +16.1 ps at SS.
 * Hold into the chip from the block's outputs. A clock-to-output arc holds only
   the latest arrival, so it is optimistic for hold.
 * Setup from the block's outputs. At 4 fF the clock-to-output arcs read 1.0 to
-  3.3 ps early at SS and 0.7 to 1.8 ps early at FF (route-2), because the
-  model counts the output buffer's load without the block's own pin wire.
+  2.6 ps early at SS and 0.6 to 1.4 ps early at FF, because the model counts
+  the output buffer's load without the block's own pin wire.
 * Any check that needs the block's derates, which the models leave out.
 
 For the chip's other paths, and for planning, the models are enough.
@@ -232,7 +233,7 @@ read or run.
   clock-to-output, which the model counts a few ps early (see Timing at the
   chip).
 
-On the views of route-2:
+On the views of release 1.0:
 
 ===========  ===========  ======================================================
 Part         Result       Figures
@@ -241,9 +242,13 @@ LEF          pass         306 signal pins: 92 west and 96 east on M4, 83 north
                           and 35 south on M5; 22 VDD and 22 VSS straps on M7
 Setup, hold  pass         80 arcs at SS and FF, every difference under 0.01 ps
 Insertion    pass         16 figures at SS and FF, every difference under 0.01 ps
-Clock to     pass         40 arcs, 1.1 to 3.3 ps early at SS and 0.7 to 1.8 ps
-output                    early at FF
+Clock to     pass         40 arcs, 0.98 to 2.63 ps early at SS and 0.62 to
+output                    1.41 ps early at FF
 ===========  ===========  ======================================================
+
+The check's bad-input test (a pin on the wrong edge, a pin on the wrong layer,
+an arc 5 ps late and a missing LEF) caught all four. The views' sizes and
+SHA-256 sums are listed in runs/release-1.0.rst.
 
 The check compares no arc at another input slew or another load, and takes
 the pin spans from its own copy of the pin plan's rules.

@@ -310,7 +310,8 @@ each free-running tap and each zone gate whose registers arrive earlier on
 average than the zones' by more than half of 22 ps gets one BUFx12f ahead of it
 for every 22 ps. In route-6, before zone gates were padded, one front-end
 register stood 51.6 ps ahead of the mean; with eight buffers on six of the 22
-taps, route-9's worst port register stands 26.9 ps ahead (sign-off, SS). A tree
+taps, the worst port register of route-9 and release-1.0 stands 26.9 ps ahead
+(sign-off, SS). A tree
 built by the tree builder from the port spends one buffer level on each two-way
 branch and reached 380 ps (tree-2). Every register sits exactly one cell below
 a leaf: gated flops behind their clone of the gate, ungated flops behind a
@@ -449,6 +450,16 @@ The chip needs 5 ps of hold margin from the block. In route-3 and route-4 the
 extraction after the repair read 3 to 4 ps less at FF than the repair's target,
 because the new cells' nets carry no wire until then, so the target is 5 ps
 above the margin.
+
+Ahead of the timing repair the ECO reads the slew at every load on its
+extraction, because repair_design judges a net by its driver's slew on a wire
+load model here. Each driver of a load within 5% of the limit is sized to the
+next drive of its own cell and Vt that the flow may use, one step a round for
+up to six rounds. A driver with no larger such drive, a flop or a clock gate
+among them, is reported and left. In route-8 a BUFx2 fed twelve scan enable pins at
+up to 322.9 ps (limit 320 ps). In release-1.0 the step sized ``fanout10620``
+from BUFx2 to BUFx3 and the inverter ``_096166_`` from INVx1 to INVx2, and
+sign-off's worst signal slew is 295.9 ps.
 
 A second session (``flow/eco_finish.tcl``) takes the routed result. If the
 ECO route leaves more markers than the full route, the nets that the markers

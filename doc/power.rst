@@ -26,13 +26,13 @@ The SRAMs are left out of both sides of each ratio.
 Results
 =======
 
-Every figure in this table comes from run route-9 (signed off at 2c6c1ba,
-runs/route-9.rst), measured by ``make signoff`` with the checks of 2c6c1ba, at
+Every figure in this table comes from release 1.0 (run release-1.0, commit
+c9206c5, runs/release-1.0.rst), measured by its unbroken ``make signoff``, at
 the typical corner on the routed netlist with its extracted SPEF. Both ratios
 meet their limits.
 
 ===========================  =============  =============  =============
-route-9, TT (mW)             Full           Quarter        Idle
+release-1.0, TT (mW)         Full           Quarter        Idle
 ===========================  =============  =============  =============
 Window (ns)                  40,994.5 to    964.5 to       1,980.5 to
                              53,282.5       101,558.5      21,980.5
@@ -55,7 +55,7 @@ clock, so it now follows the load. It is shown for comparison only (see the
 limits below).
 
 ================================  ============  ============  ======  ==============
-Check (route-9)                   Measured      Limit         Result  Script
+Check (release-1.0)               Measured      Limit         Result  Script
 ================================  ============  ============  ======  ==============
 Quarter-load ratio                32.4%         at most 40%   pass    power_ratios
 Idle ratio                        3.7%          at most 15%   pass    power_ratios
@@ -76,17 +76,17 @@ gates and the cluster and SRAM clock buffers. Leakage is the leakage of every
 standard cell. The rest is the internal and switching power of the sequential
 and combinational cells.
 
-=================  =======  =======  =======  ========  ========  ========  ========
-TT (mW)            Full     Quarter  Idle     Quarter,  Idle,     Quarter,  Idle,
-                   route-9  route-9  route-9  route-6   route-6   route-5   route-2
-=================  =======  =======  =======  ========  ========  ========  ========
-Clock tree         9.829    4.370    0.671    4.312     0.614     8.339     8.208
-Leakage            0.194    0.206    0.247    0.206     0.247     0.201     0.226
-Rest               15.699   3.766    0.024    3.766     0.024     4.151     0.824
-Standard-cell      25.721   8.342    0.942    8.284     0.884     12.691    9.258
+=================  ===========  ===========  ===========  ========  ========  ========  ========
+TT (mW)            Full,        Quarter,     Idle,        Quarter,  Idle,     Quarter,  Idle,
+                   release-1.0  release-1.0  release-1.0  route-6   route-6   route-5   route-2
+=================  ===========  ===========  ===========  ========  ========  ========  ========
+Clock tree         9.829        4.370        0.671        4.312     0.614     8.339     8.208
+Leakage            0.194        0.206        0.247        0.206     0.247     0.201     0.226
+Rest               15.699       3.766        0.024        3.766     0.024     4.151     0.824
+Standard-cell      25.721       8.342        0.942        8.284     0.884     12.691    9.258
 total
-Ratio to full      100%     32.4%    3.7%     32.3%     3.4%      49.6%     36.3%
-=================  =======  =======  =======  ========  ========  ========  ========
+Ratio to full      100%         32.4%        3.7%         32.3%     3.4%      49.6%     36.3%
+=================  ===========  ===========  ===========  ========  ========  ========  ========
 
 Route-2's tree cloned every bank gate into clusters of at most 32 flops at the
 leaves for insertion delay and skew, so the whole tree above them switched on
@@ -100,7 +100,8 @@ zone opens only for an input that the block would take, and the front and
 back zones were open in 48.5% and 41.2% of the quarter window in RTL
 simulation. The clock tree's quarter-load power halved. Route-9's tree also pads
 the early zone gates with eight BUFx12f for port skew; its clock power is
-0.06 mW above route-6's in each window.
+0.06 mW above route-6's in each window. Release 1.0 has route-9's tree and
+reads route-9's figures to the last digit shown.
 
 
 Method
@@ -134,7 +135,7 @@ idle     ``+test=idle``        ``FIGURE idle_start_ns``      ``FIGURE idle_end_n
 The corner is the ASAP7 TT view (0.70 V, 25 C) of the LVT and SLVT cells. The SS
 view (0.63 V, 100 C) is reported for information only. It gives
 23.631, 8.946 and 2.738 mW of standard-cell power at full load, quarter load
-and idle (route-9). Leakage makes up most of the rise at idle.
+and idle (release-1.0). Leakage makes up most of the rise at idle.
 
 
 Running the check

@@ -213,5 +213,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 14,680
      - 56.2%
+   * - release-1.0
+     - c9206c5, unbroken from an empty build folder
+     - GDS, views, whole sign-off (SIGNOFF PASS) and ``--release`` (pass), own checks
+     - +39.5
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, 0 DRC
+     - 14,680
+     - 56.2%
 
 Records of the runs that decided something are in this folder, one file each.

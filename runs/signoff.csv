@@ -8,7 +8,7 @@ lfr,bench_preview_cycles_per_sample,1
 lfr,bench_preview_latency_cycles,9
 lfr,bench_quarter_end_ns,101558
 lfr,bench_quarter_start_ns,964.5
-lfr,cell_area_um2,14679.5
+lfr,cell_area_um2,14679.6
 lfr,core_area_um2,33260.1
 lfr,die_area_um2,34896.8
 lfr,excepted_endpoints,432
