@@ -86,7 +86,7 @@ Clocks and resets
 ``clk`` enters at the southwest corner, where the decoder's clock spine ends.
 ``pclk`` enters on the north edge and is asynchronous to clk. Balance the
 decoder's clock against the block's insertion delay, which the Liberty models
-give as clock tree paths from the pin to the registers (rising edge, ideal edge
+give as clock tree paths from the pin to the registers (ideal edge
 at the pin):
 
 =====  =======  =============  ===========  =============  ===========
