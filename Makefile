@@ -159,8 +159,9 @@ $(STAMPS)/gates.md5: $(B)/place.odb flow/clone_gates.tcl constraints/func.sdc FO
 	$(call stamp,$(GATE_CLUSTER_SIZE) $(GATE_CLUSTER_LOAD) $(GATE_CLUSTER_SPAN) $(CLOCK_CELL_VT))
 
 $(STAMPS)/tree.md5: $(B)/gates.odb flow/cts.tcl constraints/func.sdc FORCE
-	$(call stamp,$(CLOCK_PORT_CELL) $(CLOCK_ROOT_CELL) $(CLOCK_TOP_CELL) $(CLOCK_TAP_CELL) $(CLOCK_BUFFERS) $(CLOCK_LEAF_CELL) $(CLOCK_CLUSTER_SIZE) \
-	    $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_GATE_CLUSTER_SIZE) $(CLOCK_GATE_CLUSTER_DIAMETER) $(CLOCK_MAX_FANOUT))
+	$(call stamp,$(CLOCK_PORT_CELL) $(CLOCK_ROOT_CELL) $(CLOCK_TOP_CELL) $(CLOCK_TAP_CELL) $(CLOCK_BUFFERS) $(CLOCK_LEAF_CELL) \
+	    $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(CLOCK_BRANCH_CELL) $(CLOCK_TAP_FANOUT) $(CLOCK_MAX_FANOUT) \
+	    $(ZONE_GATES) $(ZONE_GATE_CELL) $(ISLAND_TAP_SINKS) $(ISLAND_PAD_CELL) $(ISLAND_PAD_PS))
 
 $(STAMPS)/cts.md5: $(B)/stitch.odb flow/cts_repair.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(SETUP_MARGIN) $(HOLD_MARGIN) $(FLOW_DONT_USE) $(CLOCK_SRAM_CELL))

@@ -94,13 +94,16 @@ export CLOCK_TAP_CELL   = BUFx16f_ASAP7_75t_SL
 export ISLAND_TAP_SINKS = 24
 export ISLAND_PAD_CELL  = BUFx12f_ASAP7_75t_SL
 export ISLAND_PAD_PS    = 22
-export CLOCK_BUFFERS    = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CLOCK_LEAF_CELL  = BUFx12f_ASAP7_75t_SL
+# Below each tap, leaf buffers drive at most ten clock gates or flops within 40 um, about
+# 30 fF, and a tap with more than six leaves drives them through branch buffers.
+export CLOCK_LEAF_CELL  = BUFx8_ASAP7_75t_SL
+export CLOCK_LEAF_SINKS = 10
+export CLOCK_LEAF_SPAN  = 40
+export CLOCK_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TAP_FANOUT = 6
 export CLOCK_SRAM_CELL  = BUFx6f_ASAP7_75t_SL
-export CLOCK_CLUSTER_SIZE     = 24
-export CLOCK_CLUSTER_DIAMETER = 40
-export CLOCK_GATE_CLUSTER_SIZE     = 8
-export CLOCK_GATE_CLUSTER_DIAMETER = 25
+# pclk's stock tree
+export CLOCK_BUFFERS    = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_MAX_FANOUT = 8
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 10

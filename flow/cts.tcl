@@ -213,28 +213,69 @@ if {[llength [sinks_on $net]] != 1} { error "the trunk still has [llength [sinks
 global_connect
 detailed_placement
 foreach buffer $top_buffers { $buffer setPlacementStatus FIRM }
-foreach tap $taps { lappend clock_nets [$tap getName] }
 puts "clock top: [llength $top_buffers] cells, [llength $taps] taps, $number zone gates, [llength $zone_sinks] zone sinks, [llength $island_sinks] free-running sinks"
 
-# Each clock gate drives a small cluster of flops, so the gated nets need no tree of their
-# own and are not listed. The tree from each tap ends at the gates and the ungated flops.
-# The fanout limit makes the tree one level deeper, with leaf nets of at most eight
-# gates, which keeps the gates' clock arrivals within about 25 ps.
-set_max_fanout $::env(CLOCK_MAX_FANOUT) [current_design]
-unset_dont_use [concat $::env(CLOCK_BUFFERS) $::env(CLOCK_ROOT_CELL) $::env(CLOCK_LEAF_CELL)]
+# half perimeter of the box around a set of sinks
+proc span {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 
-# Dummy loads changed no figure of the tree here, so none are added. Obstruction
-# awareness is off because it detoured the tree around the SRAM row. The few buffers
-# that land on a macro are moved off it by the legalization below.
+# Parts of a tap's sinks, cut at the median until each holds at most the given count and
+# spans at most the given distance.
+proc split_sinks {sinks count distance} {
+    set parts [list $sinks]
+    set done 0
+    while {!$done} {
+        set done 1
+        set next {}
+        foreach part $parts {
+            if {[llength $part] > $count || ([llength $part] > 1 && [span $part] > [um $distance])} {
+                lappend next {*}[cut_sinks $part]
+                set done 0
+            } else {
+                lappend next $part
+            }
+        }
+        set parts $next
+    }
+    return $parts
+}
+
+# Below each tap, every cluster of sinks gets a leaf buffer at its centroid. A tap with more
+# leaves than its fanout drives them through branch buffers, one for each group of leaves.
+set leaves 0
+set branches 0
+foreach tap $taps {
+    set inputs {}
+    foreach part [split_sinks [sinks_on $tap] $::env(CLOCK_LEAF_SINKS) $::env(CLOCK_LEAF_SPAN)] {
+        lappend inputs [drive_sinks clk_leaf_$leaves $::env(CLOCK_LEAF_CELL) $part]
+        incr leaves
+    }
+    if {[llength $inputs] > $::env(CLOCK_TAP_FANOUT)} {
+        set groups [list $inputs]
+        while {[tcl::mathfunc::max {*}[lmap group $groups { llength $group }]] > $::env(CLOCK_TAP_FANOUT)} {
+            set next {}
+            foreach group $groups { lappend next {*}[cut_sinks $group] }
+            set groups $next
+        }
+        set inputs [lmap group $groups {
+            set branch [drive_sinks clk_branch_$branches $::env(CLOCK_BRANCH_CELL) $group]
+            incr branches
+            set branch
+        }]
+    }
+    foreach input $inputs { [lindex $input 0] connect $tap }
+}
+puts "clock leaves: $leaves, branches: $branches"
+
+# pclk's few registers get a stock tree
+set_max_fanout $::env(CLOCK_MAX_FANOUT) [current_design]
+unset_dont_use [concat $::env(CLOCK_BUFFERS) $::env(CLOCK_ROOT_CELL)]
 set_wire_rc -clock -layer M6
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $::env(CLOCK_ROOT_CELL) \
-    -buf_list $::env(CLOCK_BUFFERS) \
-    -sink_clustering_buffer $::env(CLOCK_LEAF_CELL) \
-    -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
-    -macro_clustering_size $::env(CLOCK_GATE_CLUSTER_SIZE) \
-    -macro_clustering_max_diameter $::env(CLOCK_GATE_CLUSTER_DIAMETER) \
-    -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
+    -buf_list $::env(CLOCK_BUFFERS) -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 report_cts
 
 # The free-running taps carry far fewer sinks than the zone taps, so their subtrees can

@@ -10,22 +10,7 @@ proc driver_of {net} {
     return ""
 }
 
-# true for a net reached from one of the roots through buffers alone
-proc below_root {net roots} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[lsearch -exact $roots $net] >= 0} { return 1 }
-        set driver [driver_of $net]
-        if {$driver eq ""} { return 0 }
-        set inst [$driver getInst]
-        if {![string match *BUF* [[$inst getMaster] getName]]} { return 0 }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 0
-}
-
-# The SRAMs belong to the zone units, so their leaf nets lie below the zone gates and their
-# clones.
+# the zone gates and their clones, whose outputs are the taps of the zone trees
 set zone_roots {}
 foreach inst [$block getInsts] {
     foreach gate $::env(ZONE_GATES) {
@@ -42,26 +27,16 @@ foreach line [split [string trim [read $in]] \n] { lappend sram_clocks [list [$b
 close $in
 
 # SRAM clock pins on the register tree. Each macro gets a buffer of its own beside its
-# clock pin, fed from the nearest leaf net of the tree, so that it sits at the depth of the
-# clock gates and cluster buffers around it and its large pin loads no register cluster.
-set leaf_loads {}
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match ICG* $name]} {
-        lappend leaf_loads [$inst findITerm CLK]
-    } elseif {[string match clk_cluster_* [$inst getName]]} {
-        lappend leaf_loads [$inst findITerm A]
-    }
-}
-set leaves {}
-foreach iterm $leaf_loads {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+# clock pin, fed from the nearest tap of its own zone, so that its large pin loads no
+# register cluster. Fed from the tap rather than from a leaf, the SRAM is clocked a leaf
+# buffer and a clock gate ahead of the registers that drive its inputs, which covers part
+# of its 50 ps input hold. Its read data leaves earlier by as much.
+set taps {}
+foreach net $zone_roots {
     set driver [driver_of $net]
-    if {$driver eq "" || ![below_root $net $zone_roots]} continue
-    dict set leaves [$net getName] [list $net [[$driver getInst] getBBox]]
+    if {$driver eq ""} continue
+    dict set taps [$net getName] [list $net [[$driver getInst] getBBox]]
 }
-if {![dict size $leaves]} { error "the zone has no leaf nets" }
 
 set number 0
 foreach entry $sram_clocks {
@@ -71,11 +46,14 @@ foreach entry $sram_clocks {
     set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     set best_distance 0
-    dict for {name leaf} $leaves {
-        lassign $leaf net box
+    # a clone's net carries its gate's net name with a _cloneN suffix
+    dict for {name tap} $taps {
+        if {[regsub {_clone[0-9]+$} $name {}] ne $original} continue
+        lassign $tap net box
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
         if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
     }
+    if {$best eq ""} { error "[$inst getName] has no tap on $original" }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SRAM_CELL)] clk_sram_$number]
     set net [odb::dbNet_create $block clk_sram_${number}_out]
     $net setSigType CLOCK

@@ -156,6 +156,8 @@ set failed [catch {
         set missing {}
         set off_tree {}
         set macros 0
+        set register_times {}
+        set macro_times {}
         set source 0.0
         if {[llength [get_ports -quiet $clock]]} {
             set port_latency [latencies [lindex [[sta::get_port_pin [get_ports $clock]] vertices] 0] rise max]
@@ -169,6 +171,11 @@ set failed [catch {
                 continue
             }
             lappend times [list [expr {[dict get $late $clock] - $source}] $name]
+            if {[dict get $sinks $name macro]} {
+                lappend macro_times [list [expr {[dict get $late $clock] - $source}] $name]
+            } else {
+                lappend register_times [list [expr {[dict get $late $clock] - $source}] $name]
+            }
             lappend early [expr {[dict get $sinks $name early $clock] - $source}]
             if {$buffers == 0} { lappend off_tree $name }
             incr macros [dict get $sinks $name macro]
@@ -185,17 +192,27 @@ set failed [catch {
         puts [format "  sinks            %7d (registers %d, macros %d)" [llength $times] [expr {[llength $times] - $macros}] $macros]
         puts [format "  traced sinks     %7d" [dict size $expected]]
         puts [format "  tree cells       %7d buffers and inverters" $buffers]
+        # The SRAM clock pins hang at the taps, ahead of the registers that drive them, to
+        # cover their input hold. They count towards insertion and not towards skew.
         if {[llength $times]} {
             set sorted [lsort -real -index 0 $times]
             set latest [lindex $sorted end 0]
             set earliest [lindex $sorted 0 0]
             set mean [expr {[tcl::mathop::+ {*}[lmap time $times { lindex $time 0 }]] / [llength $times]}]
-            set skew [expr {$latest - $earliest}]
+            set skew 0.0
+            if {[llength $register_times]} {
+                set registers [lsort -real -index 0 $register_times]
+                set skew [expr {[lindex $registers end 0] - [lindex $registers 0 0]}]
+            }
             puts [format "  port arrival     %7.1f ps" $source]
             puts [format "  insertion max    %7.1f ps" $latest]
             puts [format "  insertion min    %7.1f ps" $earliest]
             puts [format "  insertion mean   %7.1f ps" $mean]
-            puts [format "  skew             %7.1f ps" $skew]
+            puts [format "  skew             %7.1f ps (registers)" $skew]
+            puts [format "  skew, all sinks  %7.1f ps" [expr {$latest - $earliest}]]
+            foreach time [lsort -real -index 0 $macro_times] {
+                puts [format "  macro            %7.1f ps  %s" {*}$time]
+            }
             puts [format "  early min        %7.1f ps (late max minus early min %.1f ps)" \
                 [tcl::mathfunc::min {*}$early] [expr {$latest - [tcl::mathfunc::min {*}$early]}]]
             puts "  latest sinks"

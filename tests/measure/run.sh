@@ -40,7 +40,7 @@ expect no_tree fail "clk has no tree" clock_tree INPUT=$here/no_tree.v $small
 expect off_tree fail "clk sinks are not on the tree" clock_tree INPUT=$here/off_tree.v $small
 expect unclocked fail "sinks have no clock" clock_tree INPUT=$here/unclocked.v $small
 expect insertion_limit fail "insertion" clock_tree INPUT=$here/tree.v $small MAX_INSERTION_PS=50
-expect skew_limit fail "skew" clock_tree INPUT=$here/tree.v $small MAX_SKEW_PS=20
+expect skew_limit fail "skew" clock_tree INPUT=$here/tree.v $small MAX_SKEW_PS=0.5
 expect looser_limit fail "at most 80" clock_tree INPUT=$here/tree.v $small MAX_SKEW_PS=100
 expect clock_missing fail "cannot read" clock_tree INPUT=$here/absent.v $small
 expect spef_missing fail "cannot read" clock_tree INPUT=$here/tree.v $small SPEF=$here/absent.spef
