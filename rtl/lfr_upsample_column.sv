@@ -38,8 +38,12 @@ module lfr_upsample_column (
 
   always_ff @(posedge gclk_assemble) begin
     rows_q <= window_rows;
-    wdata <= shifted;
   end
+
+  // Write back straight from the read capture and the stream sample. Both
+  // hold through cycle 4 because entries come at least 4 cycles apart. Only
+  // in-strip columns are written, so the seam mux is left out.
+  assign wdata = {sample, rdata[63:16]};
 
   for (genvar k = 0; k < 4; k++) begin : g_seam
     logic [63:0] stored;
