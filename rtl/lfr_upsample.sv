@@ -84,6 +84,8 @@ module lfr_upsample #(
   logic [3:0]        entry_lf_flags;
   logic [9:0]        entry_control;
   logic [14:0]       entry_mirror;
+  logic [7:0]        entry_slots;
+  logic [2:0]        entry_slot_last;
   logic              entry_in_strip;
   logic [1:0]        entry_seam;
 
@@ -197,9 +199,21 @@ module lfr_upsample #(
     entry_tile <= st_tile;
     entry_lf_flags <= st_lf_flags;
     entry_control <= control_next;
-    entry_mirror <= mirror_next;
+    for (int i = 0; i < 4; i++) begin
+      entry_slots[i*2 +: 2] <= mirror_next[i*3 +: 2];
+    end
+    entry_slot_last <= mirror_next[14:12];
     entry_in_strip <= in_strip_next;
     entry_seam <= {column_next >= 10'sd256, column_next[0]};
+  end
+
+  // Window rows 0 to 3 never take slot 4 (row s), so their slots are kept in
+  // two bits each.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      entry_mirror[i*3 +: 3] = {1'b0, entry_slots[i*2 +: 2]};
+    end
+    entry_mirror[14:12] = entry_slot_last;
   end
 
   // column assembly: read in cycle 1, data in cycle 3, write back in cycle 4
@@ -813,6 +827,9 @@ module lfr_upsample #(
       end
       if (stage[4]) begin
         assert (!available[2][7]) else $error("column queue overflow");
+      end
+      if (st_valid) begin
+        assert ((mirror_next & 15'o04444) == '0) else $error("mirror slot above 3 for window rows 0 to 3");
       end
     end
   end

@@ -209,7 +209,13 @@ module lfr_upsample_tree #(
     end
   end
 
-  assign allocate = valid[3] && side_three.final_pass;
+  // with one pass every pass is the final one, and no flop holds the constant
+  if (PASSES == 1) begin : g_one_pass
+    assign allocate = valid[3];
+  end else begin : g_passes
+    assign allocate = valid[3] && side_three.final_pass;
+  end
+
   assign busy = issue || valid != '0;
 
   // Round half away from zero and compare with the window range in parallel.
