@@ -266,26 +266,29 @@ Clock plan
 ==========
 
 clk enters on the south edge at x 21.1 um, next to the tile map, and the
-registers and SRAMs that it clocks spread over the whole core. The top of the
-tree is built by the flow and the tree builder works only below it:
+registers and SRAMs that it clocks spread over the whole core. The flow builds
+the whole clk tree itself, and the tree builder serves only pclk:
 
-=====  ==========================================  =================================
-Level  Cells                                       Placed at
-=====  ==========================================  =================================
-port   BUFx24, fixed                               the clk pin
-top    one centre and four quadrant BUFx24         centroid of the sinks below each
-tap    a clone of each zone gate (ICGx5) with      centroid of that zone's sinks in
-       sinks in each of sixteen parts              a sixteenth of all zone sinks
-       free-running taps (BUFx16f), one or two     centroid of the free-running
-       per quadrant, padded with BUFx12f where     sinks nearest that quadrant
-       their registers arrive early
-tree   the tree builder's buffers, fanout 8,       below each tap
-       BUFx12f leaves
-gate   about 1,085 bank gates cloned per           centroid of the cluster
-       cluster of up to 32 flops, about 70
-       cluster buffers for the ungated flops,
-       one buffer for each SRAM
-=====  ==========================================  =================================
+======  ==========================================  =================================
+Level   Cells                                       Placed at
+======  ==========================================  =================================
+port    BUFx24, fixed                               the clk pin
+top     one centre and four quadrant BUFx24         centroid of the sinks below each
+tap     a clone of each zone gate (ICGx5) with      centroid of that zone's sinks in
+        sinks in each of sixteen parts              a sixteenth of all zone sinks
+        free-running taps (BUFx16f), one or two     centroid of the free-running
+        per quadrant, padded with BUFx12f where     sinks nearest that quadrant
+        their registers arrive early
+branch  BUFx12f, where a tap has more than six      centroid of its leaves
+        leaves, one per group of at most six
+leaf    BUFx8 for at most ten sinks within a box    centroid of its sinks
+        of 40 um half perimeter
+gate    about 1,085 bank gates cloned per           centroid of the cluster
+        cluster of up to 32 flops, about 70
+        cluster buffers for the ungated flops
+SRAM    a BUFx6f for each SRAM on its zone's        beside the SRAM's clock pin
+        nearest tap
+======  ==========================================  =================================
 
 The zone gates stop the front end, and the upsampler with the LF output queue,
 while they have no work (design plan, Clocks, resets and gating). They stand at
@@ -300,25 +303,59 @@ early clock is needed.
 
 The sinks of both zones together are cut at the median across the longer side
 of their box, twice for the quadrants and twice more for the sixteen parts, so
-that every part carries the same number of sinks and every subtree comes out
-about equally deep. A part whose sinks belong to both zones gets a clone of
-each zone gate, each at the centroid of its own zone's sinks there. The
-free-running sinks are far fewer (about 66 against about 68 for each zone
-tap), and their subtrees come out shallower, as does a zone gate that serves
-only a corner of a part where both zones have sinks. After the tree is built,
-each free-running tap and each zone gate whose registers arrive earlier on
-average than the zones' by more than half of 22 ps gets one BUFx12f ahead of it
-for every 22 ps. In route-6, before zone gates were padded, one front-end
-register stood 51.6 ps ahead of the mean; with eight buffers on six of the 22
-taps, the worst port register of route-9 and release-1.0 stands 26.9 ps ahead
-(sign-off, SS). A tree
-built by the tree builder from the port spends one buffer level on each two-way
-branch and reached 380 ps (tree-2). Every register sits exactly one cell below
-a leaf: gated flops behind their clone of the gate, ungated flops behind a
-cluster buffer, and each SRAM behind a BUFx6f beside its clock pin on the
-nearest leaf net below a zone gate, so that gated and free registers balance
-alike and an SRAM's large pin loads no register cluster. Clock buffers and
-gates are SLVT (about 1,500 cells, 1.5% of the block).
+that every part carries the same number of sinks. A part whose sinks belong to
+both zones gets a clone of each zone gate, each at the centroid of its own
+zone's sinks there. Below each tap the sinks are cut at the median again until
+a part holds at most ten sinks within 40 um, and each part gets a leaf buffer
+at its centroid. A tap with more than six leaves drives them through branch
+buffers, which keeps the tap net short. After the leaves are built, each
+free-running tap and each zone gate whose registers arrive earlier on average
+than the zones' by more than half of 22 ps gets one BUFx12f ahead of it for
+every 22 ps. Every register sits exactly one cell below a leaf: gated flops
+behind their clone of the gate and ungated flops behind a cluster buffer, so
+that gated and free registers balance alike.
+
+Leaf and branch sizes
+---------------------
+
+The sizes follow from the loads. A leaf drives at most ten bank gates
+(2.2 fF at CLK each) and about 50 um of wire at 0.17 fF/um, about 30 fF in
+all. A branch drives at most six leaf inputs (0.85 fF each) and about 80 um of
+wire, about 19 fF. The slow SLVT tables give, at 40 ps input slew:
+
+========  ======  ==========  ==========  ===================
+Cell      Load    Delay (ps)  Slew (ps)   Energy a rise (fJ)
+========  ======  ==========  ==========  ===================
+BUFx6f    30 fF   40.2        55.6        0.68
+BUFx8     30 fF   43.7        47.0        0.95
+BUFx12f   30 fF   30.0        33.4        1.38
+BUFx24    30 fF   33.5        28.0        3.53
+BUFx12f   15 fF   24.0        20.3        1.43
+========  ======  ==========  ==========  ===================
+
+BUFx8 is the smallest leaf that keeps the slow-corner slew well under the
+60 ps clock slew limit at the full leaf load, and it switches about a quarter
+of the energy of the BUFx24 that the tree builder chose for the same leaves
+in release 1.0. Its input (0.85 fF) is also the lightest of the four, which
+keeps the tap and branch nets light. Branches are BUFx12f because they add
+a level to the larger taps, and their short delay keeps those taps close to
+the others. Clock buffers and gates are SLVT: the LVT leaves would save little
+leakage, which is a small share of clock power here, and cost about 10 ps a
+level.
+
+SRAM clocks
+-----------
+
+Each SRAM is clocked through a BUFx6f beside its clock pin, fed from the
+nearest tap of its own zone, so that its 25 fF pin loads no register cluster.
+The SRAM therefore sees its edge a leaf buffer and a bank gate ahead of the
+registers that drive its inputs. That lead covers most of the SRAM's 50 ps
+input hold, which in release 1.0 took about 1,800 hold buffers, because the
+SRAMs then hung one buffer below a leaf and were clocked after their
+registers. The SRAM inputs have several hundred ps of setup to spare, and the
+read data leaves earlier by the same lead. The project's clock check therefore
+takes skew over the registers, and lists the SRAM clock pins apart with their
+arrival. Their paths are timed by sign-off like any other.
 
 Clock nets above the gates are routed on M6 and M7 (the global router holds
 its clock layer range to nets that drive no register), and the nets from the
@@ -339,21 +376,27 @@ clk pin and port buffer                           35
 repeater on the 180 um trunk to the centre        35
 centre and quadrant buffers with their wire       100
 zone gate at the tap                              25
-tap root and two levels of the tree builder       90
+branch buffer where there is one, leaf buffer    70
 clock gate or cluster buffer, wire to the flop    40
-Total                                             325
+Total                                             305
 Limit                                             350
 ================================================  ========
 
-The 25 ps left covers the hold buffers and resizing of the later stages and the
-difference between estimated and extracted wire, both measured below for the
-same tree.
+The 45 ps left covers the hold buffers and resizing of the later stages and the
+difference between estimated and extracted wire, both measured below.
 
 Clock tree as built
 -------------------
 
-Measured by ``scripts/clock_tree.tcl`` at SS over the 14,910 registers with
-placement parasitics, the tree of the flow reaches 306.5 ps of insertion delay
+On release 1.0's placed database, the flow's own leaves (tree-4) gave 330.7 ps
+of insertion and 59.4 ps of skew at the tree stage, where the tree builder's
+levels below the taps gave 332.4 ps and 51.1 ps, with the clock buffers'
+power at SS falling from 5.24 to 2.22 mW. After stitching and repair (cts
+stage, with the SRAMs on the taps) the registers spread over 60.7 ps and
+the latest stands at 331.5 ps.
+
+Before release 1.1, measured by ``scripts/clock_tree.tcl`` at SS over the
+14,910 registers with placement parasitics, the tree of the flow reached 306.5 ps of insertion delay
 and 46.5 ps of skew at the tree stage, against 380.3 ps and 63.5 ps for the tree
 builder's own tree from the port (runs tree-2 and tree-3). After scan stitching
 and timing repair, with the SRAM clock pins on the tree, the same tree without
