@@ -59,5 +59,5 @@ Overflow                 0            0
 
 At global route the clock check read 311.1 ps of insertion and 57.9 ps of
 skew over the registers. The SRAM clock pins arrived at 229.1 to 255.3 ps,
-about 55 ps ahead, so skew over every sink was
-82.0 ps. The check now takes skew over the registers and lists the SRAMs.
+32 to 58 ps ahead of the registers' mean (286.9 ps), so skew over every sink
+was 82.0 ps. The check now takes skew over the registers and lists the SRAMs.
