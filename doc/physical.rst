@@ -87,9 +87,10 @@ Synthesis
 =========
 
 Yosys reads every ``rtl/*.sv`` with ``read_slang`` and keeps the hierarchy
-until mapping is done, so that the cell count can be reported by unit
-(``build/lfr/reports/synth_cells.txt``). The netlist is flattened only before
-it is written. Assertions are left out.
+until the flops are mapped. The design is then flattened before ABC maps the
+logic, because a constant at the ports of a unit (a Booth correction term, a
+sign extension, an unused operand bit) reaches the unit's logic only across the
+hierarchy. ABC maps the whole flat module in one run. Assertions are left out.
 
 * Multipliers are Booth encoded, and each one is listed with its operand widths
   in ``synth_multipliers.txt``.
@@ -103,6 +104,13 @@ it is written. Assertions are left out.
 * The clock gates are instances of ICGx1_ASAP7_75t_L in ``lfr_clock_gate`` and
   pass through unchanged.
 * Flops are named after the register they hold, with the suffix ``_reg``.
+  They are library cells before the design is flattened, so no two of them are
+  merged, and replicated registers stay apart.
+
+``synth_cells.txt`` gives the cells and area by unit and by top-level
+instance. Flops, clock gate cells and SRAM macros count in their own instance.
+Every other cell is shared out by the instance's part of the generic gates just
+before mapping, so these figures are estimates, while the total is exact.
 
 
 Floorplan

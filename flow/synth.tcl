@@ -57,7 +57,32 @@ opt_clean -purge
 # every flop must have a scan twin, so only DFFHQNx1 is left to dfflibmap
 yosys rename -wire -suffix _reg t:\$_*DFF*
 dfflibmap -liberty $seq_lib {*}$flop_dont_use_args
-opt
+
+# Flattened before abc, since a constant at a unit's ports reaches its logic only across the
+# hierarchy. The flops are library cells by now, and opt merges none of them.
+flatten -scopename
+tee -q -o $reports/synth_scopes.list select -list t:\$scopeinfo
+set units [dict create "" $top]
+foreach line [split [string trim [read [open $reports/synth_scopes.list]]] \n] {
+    set cell [string range $line [string first / $line]+1 end]
+    regexp {^\\?([^$]+)} [rtlil::get_attr -string $top $cell module] -> unit
+    dict set units [join [rtlil::get_attr -string $top $cell hdlname] .] $unit
+}
+file delete $reports/synth_scopes.list
+delete t:\$scopeinfo
+opt -full
+
+# gates by instance, for the cells by unit
+tee -q -o $reports/synth_gates.list select -list t:\$_*
+set gates {}
+foreach line [split [string trim [read [open $reports/synth_gates.list]]] \n] {
+    set cell [string range $line [string first / $line]+1 end]
+    set scope ""
+    if {[rtlil::has_attr $top $cell scopename]} { set scope [join [rtlil::get_attr -string $top $cell scopename] .] }
+    dict incr gates $scope
+}
+file delete $reports/synth_gates.list
+
 abc -D $::env(ABC_DELAY_PS) {*}$liberty_args {*}$dont_use_args
 # prefix nets are kept only for mapping, and unread ones, mostly constant, go here
 setattr -unset keep w:*
@@ -68,44 +93,66 @@ hilomap -singleton -hicell {*}[lrange $::env(TIE_CELLS) 0 1] -locell {*}[lrange 
 insbuf -buf {*}$::env(BUFFER_CELL)
 opt_clean -purge
 check -assert -noinit
+select -assert-none t:\$*
+tee -q -o $reports/synth_flat.txt stat {*}$liberty_args
+tee -q -o $reports/synth_stat.json stat -json -hierarchy {*}$liberty_args
 
-# cell count by unit, before the hierarchy is flattened
-tee -q -o $reports/synth_stat.txt stat -top $top {*}$liberty_args
-tee -q -o $reports/synth_stat.json stat -json -top $top -hierarchy {*}$liberty_args
-
+# Cells by unit. Flops, clock gates and macros count in their own instance, and every other
+# cell is shared out by each instance's part of the gates before mapping.
 set stat [json::json2dict [read [open $reports/synth_stat.json]]]
-set units {}
-set blocks {}
-dict for {name module} [dict get $stat modules] {
-    regexp {^\\?([^$]+)\$?(.*)$} $name -> unit path
-    set own [dict get $module num_cells]
-    dict update units $unit entry {
-        lassign [expr {[info exists entry] ? $entry : {0 0 0.0}}] count cells area
-        set entry [list [incr count] [expr {$cells + [dict get $own local_count]}] \
-            [expr {$area + [dict get $own local_area]}]]
-    }
-    if {[regexp {^[^.]+\.[^.]+$} $path]} {
-        dict set blocks [string range $path [string first . $path]+1 end] \
-            [list $unit [dict get $own count] [dict get $own area]]
+set cells {}
+set spread_count 0
+set spread_area 0.0
+dict for {type entry} [dict get $stat design num_cells_by_type] {
+    set size [expr {[dict get $entry area] / [dict get $entry count]}]
+    tee -q -o $reports/synth_type.list select -list t:$type
+    foreach line [split [string trim [read [open $reports/synth_type.list]]] \n] {
+        set cell [string range $line [string first / $line]+1 end]
+        if {[string index $cell 0] eq "\$"} {
+            incr spread_count
+            set spread_area [expr {$spread_area + $size}]
+            continue
+        }
+        set scope ""
+        if {[rtlil::has_attr $top $cell hdlname]} { set scope [join [lrange [rtlil::get_attr -string $top $cell hdlname] 0 end-1] .] }
+        lassign [expr {[dict exists $cells $scope] ? [dict get $cells $scope] : {0 0.0}}] count area
+        dict set cells $scope [list [incr count] [expr {$area + $size}]]
     }
 }
+file delete $reports/synth_type.list
+
+foreach scope [concat [dict keys $gates] [dict keys $cells]] {
+    if {![dict exists $units $scope]} { error "cells in $scope, which is no instance" }
+}
+set all_gates [tcl::mathop::+ {*}[dict values $gates]]
+set by_unit {}
+set by_block {}
+dict for {scope unit} $units {
+    lassign [expr {[dict exists $cells $scope] ? [dict get $cells $scope] : {0 0.0}}] count area
+    set part [expr {[dict exists $gates $scope] ? double([dict get $gates $scope]) / $all_gates : 0.0}]
+    set count [expr {$count + $part * $spread_count}]
+    set area [expr {$area + $part * $spread_area}]
+    lassign [expr {[dict exists $by_unit $unit] ? [dict get $by_unit $unit] : {0 0 0.0}}] sum_instances sum_count sum_area
+    dict set by_unit $unit [list [incr sum_instances] [expr {$sum_count + $count}] [expr {$sum_area + $area}]]
+    if {$scope ne ""} {
+        set block [lindex [split $scope .] 0]
+        lassign [expr {[dict exists $by_block $block] ? [dict get $by_block $block] : {0 0.0}}] sum_count sum_area
+        dict set by_block $block [list [expr {$sum_count + $count}] [expr {$sum_area + $area}]]
+    }
+}
+set total [dict get $stat design num_cells]
 
 set out [open $reports/synth_cells.txt w]
 puts $out [format "%-20s %9s %8s %10s" unit instances cells area_um2]
-foreach {unit entry} [lsort -stride 2 -index {1 1} -integer -decreasing $units] {
-    puts $out [format "%-20s %9d %8d %10.1f" $unit {*}$entry]
+foreach {unit entry} [lsort -stride 2 -index {1 1} -real -decreasing $by_unit] {
+    puts $out [format "%-20s %9d %8.0f %10.1f" $unit {*}$entry]
 }
-set total [dict get $stat design num_cells]
 puts $out [format "%-20s %9s %8d %10.1f" total "" [dict get $total count] [dict get $total area]]
 puts $out ""
 puts $out [format "%-20s %-20s %8s %10s" instance unit cells area_um2]
-foreach {path entry} [lsort -stride 2 $blocks] {
-    puts $out [format "%-20s %-20s %8d %10.1f" $path {*}$entry]
+foreach {block entry} [lsort -stride 2 $by_block] {
+    puts $out [format "%-20s %-20s %8.0f %10.1f" $block [dict get $units $block] {*}$entry]
 }
 close $out
 
-flatten
-opt_clean -purge
-select -assert-none t:\$*
-tee -q -o $reports/synth_flat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $::env(BUILD_DIR)/synth.v
