@@ -106,7 +106,7 @@ $(B)/lib/done: $(STAMPS)/libs.md5
 	@touch $@
 
 # synthesis
-$(STAMPS)/synth.md5: $(RTL_FILES) flow/synth.tcl $(STAMPS)/libs.md5 $(B)/lib/done FORCE
+$(STAMPS)/synth.md5: $(RTL_FILES) flow/synth.tcl flow/constant_inputs.py $(STAMPS)/libs.md5 $(B)/lib/done FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_DONT_USE) $(FLOP_DONT_USE) $(ABC_DELAY_PS) $(TIE_CELLS) $(BUFFER_CELL))
 
 $(B)/synth.v: $(STAMPS)/synth.md5

@@ -112,6 +112,18 @@ instance. Flops, clock gate cells and SRAM macros count in their own instance.
 Every other cell is shared out by the instance's part of the generic gates just
 before mapping, so these figures are estimates, while the total is exact.
 
+``synth_constants.txt`` counts the cell inputs of ``synth.v`` that are tied low
+or high, with the cells that have one or only such inputs, and lists the
+remaining ones by cell, pin and register. In release 1.0, which mapped each
+unit on its own, 5,674 inputs on 3,785 cells were tied. Mapped flat, the
+netlist keeps two kinds:
+
+* D inputs of registers that hold a constant bit, such as five ``carry_q`` bits
+  and one ``sum_q`` bit of each MAC lane. The registers are kept, since flop
+  names and count follow the RTL.
+* The buffers of ``scan_out``, which is tied low until the chains are stitched
+  after placement.
+
 
 Floorplan
 =========

@@ -155,4 +155,10 @@ foreach {block entry} [lsort -stride 2 $by_block] {
 }
 close $out
 
-write_verilog -noattr -noexpr -nohex -nodec $::env(BUILD_DIR)/synth.v
+# The netlist takes its name only once its constant inputs are counted, so that a count
+# that fails leaves no new synth.v behind.
+set netlist $::env(BUILD_DIR)/synth.v
+write_verilog -noattr -noexpr -nohex -nodec $netlist.part
+exec python3 flow/constant_inputs.py --netlist $netlist.part --liberty {*}$cell_libs {*}$::env(SRAM_LIBS) \
+    --ties {*}$::env(TIE_CELLS) --output $reports/synth_constants.txt >@ stdout 2>@ stderr
+file rename -force $netlist.part $netlist
