@@ -153,7 +153,9 @@ The height is rounded up to whole multiples of 2.16 um (8 rows of 0.27 um),
 and the width to multiples of 0.432 um, which is a whole number of both site
 widths (0.054 um) and M5 pitches (0.048 um). With these steps and the 2.16 um
 margin, every SRAM corner lies on a row boundary and its M4 pins lie on M4
-tracks. With taps and scan flops, the utilization at floorplan is 54.0%.
+tracks. With taps and scan flops, the utilization at floorplan was 54.0% at
+RTL freeze. The outline has stayed fixed since, so the utilization falls as
+cell area is recovered (49.0% at floorplan in release 1.1).
 
 The planned 7,000 um2 of cells would have given a core of about 180 by 112 um.
 The synthesis has 1.9 times that area, so the outline is larger than the
@@ -587,7 +589,8 @@ does not:
 =============================  ===============================================
 Rule                           Limit
 =============================  ===============================================
-Utilization at floorplan       50% to 60%
+Core outline                   the frozen 229.824 x 144.72 um
+Utilization at floorplan       at most 60%
 Placed density in each zone    at most 65%
 SRAM zone and orientation      as in the SRAM table, the 256x64 macros on the
                                south edge, the 128x64 macros in one column

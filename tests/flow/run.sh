@@ -25,6 +25,7 @@ expect() {
 expect legal pass ""
 expect wrong_orientation fail "u_upsample.u_ram_y.u_macro orientation"
 expect abutted fail "smoothing SRAMs stack in one column, one halo apart"
+expect wrong_outline fail "core outline"
 expect missing fail "cannot run the floorplan check"
 
 echo "$passed passed, $failed failed"
