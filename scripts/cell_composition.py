@@ -89,7 +89,7 @@ def category(name, master, clock_only=frozenset()):
     if base.startswith(("DLL", "DHL")):
         return f"latches {base}"
     if name in clock_only:
-        return "clock buffers and inverters"
+        return f"clock buffers {base}"
     if name.startswith("hold"):
         return "hold buffers"
     if REPAIR_NAME.search(name) and base.startswith(("BUF", "INV")):
@@ -125,8 +125,10 @@ def main():
 
     order = ["logic"]
     order += sorted(kind for kind in final_counts.keys() | synth_counts.keys() if kind.startswith(("flops", "latches")))
-    order += ["clock gates (ICG)", "clock buffers and inverters", "hold buffers", "repair and port buffers",
-              "tie cells", "tap cells", "fill and decap", "SRAM macros"]
+    order += ["clock gates (ICG)"]
+    order += sorted((kind for kind in final_counts.keys() | synth_counts.keys() if kind.startswith("clock buffers")),
+                    key=lambda kind: (re.sub(r"\D", "", kind).zfill(3), kind))
+    order += ["hold buffers", "repair and port buffers", "tie cells", "tap cells", "fill and decap", "SRAM macros"]
     unknown = (final_counts.keys() | synth_counts.keys()) - set(order)
     if unknown:
         raise SystemExit(f"unsorted kinds: {sorted(unknown)}")

@@ -7,6 +7,9 @@ from pathlib import Path
 
 WINDOWS = ("full", "quarter", "idle")
 LIMITS = {"quarter": 0.40, "idle": 0.15}
+# full-load standard-cell power at TT, 8% below release 1.0's 25.721 mW, because the
+# chip pays it four times
+FULL_LIMIT_MW = 23.66
 FIGURES = {"full": ("full_start_ns", "full_end_ns"), "quarter": ("quarter_start_ns", "quarter_end_ns"),
            "idle": ("idle_start_ns", "idle_end_ns")}
 GROUPS = ("Sequential", "Combinational", "Clock")
@@ -143,6 +146,10 @@ def verdict(args):
         if row["origin"] == "chosen":
             print(f"note: the {window} window was chosen for this run, not printed by the bench")
 
+    state = "PASS" if full <= FULL_LIMIT_MW else "FAIL"
+    print(f"{state} full {full:.3f} mW (limit {FULL_LIMIT_MW} mW)")
+    if state == "FAIL":
+        failures.append("full")
     for window, limit in LIMITS.items():
         ratio = rows[window]["ratio"]
         state = "PASS" if ratio <= limit else "FAIL"

@@ -61,3 +61,15 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "lf_in_flags[0]",
          "lf_in_flags[2]"]
 reason = "no register field lies above bit 15 (Interface, Registers), and the block follows rows and strips from the last-sample flags, so it reads neither the row-first nor the strip-first flag"
+
+# Release 1.1 recovers area and power inside the same outline, since the chip pays for
+# them four times: 5% of release 1.0's cell area (14,679.6 um2) and 8% of its
+# standard-cell power at the workload (25.72 mW).
+[[goal]]
+figure = "cell_area_um2"
+max = 13945.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.66
