@@ -223,5 +223,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 14,680
      - 56.2%
+   * - tree-4
+     - b6c5044, from release 1.0's placed database
+     - global route
+     - +24.4
+     - 0
+     - +10.1
+     - 0
+     -
+     - 14,563
+     - 55.5%
 
 Records of the runs that decided something are in this folder, one file each.
