@@ -7,9 +7,12 @@ decode pipeline, between the entropy decoder (lf_in, tf_in on the west edge) and
 the VarDCT merge and preview DMA (lf_out, pv_out on the east edge). Software
 reaches its registers over APB on the north edge.
 
-The figures below come from release 1.0 (run release-1.0, commit c9206c5),
+The figures below come from release 1.1 (run release-1.1, commit bd4ea3c),
 built by one ``make signoff`` from a clean checkout, unless a line says
-otherwise.
+otherwise. Release 1.1 has release 1.0's pins, outline, supply pins and
+constraints; its LEF is byte for byte release 1.0's. Its clock arrives earlier
+at the registers, so the decoder's clock balance must follow the new
+insertion delays below.
 
 Views
 =====
@@ -93,17 +96,23 @@ at the pin):
 Clock  Corner   Rising edge    Rising edge  Falling edge   Falling edge
                 earliest (ps)  latest (ps)  earliest (ps)  latest (ps)
 =====  =======  =============  ===========  =============  ===========
-clk    SS       226.9          285.9        242.7          306.3
-clk    FF       159.0          207.7        165.5          221.0
-pclk   SS       47.4           63.3         52.9           65.8
-pclk   FF       32.6           42.0         32.9           41.5
+clk    SS       201.5          274.0        210.4          290.3
+clk    FF       139.0          187.7        143.9          196.1
+pclk   SS       46.3           62.3         51.9           65.0
+pclk   FF       31.6           40.9         31.8           40.4
 =====  =======  =============  ===========  =============  ===========
 
+The earliest clk arrivals are the SRAMs' clock pins, which lead the registers
+on purpose. Release 1.0's models gave 226.9 to 285.9 ps at SS and 159.0 to
+207.7 ps at FF for the rising edge, so release 1.1's latest register arrives
+about 12 ps (SS) and 20 ps (FF) earlier.
+
 The clock plan allows 350 ps of insertion and 80 ps of skew on clk. The
-project's clock tree check reads 313.5 ps and 51.7 ps at SS with the SPEF,
-driving the pin through the constraints' BUFx2 rather than an ideal edge, and
-sign-off reads 46.8 ps of skew. A slower edge at the pin adds to the
-insertion, and the models do not show by how much.
+project's clock tree check reads 300.5 ps of insertion and 47.1 ps of skew
+over the registers at SS with the SPEF (69.3 ps with the SRAMs), driving the
+pin through the constraints' BUFx2 rather than an ideal edge, and sign-off
+reads 43.6 ps of skew. A slower edge at the pin adds to the insertion, and the
+models do not show by how much.
 
 Both resets are synchronous to their own clocks and are timed as data inputs.
 They are independent, so no order is required between them.
@@ -164,7 +173,7 @@ is inverted, because the scan flop (SDFHx1_ASAP7_75t_L) has only QN.
 ======  =====  ==========
 Chains  Clock  Flops
 ======  =====  ==========
-0-14    clk    992 or 993
+0-14    clk    979 or 980
 15      pclk   70
 ======  =====  ==========
 
@@ -203,12 +212,15 @@ cases:
 
 * Hold at the block's boundary. Flat timing reads hold inside a block a few
   ps worse than the block alone, so 5 ps of hold are kept for the chip. The
-  ECO repairs hold to 10 ps on its own extraction, and sign-off reads +7.8 ps
-  at FF (a smoothing SRAM's data input) and +16.1 ps at SS.
+  ECO repairs hold to 10 ps on its own extraction, and sign-off reads +5.1 ps
+  at FF and +10.5 ps at SS, both on ``scan_in[5]`` to an SI pin. That path
+  depends on the chip's scan input timing, which the block's 0 ps minimum
+  input delay covers. The next four of sign-off's five worst hold paths at
+  FF read +10.0 and +10.1 ps.
 * Hold into the chip from the block's outputs. A clock-to-output arc holds only
   the latest arrival, so it is optimistic for hold.
 * Setup from the block's outputs. At 4 fF the clock-to-output arcs read 1.0 to
-  2.6 ps early at SS and 0.6 to 1.4 ps early at FF, because the model counts
+  3.8 ps early at SS and 0.6 to 2.0 ps early at FF, because the model counts
   the output buffer's load without the block's own pin wire.
 * Any check that needs the block's derates, which the models leave out.
 
@@ -233,7 +245,7 @@ read or run.
   clock-to-output, which the model counts a few ps early (see Timing at the
   chip).
 
-On the views of release 1.0:
+On the views of release 1.1:
 
 ===========  ===========  ======================================================
 Part         Result       Figures
@@ -242,13 +254,13 @@ LEF          pass         306 signal pins: 92 west and 96 east on M4, 83 north
                           and 35 south on M5; 22 VDD and 22 VSS straps on M7
 Setup, hold  pass         80 arcs at SS and FF, every difference under 0.01 ps
 Insertion    pass         16 figures at SS and FF, every difference under 0.01 ps
-Clock to     pass         40 arcs, 0.98 to 2.63 ps early at SS and 0.62 to
-output                    1.41 ps early at FF
+Clock to     pass         40 arcs, 0.99 to 3.84 ps early at SS and 0.63 to
+output                    2.00 ps early at FF
 ===========  ===========  ======================================================
 
 The check's bad-input test (a pin on the wrong edge, a pin on the wrong layer,
 an arc 5 ps late and a missing LEF) caught all four. The views' sizes and
-SHA-256 sums are listed in runs/release-1.0.rst.
+SHA-256 sums are listed in runs/release-1.1.rst.
 
 The check compares no arc at another input slew or another load, and takes
 the pin spans from its own copy of the pin plan's rules.

@@ -398,7 +398,7 @@ clk pin and port buffer                           35
 repeater on the 180 um trunk to the centre        35
 centre and quadrant buffers with their wire       100
 zone gate at the tap                              25
-branch buffer where there is one, leaf buffer    70
+branch buffer where there is one, leaf buffer     70
 clock gate or cluster buffer, wire to the flop    40
 Total                                             305
 Limit                                             350
@@ -416,6 +416,11 @@ levels below the taps gave 332.4 ps and 51.1 ps, with the clock buffers'
 power at SS falling from 5.24 to 2.22 mW. After stitching and repair (cts
 stage, with the SRAMs on the taps) the registers spread over 60.7 ps and
 the latest stands at 331.5 ps.
+
+Routed and extracted, release 1.1's tree reads 300.5 ps of insertion and
+47.1 ps of skew over the registers at SS (69.3 ps with the SRAMs, whose clock
+pins arrive at 231.2 to 249.2 ps), against release 1.0's 313.5 ps and
+51.7 ps. Sign-off reads 43.6 ps of skew and 22.6 ps of port skew.
 
 Before release 1.1, measured by ``scripts/clock_tree.tcl`` at SS over the
 14,910 registers with placement parasitics, the tree of the flow reached 306.5 ps of insertion delay
@@ -453,7 +458,7 @@ chains ordered by location alone, 9,893 endpoints missed hold after the tree
 =========  ========  ==========  ===============================================
 Chains     Clock     Flops       Order
 =========  ========  ==========  ===============================================
-0 to 14    clk       992 or 993  leaf groups sorted west to east and cut into
+0 to 14    clk       979 or 980  leaf groups sorted west to east and cut into
                                  slabs of equal length
 15         pclk      70          the bridge and register flops of pclk
 =========  ========  ==========  ===============================================

@@ -26,21 +26,23 @@ The SRAMs are left out of both sides of each ratio.
 Results
 =======
 
-Every figure in this table comes from release 1.0 (run release-1.0, commit
-c9206c5, runs/release-1.0.rst), measured by its unbroken ``make signoff``, at
+Every figure in this table comes from release 1.1 (run release-1.1, commit
+bd4ea3c, runs/release-1.1.rst), measured by its unbroken ``make signoff``, at
 the typical corner on the routed netlist with its extracted SPEF. Both ratios
-meet their limits.
+meet their limits, and so does full-load standard-cell power, which release
+1.1 holds to 23.66 mW, 8% below release 1.0's 25.721 mW, because the decoder
+pays it four times.
 
 ===========================  =============  =============  =============
-release-1.0, TT (mW)         Full           Quarter        Idle
+release-1.1, TT (mW)         Full           Quarter        Idle
 ===========================  =============  =============  =============
 Window (ns)                  40,994.5 to    964.5 to       1,980.5 to
                              53,282.5       101,558.5      21,980.5
-Standard-cell internal       16.308         5.363          0.453
-Standard-cell switching      9.220          2.773          0.242
-Standard-cell leakage        0.194          0.206          0.247
-Standard-cell total          25.721         8.342          0.942
-Ratio to full load           100%           32.4%          3.7%
+Standard-cell internal       12.297         3.719          0.430
+Standard-cell switching      8.406          2.542          0.252
+Standard-cell leakage        0.166          0.173          0.200
+Standard-cell total          20.869         6.433          0.882
+Ratio to full load           100%           30.8%          4.2%
 SRAM at 2.0 and 1.2 mW       11.6           11.6           11.6
 SRAM from the Liberty        19.765         9.451          0.903
 Pins annotated from the run  100.0%         100.0%         100.0%
@@ -55,14 +57,16 @@ clock, so it now follows the load. It is shown for comparison only (see the
 limits below).
 
 ================================  ============  ============  ======  ==============
-Check (release-1.0)               Measured      Limit         Result  Script
+Check (release-1.1)               Measured      Limit         Result  Script
 ================================  ============  ============  ======  ==============
-Quarter-load ratio                32.4%         at most 40%   pass    power_ratios
-Idle ratio                        3.7%          at most 15%   pass    power_ratios
+Full-load standard-cell power     20.869 mW     at most       pass    power_ratios
+                                                23.66 mW
+Quarter-load ratio                30.8%         at most 40%   pass    power_ratios
+Idle ratio                        4.2%          at most 15%   pass    power_ratios
 Gated flop share                  99.87%        at least 90%  pass    gated_share
 ================================  ============  ============  ======  ==============
 
-The gated flop share counts the 14,958 flops of the routed netlist; the 19
+The gated flop share counts the 14,759 flops of the routed netlist; the 19
 ungated ones are the zone registers, the reset distribution and a few
 registers of the bridge and register file.
 
@@ -76,17 +80,36 @@ gates and the cluster and SRAM clock buffers. Leakage is the leakage of every
 standard cell. The rest is the internal and switching power of the sequential
 and combinational cells.
 
-=================  ===========  ===========  ===========  ========  ========  ========  ========
-TT (mW)            Full,        Quarter,     Idle,        Quarter,  Idle,     Quarter,  Idle,
-                   release-1.0  release-1.0  release-1.0  route-6   route-6   route-5   route-2
-=================  ===========  ===========  ===========  ========  ========  ========  ========
-Clock tree         9.829        4.370        0.671        4.312     0.614     8.339     8.208
-Leakage            0.194        0.206        0.247        0.206     0.247     0.201     0.226
-Rest               15.699       3.766        0.024        3.766     0.024     4.151     0.824
-Standard-cell      25.721       8.342        0.942        8.284     0.884     12.691    9.258
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+TT (mW)            Full,        Quarter,     Idle,        Full,        Quarter,     Idle,
+                   release-1.1  release-1.1  release-1.1  release-1.0  release-1.0  release-1.0
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+Clock tree         5.949        2.702        0.658        9.829        4.370        0.671
+Leakage            0.166        0.173        0.200        0.194        0.206        0.247
+Rest               14.754       3.559        0.024        15.699       3.766        0.024
+Standard-cell      20.869       6.433        0.882        25.721       8.342        0.942
 total
-Ratio to full      100%         32.4%        3.7%         32.3%     3.4%      49.6%     36.3%
-=================  ===========  ===========  ===========  ========  ========  ========  ========
+Ratio to full      100%         30.8%        4.2%         100%         32.4%        3.7%
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Release 1.1's tree builds its own leaves below the taps, BUFx8 for about ten
+gates each, where release 1.0's tree builder chose BUFx24 and BUFx16f for the
+same loads (doc/physical.rst, Clock plan). That took 3.88 mW from the clock
+tree at full load. At idle only the tree above the zone gates switches, and
+that part did not change, so the idle share rose from 3.7% to 4.2% as full
+load fell. Earlier runs, with the zone gates introduced step by step:
+
+=================  ========  ========  ========  ========
+TT (mW)            Quarter,  Idle,     Quarter,  Idle,
+                   route-6   route-6   route-5   route-2
+=================  ========  ========  ========  ========
+Clock tree         4.312     0.614     8.339     8.208
+Leakage            0.206     0.247     0.201     0.226
+Rest               3.766     0.024     4.151     0.824
+Standard-cell      8.284     0.884     12.691    9.258
+total
+Ratio to full      32.3%     3.4%      49.6%     36.3%
+=================  ========  ========  ========  ========
 
 Route-2's tree cloned every bank gate into clusters of at most 32 flops at the
 leaves for insertion delay and skew, so the whole tree above them switched on
@@ -134,8 +157,8 @@ idle     ``+test=idle``        ``FIGURE idle_start_ns``      ``FIGURE idle_end_n
 
 The corner is the ASAP7 TT view (0.70 V, 25 C) of the LVT and SLVT cells. The SS
 view (0.63 V, 100 C) is reported for information only. It gives
-23.631, 8.946 and 2.738 mW of standard-cell power at full load, quarter load
-and idle (release-1.0). Leakage makes up most of the rise at idle.
+18.671, 6.796 and 2.341 mW of standard-cell power at full load, quarter load
+and idle (release-1.1). Leakage makes up most of the rise at idle.
 
 
 Running the check

@@ -274,9 +274,9 @@ are both 16-bit values. Three points are left out by it.
 Mutants
 =======
 
-In release 1.0's sign-off (release-1.0, c9206c5), the mutants check caught 28
-of 30 mutants drawn over all modules (bar 26) and 20 of 20 in control logic
-(bar 14). route-6's sign-off (7e3eda3) caught 27 of 30; the
+In release 1.1's sign-off (release-1.1, bd4ea3c), as in release 1.0's
+(c9206c5), the mutants check caught 28 of 30 mutants drawn over all modules
+(bar 26) and 20 of 20 in control logic (bar 14), with the same two survivors. route-6's sign-off (7e3eda3) caught 27 of 30; the
 third survivor below then got a case in the tiles run:
 
 ======================================================  ==========================================
@@ -301,7 +301,7 @@ the front end's busy                                    work only while the sequ
                                                         back after the slot that starts the
                                                         group's last copy, and the next map must
                                                         still be taken. That run fails with this
-                                                        mutant in Verilator, and release 1.0's sign-off
+                                                        mutant in Verilator, and release 1.1's sign-off
                                                         counts it as caught.
 ======================================================  ==========================================
 

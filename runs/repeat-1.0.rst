@@ -1,6 +1,6 @@
-=========================================
+==========================================
 repeat-1.0: release 1.0 built on two hosts
-=========================================
+==========================================
 
 A clean ``make THREADS=8 signoff`` of 05374ab (flow inputs equal to release
 1.0's c9206c5) on another machine of the same kind ended SIGNOFF PASS with 28

@@ -233,5 +233,15 @@ hold at FF). Stages not reached leave their columns empty.
      -
      - 14,563
      - 55.5%
+   * - release-1.1
+     - bd4ea3c, unbroken from an empty build folder
+     - GDS, views, whole sign-off (SIGNOFF PASS), own checks
+     - +39.4
+     - 0
+     - +5.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 12,997
+     - 51.1%
 
 Records of the runs that decided something are in this folder, one file each.

@@ -8,16 +8,17 @@ lfr,bench_preview_cycles_per_sample,1
 lfr,bench_preview_latency_cycles,9
 lfr,bench_quarter_end_ns,101558
 lfr,bench_quarter_start_ns,964.5
-lfr,cell_area_um2,14679.6
+lfr,cell_area_um2,12997.2
+lfr,cell_power_mw,20.8715
 lfr,core_area_um2,33260.1
 lfr,die_area_um2,34896.8
 lfr,excepted_endpoints,432
 lfr,exceptions,10
-lfr,hold_slack_ns,0.007844
+lfr,hold_slack_ns,0.005083
 lfr,max_delays_ns,1
 lfr,period_ns,1
-lfr,power_mw,57.0898
-lfr,setup_slack_ns,0.039454
-lfr,synth_cells,89685
-lfr,timed_endpoints,63008
-lfr,wire_length_um,549334
+lfr,power_mw,52.2376
+lfr,setup_slack_ns,0.039397
+lfr,synth_cells,76033
+lfr,timed_endpoints,62286
+lfr,wire_length_um,506536
