@@ -37,5 +37,11 @@ cts.odb      050c266c59a818ac0c6350e1d6d5172b  no (release 1.0: 4b66b7ec96da5a68
 ===========  ================================  =====
 
 The cts stage (timing repair after the tree, ``flow/cts_repair.tcl``) is the
-first stage whose database changes with the cores that its threads get. Every
-later stage starts from it, so its differences reach the routed database.
+first stage whose database changes with the cores that its threads get. Run
+twice more with eight threads held to one core (``taskset -c 14``), it gave
+``050c266c59a818ac0c6350e1d6d5172b`` both times, the same as on four cores.
+So the stage is repeatable for a given set of cores, and its result follows
+how many cores the process may use, not only its thread count. Every later
+stage starts from it, so its differences reach the routed database. A host
+of the same kind that gives the process fewer cores than this one, or shares
+them with other work, can therefore route differently from the same inputs.
