@@ -311,16 +311,21 @@ storage candidates above.
 Repeatability
 =============
 
-Release 1.1 and route-10 were built from the same commit at seven threads,
-each held to seven cores of its own. Their ``synth.v``, ``scan.odb``,
-``gates.odb``, ``tree.odb``, ``stitch.odb`` and ``cts.odb`` are identical.
-Their ``place.odb`` differs by one cell, placed 0.162 um apart, which the
-next stage's legalization removes. Their ``groute.odb`` differs: while
-route-10's global route ran, other jobs of this session that were not held to
-any cores ran beside it. route-10's detailed route was stopped twice by the kernel's out-of-memory
-killer, each time when this release's own detailed route or sign-off ran
-beside it (about 30 GB for detailed routing on a 48 GB machine), and it was
-resumed from its global route with fourteen threads.
+Release 1.1 and route-10 were built from the same commit, the release at
+seven threads on seven cores of its own, route-10 at seven threads up to its
+global route and at fourteen from its detailed route on (runs/route-10.rst).
+Every database from ``synth.v`` to ``final.odb`` is identical, except
+``place.odb`` (one cell placed 0.162 um apart, which the next stage's
+legalization removes) and ``groute.odb`` (299 bytes, with identical detailed
+routes from both). The two ``runs/signoff.csv`` are the same line for line.
+The GDS streams differ only because each carries its own date.
+
+So on this host the flow repeats exactly at the same thread count, and the
+detailed route also across seven and fourteen threads. Release 1.0's stages
+showed where it does not (runs/repeat-1.0.rst): the cts stage's repair gives
+another database when the process gets fewer cores, and another host gave
+another detailed route from the same placement. Between hosts the figures
+repeat only within the record check's bounds.
 
 Views
 =====

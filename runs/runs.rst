@@ -243,5 +243,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 12,997
      - 51.1%
+   * - route-10
+     - 7c5fb6d to bd4ea3c, closure run of release 1.1
+     - GDS, views, whole sign-off (SIGNOFF PASS), own checks
+     - +39.4
+     - 0
+     - +5.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 12,997
+     - 51.1%
 
 Records of the runs that decided something are in this folder, one file each.
