@@ -10,8 +10,7 @@ signoff`` in a fresh clone of that commit, with an empty build folder
 beside the clone and the run held to seven cores of its own (``taskset -c
 7-13``). The run took 9,789 s and ended with SIGNOFF PASS and every
 project check passing. ``signoff run signoff/lfr.toml --release`` then ran on
-the same build against the record of the closure run route-10 once that run
-has ended.
+the same build against the record of the closure run route-10 and passed.
 
 Verdicts
 ========
@@ -23,11 +22,19 @@ Verdicts
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS lfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-   signoff run signoff/lfr.toml --release: not yet run, see Repeatability
+   signoff run signoff/lfr.toml --release --out build/signoff_release
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS lfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    views PASS: LEF pins on the plan, sampled arcs and clock insertion at SS and FF within
    1.0 ps (setup, hold, insertion) and 5.0 ps (clock to output)
    VIEWS BAD-INPUT TEST PASS: 4 bad inputs caught
+
+The ``--release`` run (1,484 s) compared the release's main figures with
+route-10's ``runs/signoff.csv``, which the clone held in place of the one that
+``make signoff`` had written. The two files are the same line for line. The
+record committed with this release is the release run's own.
 
 Sign-off's goals now hold the release's two targets, which signoff/lfr.toml
 gives with their reason:
@@ -75,7 +82,7 @@ Total                               2,823        205.8     930          67.8
 At FF each SRAM's clock now leads the mean of the registers that drive its
 inputs by 15 to 28 ps, where it trailed them by 2 to 8 ps in release 1.0.
 The input ports' buffers rose by 74, with about the same endpoints and
-unbuffered slack (median -34.0 ps at FF against -37.0 ps); the cts stage's
+unbuffered slack (median -34.0 ps at FF against -37.0 ps). The cts stage's
 repair put six buffers on the median chain where it put five, and why was not
 traced. The first-rank registers cannot be clocked earlier to save them,
 because their own outgoing paths have only 12 to 17 ps of hold to spare.
@@ -363,8 +370,8 @@ Not checked
 
 * The DRC deck ran on 72 of the die's 360 windows, and the SRAMs are black
   boxes in DRC and LVS.
-* Equivalence and the rtl check compare with scan_en at 0; 133 registers of
-  the rtl check rest on random simulation, not on a proof.
+* Equivalence and the rtl check compare with scan_en at 0, and 133 registers
+  of the rtl check rest on random simulation, not on a proof.
 * The SRAM power and timing rest on typical-only views and are estimates.
 * The hold-buffer classes come from one OpenROAD session on each release's
-  database with its SPEF; the unbuffered slacks there are estimates.
+  database with its SPEF. The unbuffered slacks there are estimates.

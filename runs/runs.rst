@@ -235,7 +235,7 @@ hold at FF). Stages not reached leave their columns empty.
      - 55.5%
    * - release-1.1
      - bd4ea3c, unbroken from an empty build folder
-     - GDS, views, whole sign-off (SIGNOFF PASS), own checks
+     - GDS, views, whole sign-off (SIGNOFF PASS) and ``--release`` (pass), own checks
      - +39.4
      - 0
      - +5.1

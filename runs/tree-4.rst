@@ -12,7 +12,7 @@ release (power/instances.tsv, TT, full-load workload) gave those buffers
 The trials ran the tree stage alone, four threads, on release 1.0's gates.odb,
 and were measured at SS with placement parasitics over the 14,888 clk
 registers. Clock buffer power is OpenSTA's at SS with clock activity on the
-clock nets and 0.1 elsewhere, for the buffers on clock nets; it compares
+clock nets and 0.1 elsewhere, for the buffers on clock nets. It compares
 trials and is not sign-off's figure.
 
 =====  ====================================================  =========  =========  ======  ==========
