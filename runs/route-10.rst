@@ -31,7 +31,9 @@ Results
 
    SIGNOFF PASS lfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its ``runs/signoff.csv`` is the release's, line for line. Its databases
+Its project checks passed as the release's did (power: full 20.869 mW,
+quarter 30.8%, idle 4.2%). Its ``runs/signoff.csv`` is the release's, line for
+line. Its databases
 against release 1.1's (MD5):
 
 ===========  ================================  =====
