@@ -65,7 +65,7 @@ signoff: views pictures
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
 
 clean:
-	rm -rf $(B)
+	rm -rf $(B) $(E)
 
 # a session with the flow's settings, for example: make openroad SCRIPT=debug.tcl
 openroad:
@@ -232,3 +232,50 @@ views: $(B)/final.gds
 	    > $(LOGS)/check_views.log 2>&1 || { tail -20 $(LOGS)/check_views.log; exit 1; }
 	tail -1 $(LOGS)/check_views.log
 	bash tests/views/run_bad.sh $(B) $(B)/checks/views_bad
+
+# Release 2.1: the smoothing skip, as an ECO on release 2.0's final database. The RTL,
+# model and bench change is eco/*.patch, applied to a copy of release 2.0's sources, which
+# stay as they are.
+E           := build/lfr_eco1
+ECO_STAMPS  := $(E)/stamps
+ECO_LOGS    := $(E)/logs
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := $(RTL_FILES) $(wildcard rtl/models/*.sv) $(wildcard model/*.py) tb/lfr_tb.sv \
+               $(wildcard tests/cases/*/*)
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(E)/src/done
+eco-synth: $(E)/synth.v
+
+$(ECO_STAMPS)/src.md5: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	$(call stamp,)
+
+# every patch is tried first, so that a patch that does not apply leaves no partial copy
+$(E)/src/done: $(ECO_STAMPS)/src.md5
+	@rm -rf $(E)/src && mkdir -p $(E)/src/tests
+	@cp -r rtl model tb $(E)/src/
+	@cp -r tests/cases $(E)/src/tests/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --dry-run --fuzz=0 --batch --quiet -d $(E)/src < $$patch > /dev/null \
+	        || { echo "$$patch does not apply to release 2.0's sources"; rm -rf $(E)/src; exit 1; }; \
+	done
+	@for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --batch --quiet -d $(E)/src < $$patch || exit 1; done
+	@touch $@
+
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS) $(E)/reports
+	@start=$$(date +%s); \
+	$(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(E)/reports/stage_times.txt
+endef
+
+# the patched RTL, synthesized as release 2.0's was
+$(ECO_STAMPS)/synth.md5: $(E)/src/done flow/synth.tcl flow/constant_inputs.py $(STAMPS)/libs.md5 $(B)/lib/done FORCE
+	@{ md5sum flow/synth.tcl flow/constant_inputs.py $(STAMPS)/libs.md5 $(E)/src/rtl/*.sv; \
+	    echo '$(strip $(SYNTH_DONT_USE) $(FLOP_DONT_USE) $(ABC_DELAY_PS) $(TIE_CELLS) $(BUFFER_CELL))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E)/synth.v: $(ECO_STAMPS)/synth.md5
+	$(call run_eco_stage,synth,BUILD_DIR=$(E) REPORT_DIR=$(E)/reports \
+	    RTL_FILES="$$(ls $(E)/src/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" yosys -c flow/synth.tcl)

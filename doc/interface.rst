@@ -158,7 +158,8 @@ Offset  Name         Access  Reset        Fields
 0x004   STATUS       R       0x1          bit 0 IDLE: no frame in the block, bit 1 START_PENDING,
                                           bit 2 FRAME_OPEN: lf_in takes the current frame,
                                           bit 3 MAP_COMPLETE
-0x008   ID           R       0x4C465201   block identifier and revision
+0x008   ID           R       0x4C465202   block identifier and revision (0x4C465201 up to
+                                          release 2.0)
 0x010   DQ_X         RW      0x4000       15:0 dequant factor of X, Q2.14 unsigned
 0x014   DQ_Y         RW      0x4000       15:0 dequant factor of Y
 0x018   DQ_B         RW      0x4000       15:0 dequant factor of B
@@ -167,6 +168,7 @@ Offset  Name         Access  Reset        Fields
 0x028   INV_B        RW      0x0100       15:0 inverse dequant factor of B
 0x030   CFL_X        RW      0x0000       15:0 LF correlation factor Y to X, Q2.14 signed
 0x034   CFL_B        RW      0x4000       15:0 LF correlation factor Y to B, Q2.14 signed
+0x038   SMOOTH       RW      0x0          bit 0 SKIP: the frame is not smoothed (release 2.1)
 0x040   UPW0         RW      see below    11:0 upsampler weight 0, Q1.11 signed; UPW1 to UPW14
   ...                                     follow at 0x044 to 0x078
 0x080   LF_IN_CNT    R       0            LF pixels accepted since reset, wrapping
@@ -176,8 +178,18 @@ Offset  Name         Access  Reset        Fields
 
 UPW0 to UPW14 reset to 0xFDD, 0xFB9, 0xFAE, 0xFC4, 0xFF3, 0x121, 0x250, 0x006,
 0xFDF, 0x488, 0x04D, 0xFD7, 0xFC0, 0xFE8 and 0xFFC. Unused upper bits read as
-0 and are ignored on writes. Reads of DQ, INV, CFL and UPW return the shadow
-set.
+0 and are ignored on writes. Reads of DQ, INV, CFL, SMOOTH and UPW return the
+shadow set.
+
+SMOOTH.SKIP is set for a frame whose header asks for no adaptive LF smoothing
+(the SkipAdaptiveDCSmoothing flag of the frame header, which every JPEG
+transcode sets and a frame with an LF frame implies). While the active SKIP is
+1, every sample of every channel leaves the smoothing stage equal to its input,
+the dequantized value with chroma from luma applied, in every row, column and
+strip, as an image-edge sample does. LF out, with its tile factors, and the
+preview take these samples. Throughput and preview latency are the same with
+SKIP at 0 and at 1. Release 2.0 and earlier have no SMOOTH register: an access
+to 0x038 ends with pslverr there, and their ID reads 0x4C465201.
 
 Configuration sets
 ------------------
@@ -202,6 +214,14 @@ START write in the cycle the previous frame drains     START is pending first an
 Configuration write while START is pending             pslverr, register unchanged
 START write while START is pending                     pslverr, no second request
 APB read of STATUS in the cycle START takes effect     either value, old or new, in one piece
+SMOOTH write while START is pending                    pslverr, SKIP unchanged in both sets
+SMOOTH write in the cycle START takes effect           START is still pending in that cycle, so pslverr
+                                                       and no change; the frame uses the SKIP written
+                                                       before START
+SMOOTH write while a frame is in flight, no START      accepted into the shadow set only; the frame in
+pending                                                flight keeps its SKIP to its last sample
+Frames back to back, SKIP changed between them         each frame is computed with the SKIP that was in
+                                                       the shadow set when its START was written
 tf_in beat while its map is closed                     not accepted (tf_in_ready low)
 Map write against a lookup of the same group           cannot happen: a map is written only into a closed
                                                        group's memory, as Stream order says
@@ -217,7 +237,7 @@ Core reset
 
 ``rst_n`` low for at least 16 clk cycles resets the core domain. It clears
 the pipeline, the sequencer, the queues, the counters, and both configuration
-sets. While it is low and for the cycles the reset needs to leave the
+sets, SKIP included. While it is low and for the cycles the reset needs to leave the
 distribution registers, lf_in_ready and tf_in_ready are low and lf_out_valid
 and pv_out_valid are low, so no port accepts or offers a transfer. The first
 cycle after rst_n rises may carry a valid beat on any input; it is accepted

@@ -100,6 +100,12 @@ image's first or last row or first or last column passes unchanged
 (``out_c = p_c``). Every other pixel has all eight neighbours inside the image,
 which the overlap columns guarantee at inner strip edges.
 
+A frame whose active SMOOTH.SKIP is 1 (release 2.1) is not smoothed: every
+pixel of it passes unchanged, as an image-edge pixel does, so ``out_c = p_c``
+in every row and column of every strip. The format skips adaptive LF smoothing
+for such frames (frame header, flag SkipAdaptiveDCSmoothing). The bit is part
+of the configuration sets, so it cannot change within a frame.
+
 The blend runs in the direction of the format's adaptive LF smoothing
 (ISO/IEC 18181-1, JPEG XL image coding system, Part 1: Core coding system,
 section "Adaptive LF smoothing"), ``out = p - k (p - a)`` with ``k`` read as a
@@ -391,6 +397,7 @@ Signal              Width   From, to                 Meaning
 ``cfg_inv``         3x16    regs to smooth           active inverse dequant factors
 ``cfg_cfl``         2x16    regs to cfl              active correlation factors, X then B
 ``cfg_upw``         15x12   regs to upsample         active upsampler weights
+``cfg_skip``        1       regs to smooth           active SMOOTH.SKIP (release 2.1)
 ``frame_open``      1       regs to ingress          lf_in may take the current frame
 ``frame_in_done``   1       ingress to regs          pulse: the frame's last sample was accepted
 ``lf_frame_done``   1       lf_out to regs           pulse: the frame's last LF pixel left
