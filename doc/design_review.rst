@@ -7,7 +7,11 @@ concrete cases through it. Each finding below was reproduced on the plan, the
 plan was changed, and the test or run in the last column covers it. Findings
 DR-14 to DR-17 come from a second reading of the plan. Release 2.0's new
 floorplan was read in the same way against the requirements and the plan
-alone, and its rows follow as DR-18 to DR-29.
+alone, and its rows follow as DR-18 to DR-29. Release 2.1's change (the
+smoothing skip and the ECO that carries it into release 2.0's database) was
+read against the requirements, the plan and the change itself, and its rows
+follow as ECO-01 to ECO-13. The first trial of the ECO was still routing during
+that reading, so its rows rest on the netlists and the trial's edit list.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +254,102 @@ alone, and its rows follow as DR-18 to DR-29.
      - none
      - No fault.
      - Global route congestion report of the closure run.
+   * - ECO-01
+     - The patch finder matched skip_shadow's reset term (not in reset) to a
+       base net that also needs one of 19 preview write selects, because the
+       two differ only when all 19 are 0, which 65,536 random patterns see
+       0.125 times on average. SKIP written while idle would read back 0.
+     - high
+     - Every base net that the patch takes is now proved equal to the net it
+       stands for (Yosys SAT on the two cones cut at the flops) and must have
+       the same support. The finder rejected three matches in four rounds
+       before the proof passed.
+     - Patch log of the ECO; sign-off's equiv on the ECO's database.
+   * - ECO-02
+     - A patched net that is rarely true (the SMOOTH write strobe, 16
+       independent bits) could be simulated as all zeros and tied low, so SKIP
+       could never be written.
+     - medium
+     - A tie is taken only when proved. Three quarters of the patterns are
+       biased (ones at 1/8, 7/8, 1/32 and 31/32), so wide decodes come true.
+     - Patch log; sign-off's equiv.
+   * - ECO-03
+     - Five base nets that the first patch used were outputs of hold buffers on
+       scan paths, so functional logic hung on buffers that a later hold repair
+       may change.
+     - low
+     - The finder prefers a net driven by its flop or by logic to a buffer's
+       copy.
+     - Patch edit list (no net driven by a hold buffer is used).
+   * - ECO-04
+     - The first ECO build ran release 2.0's bench and model: the apb and
+       resets runs failed on the ID and on 0x038, and no run set SKIP.
+     - high
+     - The bench and model changes are patches in eco/, with a run that
+       alternates skipped and smoothed frames and three deliberate faults.
+     - Bench on the patched RTL and on the ECO's netlist; faults in
+       ``signoff/lfr_eco1_faults.toml``.
+   * - ECO-05
+     - The frozen check keeps placement and clock tree with no exception, but
+       the ECO removes 32 cells and adds 3 flops to gated clock nets.
+     - medium
+     - The exception lists the removed cells, the new clock sinks and the fill
+       that gives way to new cells, by name.
+     - Sign-off's frozen check on the ECO's database.
+   * - ECO-06
+     - The first trial stitched the new flops into one chain across three
+       clock leaves, and checked no hold on the scan inputs it changed.
+     - medium
+     - Each new flop goes ahead of the nearest chain flop on its own clock
+       leaf, and hold on the new flops' D and SI pins and on the SI pins behind
+       them is repaired on the ECO's extraction to 10 ps.
+     - Scan shift check and sign-off's timing on the ECO's database.
+   * - ECO-07
+     - Checked: START takes effect only when the last LF pixel and preview
+       sample of the previous frame have left, and the only later stream
+       entries are flush entries, whose output is 0 with or without SKIP.
+     - none
+     - No fault.
+     - Bench run with frames back to back and SKIP changed between them.
+   * - ECO-08
+     - Checked: a SMOOTH write in the cycle START takes effect sees START
+       pending and ends with pslverr; one cycle later it reaches only the
+       shadow set, after the active set has loaded.
+     - none
+     - No fault.
+     - Bench run that writes SMOOTH around START.
+   * - ECO-09
+     - Checked: both new flops' gates open on reset, so a core reset clears
+       SKIP in both sets, and an APB reset leaves it.
+     - none
+     - No fault.
+     - Bench run with each reset during a skipped frame.
+   * - ECO-10
+     - Checked: with SKIP set every stream entry takes the window centre in all
+       three channels, seam columns included, on the same edges as before, so
+       throughput and preview latency do not change.
+     - none
+     - No fault.
+     - Bench run with a strip seam, against the model on LF out and preview.
+   * - ECO-11
+     - The interface said that address bits 1 and 0 are ignored, but the decode
+       compares all 12 bits, so 0x039 ends with pslverr. This predates release
+       2.1.
+     - low
+     - The interface now says that an address with bit 1 or 0 set is not
+       mapped.
+     - Bench apb run (unmapped addresses).
+   * - ECO-12
+     - Checked: the sweep removes the 32 cells that only fed the four rewired
+       flop inputs (the old read multiplexer and error cones and one
+       inverter); none is a buffer, flop or clock gate.
+     - none
+     - No fault.
+     - ECO log; sign-off's equiv.
+   * - ECO-13
+     - Checked: cfg_skip stands about 5 um from its gate copy on a 17-sink
+       leaf, and the strobe-gate flops 6 to 8 um from theirs; the path from
+       cfg_skip to band3_edge is one gate and about 51 um of wire.
+     - none
+     - No fault.
+     - Sign-off's timing and clock figures on the ECO's database.

@@ -145,9 +145,9 @@ are complete 0, 4 and 8 cycles after it. Every preview sample leaves at most
 Registers
 =========
 
-Addresses are byte offsets, and every register is 32 bits wide. Address bits 1
-and 0 are ignored. An access to an
-address not listed, a write to a read-only register, and a write to a
+Addresses are byte offsets, and every register is 32 bits wide. An address
+with bit 1 or 0 set is not listed, so an access to it ends with pslverr. An
+access to an address not listed, a write to a read-only register, and a write to a
 configuration register while START is pending end with ``pslverr`` high and
 change nothing. Reads of write-only bits return 0.
 

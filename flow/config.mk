@@ -133,3 +133,9 @@ export FILL_CELLS       = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7
 export CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export LAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# release 2.1's ECO on release 2.0's final database: hold on the changed paths is repaired on
+# the ECO's extraction up to the same margin that release 2.0's ECO aimed at less its 5 ps
+# reserve, with release 2.0's hold buffer
+export ECO1_HOLD_MARGIN = 10
+export ECO1_HOLD_BUFFER = BUFx2_ASAP7_75t_L

@@ -132,7 +132,7 @@ def port_edge(box, die):
     return min(distances, key=distances.get)
 
 
-def check(floorplan, placed, config):
+def check(floorplan, placed, config, routed=False):
     checker = Checker()
     core = placed["core"]
     die = placed["die"]
@@ -205,7 +205,9 @@ def check(floorplan, placed, config):
 
     checker.expect(config.get("ROUTING_LAYERS") == "M1-M7", "routing layers in the settings",
                    config.get("ROUTING_LAYERS", "unset"))
-    checker.expect(placed["routing_layers"] == ["M1", "M7"], "routing layers in the database",
+    # a routed database keeps the signal layers of the routing stages, with M1 left to the pins
+    layers = config.get("SIGNAL_ROUTE_LAYERS", "unset").split("-") if routed else ["M1", "M7"]
+    checker.expect(placed["routing_layers"] == layers, "routing layers in the database",
                    "-".join(placed["routing_layers"]))
     above = [layer for layer in placed["supply_layers"] if LAYERS.index(layer) > LAYERS.index("M7")]
     checker.expect(not above, "no supply wiring above M7", ", ".join(above))
@@ -219,6 +221,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--reports", default="build/lfr/reports", help="folder with floorplan.json and place.json")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--routed", action="store_true",
+                        help="place.json comes from a routed database, such as an ECO's")
     args = parser.parse_args()
 
     reports = Path(args.reports)
@@ -226,7 +230,7 @@ def main():
         floorplan = json.loads((reports / "floorplan.json").read_text())
         placed = json.loads((reports / "place.json").read_text())
         config = read_config(args.config)
-        checker = check(floorplan, placed, config)
+        checker = check(floorplan, placed, config, args.routed)
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL: cannot run the floorplan check: {error!r}")
         print("0 passed, 1 failed")

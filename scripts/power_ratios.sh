@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/power_ratios.sh [--build DIR] [--odb F] [--netlist F|-] [--spef F|-] [--out DIR] [--work DIR]
 #                               [--full-window FROM:TO] [--windows "full quarter idle"] [--gates-open]
+#                               [--sources DIR]   (a copy holding rtl/, tb/ and tests/cases, such as a patched one)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -14,6 +15,7 @@ work=""
 full_window=""
 windows="full quarter idle"
 gates_open=0
+src=""
 while [[ $# -gt 0 ]]; do
     case $1 in
         --build) build=$2; shift 2 ;;
@@ -25,6 +27,7 @@ while [[ $# -gt 0 ]]; do
         --full-window) full_window=$2; shift 2 ;;
         --windows) windows=$2; shift 2 ;;
         --gates-open) gates_open=1; shift ;;
+        --sources) src=${2%/}/; shift 2 ;;
         *) echo "power_ratios: unknown option $1"; exit 2 ;;
     esac
 done
@@ -114,8 +117,8 @@ verilate() {
 }
 
 # RTL bench, for the windows
-sources=(tb/lfr_tb.sv rtl/*.sv "$work/models/own_cells.sv")
-models=(rtl/models/fakeram7_128x64.sv rtl/models/fakeram_256x64.sv)
+sources=("${src}tb/lfr_tb.sv" "${src}"rtl/*.sv "$work/models/own_cells.sv")
+models=("${src}rtl/models/fakeram7_128x64.sv" "${src}rtl/models/fakeram_256x64.sv")
 if ! fresh "$work/rtl.md5" "${sources[@]}" "${models[@]}" || [[ ! -x $work/rtl/Vbench ]]; then
     stage "building the RTL bench"
     rm -rf "$work/rtl"
@@ -128,7 +131,7 @@ for window in $windows; do
     folder=$out/$window
     mkdir -p "$folder"
     rm -f "$folder"/{window.txt,gl.log,counts.txt,activity.saif,saif.log} "$folder"/{power,annotation}_*
-    "$work/rtl/Vbench" +test=${test_of[$window]} +period_ns=1.0 +cases=tests/cases > "$folder/rtl.log" 2>&1 || true
+    "$work/rtl/Vbench" +test=${test_of[$window]} +period_ns=1.0 +cases=${src}tests/cases > "$folder/rtl.log" 2>&1 || true
     grep -q "BENCH PASS" "$folder/rtl.log" || fail "the RTL run for $window does not pass, see $folder/rtl.log"
     if [[ $window == full && -n $full_window ]]; then
         [[ $full_window =~ ^[0-9.]+:[0-9.]+$ ]] || fail "--full-window takes FROM:TO in ns"
@@ -144,8 +147,8 @@ for window in $windows; do
 done
 
 # gate-level bench
-sources=(tb/lfr_tb.sv "$work/gl_src/netlist.sv" "$work/gl_src/power_count.cpp" "$work/models/own_cells.sv")
-models=("$work/models/liberty_cells.v" rtl/models/fakeram7_128x64.sv rtl/models/fakeram_256x64.sv)
+sources=("${src}tb/lfr_tb.sv" "$work/gl_src/netlist.sv" "$work/gl_src/power_count.cpp" "$work/models/own_cells.sv")
+models=("$work/models/liberty_cells.v" "${src}rtl/models/fakeram7_128x64.sv" "${src}rtl/models/fakeram_256x64.sv")
 if ! fresh "$work/gl.md5" "${sources[@]}" "${models[@]}" || [[ ! -x $work/gl/Vbench ]]; then
     stage "building the gate-level bench"
     rm -rf "$work/gl"
@@ -161,7 +164,7 @@ pids=()
 for window in $windows; do
     folder=$out/$window
     read -r start end _ < "$folder/window.txt"
-    ( cd "$root" && exec "$work/gl/Vbench" +test=${test_of[$window]} +period_ns=1.0 +cases=tests/cases \
+    ( cd "$root" && exec "$work/gl/Vbench" +test=${test_of[$window]} +period_ns=1.0 +cases=${src}tests/cases \
         +power_from_ns=$start +power_to_ns=$end +power_counts="$folder/counts.txt" "${extra[@]}" ) \
         > "$folder/gl.log" 2>&1 &
     pids+=($!)

@@ -7,6 +7,14 @@ synth = "build/lfr_eco1/synth.v"
 odb = "build/lfr_eco1/final.odb"
 gds = "build/lfr_eco1/final.gds"
 
+# Release 2.1 is a functional ECO on release 2.0's final database, which the chip has placed
+# and planned around: the outline, pins, placement and clock tree of release 2.0 stay.
+[frozen]
+start = "build/lfr/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the new flops are sinks of their banks' gated clocks, and the cells of the replaced logic cones and the fill where new cells stand are removed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -74,3 +82,20 @@ max = 23.66
 [[goal]]
 figure = "die_area_um2"
 max = 32000.0
+
+# The ECO's own bounds: no release-2.0 cell moves, and the patch stays small enough to be
+# placed into free sites near its loads.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
