@@ -257,7 +257,9 @@ eco-synth: $(E)/synth.v
 $(ECO_STAMPS)/src.md5: $(ECO_PATCHES) $(ECO_COPIED) FORCE
 	$(call stamp,)
 
-# every patch is tried first, so that a patch that does not apply leaves no partial copy
+# every patch is tried first, so that a patch that does not apply leaves no partial copy; the
+# patched generator then writes every case again, release 2.0's with their SMOOTH word and the new
+# ones beside them
 $(E)/src/done: $(ECO_STAMPS)/src.md5
 	@rm -rf $(E)/src && mkdir -p $(E)/src/tests
 	@cp -r rtl model tb $(E)/src/
@@ -267,6 +269,7 @@ $(E)/src/done: $(ECO_STAMPS)/src.md5
 	        || { echo "$$patch does not apply to release 2.0's sources"; rm -rf $(E)/src; exit 1; }; \
 	done
 	@for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --batch --quiet -d $(E)/src < $$patch || exit 1; done
+	@/usr/bin/python3 $(E)/src/model/gen_cases.py --out $(E)/src/tests/cases --quiet
 	@touch $@
 
 define run_eco_stage
