@@ -27,7 +27,8 @@
       "+test=apb +cases=build/lfr_eco1/src/tests/cases",
       "+test=resets +cases=build/lfr_eco1/src/tests/cases",
       "+test=tiles +cases=build/lfr_eco1/src/tests/cases",
-      "+test=rows +cases=build/lfr_eco1/src/tests/cases"
+      "+test=rows +cases=build/lfr_eco1/src/tests/cases",
+      "+test=skip +cases=build/lfr_eco1/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
