@@ -1,4 +1,4 @@
-include = ["signoff/lfr.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
+include = ["signoff/lfr.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml", "signoff/lfr_eco1_faults.toml"]
 design = "eco/design.json"
 patience = 3
 
