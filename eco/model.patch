@@ -159,7 +159,15 @@
  import filecmp
  import subprocess
  import sys
-@@ -100,11 +101,23 @@
+@@ -8,6 +9,7 @@
+ 
+ MODEL_DIR = Path(__file__).resolve().parent
+ sys.path.insert(0, str(MODEL_DIR))
++import gen_cases  # noqa: E402
+ import lfr_model as lfr  # noqa: E402
+ 
+ CASES_DIR = MODEL_DIR.parent / "tests" / "cases"
+@@ -100,11 +102,23 @@
  def test_reset_registers_match_interface():
      words = lfr.Config().registers()
      assert words[:8] == [0x4000, 0x4000, 0x4000, 0x0100, 0x0100, 0x0100, 0x0000, 0x4000]
@@ -185,7 +193,7 @@
  # upsampler kernel
  def test_phase_kernels_hand_example():
      kernel = lfr.upsampler_kernel(range(15))
-@@ -209,6 +222,48 @@
+@@ -209,6 +223,48 @@
      assert out[:, 1, 1].tolist() == [expected] * 3
  
  
@@ -234,7 +242,7 @@
  @pytest.mark.parametrize("height, width", [(2, 8), (8, 2), (1, 1), (5, 1)])
  def test_smoothing_narrow_images_pass_through(height, width):
      p = np.random.default_rng(7).integers(-32768, 32768, size=(3, height, width))
-@@ -459,7 +514,7 @@
+@@ -459,7 +515,7 @@
      width, height = 259, 9
      maps = {key: rng.integers(0, 0x10000, size=1024).tolist() for key in lfr.groups(width, height)}
      frame = lfr.Frame(rng.integers(-400, 400, size=(3, height, width)),
@@ -243,3 +251,19 @@
      lfr.write_case(lfr.vectors("trip", frame), tmp_path, "// test")
  
      back = lfr.frame_from_case(tmp_path)
+@@ -486,6 +542,15 @@
+     assert mismatch == [] and errors == []
+ 
+ 
++def test_skip_case_coverage_fails_on_flat_content():
++    case = gen_cases.Case("flat", 259, 3, 1, lfr.Config(skip=1), coverage=gen_cases.SEAM_COVERAGE)
++    # one Y pixel off the seam, which chroma from luma also adds to B
++    q = blank(3, 259)
++    q[1, 1, 100] = 1
++    flat = lfr.vectors("flat", lfr.Frame(q, case.config))
++    assert gen_cases.missing_coverage(case, flat) == ["kept_x", "kept_seam"]
++
++
+ def test_case_files_start_with_generator_line():
+     for path in sorted(CASES_DIR.rglob("*.hex")):
+         with path.open() as handle:
