@@ -113,7 +113,7 @@
                                     12'h08C, 12'h090, 12'h100, 12'h800, 12'hFFC, 12'h011};
      logic [11:0] read_only [5] = '{ADDR_STATUS, ADDR_ID, ADDR_LF_IN_CNT, ADDR_LF_OUT_CNT, ADDR_PV_OUT_CNT};
      logic [31:0] data, status;
-@@ -1490,6 +1504,174 @@
+@@ -1490,6 +1504,180 @@
      finish_traffic();
    endtask
  
@@ -172,13 +172,19 @@
 +    drain = pv_out_at[pv_next - 1] - released;
 +    lead = (drain + 300) / 5;
 +
++    p = load_case("tiny");
++    block_outputs_at = last_beat(p);
++    program_changes(p);
++    write_start();
++
 +    for (int step = 0; step < SKIP_STEPS; step++) begin
 +      wait_start_taken();
 +      while (lf_in_next <= last_beat(p)) @(posedge clk);
-+      q = load_case((step % 2 == 0) ? "tiny" : "tiny_skip");
++      q = load_case((step % 2 == 0) ? "tiny_skip" : "tiny");
 +      block_outputs_at = (step < SKIP_STEPS - 1) ? last_beat(q) : -1;
 +      program_changes(q);
 +      write_start();
++      apb_expect(ADDR_STATUS, STATUS_PENDING, STATUS_PENDING, " (STATUS with a START written and the outputs held)");
 +
 +      @(negedge pclk);
 +      offset = 5 * lead + SKIP_WINDOW - drain - step;
@@ -288,7 +294,7 @@
    // main
  
    initial begin
-@@ -1508,6 +1690,7 @@
+@@ -1508,6 +1696,7 @@
      else if (test_name == "resets") watchdog_ns = 300000.0;
      else if (test_name == "tiles") watchdog_ns = 300000.0;
      else if (test_name == "rows") watchdog_ns = 100000.0;
@@ -296,7 +302,7 @@
      else begin
        $display("ERROR unknown test %s", test_name);
        $display("BENCH FAIL");
-@@ -1541,6 +1724,7 @@
+@@ -1541,6 +1730,7 @@
      else if (test_name == "resets") run_resets();
      else if (test_name == "tiles") run_tiles();
      else if (test_name == "rows") run_rows();

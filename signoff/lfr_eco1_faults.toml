@@ -9,3 +9,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/skip_one_channel.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skip_window_late.patch"
+fails = "bench"
