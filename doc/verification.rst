@@ -323,6 +323,139 @@ reset, which is the form of the first fault that a reset of legal length can
 show.
 
 
+Release 2.1: smoothing skip
+===========================
+
+Release 2.1 adds SMOOTH.SKIP. Release 2.0's RTL, testbench, model and cases
+stay as they are, and the release's changes to them are the patches in eco/
+(rtl.patch, model.patch and tb.patch). ``make eco-src`` applies every patch to
+a copy under build/lfr_eco1/src and then writes every case into the copy again
+with the patched generator. eco/design.json runs the patched testbench on the
+patched RTL with ``+cases=build/lfr_eco1/src/tests/cases``, and
+signoff/lfr_eco1.toml judges it. The model tests run on the copy with
+``/usr/bin/python3 -m pytest -q -p no:cacheprovider build/lfr_eco1/src/model``.
+
+Model and cases
+---------------
+
+The model's configuration carries ``skip``, which cfg.hex holds as its 24th
+word, after UPW14. A frame with skip set leaves the smoothing stage equal to its
+input. Release 2.0's cases differ in the copy only by that word (0), so their
+expected outputs are unchanged. Four cases are added:
+
+=============  ==========  ==================================================================
+Case           Size        Content and configuration
+=============  ==========  ==================================================================
+skip_wide      2051 x 3    SKIP 1, nine strips with a last strip of three columns, and a slow
+                           swell of under a quantizer step per pixel, so that smoothing would
+                           change nearly every inner pixel
+tiny           6 x 3       SKIP 0, reset configuration
+tiny_skip      6 x 3       tiny's content with SKIP 1
+workload_skip  768 x 10    the workload case with SKIP 1
+=============  ==========  ==================================================================
+
+The generator fails unless smoothing would change some pixel of a SKIP case in
+each channel, and for skip_wide also a pixel beside a strip edge. skip_wide
+has 1,795, 1,770 and 1,999 such pixels in X, Y and B of its 2,049 inner
+pixels, among them all 16 beside its eight strip edges. tiny_skip has all four
+of its inner pixels in every channel.
+
+Testbench changes
+-----------------
+
+SMOOTH is configuration register 23 of the testbench (0x038, one bit, reset
+value 0), so every run that walks the configuration registers includes it:
+reset values after each reset, read and write of every register in the apb
+run, refused writes while START is pending in the frames and apb runs, and the
+core and APB reset sweeps in the resets run. ID must read 0x4C465202. The apb
+run's list of unmapped addresses takes 0x098 in place of 0x038. The arrays
+hold 32,768 tf_in beats, 196,608 preview samples and 48 frames, because the
+skip run sends more maps and frames than any release 2.0 run.
+
+The skip run takes these steps in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Step
+     - Drives
+     - Checks
+   * - Registers
+     - Reads after reset, then SMOOTH written with all ones, with all ones
+       but bit 0, and with 1.
+     - Reset values, ID, and SMOOTH reading back bit 0 alone.
+   * - Alternation
+     - skip_wide (SKIP 1), w259 (0), tiny_skip (1) and frame_a (0) back to
+       back, each programmed while the frame before it is open. A SMOOTH
+       write of 1 follows w259's START while skip_wide is open.
+     - The write ends with pslverr and SMOOTH reads 0. Every frame matches
+       its own SKIP, across every strip seam of skip_wide.
+   * - START boundary
+     - tiny_skip with its outputs held and then released, which measures the
+       drain. Then tiny and 16 frames of tiny_skip and tiny in turn. Each
+       START is written while the frame before has all its input in and both
+       outputs held. A SMOOTH write of the old SKIP then starts at a fixed
+       pclk edge, and the outputs are released 1 cycle earlier at each step.
+       The held frame's last preview sample leaves 22 cycles after the write
+       starts at the first step and 7 cycles after it at the last.
+     - STATUS shows START pending before each write. A refused write leaves
+       the new SKIP in the shadow set and a taken one the old. Every frame
+       matches its new SKIP either way. The run fails unless some writes are
+       refused and some taken (9 and 7 at release 2.1).
+   * - APB reset
+     - presetn after 9 lf_in beats of tiny_skip, then tiny_skip again with
+       no SMOOTH write.
+     - SMOOTH still reads 1, and both frames match SKIP 1.
+   * - Core reset
+     - rst_n after 9 lf_in beats of tiny_skip, then tiny with no SMOOTH
+       write.
+     - Every register at its reset value (SMOOTH 0), and tiny matches SKIP 0.
+   * - Timing
+     - workload_skip, then workload.
+     - Throughput and preview latency as the workload run measures them,
+       equal for both frames, with no preview sample more than 10 cycles
+       after its window.
+
+The run prints ``skip_lf_cycles_per_pixel``, ``skip_preview_cycles_per_sample``
+and ``skip_preview_latency_cycles`` for workload_skip. At release 2.1 they are
+12.00, 1.00 and 9, the workload run's figures.
+
+A core reset clears the active SKIP as well, but no port shows it, because
+only START loads the active set and START loads it from the shadow set. The
+exact cycle in which START takes effect is not visible at the ports either, so
+the boundary step shows only that no outcome breaks the rule on either side of
+it.
+
+Faults
+------
+
+Four deliberate faults in tests/faults, listed in
+signoff/lfr_eco1_faults.toml, are applied to the patched copy, and each must
+fail the bench:
+
+======================  ==============================================================
+Fault                   Change
+======================  ==============================================================
+skip_ignored            the smoothing stage ignores SKIP
+skip_shadow             the datapath reads SKIP from the shadow set
+skip_one_channel        SKIP passes X alone, and Y and B are still smoothed
+skip_window_late        the skip run's SMOOTH writes all land while START is pending,
+                        which its own boundary check must report
+======================  ==============================================================
+
+Results
+-------
+
+The twelve runs take 30.6 s of Verilator time together, 9.7 s of it in the
+skip run, against the design's 40 s. Line and branch coverage of the patched
+RTL are 100% (1,480 of 1,480 lines, 396 of 396 branches). The mutants check
+caught 28 of 30 mutants drawn over all modules and 20 of 20 in control logic,
+with release 1.1's two survivors (the reset of ``capture_q`` in lfr_tilemap
+and the read strobe of lfr_sram_128x64). No drawn mutant fell in the SKIP
+logic, which the faults above cover.
+
+
 Checks of the project's own
 ===========================
 
