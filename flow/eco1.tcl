@@ -281,5 +281,6 @@ foreach entry $new_flops {
 }
 close $out
 
-route_changes $added $nets_before $reports/eco1_drc.rpt
+set touched [route_changes $added $nets_before $reports/eco1_drc.rpt]
+restore_clock_nets $touched
 write_db $build/eco_routed.odb

@@ -106,6 +106,37 @@ proc route_changes {added nets_before drc_report} {
             puts "eco1: wires of [[$iterm getNet] getName] removed for $pin"
         }
     }
+    return $touched
+}
+
+proc same_wire {a b} {
+    if {$a eq "NULL" || $b eq "NULL"} { return [expr {$a eq $b}] }
+    if {[$a count] != [$b count]} { return 0 }
+    for {set index 0} {$index < [$a count]} {incr index} {
+        if {[$a getOpcode $index] != [$b getOpcode $index] || [$a getData $index] != [$b getData $index]} { return 0 }
+    }
+    return 1
+}
+
+# The clock tree is frozen, but the router rerouted the clock port net clk, which no edit
+# touched, and left it open (run eco1-2). A clock net that the router changed without an
+# edit therefore gets release 2.0's wiring back, taken from the base database.
+proc restore_clock_nets {touched} {
+    set block [ord::get_db_block]
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(ECO_BASE)
+    set base_block [[$base_db getChip] getBlock]
+    set restored {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
+        set base_net [$base_block findNet [$net getName]]
+        if {$base_net eq "NULL" || [same_wire [$net getWire] [$base_net getWire]]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$base_net getWire] ne "NULL"} { [odb::dbWire_create $net] append [$base_net getWire] }
+        lappend restored [$net getName]
+    }
+    odb::dbDatabase_destroy $base_db
+    puts "eco1: [llength $restored] clock nets changed by the router without an edit, wiring restored: [join $restored { }]"
 }
 
 proc start_routing {} {

@@ -70,7 +70,7 @@ for {set round 1} {$round <= 3} {incr round} {
         incr buffers
     }
     place_new $added $cells_before
-    route_changes $added $nets_before $reports/eco1_drc.rpt
+    restore_clock_nets [route_changes $added $nets_before $reports/eco1_drc.rpt]
     write_db $build/eco_routed.odb
     if {[count_markers $reports/eco1_drc.rpt] > $base_violations} { error "the hold repair's route leaves violations" }
     extract $build/eco_routed.odb $build/eco.spef

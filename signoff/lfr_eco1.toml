@@ -12,8 +12,13 @@ gds = "build/lfr_eco1/final.gds"
 [frozen]
 start = "build/lfr/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the new flops are sinks of their banks' gated clocks, and the cells of the replaced logic cones and the fill where new cells stand are removed"
+except = ["_067160_", "_099261_", "_099262_", "_099263_", "_099264_", "_099265_", "_099266_",
+          "_099267_", "_099268_", "_099269_", "_099270_", "_099271_", "_099272_", "_099273_",
+          "_099274_", "_099275_", "_099957_", "_099960_", "_099961_", "_099962_", "_099963_",
+          "_099964_", "_099965_", "_099966_", "_099967_", "_099968_", "_099969_", "_099970_",
+          "_099971_", "_099972_", "_099973_", "_099974_", "u_regs.cfg_skip_reg",
+          "u_regs.skip_shadow_reg", "u_regs.smooth_strobe_reg"]
+reason = "the 32 cells that fed only the four rewired flop inputs (the old read multiplexer and error cones of u_regs and one inverter on band2_edge) are removed, and the three new flops are sinks of their banks' gated clocks"
 
 [[mode]]
 name = "func"

@@ -9,8 +9,9 @@ failed=0
 
 expect() {
     local name=$1 status=$2 message=$3
+    shift 3
     local output
-    output=$(python3 scripts/check_floorplan.py --reports "$here/$name" --config flow/config.mk 2>&1)
+    output=$(python3 scripts/check_floorplan.py --reports "$here/$name" --config flow/config.mk "$@" 2>&1)
     local code=$?
     if [[ $status == pass && $code -eq 0 ]] || [[ $status == fail && $code -ne 0 && $output == *"$message"* ]]; then
         echo "ok: $name ($status)"
@@ -27,6 +28,8 @@ expect wrong_orientation fail "u_upsample.u_ram_y.u_macro orientation"
 expect abutted fail "smoothing SRAMs stack in one column, one halo apart"
 expect wrong_outline fail "core outline"
 expect missing fail "cannot run the floorplan check"
+# a placement report read as a routed database's, whose signal layers start at M2
+expect legal fail "routing layers in the database" --routed
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
