@@ -27,6 +27,22 @@ its routes to the new pin positions (below), and time the block with the new
 Liberty models, whose insertion delays changed by a few ps. The placement
 rules, supply offsets and port budgets are those of release 1.1.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the SMOOTH register (0x038, bit 0 SKIP, reset 0) and
+changes the ID register's revision to 0x4C465202 (interface document,
+Registers). Software that never writes SMOOTH sees release 2.0's function,
+and software that must know whether the block has the bit reads ID.
+
+The change is an ECO on release 2.0's final database (doc/physical.rst,
+Release 2.1 ECO): 55 cells are added and 32 removed, and no release-2.0 cell
+moves. The outline, the pins, their order and the supply straps are release
+2.0's, so the chip keeps its placement of the four instances and its routes
+to the pins. The GDS, the netlist, the SPEF and both Liberty models change,
+and the scan chains 2 and 4 grow by one and two flops. The figures of release
+2.1 below come from the ECO's closure run eco1-3.
+
 Views
 =====
 

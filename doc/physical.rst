@@ -47,7 +47,10 @@ in a session of its own, so that one corner's delays never leak into the
 other's model), the netlist, the SPEF and both SDC files. ``make signoff``
 builds everything from a clean checkout, writes the feed points, runs
 ``signoff run signoff/lfr.toml --record`` and then the project's own checks
-(``scripts/project_checks.sh``).
+(``scripts/project_checks.sh``). It then makes release 2.1's ECO on that
+database (Release 2.1 ECO, below) with its views and pictures, and runs
+``signoff run signoff/lfr_eco1.toml --record`` and the project's checks on the
+ECO's database and patched sources.
 
 ``make synth``, ``make floorplan`` (through the scan stage), ``make place``,
 ``make cts``, ``make groute``, ``make route`` and ``make gds`` build up to a
@@ -633,10 +636,12 @@ clocked by the copy of its bank's clock gate nearest to its data pins, stands
 among that copy's flops, and is stitched into a chain ahead of the nearest
 chain flop on the same clock leaf, taking that flop's scan enable, so the
 chains keep to their leaves. The nets whose pins changed lose their wires and
-are routed again by incremental global routing and detailed routing. A clock
-net that the router changed without an edit gets release 2.0's wiring back
-from the base database, because in run eco1-2 the router rerouted the clock
-port net ``clk``, which no edit touched, and left it open.
+are routed again by incremental global routing and detailed routing. A net
+with a non-default rule (the clock trunk) that the router changed without an
+edit gets release 2.0's wiring back from the base database, because in run
+eco1-2 the router rerouted the clock port net ``clk``, which no edit touched,
+and left it open. Other nets that the router moves aside for the new wires
+keep their new wiring.
 
 ``flow/eco1_finish.tcl`` extracts the routed block in a session of its own
 and reads hold at both corners at every changed path's endpoint: the data

@@ -283,5 +283,36 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 13,090
      - 56.3%
+   * - eco1-1
+     - 9b1d630 (release 2.1's ECO on release 2.0's database)
+     - ECO placement and detailed routing, stopped: the patch matched a reset
+       term to a wrong net
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco1-2
+     - 27e2a43
+     - ECO to GDS, sign-off without the bench: clk left open by the router
+     - +42.7
+     - 0
+     - +8.4
+     - 0
+     - 0 router markers, 0 DRC, LVS open on clk
+     - 13,093
+     - 56.3%
+   * - eco1-3
+     - 6187ec2 with the restore rule narrowed to rule nets
+     - ECO to GDS, views, whole sign-off of lfr_eco1 (SIGNOFF PASS), own checks
+     - +42.5
+     - 0
+     - +8.3
+     - 0
+     - 0 router markers, 0 DRC
+     - 13,093
+     - 56.3%
 
 Records of the runs that decided something are in this folder, one file each.

@@ -22,3 +22,29 @@ lfr,setup_slack_ns,0.043279
 lfr,synth_cells,76033
 lfr,timed_endpoints,62356
 lfr,wire_length_um,500511
+lfr_eco1,bench_full_end_ns,53322.5
+lfr_eco1,bench_full_start_ns,41034.5
+lfr_eco1,bench_idle_end_ns,22020.5
+lfr_eco1,bench_idle_start_ns,2020.5
+lfr_eco1,bench_lf_cycles_per_pixel,12
+lfr_eco1,bench_preview_cycles_per_sample,1
+lfr_eco1,bench_preview_latency_cycles,9
+lfr_eco1,bench_quarter_end_ns,101598
+lfr_eco1,bench_quarter_start_ns,1004.5
+lfr_eco1,bench_skip_lf_cycles_per_pixel,12
+lfr_eco1,bench_skip_preview_cycles_per_sample,1
+lfr_eco1,bench_skip_preview_latency_cycles,9
+lfr_eco1,cell_area_um2,13092.9
+lfr_eco1,cell_power_mw,21.0387
+lfr_eco1,core_area_um2,30337.6
+lfr_eco1,die_area_um2,31901.5
+lfr_eco1,excepted_endpoints,436
+lfr_eco1,exceptions,10
+lfr_eco1,hold_slack_ns,0.008343
+lfr_eco1,max_delays_ns,1
+lfr_eco1,period_ns,1
+lfr_eco1,power_mw,52.4047
+lfr_eco1,setup_slack_ns,0.042507
+lfr_eco1,synth_cells,75983
+lfr_eco1,timed_endpoints,62368
+lfr_eco1,wire_length_um,501407

@@ -43,7 +43,7 @@ stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/lfr_eco1/src/tests/cases"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
