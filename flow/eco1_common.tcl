@@ -119,8 +119,10 @@ proc same_wire {a b} {
 }
 
 # The clock tree is frozen, but the router rerouted the clock port net clk, which no edit
-# touched, and left it open (run eco1-2). A clock net that the router changed without an
-# edit therefore gets release 2.0's wiring back, taken from the base database.
+# touched and which carries the trunk rule, and left it open (run eco1-2). A net with a
+# non-default rule that the router changed without an edit therefore gets release 2.0's
+# wiring back from the base database. Leaf clock nets that the router moved aside for new
+# wires stayed connected in eco1-2 and keep their new wiring.
 proc restore_clock_nets {touched} {
     set block [ord::get_db_block]
     set base_db [odb::dbDatabase_create]
@@ -128,7 +130,7 @@ proc restore_clock_nets {touched} {
     set base_block [[$base_db getChip] getBlock]
     set restored {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
+        if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
         set base_net [$base_block findNet [$net getName]]
         if {$base_net eq "NULL" || [same_wire [$net getWire] [$base_net getWire]]} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -136,7 +138,7 @@ proc restore_clock_nets {touched} {
         lappend restored [$net getName]
     }
     odb::dbDatabase_destroy $base_db
-    puts "eco1: [llength $restored] clock nets changed by the router without an edit, wiring restored: [join $restored { }]"
+    puts "eco1: [llength $restored] rule nets changed by the router without an edit, wiring restored: [join $restored { }]"
 }
 
 proc start_routing {} {
