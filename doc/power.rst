@@ -92,11 +92,20 @@ total
 Ratio to full      100%         31.2%        4.6%         100%         30.8%        4.2%
 =================  ===========  ===========  ===========  ===========  ===========  ===========
 
+
 Release 2.0 has release 1.1's netlist on a smaller outline. Its clock tree
 takes 0.14 mW more at full load and 0.08 mW more at idle, and the 976 extra
 hold buffers of its ECO add to the rest and to leakage, so full load rose by
 0.8% and the idle share from 4.2% to 4.6%. Release 1.0 read 25.721, 8.342 and
 0.942 mW (32.4% and 3.7%).
+
+Release 2.1's ECO (closure run eco1-3, runs/eco1-3.rst) adds 55 cells and
+removes 32 in the register block and next to the smoothing stage. Measured in
+the same way on its database, with the patched bench, full-load
+standard-cell power is 21.036 mW against release 2.0's 21.035 mW, and the
+ratios stay at 31.2% for quarter load and 4.6% at idle. The gated-flop share
+is 99.87% (19 of 14,762 flops ungated), since the three new flops sit behind
+their banks' gates.
 
 Release 1.1's tree builds its own leaves below the taps, BUFx8 for about ten
 gates each, where release 1.0's tree builder chose BUFx24 and BUFx16f for the

@@ -455,6 +455,11 @@ with release 1.1's two survivors (the reset of ``capture_q`` in lfr_tilemap
 and the read strobe of lfr_sram_128x64). No drawn mutant fell in the SKIP
 logic, which the faults above cover.
 
+On the ECO's database of the closure run eco1-3, sign-off ran the twelve runs
+on the patched RTL and the gate-level runs on the ECO's netlist (24 of 24
+passed), proved the netlist equal to the resynthesized patched RTL, and
+caught all four faults (runs/eco1-3.rst).
+
 
 Checks of the project's own
 ===========================
