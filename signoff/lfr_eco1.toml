@@ -18,7 +18,7 @@ except = ["_067160_", "_099261_", "_099262_", "_099263_", "_099264_", "_099265_"
           "_099964_", "_099965_", "_099966_", "_099967_", "_099968_", "_099969_", "_099970_",
           "_099971_", "_099972_", "_099973_", "_099974_", "u_regs.cfg_skip_reg",
           "u_regs.skip_shadow_reg", "u_regs.smooth_strobe_reg"]
-reason = "the 32 cells that fed only the four rewired flop inputs (the old read multiplexer and error cones of u_regs and one inverter on band2_edge) are removed, and the three new flops are sinks of their banks' gated clocks"
+reason = "the 32 cells that fed only the four rewired flop inputs (the old read multiplexer and error cones of u_regs and one inverter on band2_edge) are removed, and the three new flops are sinks of their banks' gated clocks; the fill that gives way to the new cells is not counted by the placement item, so none is named"
 
 [[mode]]
 name = "func"
