@@ -103,6 +103,15 @@ NOR2, 3 INV, and one each of OAI21, OA211 and OR3; and near band3_edge
 (about x 62, y 57) one NAND2. Its tie-offs and the removed cones' gates would
 then stay in place, disconnected.
 
+CI
+==
+
+``make ci`` now also runs ``signoff run signoff/lfr_eco1.toml --only
+lock,design,bench,mutants,coverage,faults`` on the patched copies. A dry run of
+.ci/run on a fresh clone of 2bb7b95 with an empty home folder passed in 1,398 s
+(the release 2.0 dry run took 1,141 s). The release 2.1 checks run side by
+side, and the last of them, mutants, ended 188 s after the run started.
+
 Not checked
 ===========
 
