@@ -95,7 +95,7 @@ set orphans {}
 foreach rewire [dict get $edits rewires] {
     set inst [find_inst [dict get $rewire inst]]
     set iterm [$inst findITerm [dict get $rewire pin]]
-    lappend orphans [$iterm getNet]
+    lappend orphans [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect [net_of [dict get $rewire to]]
 }
@@ -108,18 +108,19 @@ proc has_loads {net} {
     return 0
 }
 
+# nets go by name, since a net that fed two removed cells is queued twice and destroyed once
 set removed {}
 while {[llength $orphans]} {
-    set net [lindex $orphans 0]
+    set net [$block findNet [lindex $orphans 0]]
     set orphans [lrange $orphans 1 end]
-    if {[has_loads $net]} continue
+    if {$net eq "NULL" || [has_loads $net]} continue
     set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
     foreach iterm $drivers {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock] || [string match TIE* [$master getName]]} continue
         foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend orphans [$input getNet] }
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend orphans [[$input getNet] getName] }
         }
         lappend removed "[$inst getName] [$master getName]"
         odb::dbInst_destroy $inst
