@@ -112,6 +112,20 @@ lock,design,bench,mutants,coverage,faults`` on the patched copies. A dry run of
 (the release 2.0 dry run took 1,141 s). The release 2.1 checks run side by
 side, and the last of them, mutants, ended 188 s after the run started.
 
+Repeatability
+=============
+
+``make eco1`` was run again at seven threads on seven cores in a fresh clone
+of cc20629 (the same ECO scripts), on a copy of the same release 2.0 database.
+Its patched synthesis and edit list equal eco1-3's, and so do its routed and
+final databases, DEF and netlist, byte for byte. The SPEF differs only in its
+date line and the GDS only in the date fields of its library and structure
+headers (594 bytes). The ECO took 1,379 s there and its finishing step 225 s.
+
+A later change (df4cb27) queues the sweep's nets by name, so that a net that
+fed two removed cells is not read after it is destroyed. On eco1-3's database
+and edit list the sweep removes the same 32 cells.
+
 Not checked
 ===========
 
