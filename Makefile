@@ -289,6 +289,12 @@ $(E)/synth.v: $(ECO_STAMPS)/synth.md5
 	$(call run_eco_stage,synth,BUILD_DIR=$(E) REPORT_DIR=$(E)/reports \
 	    RTL_FILES="$$(ls $(E)/src/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" yosys -c flow/synth.tcl)
 
+# files of release 2.0's build that the ECO reads, written beside the databases of their stages
+$(B)/final.v: $(B)/final.odb ;
+$(B)/scan_chains.tsv: $(B)/stitch.odb ;
+$(REPORT_DIR)/floorplan.json: $(B)/scan.odb ;
+$(REPORT_DIR)/eco_drc.rpt: $(B)/eco.odb ;
+
 # the patch: changed flops and their cones, from release 2.0's final netlist and the new synthesis
 $(ECO_STAMPS)/patch.md5: $(E)/synth.v $(B)/final.v scripts/eco_patch.py $(STAMPS)/libs.md5 FORCE
 	$(call stamp,)
