@@ -9,6 +9,7 @@ reaches its registers over APB on the north edge.
 
 The figures below come from release 2.0 (run release-2.0), built by one
 ``make signoff`` from a clean checkout, unless a line says otherwise. Release
+2.1, the current release, changes only what its section lists. Release
 2.0 has release 1.1's netlist, constraints and ports, on the same edges, layers
 and in the same order along each edge, on a smaller outline:
 
@@ -41,18 +42,18 @@ moves. The outline, the pins, their order and the supply straps are release
 2.0's, so the chip keeps its placement of the four instances and its routes
 to the pins. The GDS, the netlist, the SPEF and both Liberty models change,
 and the scan chains 2 and 4 grow by one and two flops (to 980 and 981). The
-figures of release 2.1 in this section come from the ECO's closure run
-eco1-3. Its views, from ``make eco1-views``:
+views of release 2.1, from ``make eco1-views`` in its release run
+(runs/release-2.1.rst):
 
 ================  ================================================================
-View              SHA-256 (eco1-3)
+View              SHA-256 (release 2.1)
 ================  ================================================================
 lfr.lef           7cf525477728b4c607d219d7bb5bb84953832a5234ac7d4fb996becedbc87091
 lfr_slow.lib      af0b6037588c062ca1a8fe6c79b4405de77729c11d881da2f669fdcb59d5448e
 lfr_fast.lib      00832a624cf7f00453b9a8a295020a452630821a640a7ebc4ffba3ae303ada1c
-final.gds         78a392ca975ab56c721e996db821ed41b2785119afdd2ac2f19dcff4609d53b4
+final.gds         1be2d60c08f16020794ff3dae9f120810a814dd3d5045f30a246556502f0e564
 final.v           1d8d4fd4d38564c4c9f248b64e3de7b440c31e23853bd3b35cd293a631ad098d
-final.spef        c51160dc41532e010dff126aa91185f73708a15cffc513bd69c961eb731f0907
+final.spef        317f4a07ce4c84a1dcfb762cbb581acff9a43b499cec906d22feb24dd4eab451
 func.sdc          57b818298cd78f7dc74bbc93f6fadda248fe202b4518189a4cbdd98958d56b76
 shift.sdc         310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e4897ddf6f306a16
 ================  ================================================================
@@ -64,8 +65,9 @@ whose wires the router moved: by at most 1.09 ps at SS (clock to output of
 other pin. The view check passed on them (1.0 ps for setup, hold and insertion, 5.0 ps for clock
 to output). Clock insertion at SS is 302.4 ps and skew over the registers
 49.8 ps (release 2.0: 302.3 and 49.8), and hold at FF is +8.3 ps on release
-2.0's worst path, the scan input ``scan_in[6]``. These are the closure run's
-views: release 2.1's views come from its release run, which has not been made.
+2.0's worst path, the scan input ``scan_in[6]``. The closure run eco1-3 gave
+the same LEF, Liberty, netlist and SDC files, and a GDS and SPEF that differ
+only in their dates.
 
 Views
 =====

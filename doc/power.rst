@@ -105,7 +105,8 @@ the same way on its database, with the patched bench, full-load
 standard-cell power is 21.036 mW against release 2.0's 21.035 mW, and the
 ratios stay at 31.2% for quarter load and 4.6% at idle. The gated-flop share
 is 99.87% (19 of 14,762 flops ungated), since the three new flops sit behind
-their banks' gates.
+their banks' gates. Release 2.1's release run gave the same figures
+(runs/release-2.1.rst).
 
 Release 1.1's tree builds its own leaves below the taps, BUFx8 for about ten
 gates each, where release 1.0's tree builder chose BUFx24 and BUFx16f for the

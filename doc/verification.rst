@@ -458,7 +458,8 @@ logic, which the faults above cover.
 On the ECO's database of the closure run eco1-3, sign-off ran the twelve runs
 on the patched RTL and the gate-level runs on the ECO's netlist (24 of 24
 passed), proved the netlist equal to the resynthesized patched RTL, and
-caught all four faults (runs/eco1-3.rst).
+caught all four faults (runs/eco1-3.rst). Release 2.1's release run did the
+same on its own build (runs/release-2.1.rst).
 
 
 Checks of the project's own

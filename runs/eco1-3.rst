@@ -129,6 +129,7 @@ and edit list the sweep removes the same 32 cells.
 Not checked
 ===========
 
-The ECO's route was not repeated at another thread count. The release run of
-release 2.1 (one unbroken ``make signoff`` from a fresh clone, then
-``--release`` against this run's record) has not been made.
+The ECO's route was not repeated at another thread count. Release 2.1's
+release run, one unbroken ``make signoff`` from a fresh clone and then
+``--release`` against this run's record, came after this record and repeated
+its databases (runs/release-2.1.rst).

@@ -314,5 +314,16 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 13,093
      - 56.3%
+   * - release-2.1
+     - e5102bd, unbroken from an empty build folder: release 2.0, then the ECO
+     - GDS, views, whole sign-off of lfr and lfr_eco1 (SIGNOFF PASS) and
+       ``--release`` of lfr_eco1 (pass), own checks
+     - +42.5
+     - 0
+     - +8.3
+     - 0
+     - 0 router markers, 0 DRC
+     - 13,093
+     - 56.3%
 
 Records of the runs that decided something are in this folder, one file each.
