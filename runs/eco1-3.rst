@@ -99,8 +99,8 @@ Release 2.0 has no spare cells, so this ECO changes the base layers. As a
 metal-only change it would have needed, within about 30 um of the register
 bank's copies of the strobe and active gates (x 60 to 95 um, y 95 to 128 um):
 three spare scan flops, 12 OA222, 7 OA22, 6 OA21, 6 AND5, 5 AND4, 3 AND3, 3
-NOR2, 3 INV, and one each of OAI21, OA211 and OR3; and near band3_edge
-(about x 62, y 57) one NAND2. Its tie-offs and the removed cones' gates would
+NAND2, 3 NOR2, 3 INV, and one each of OAI21, OA211 and OR3; and near
+band3_edge (about x 62, y 57) one NAND2. Its tie-offs and the removed cones' gates would
 then stay in place, disconnected.
 
 CI

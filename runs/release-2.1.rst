@@ -49,10 +49,9 @@ Verdicts
 
 The locked limits were not beside the clone when the run started, so release
 2.0's sign-off in it reported the lock item as not applicable and compared
-nothing. They were put beside the clone before
-the ECO's part began, so the ECO's sign-off and the ``--release`` run compared
-them, and a run of the lock item alone on the same clone passed for
-``signoff/lfr.toml``. Release 2.0's own release run had compared them
+nothing. They were put beside the clone before the ECO's part began, so the
+ECO's sign-off and the ``--release`` run compared them, and a run of the lock
+item alone on the same clone passed for ``signoff/lfr.toml``. Release 2.0's own release run had compared them
 (runs/release-2.0.rst), and this run's release 2.0 databases are byte for byte
 that run's (Repeatability, below).
 
@@ -172,7 +171,7 @@ path at FF is release 2.0's scan input path ``scan_in[6]`` to
 ``u_front.u_smooth.band3_tile[0]_reg/SI``, which no edit touched.
 
 Release 2.0 has no spare cells, so the ECO changes the base layers. As a
-metal-only change it would have needed three spare scan flops and 49 spare
+metal-only change it would have needed three spare scan flops and 51 spare
 gates near the register bank's clock gates, and one NAND2 near the smoothing
 stage's band edge (runs/eco1-3.rst).
 
