@@ -214,6 +214,12 @@ The LEF is byte for byte release 2.0's, so the chip keeps its placement of the
 four instances and its routes to the pins. The GDS and SPEF carry their own
 dates.
 
+CI
+==
+
+A dry run of .ci/run on a fresh clone of 3e51151, the commit that records this
+release, with an empty home folder passed in 1,238 s.
+
 Not checked
 ===========
 
