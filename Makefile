@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-bench-eco1 signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -40,11 +40,7 @@ test-units:
 
 # function checks on the RTL: lock, design, bench and mutants
 signoff-bench:
-	signoff run signoff/lfr.toml --only lock,design,bench,mutants,coverage
-
-# the same on release 2.1's patched copies, with the deliberate faults of its change
-signoff-bench-eco1: eco-src
-	signoff run signoff/lfr_eco1.toml --only lock,design,bench,mutants,coverage,faults
+	signoff run signoff/lfr.toml --only lock,design,bench,mutants,coverage,faults
 
 # constraints and taps on the placed database
 signoff-early: $(B)/place.odb
@@ -58,20 +54,18 @@ test-checks: $(B)/lib/done
 	bash tests/scan_shift/run_bad.sh $(B)/checks/scan_shift_bad
 	bash tests/power/run.sh
 
-ci: test-model test-units test-checks signoff-bench signoff-bench-eco1 test-flow place check signoff-early
+ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
 
-# the whole level from a clean checkout: GDS, views, sign-off and the project's own checks, for
-# release 2.0 and then for release 2.1, the ECO on its database
+# the whole level from a clean checkout: GDS, views, sign-off and the project's own checks
 signoff: views pictures
 	DATABASE=$(B)/final.odb OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	signoff run signoff/lfr.toml --record > $(LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(LOGS)/signoff.log
 	tail -3 $(LOGS)/signoff.log
 	bash scripts/project_checks.sh $(B)
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
-	$(MAKE) eco1-signoff
 
 clean:
-	rm -rf $(B) $(E)
+	rm -rf $(B)
 
 # a session with the flow's settings, for example: make openroad SCRIPT=debug.tcl
 openroad:
@@ -238,116 +232,3 @@ views: $(B)/final.gds
 	    > $(LOGS)/check_views.log 2>&1 || { tail -20 $(LOGS)/check_views.log; exit 1; }
 	tail -1 $(LOGS)/check_views.log
 	bash tests/views/run_bad.sh $(B) $(B)/checks/views_bad
-
-# Release 2.1: the smoothing skip, as an ECO on release 2.0's final database. The RTL,
-# model and bench change is eco/*.patch, applied to a copy of release 2.0's sources, which
-# stay as they are.
-E           := build/lfr_eco1
-ECO_STAMPS  := $(E)/stamps
-ECO_LOGS    := $(E)/logs
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := $(RTL_FILES) $(wildcard rtl/models/*.sv) $(wildcard model/*.py) tb/lfr_tb.sv \
-               $(wildcard tests/cases/*/*)
-
-.PHONY: eco-src eco-synth
-
-eco-src: $(E)/src/done
-eco-synth: $(E)/synth.v
-
-$(ECO_STAMPS)/src.md5: $(ECO_PATCHES) $(ECO_COPIED) FORCE
-	$(call stamp,)
-
-# every patch is tried first, so that a patch that does not apply leaves no partial copy; the
-# patched generator then writes every case again, release 2.0's with their SMOOTH word and the new
-# ones beside them
-$(E)/src/done: $(ECO_STAMPS)/src.md5
-	@rm -rf $(E)/src && mkdir -p $(E)/src/tests
-	@cp -r rtl model tb $(E)/src/
-	@cp -r tests/cases $(E)/src/tests/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -p1 --dry-run --fuzz=0 --batch --quiet -d $(E)/src < $$patch > /dev/null \
-	        || { echo "$$patch does not apply to release 2.0's sources"; rm -rf $(E)/src; exit 1; }; \
-	done
-	@for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --batch --quiet -d $(E)/src < $$patch || exit 1; done
-	@/usr/bin/python3 $(E)/src/model/gen_cases.py --out $(E)/src/tests/cases --quiet
-	@touch $@
-
-define run_eco_stage
-	@mkdir -p $(ECO_LOGS) $(E)/reports
-	@start=$$(date +%s); \
-	$(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(E)/reports/stage_times.txt
-endef
-
-# the patched RTL, synthesized as release 2.0's was
-$(ECO_STAMPS)/synth.md5: $(E)/src/done flow/synth.tcl flow/constant_inputs.py $(STAMPS)/libs.md5 $(B)/lib/done FORCE
-	@{ md5sum flow/synth.tcl flow/constant_inputs.py $(STAMPS)/libs.md5 $(E)/src/rtl/*.sv; \
-	    echo '$(strip $(SYNTH_DONT_USE) $(FLOP_DONT_USE) $(ABC_DELAY_PS) $(TIE_CELLS) $(BUFFER_CELL))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(E)/synth.v: $(ECO_STAMPS)/synth.md5
-	$(call run_eco_stage,synth,BUILD_DIR=$(E) REPORT_DIR=$(E)/reports \
-	    RTL_FILES="$$(ls $(E)/src/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" yosys -c flow/synth.tcl)
-
-# files of release 2.0's build that the ECO reads, written beside the databases of their stages
-$(B)/final.v: $(B)/final.odb ;
-$(B)/scan_chains.tsv: $(B)/stitch.odb ;
-$(REPORT_DIR)/floorplan.json: $(B)/scan.odb ;
-$(REPORT_DIR)/eco_drc.rpt: $(B)/eco.odb ;
-
-# the patch: changed flops and their cones, from release 2.0's final netlist and the new synthesis
-$(ECO_STAMPS)/patch.md5: $(E)/synth.v $(B)/final.v scripts/eco_patch.py $(STAMPS)/libs.md5 FORCE
-	$(call stamp,)
-
-$(E)/edits.json: $(ECO_STAMPS)/patch.md5
-	$(call run_eco_stage,patch,python3 scripts/eco_patch.py --base $(B)/final.v --patched $(E)/synth.v \
-	    --liberty $(sort $(wildcard $(LIB_DIR)/slow/*.lib)) $(SRAM_LIBS) --out $@)
-
-# the ECO on release 2.0's final database: edits, placement, scan, routing, then fill and views
-ECO_ENV = BUILD_DIR=$(E) REPORT_DIR=$(E)/reports ECO_BASE=$(B)/final.odb ECO_EDITS=$(E)/edits.json \
-          ECO_BASE_CHAINS=$(B)/scan_chains.tsv ECO_BASE_DRC=$(REPORT_DIR)/eco_drc.rpt
-
-$(ECO_STAMPS)/eco.md5: $(E)/edits.json $(B)/final.odb $(B)/scan_chains.tsv $(REPORT_DIR)/eco_drc.rpt \
-    $(REPORT_DIR)/floorplan.json flow/eco1.tcl flow/eco1_common.tcl \
-    flow/eco1_finish.tcl flow/eco_common.tcl flow/eco_session.tcl flow/setup.tcl flow/report.tcl constraints/func.sdc FORCE
-	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(FILL_CELLS) $(SCAN_FLOP) \
-	    $(ECO1_HOLD_MARGIN) $(ECO1_HOLD_BUFFER))
-
-$(E)/final.odb: $(ECO_STAMPS)/eco.md5
-	@mkdir -p $(E)/reports && cp $(REPORT_DIR)/floorplan.json $(E)/reports/
-	$(call run_eco_stage,eco1,$(ECO_ENV) $(OPENROAD) flow/eco1.tcl)
-	$(call run_eco_stage,eco1_finish,$(ECO_ENV) $(OPENROAD) flow/eco1_finish.tcl)
-
-$(ECO_STAMPS)/gds.md5: $(E)/final.odb flow/gds.py FORCE
-	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(CELL_GDS))
-
-$(E)/final.gds: $(ECO_STAMPS)/gds.md5
-	$(call run_eco_stage,gds,klayout -zz -r flow/gds.py -rd def_path=$(E)/final.def -rd gds_path=$@)
-
-.PHONY: eco1 eco1-patch eco1-views eco1-pictures eco1-signoff
-eco1-patch: $(E)/edits.json
-eco1: $(E)/final.gds
-
-# release 2.1's views, pictures, sign-off and the project's checks on the ECO's database
-eco1-views: $(E)/final.gds
-	@mkdir -p $(E)/views
-	$(ECO_ENV) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(ECO_LOGS)/views_slow.log 2>&1
-	$(ECO_ENV) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(ECO_LOGS)/views_fast.log 2>&1
-	cp $(E)/final.gds $(E)/final.v $(E)/final.spef $(E)/views/
-	cp constraints/func.sdc constraints/shift.sdc $(E)/views/
-	python3 scripts/check_views.py --views $(E)/views --netlist $(E)/final.v --spef $(E)/final.spef \
-	    --lib-dir $(LIB_DIR) --sram-libs $(SRAM_LIBS) --threads $(THREADS) --work $(E)/checks/views \
-	    > $(ECO_LOGS)/check_views.log 2>&1 || { tail -20 $(ECO_LOGS)/check_views.log; exit 1; }
-	tail -1 $(ECO_LOGS)/check_views.log
-
-eco1-pictures: $(E)/final.gds
-	$(call run_eco_stage,picture_routed,klayout -zz -r flow/picture.py -rd def_path=$(E)/final.def -rd style=routed \
-	    -rd picture_path=runs/$(DESIGN)_eco1_routed.png)
-	$(call run_eco_stage,picture_overview,klayout -zz -r flow/picture.py -rd def_path=$(E)/final.def -rd style=overview \
-	    -rd picture_path=runs/$(DESIGN)_eco1_overview.png)
-
-eco1-signoff: eco1-views eco1-pictures
-	signoff run signoff/lfr_eco1.toml --record > $(ECO_LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO_LOGS)/signoff.log
-	tail -3 $(ECO_LOGS)/signoff.log
-	bash scripts/project_checks.sh $(E) $(E)/src
-	grep -q '^SIGNOFF PASS' $(ECO_LOGS)/signoff.log

@@ -27,7 +27,8 @@
       "+test=apb",
       "+test=resets",
       "+test=tiles",
-      "+test=rows"
+      "+test=rows",
+      "+test=skip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -19,6 +20,10 @@ SMOOTH_COVERAGE = ("k_full", "k_partial", "k_zero", "preview_clamped")
 STRESS_COVERAGE = SMOOTH_COVERAGE + ("dequant_sat_high", "dequant_sat_low", "cfl_sat_high",
                                      "cfl_sat_low", "g_clamped")
 
+# pixels of each channel that smoothing would have changed, and of them those beside a strip edge
+SKIP_COVERAGE = ("kept_x", "kept_y", "kept_b")
+SEAM_COVERAGE = SKIP_COVERAGE + ("kept_seam",)
+
 # checkerboard-matched extremes, which also give the largest accumulator
 STRESS_UPW = (2047, -2048, 2047, -2048, 2047, 2047, -2048, 2047, -2048, 2047, -2048, 2047, 2047, -2048, 2047)
 SHARP_UPW = (-40, -64, -96, -52, -8, 300, 600, 0, -40, 1232, 64, -48, -72, -16, 0)
@@ -36,8 +41,8 @@ class Case:
     coverage: tuple = SMOOTH_COVERAGE
 
 
-def realistic(dq, cfl=lfr.RESET_CFL, upw=lfr.RESET_UPW):
-    return lfr.Config.with_reciprocals(dq, cfl=cfl, upw=upw)
+def realistic(dq, cfl=lfr.RESET_CFL, upw=lfr.RESET_UPW, skip=0):
+    return lfr.Config.with_reciprocals(dq, cfl=cfl, upw=upw, skip=skip)
 
 
 CASES = (
@@ -60,6 +65,10 @@ CASES = (
     Case("h1a", 12, 1, 1016, realistic((96, 160, 128)), coverage=()),
     Case("h1b", 1, 1, 1017, realistic((96, 160, 128)), coverage=()),
     Case("h18", 1, 18, 1018, realistic((96, 160, 128)), coverage=()),
+    Case("skip_wide", 2051, 3, 1019, realistic((96, 160, 128), skip=1), content="swell", coverage=SEAM_COVERAGE),
+    Case("tiny", 6, 3, 1023, lfr.Config(), amplitude=(12000, 20000, 8000), coverage=()),
+    Case("tiny_skip", 6, 3, 1023, lfr.Config(skip=1), amplitude=(12000, 20000, 8000), coverage=SKIP_COVERAGE),
+    Case("workload_skip", 768, 10, 1001, realistic((96, 160, 128), skip=1), coverage=SKIP_COVERAGE),
 )
 
 
@@ -102,6 +111,19 @@ def scene(rng, height, width):
     planes[(slice(None),) + region] += rng.uniform(-0.12, 0.12, size=shape)
 
     return np.clip(planes, -0.95, 0.95)
+
+
+# a swell along the rows and a ramp down the columns, both under a quantizer step per pixel,
+# so that nearly every pixel is smoothed
+def swell(rng, height, width, config):
+    rows, columns = np.mgrid[0:height, 0:width].astype(np.float64)
+    targets = np.zeros((3, height, width))
+    for channel in range(3):
+        step = config.dq[channel] / 4.0
+        period = rng.uniform(160.0, 320.0)
+        targets[channel] = (rng.uniform(-2000.0, 2000.0) + 0.3 * step * rows
+                            + 0.6 * step * period / (2 * np.pi) * np.cos(2 * np.pi * (columns / period + rng.random())))
+    return targets
 
 
 def quantize(targets, config):
@@ -170,6 +192,9 @@ def build(case):
     if case.content == "stress":
         q = stress_content(rng, case.height, case.width)
         extremes = (0x7F80, 0x807F, 0xFFFF, 0x0000, 0x8080)
+    elif case.content == "swell":
+        q = quantize(swell(rng, case.height, case.width, case.config), case.config)
+        extremes = ()
     else:
         targets = scene(rng, case.height, case.width) * np.array(case.amplitude).reshape(3, 1, 1)
         q = quantize(targets, case.config)
@@ -197,8 +222,18 @@ def summary(vectors):
             f"avg {stats['average_sat']} blend {stats['smooth_sat']} pv {stats['preview_sat']}")
 
 
+def kept(vectors):
+    cfl = vectors.result.cfl
+    changed = lfr.smooth(cfl, dataclasses.replace(vectors.config, skip=0))[0] != cfl
+    seams = [column for strip in lfr.strips(vectors.width)[1:] for column in (strip.first - 1, strip.first)]
+    return {"kept_x": int(changed[0].sum()), "kept_y": int(changed[1].sum()), "kept_b": int(changed[2].sum()),
+            "kept_seam": int(changed[:, :, seams].any(axis=0).sum())}
+
+
 def missing_coverage(case, vectors):
     stats = dict(vectors.stats, k_partial=vectors.stats["k_positive"] - vectors.stats["k_full"])
+    if vectors.config.skip:
+        stats.update(kept(vectors))
     return [name for name in case.coverage if stats[name] == 0]
 
 

@@ -27,6 +27,8 @@ RESET_DQ = (0x4000, 0x4000, 0x4000)
 RESET_INV = (0x0100, 0x0100, 0x0100)
 RESET_CFL = (0x0000, 0x4000)
 RESET_UPW = (-35, -71, -82, -60, -13, 289, 592, 6, -33, 1160, 77, -41, -64, -24, -4)
+RESET_SKIP = 0
+CONFIG_WORDS = 24
 
 # lf_in flags
 IN_ROW_FIRST = 1 << 0
@@ -90,12 +92,14 @@ class Config:
     inv: tuple = RESET_INV
     cfl: tuple = RESET_CFL
     upw: tuple = RESET_UPW
+    skip: int = RESET_SKIP
 
     def __post_init__(self):
         object.__setattr__(self, "dq", tuple(int(v) for v in self.dq))
         object.__setattr__(self, "inv", tuple(int(v) for v in self.inv))
         object.__setattr__(self, "cfl", tuple(int(v) for v in self.cfl))
         object.__setattr__(self, "upw", tuple(int(v) for v in self.upw))
+        object.__setattr__(self, "skip", int(self.skip))
         if len(self.dq) != 3 or len(self.inv) != 3 or len(self.cfl) != 2 or len(self.upw) != 15:
             raise ValueError("configuration needs 3 DQ, 3 INV, 2 CFL and 15 UPW values")
         if not all(0 <= v <= 0xFFFF for v in self.dq + self.inv):
@@ -104,20 +108,23 @@ class Config:
             raise ValueError("CFL is signed 16-bit")
         if not all(-2048 <= v <= 2047 for v in self.upw):
             raise ValueError("UPW is signed 12-bit")
+        if self.skip not in (0, 1):
+            raise ValueError("SKIP is one bit")
 
     def registers(self):
-        return [*self.dq, *self.inv, *(v & 0xFFFF for v in self.cfl), *(v & 0xFFF for v in self.upw)]
+        return [*self.dq, *self.inv, *(v & 0xFFFF for v in self.cfl), *(v & 0xFFF for v in self.upw), self.skip]
 
     @classmethod
     def from_registers(cls, words):
         words = list(words)
-        if len(words) != 23:
-            raise ValueError(f"expected 23 configuration words, got {len(words)}")
+        if len(words) != CONFIG_WORDS:
+            raise ValueError(f"expected {CONFIG_WORDS} configuration words, got {len(words)}")
         return cls(
             dq=tuple(w & 0xFFFF for w in words[0:3]),
             inv=tuple(w & 0xFFFF for w in words[3:6]),
             cfl=tuple(signed(w, 16) for w in words[6:8]),
             upw=tuple(signed(w, 12) for w in words[8:23]),
+            skip=words[23] & 1,
         )
 
     @classmethod
@@ -196,7 +203,8 @@ def smooth(image, config):
         "a_raw": np.zeros_like(image),
         "out_raw": np.zeros_like(image),
     }
-    if height < 3 or width < 3:
+    # a skipped frame passes every sample, as an image-edge pixel does
+    if config.skip or height < 3 or width < 3:
         return out, detail
 
     centre = image[:, 1:-1, 1:-1]

@@ -1,3 +1,4 @@
+import dataclasses
 import filecmp
 import subprocess
 import sys
@@ -8,6 +9,7 @@ import pytest
 
 MODEL_DIR = Path(__file__).resolve().parent
 sys.path.insert(0, str(MODEL_DIR))
+import gen_cases  # noqa: E402
 import lfr_model as lfr  # noqa: E402
 
 CASES_DIR = MODEL_DIR.parent / "tests" / "cases"
@@ -100,9 +102,21 @@ def test_reset_kernel_sums_to_one():
 def test_reset_registers_match_interface():
     words = lfr.Config().registers()
     assert words[:8] == [0x4000, 0x4000, 0x4000, 0x0100, 0x0100, 0x0100, 0x0000, 0x4000]
-    assert words[8:] == [0xFDD, 0xFB9, 0xFAE, 0xFC4, 0xFF3, 0x121, 0x250, 0x006,
-                         0xFDF, 0x488, 0x04D, 0xFD7, 0xFC0, 0xFE8, 0xFFC]
+    assert words[8:23] == [0xFDD, 0xFB9, 0xFAE, 0xFC4, 0xFF3, 0x121, 0x250, 0x006,
+                           0xFDF, 0x488, 0x04D, 0xFD7, 0xFC0, 0xFE8, 0xFFC]
+    assert words[23] == 0
     assert lfr.Config.from_registers(words) == lfr.Config()
+
+
+def test_smooth_register():
+    words = lfr.Config(skip=1).registers()
+    assert len(words) == 24 and words[23] == 1
+    assert lfr.Config.from_registers(words) == lfr.Config(skip=1)
+    assert lfr.Config.from_registers(words[:23] + [0xFFFE]).skip == 0
+    with pytest.raises(ValueError):
+        lfr.Config(skip=2)
+    with pytest.raises(ValueError):
+        lfr.Config.from_registers(words[:23])
 
 
 # upsampler kernel
@@ -207,6 +221,48 @@ def test_smoothing_regimes(centre, expected, k):
     out, detail = lfr.smooth(p, lfr.Config())
     assert detail["k"][1, 1] == k
     assert out[:, 1, 1].tolist() == [expected] * 3
+
+
+# with SKIP set the smoothing stage is the identity on every sample, as it is at an image edge
+def test_skip_passes_every_sample():
+    p = np.random.default_rng(8).integers(-3000, 3000, size=(3, 5, 7))
+    p[:, 2, 3] = 40
+    out, detail = lfr.smooth(p, lfr.Config(skip=1))
+    assert (out == p).all()
+    assert not detail["inner"].any()
+
+    smoothed, _ = lfr.smooth(p, lfr.Config())
+    assert smoothed[:, 2, 3].tolist() != [40, 40, 40]
+    assert (smoothed[:, 1:-1, 1:-1] != p[:, 1:-1, 1:-1]).any(axis=(1, 2)).all()
+
+
+def test_skip_frame_outputs():
+    rng = np.random.default_rng(16)
+    width, height = 261, 4
+    maps = {key: rng.integers(0, 0x10000, size=1024).tolist() for key in lfr.groups(width, height)}
+    # a staircase of two columns a level, which the smoothing rounds off everywhere
+    rows, columns = np.mgrid[0:height, 0:width]
+    q = np.stack([(columns + channel) // 2 + rows for channel in range(3)])
+    config = lfr.Config.with_reciprocals((300, 500, 400), cfl=(0x0800, 0x3800))
+    skipped = lfr.reconstruct(lfr.Frame(q, dataclasses.replace(config, skip=1), maps))
+    smoothed = lfr.reconstruct(lfr.Frame(q, config, maps))
+
+    # the dequantized samples with chroma from luma go out, the strip seam included
+    assert (skipped.smoothed == skipped.cfl).all()
+    assert (skipped.cfl == smoothed.cfl).all()
+    assert (smoothed.smoothed[:, 1:-1, 255:257] != smoothed.cfl[:, 1:-1, 255:257]).all()
+    assert skipped.stats["smoothed"] == 0
+
+    preview, _ = lfr.upsample(skipped.cfl, config)
+    assert (skipped.preview == preview).all()
+    assert (skipped.tiles == smoothed.tiles).all()
+
+    case = lfr.vectors("skip", lfr.Frame(q, dataclasses.replace(config, skip=1), maps))
+    reference = lfr.vectors("smooth", lfr.Frame(q, config, maps))
+    assert case.lf_in == reference.lf_in and case.tf_in == reference.tf_in
+    assert [word >> 48 for word in case.lf_out] == [word >> 48 for word in reference.lf_out]
+    pixel = 256 + 1
+    assert case.lf_out[pixel] & ((1 << 48) - 1) == lfr.pack48(*skipped.cfl[:, 1, 1])
 
 
 @pytest.mark.parametrize("height, width", [(2, 8), (8, 2), (1, 1), (5, 1)])
@@ -459,7 +515,7 @@ def test_case_round_trip(tmp_path):
     width, height = 259, 9
     maps = {key: rng.integers(0, 0x10000, size=1024).tolist() for key in lfr.groups(width, height)}
     frame = lfr.Frame(rng.integers(-400, 400, size=(3, height, width)),
-                      lfr.Config.with_reciprocals((100, 200, 150)), maps)
+                      lfr.Config.with_reciprocals((100, 200, 150), skip=1), maps)
     lfr.write_case(lfr.vectors("trip", frame), tmp_path, "// test")
 
     back = lfr.frame_from_case(tmp_path)
@@ -484,6 +540,15 @@ def test_cases_up_to_date(tmp_path):
     assert committed == fresh
     _, mismatch, errors = filecmp.cmpfiles(CASES_DIR, tmp_path, [str(p) for p in fresh], shallow=False)
     assert mismatch == [] and errors == []
+
+
+def test_skip_case_coverage_fails_on_flat_content():
+    case = gen_cases.Case("flat", 259, 3, 1, lfr.Config(skip=1), coverage=gen_cases.SEAM_COVERAGE)
+    # one Y pixel off the seam, which chroma from luma also adds to B
+    q = blank(3, 259)
+    q[1, 1, 100] = 1
+    flat = lfr.vectors("flat", lfr.Frame(q, case.config))
+    assert gen_cases.missing_coverage(case, flat) == ["kept_x", "kept_seam"]
 
 
 def test_case_files_start_with_generator_line():

@@ -68,6 +68,7 @@ module lfr #(
   logic [47:0]  cfg_inv;
   logic [31:0]  cfg_cfl;
   logic [179:0] cfg_upw;
+  logic         cfg_skip;
   logic         frame_open;
   logic         frame_in_done;
   logic         lf_frame_done;
@@ -131,6 +132,7 @@ module lfr #(
     .cfg_dq(cfg_dq),
     .cfg_inv(cfg_inv),
     .cfg_cfl(cfg_cfl),
+    .cfg_skip(cfg_skip),
     .frame_open(frame_open),
     .lf_in_ready(lf_in_ready),
     .tf_in_ready(tf_in_ready),
@@ -220,6 +222,7 @@ module lfr #(
     .cfg_inv(cfg_inv),
     .cfg_cfl(cfg_cfl),
     .cfg_upw(cfg_upw),
+    .cfg_skip(cfg_skip),
     .frame_open(frame_open),
     .cfg_event(cfg_event)
   );

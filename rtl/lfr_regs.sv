@@ -20,11 +20,12 @@ module lfr_regs (
   output logic [47:0]  cfg_inv,
   output logic [31:0]  cfg_cfl,
   output logic [179:0] cfg_upw,
+  output logic         cfg_skip,
   output logic         frame_open,
   output logic         cfg_event
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4C465201;
+  localparam logic [31:0] BLOCK_ID = 32'h4C465202;
   localparam int CONFIG_REGS = 23;
 
   // configuration index: DQ 0 to 2, INV 3 to 5, CFL 6 and 7, UPW 8 to 22
@@ -76,6 +77,7 @@ module lfr_regs (
   logic [CONFIG_REGS-1:0] config_hit;
   logic [CONFIG_REGS-1:0] config_strobe;
   logic        ctrl_hit;
+  logic        smooth_hit;
   logic        mapped;
   logic        read_only;
   logic        start_request;
@@ -87,7 +89,9 @@ module lfr_regs (
 
   logic        strobe_stage;
   logic        start_strobe;
+  logic        smooth_strobe;
   logic [15:0] write_data;
+  logic        skip_shadow;
 
   logic        pending;
   logic        pending_next;
@@ -108,6 +112,7 @@ module lfr_regs (
     mapped = 1'b0;
     read_only = 1'b0;
     ctrl_hit = 1'b0;
+    smooth_hit = 1'b0;
     config_hit = '0;
     read_data = '0;
     case (acc_addr)
@@ -124,6 +129,11 @@ module lfr_regs (
         mapped = 1'b1;
         read_only = 1'b1;
         read_data = BLOCK_ID;
+      end
+      12'h038: begin
+        mapped = 1'b1;
+        smooth_hit = 1'b1;
+        read_data = {31'h00000000, skip_shadow};
       end
       12'h080: begin
         mapped = 1'b1;
@@ -153,7 +163,7 @@ module lfr_regs (
   end
 
   assign start_request = acc_write && ctrl_hit && acc_wdata[0];
-  assign refused = !mapped || (acc_write && read_only) || (pending && ((acc_write && |config_hit) || start_request));
+  assign refused = !mapped || (acc_write && read_only) || (pending && ((acc_write && (|config_hit || smooth_hit)) || start_request));
 
   // read data and write data, taken with the access
   lfr_clock_gate u_data_gate (
@@ -182,11 +192,21 @@ module lfr_regs (
       strobe_stage <= 1'b0;
       start_strobe <= 1'b0;
       config_strobe <= '0;
+      smooth_strobe <= 1'b0;
     end else begin
       strobe_stage <= acc_valid;
       start_strobe <= acc_valid && !refused && start_request;
       config_strobe <= (acc_valid && !refused && acc_write) ? config_hit : '0;
+      smooth_strobe <= acc_valid && !refused && acc_write && smooth_hit;
     end
+  end
+
+  // the skip bit shares the strobe and active gates, since it is a single flop in each set
+  always_ff @(posedge strobe_gclk) begin
+    if (rst)
+      skip_shadow <= 1'b0;
+    else if (smooth_strobe)
+      skip_shadow <= write_data[0];
   end
 
   // shadow and active sets
@@ -228,6 +248,13 @@ module lfr_regs (
 
     assign shadow[index] = 16'(shadow_q);
     assign active[index] = 16'(active_q);
+  end
+
+  always_ff @(posedge active_gclk) begin
+    if (rst)
+      cfg_skip <= 1'b0;
+    else
+      cfg_skip <= skip_shadow;
   end
 
   assign cfg_dq = {active[2], active[1], active[0]};

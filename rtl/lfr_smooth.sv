@@ -20,6 +20,7 @@ module lfr_smooth (
   input  logic [3:0]  cmd_lf_flags,
   input  logic [47:0] sample,
   input  logic [47:0] cfg_inv,
+  input  logic        cfg_skip,
   input  logic [15:0] tile_factors,
   output logic [4:0]  tile_col,
   output logic        st_valid,
@@ -283,7 +284,8 @@ module lfr_smooth (
   always_ff @(posedge band3_gclk) begin
     band3_flags <= band2_flags;
     band3_lf_flags <= band2_lf_flags;
-    band3_edge <= band2_edge;
+    // a frame that skips smoothing passes every sample, as at the image edge
+    band3_edge <= band2_edge | cfg_skip;
     band3_tile <= band2_tile;
   end
 

@@ -1,4 +1,4 @@
-include = ["signoff/lfr.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
+include = ["signoff/lfr.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml", "signoff/faults.toml"]
 design = "design.json"
 patience = 3
 
