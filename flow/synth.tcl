@@ -114,7 +114,10 @@ dict for {type entry} [dict get $stat design num_cells_by_type] {
             continue
         }
         set scope ""
-        if {[rtlil::has_attr $top $cell hdlname]} { set scope [join [lrange [rtlil::get_attr -string $top $cell hdlname] 0 end-1] .] }
+        if {[rtlil::has_attr $top $cell hdlname]} { set scope [lrange [rtlil::get_attr -string $top $cell hdlname] 0 end-1] }
+        # a cell in a generate block counts in the instance around it
+        while {[llength $scope] && ![dict exists $units [join $scope .]]} { set scope [lrange $scope 0 end-1] }
+        set scope [join $scope .]
         lassign [expr {[dict exists $cells $scope] ? [dict get $cells $scope] : {0 0.0}}] count area
         dict set cells $scope [list [incr count] [expr {$area + $size}]]
     }

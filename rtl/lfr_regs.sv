@@ -25,8 +25,14 @@ module lfr_regs (
   output logic         cfg_event
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4C465202;
+  localparam logic [23:0] BLOCK_NAME = 24'h4C4652;
   localparam int CONFIG_REGS = 23;
+
+  logic [7:0] revision;
+
+  lfr_revision #(.VALUE(8'h02)) u_revision (
+    .revision(revision)
+  );
 
   // configuration index: DQ 0 to 2, INV 3 to 5, CFL 6 and 7, UPW 8 to 22
   function automatic logic [11:0] config_addr(input int index);
@@ -128,7 +134,7 @@ module lfr_regs (
       12'h008: begin
         mapped = 1'b1;
         read_only = 1'b1;
-        read_data = BLOCK_ID;
+        read_data = {BLOCK_NAME, revision};
       end
       12'h038: begin
         mapped = 1'b1;
