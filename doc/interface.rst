@@ -158,8 +158,7 @@ Offset  Name         Access  Reset        Fields
 0x004   STATUS       R       0x1          bit 0 IDLE: no frame in the block, bit 1 START_PENDING,
                                           bit 2 FRAME_OPEN: lf_in takes the current frame,
                                           bit 3 MAP_COMPLETE
-0x008   ID           R       0x4C465202   block identifier and revision (0x4C465201 up to
-                                          release 2.0)
+0x008   ID           R       0x4C465202   31:8 block identifier 0x4C4652, 7:0 revision 0x02
 0x010   DQ_X         RW      0x4000       15:0 dequant factor of X, Q2.14 unsigned
 0x014   DQ_Y         RW      0x4000       15:0 dequant factor of Y
 0x018   DQ_B         RW      0x4000       15:0 dequant factor of B
@@ -168,7 +167,7 @@ Offset  Name         Access  Reset        Fields
 0x028   INV_B        RW      0x0100       15:0 inverse dequant factor of B
 0x030   CFL_X        RW      0x0000       15:0 LF correlation factor Y to X, Q2.14 signed
 0x034   CFL_B        RW      0x4000       15:0 LF correlation factor Y to B, Q2.14 signed
-0x038   SMOOTH       RW      0x0          bit 0 SKIP: the frame is not smoothed (release 2.1)
+0x038   SMOOTH       RW      0x0          bit 0 SKIP: the frame is not smoothed
 0x040   UPW0         RW      see below    11:0 upsampler weight 0, Q1.11 signed; UPW1 to UPW14
   ...                                     follow at 0x044 to 0x078
 0x080   LF_IN_CNT    R       0            LF pixels accepted since reset, wrapping
@@ -188,8 +187,12 @@ transcode sets and a frame with an LF frame implies). While the active SKIP is
 the dequantized value with chroma from luma applied, in every row, column and
 strip, as an image-edge sample does. LF out, with its tile factors, and the
 preview take these samples. Throughput and preview latency are the same with
-SKIP at 0 and at 1. Release 2.0 and earlier have no SMOOTH register: an access
-to 0x038 ends with pslverr there, and their ID reads 0x4C465201.
+SKIP at 0 and at 1.
+
+The revision byte of ID comes from eight tie cells, one a bit, so that a later
+metal-only revision can change it (doc/physical.rst, Revision ties). Releases
+2.0 and earlier have no SMOOTH register: an access to 0x038 ends with pslverr
+there, and their ID reads 0x4C465201.
 
 Configuration sets
 ------------------

@@ -47,10 +47,7 @@ in a session of its own, so that one corner's delays never leak into the
 other's model), the netlist, the SPEF and both SDC files. ``make signoff``
 builds everything from a clean checkout, writes the feed points, runs
 ``signoff run signoff/lfr.toml --record`` and then the project's own checks
-(``scripts/project_checks.sh``). It then makes release 2.1's ECO on that
-database (Release 2.1 ECO, below) with its views and pictures, and runs
-``signoff run signoff/lfr_eco1.toml --record`` and the project's checks on the
-ECO's database and patched sources.
+(``scripts/project_checks.sh``).
 
 ``make synth``, ``make floorplan`` (through the scan stage), ``make place``,
 ``make cts``, ``make groute``, ``make route`` and ``make gds`` build up to a
@@ -593,67 +590,17 @@ markers (runs/route-1.rst).
 Release 2.1 ECO
 ===============
 
-Release 2.1 adds SMOOTH.SKIP as a functional ECO on release 2.0's final
-database, so release 2.0's outline, pins, placement and clock tree stay. The
-RTL, model and bench changes are patches in ``eco/``. ``make eco1`` applies
-them to a copy of release 2.0's sources in ``build/lfr_eco1/src``,
-synthesizes the patched RTL with ``flow/synth.tcl`` and then runs these steps
-in ``build/lfr_eco1``:
+Release 2.1 added SMOOTH.SKIP as a functional ECO on release 2.0's final
+database, so release 2.0's outline, pins, placement and clock tree stayed. The
+ECO's scripts, its patch finder ``scripts/eco_patch.py`` and its sign-off
+configuration are in commit e5102bd, where ``make signoff`` builds release 2.0
+and then the ECO (runs/release-2.1.rst). The patch finder cuts the base and the
+new netlist at their flops, clock gates and SRAMs, finds the flops whose data
+input changes by simulation and copies their fan-in cones down to nets proved
+equal to a base net, so it is the first step of a later metal-only change too.
+From release 3.0 the function is part of the RTL, and the layout is built
+from it like any other.
 
-==============  ==========================  ================================================
-Step            Script                      Work
-==============  ==========================  ================================================
-patch           ``scripts/eco_patch.py``    changed flops and the logic that feeds them
-eco1            ``flow/eco1.tcl``           netlist edits, placement of the new cells,
-                                            scan stitching, routing of the changed nets
-eco1_finish     ``flow/eco1_finish.tcl``    markers, extraction, hold on the changed paths,
-                                            fill, netlist, DEF, SPEF
-gds             ``flow/gds.py``             GDS
-==============  ==========================  ================================================
-
-No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it.
-Release 2.0's final netlist and the patched synthesis are both cut at their
-flops, clock gates and SRAMs and simulated with the same 65,536 input
-patterns. A quarter of the patterns has ones at a rate of one half, and the
-rest at 1/8, 7/8, 1/32 and 31/32, so that decodes of many bits come true as
-often as their complements. A flop whose data input differs, and a flop that
-release 2.0 lacks, is an endpoint of the patch. Its fan-in cone is copied from
-the patched synthesis, down to the nets whose simulated values equal a net of
-release 2.0 (or its complement, through an inverter) with the same flops and
-ports in its cone. A net driven by a flop or by logic is taken before a
-buffer's copy of it, so that no functional path hangs on a hold buffer. Each
-such match is then proved with Yosys SAT on the two cones, and a match that
-fails the proof is dropped and the cone copied further. Sign-off's
-equivalence check then compares the whole ECO netlist with the patched
-synthesis.
-
-``flow/eco1.tcl`` removes the fill, adds the copied cells and the new flops
-(as SDFHx1 scan flops), reconnects the changed flop inputs and removes the
-cells left without loads. Each new cell starts at the centre of the pins on
-its nets, and detailed placement puts it into a free site while every other
-cell is locked, and the script checks that none of them moved. A new flop is
-clocked by the copy of its bank's clock gate nearest to its data pins, stands
-among that copy's flops, and is stitched into a chain ahead of the nearest
-chain flop on the same clock leaf, taking that flop's scan enable, so the
-chains keep to their leaves. The nets whose pins changed lose their wires and
-are routed again by incremental global routing and detailed routing. A net
-with a non-default rule (the clock trunk) that the router changed without an
-edit gets release 2.0's wiring back from the base database, because in run
-eco1-2 the router rerouted the clock port net ``clk``, which no edit touched,
-and left it open. Other nets that the router moves aside for the new wires
-keep their new wiring.
-
-``flow/eco1_finish.tcl`` extracts the routed block in a session of its own
-and reads hold at both corners at every changed path's endpoint: the data
-inputs of the changed and new flops, the new flops' scan inputs, and the scan
-inputs behind them. Any endpoint below 10 ps gets a BUFx2 on its pin, placed
-and routed the same way, and the extraction is read again. No other path is
-repaired. The fill then goes back in every gap. filler_placement names each
-filler by its row and site, so only the fill where new cells stand changes.
-
-``signoff/lfr_eco1.toml`` signs the result off with the locked limits,
-``eco/design.json`` (the patched copies) and a frozen table whose start is
-release 2.0's final database as make rebuilds it.
 
 Constraints
 ===========

@@ -100,7 +100,7 @@ image's first or last row or first or last column passes unchanged
 (``out_c = p_c``). Every other pixel has all eight neighbours inside the image,
 which the overlap columns guarantee at inner strip edges.
 
-A frame whose active SMOOTH.SKIP is 1 (release 2.1) is not smoothed: every
+A frame whose active SMOOTH.SKIP is 1 is not smoothed: every
 pixel of it passes unchanged, as an image-edge pixel does, so ``out_c = p_c``
 in every row and column of every strip. The format skips adaptive LF smoothing
 for such frames (frame header, flag SkipAdaptiveDCSmoothing). The bit is part
@@ -196,10 +196,11 @@ LF output      ``lfr_lf_out``           LF output queue and port register
 Registers      ``lfr_regs``             shadow and active configuration, START, status, counters
 APB bridge     ``lfr_apb_bridge``       four-phase request and acknowledge between pclk and clk
 Wrappers       ``lfr_sram_128x64``,     SRAM macros with the project's behavioural model, ICG with
-               ``lfr_sram_256x64``,     SE on scan_en, two-flop synchronizer, reset distribution
-               ``lfr_clock_gate``,
+               ``lfr_sram_256x64``,     SE on scan_en, two-flop synchronizer, reset distribution,
+               ``lfr_clock_gate``,      the ID register's revision byte from one tie cell a bit
                ``lfr_sync``,
-               ``lfr_reset_dist``
+               ``lfr_reset_dist``,
+               ``lfr_revision``
 =============  =======================  ==========================================================
 
 Passes and the stream
@@ -397,7 +398,7 @@ Signal              Width   From, to                 Meaning
 ``cfg_inv``         3x16    regs to smooth           active inverse dequant factors
 ``cfg_cfl``         2x16    regs to cfl              active correlation factors, X then B
 ``cfg_upw``         15x12   regs to upsample         active upsampler weights
-``cfg_skip``        1       regs to smooth           active SMOOTH.SKIP (release 2.1)
+``cfg_skip``        1       regs to smooth           active SMOOTH.SKIP
 ``frame_open``      1       regs to ingress          lf_in may take the current frame
 ``frame_in_done``   1       ingress to regs          pulse: the frame's last sample was accepted
 ``lf_frame_done``   1       lf_out to regs           pulse: the frame's last LF pixel left

@@ -323,24 +323,20 @@ reset, which is the form of the first fault that a reset of legal length can
 show.
 
 
-Release 2.1: smoothing skip
-===========================
+Smoothing skip
+==============
 
-Release 2.1 adds SMOOTH.SKIP. Release 2.0's RTL, testbench, model and cases
-stay as they are, and the release's changes to them are the patches in eco/
-(rtl.patch, model.patch and tb.patch). ``make eco-src`` applies every patch to
-a copy under build/lfr_eco1/src and then writes every case into the copy again
-with the patched generator. eco/design.json runs the patched testbench on the
-patched RTL with ``+cases=build/lfr_eco1/src/tests/cases``, and
-signoff/lfr_eco1.toml judges it. The model tests run on the copy with
-``/usr/bin/python3 -m pytest -q -p no:cacheprovider build/lfr_eco1/src/model``.
+SMOOTH.SKIP came in release 2.1, as a functional ECO on release 2.0's layout
+whose RTL, model and bench changes were patches beside the sources. From
+release 3.0 they are part of rtl/, the model, the bench and the cases, and
+signoff/lfr.toml judges them with the rest.
 
 Model and cases
 ---------------
 
 The model's configuration carries ``skip``, which cfg.hex holds as its 24th
 word, after UPW14. A frame with skip set leaves the smoothing stage equal to its
-input. Release 2.0's cases differ in the copy only by that word (0), so their
+input. Release 2.0's cases differ only by that word (0), so their
 expected outputs are unchanged. Four cases are added:
 
 =============  ==========  ==================================================================
@@ -430,9 +426,8 @@ it.
 Faults
 ------
 
-Four deliberate faults in tests/faults, listed in
-signoff/lfr_eco1_faults.toml, are applied to the patched copy, and each must
-fail the bench:
+Four deliberate faults in tests/faults, listed in signoff/faults.toml, are
+applied to a copy of the sources, and each must fail the bench:
 
 ======================  ==============================================================
 Fault                   Change
