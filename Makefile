@@ -130,7 +130,10 @@ $(STAMPS)/pdn.md5: $(B)/pins.odb flow/pdn.tcl FORCE
 $(STAMPS)/scan.md5: $(B)/pdn.odb flow/scan_swap.tcl flow/report.tcl FORCE
 	$(call stamp,$(SCAN_FLOP) $(PLAIN_FLOP))
 
-$(STAMPS)/place.md5: $(B)/scan.odb flow/place.tcl flow/report.tcl constraints/func.sdc FORCE
+$(STAMPS)/spares.md5: $(B)/scan.odb flow/spares.tcl flow/spare_plan.tcl FORCE
+	$(call stamp,$(SCAN_FLOP) $(SPARE_BANK_AT) $(REFERENCE_WIDTH) $(REFERENCE_HEIGHT) $(MACRO_HALO))
+
+$(STAMPS)/place.md5: $(B)/spares.odb flow/place.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan.md5
@@ -147,6 +150,9 @@ $(B)/pdn.odb: $(STAMPS)/pdn.md5
 
 $(B)/scan.odb: $(STAMPS)/scan.md5
 	$(call run_stage,scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(B)/spares.odb: $(STAMPS)/spares.md5
+	$(call run_stage,spares,$(OPENROAD) flow/spares.tcl)
 
 $(B)/place.odb: $(STAMPS)/place.md5
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)

@@ -92,6 +92,37 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
 
+# Each grid spare flop moves from clk to the gate of the nearest gated flop in the clk
+# domain, so that the cloning below puts it in that flop's cluster.
+set clk_nets [list [[$block findBTerm clk] getNet]]
+foreach gate $zone_gates { lappend clk_nets [[$gate findITerm GCLK] getNet] }
+set gated {}
+foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL" || [lsearch -exact $clk_nets [[$gate findITerm CLK] getNet]] < 0} continue
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+            lappend gated [list {*}[pin_centre $iterm] $gclk]
+        }
+    }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set clock [$inst findITerm CLK]
+    lassign [pin_centre $clock] x y
+    set best {}
+    foreach item $gated {
+        set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance [lindex $item 2]] }
+    }
+    if {![llength $best]} { error "no gated flop for [$inst getName]" }
+    $clock disconnect
+    $clock connect [lindex $best 1]
+    incr spare_flops
+}
+puts "spare flops moved to a clock gate: $spare_flops"
+
 # clone every gate per cluster of its flops
 set clones 0
 set sizes {}

@@ -78,6 +78,11 @@ export OVERVIEW_PICTURE = runs/$(DESIGN)_overview.png
 export SCAN_CHAINS      = 16
 export SCAN_ENABLE_FANOUT = 32
 
+# spare cells
+# bank cluster centre in um of the reference core, between release 2.0's two strobe gate
+# copies, which the placer puts beside the APB pins
+export SPARE_BANK_AT    = 65.7 94.1
+
 # clock gates cloned per cluster of flops
 export GATE_CLUSTER_SIZE = 32
 export GATE_CLUSTER_LOAD = 16

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_design $build/scan.odb
+open_design $build/spares.odb
 read_constraints constraints/func.sdc
 
 if {![check_setup -verbose]} { error "check_setup is not clean" }
