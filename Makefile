@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch check-spares cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -20,6 +20,10 @@ groute: $(B)/groute.odb
 route: $(B)/droute.odb
 eco: $(B)/eco.odb
 gds: $(B)/final.gds
+
+# spare cells on the stitched placement
+check-spares: $(B)/stitch.odb
+	python3 scripts/check_spares.py --def $(B)/stitch.def --chains $(B)/scan_chains.tsv
 
 # inputs of signoff's early check, and the floorplan check on them
 early: $(B)/place.odb $(B)/synth.v check
@@ -52,6 +56,7 @@ test-checks: $(B)/lib/done
 	bash tests/four_state/run_bad.sh $(B)/checks/four_state_bad
 	LIB_DIR=$(LIB_DIR)/slow OUT=$(B)/checks/measure bash tests/measure/run.sh
 	bash tests/scan_shift/run_bad.sh $(B)/checks/scan_shift_bad
+	bash tests/spares/run_bad.sh $(B)/checks/spares_bad
 	bash tests/power/run.sh
 
 ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early

@@ -26,6 +26,8 @@ macros     ``flow/macros.tcl``       macros.odb      SRAM placement and keep-out
 pins       ``flow/pins.tcl``         pins.odb        port placement
 pdn        ``flow/pdn.tcl``          pdn.odb         taps, supply nets, grid
 scan       ``flow/scan_swap.tcl``    scan.odb        scan flops, floorplan report
+spares     ``flow/spares.tcl``       spares.odb      spare cells and revision ties, placed
+                                                     and fixed
 place      ``flow/place.tcl``        place.odb       placement, repair, reports, picture
 tree       ``flow/cts.tcl``          tree.odb        clock tree, trunk rule, SRAM clock pins set
                                                      aside
@@ -515,6 +517,148 @@ scan_en is held by case analysis in both modes, so ``repair_design`` leaves a
 net under it alone. The stitch stage lifts the case analysis and sets a fanout
 limit of 32 while it repairs, which gives scan_en a buffer tree in place of one
 net with 15,206 pins.
+
+
+Spare cells
+===========
+
+The block carries spare cells so that a later functional change can be made on
+the metal layers alone. They are added by ``flow/spares.tcl`` between the scan
+and place stages, placed by the script on free sites and fixed there before
+global placement, which treats them as obstacles. Their kinds and counts are
+kept in ``flow/spare_plan.tcl``, whose ``spare_area`` gives the area of every
+cell the stage adds for a given core, so that floorplan sizing can count them.
+Every spare instance is named ``spare_*``.
+
+=====================  ==============================================  ==========
+Place                  Contents                                        Cells
+=====================  ==============================================  ==========
+Grid groups (7 by 4)   2 scan flops, 3 NAND2, 3 NOR2, 3 INV, 2 AND3,   24 and 2
+                       2 OA21, 2 OA22, 2 AOI22, 2 XOR2, 3 BUF (NAND2,  ties each
+                       NOR2, INV and BUF in mixed drives)
+Bank cluster           4 scan flops on the strobe gate, 4 on the       108 and 10
+                       active gate, 22 OA222, 13 OA22, 11 OA21, 11     ties
+                       AND5, 9 AND4, 6 AND3, 6 NAND2, 6 NOR2, 6 INV,
+                       4 BUF, 2 OAI21, 2 OA211, 2 OR3
+Revision ties          one tie of the opposite value beside each of    8
+                       the eight revision ties
+=====================  ==============================================  ==========
+
+All spares are LVT cells. The bank cluster holds at least twice the kinds that
+release 2.1's change needed within 30 um of the register bank's strobe and
+active gates (three flops, 12 OA222, 7 OA22, 6 OA21, 6 AND5, 5 AND4, 3 AND3, 3
+NAND2, 3 NOR2, 3 INV and one each of OAI21, OA211 and OR3).
+
+Grid and distance rule
+----------------------
+
+Every standard-cell site must lie within 30 um of a group's centre, taken as
+the centre of the bounding box of the group's cells and ties, site to centre
+in a straight line. The grid is laid out for 25 um, so that a group moved off a
+macro still reaches. It has as many columns and rows as the core needs at a
+pitch of at most 35.36 um (25 um times the square root of two), and each group
+starts at the centre of its grid cell. A grid point on a macro, its halo or
+within two halos of a pin edge moves to the nearest free stretch of row. The
+channel between upsampler x and y is left open to spares for this reason, since
+it is 42 um deep and only a group inside it reaches its south end. Cells are
+placed around the centre, nearest first, each with one free site on its east
+side for pin access.
+
+The bank cluster is centred at ``SPARE_BANK_AT`` (65.7, 94.1 um on the
+reference core), which lies between release 2.0's two copies of the strobe gate
+and among its copies of the active gate. The revision ties are placed there
+first, then the cluster's ties and cells.
+
+Ties and clocks
+---------------
+
+Every gate input and every spare flop's D input is tied low by the group's own
+TIELO (the bank cluster has one tie pair for each block of 24 cells). The
+group's TIEHI drives nothing and is there as a constant one for a change. Gate
+outputs are left open. A spare flop's SE is on scan_en and its SI is stitched
+into a chain like any other flop, so the shift check tests it.
+
+Bank flops are clock sinks of ``u_regs.u_strobe_gate`` and
+``u_regs.u_active_gate`` from the spares stage on, and the clock gates stage
+puts them in the cluster of a copy of their gate. A grid flop waits on clk until
+the clock gates stage, which moves it to the gate of the nearest gated flop in
+the clk domain before the gates are cloned, so it joins that flop's cluster and
+counts as gated. A spare flop on a gate whose enable has no reset term holds an
+unknown value through reset, which is harmless while its output only feeds the
+next scan input. A change that needs a resettable flop takes one from the bank
+cluster, whose gates include reset in their enables.
+
+Protection
+----------
+
+Spare gates, ties, the revision ties and their opposites, and the nets driven
+by ties are marked dont_touch, so ``repair_tie_fanout``, ``repair_design``,
+``repair_timing`` and the ECO's slew sizing leave them alone, and they are fixed,
+so neither legalization nor the ECO's placement moves them. ``global_connect``
+skips dont_touch cells (ODB-0383 warnings), so their supply pins are connected
+in the spares stage.
+
+Spare flops are not marked dont_touch, because the clock gates stage and the
+tree move their clock pins, stitching moves SI, and hold repair may put a buffer
+in front of SI, and OpenDB refuses to rewire a pin of a dont_touch instance
+(ODB-0370). They are held otherwise. The scan flop masters are dont_use, so no
+repair can size them, the ECO's slew sizing never sizes a sequential cell, and
+the fill only fills gaps.
+
+Revision ties
+-------------
+
+The ID register's revision byte (0x02) comes from eight tie cells in
+``rtl/lfr_revision.sv``, ``u_regs.u_revision.g_bit[N].g_tie.u_tie``, which
+synthesis keeps. The spares stage fixes each of them beside the register bank
+with a tie of the opposite value (``spare_revision_N``) abutted on its east side
+in the same row, and marks both, and the bit's net, dont_touch.
+
+==============  =====  ===================  ===================
+Bits            Value  Revision tie         Opposite
+==============  =====  ===================  ===================
+1               1      TIEHIx1_ASAP7_75t_L  TIELOx1_ASAP7_75t_L
+0 and 2 to 7    0      TIELOx1_ASAP7_75t_L  TIEHIx1_ASAP7_75t_L
+==============  =====  ===================  ===================
+
+The two output pins (H and L, on M1) stand side by side, 0.16 um apart. A bit is
+changed by moving the via that lands the bit's wire on the revision tie's
+output pin to the opposite tie's output pin, with a short wire on the same
+layer where the two pins do not share a track. Nothing else changes.
+
+Spare check
+-----------
+
+``scripts/check_spares.py`` reads a placed DEF and the chain table and fails
+when any of these rules is broken:
+
+=====================================================  =====================================
+Rule                                                   Judged on
+=====================================================  =====================================
+Grid groups as many as the plan gives for the core,    names, masters and counts
+each complete by kind and master
+Every spare fixed                                      placement status
+Inputs on the group's own TIELO, gate outputs open     nets
+Every site within 30 um of a group centre              rows and group boxes
+Bank cluster complete and covering release 2.1's       names and counts
+kinds, with its ties
+Every bank cell within 30 um of a copy of the strobe   centres, copies that clock register
+gate and of the active gate                            flops
+Every spare flop clocked by a clock gate, at least 3   nets
+on copies of each bank gate, stitched and in the
+chain table
+Each revision tie fixed, abutted to an opposite tie    placement and masters
+in its row, its opposite's output open
+=====================================================  =====================================
+
+It also reports the spares by kind and place, and their count and area as a
+share of the design's cells without fill and taps. ``make check-spares`` runs
+it on the stitched placement and ``scripts/project_checks.sh`` on the final
+DEF. ``tests/spares/run_bad.sh`` runs it on a small case cut from a stitched
+DEF by ``tests/spares/make_case.py`` (``tests/spares/case.def``), which must
+pass, and on copies of it with one grid group removed, eleven bank OA222
+removed, and one opposite tie moved a site away, which must each fail on their
+rule.
 
 
 Placement

@@ -500,6 +500,9 @@ inputs on the views it writes.
    * - ``scripts/check_floorplan.py``
      - floorplan and scan plan rules on the placed design
      - upsampler y turned to MY, smoothing SRAMs abutted
+   * - ``scripts/check_spares.py``
+     - spare cells on a placed DEF against the spare plan: groups complete and fixed, inputs tied, every site within 30 um of a group, the bank cluster within 30 um of the strobe and active gate copies, spare flops gated and stitched, revision ties abutted to their opposites
+     - one grid group removed, eleven bank OA222 removed, an opposite tie moved a site away
    * - ``scripts/check_views.py``
      - the LEF's pins against the pin plan (edge and layer), and the Liberty models' setup, hold and clock-to-output arcs and insertion delays at SS and FF against OpenSTA on the routed netlist with its SPEF (1 ps, 5 ps for clock-to-output)
      - a pin on the wrong edge, a pin on the wrong layer, a setup arc 5 ps late, a missing LEF

@@ -6,6 +6,13 @@ if {![check_setup -verbose]} { error "check_setup is not clean" }
 
 # global placement
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+# Spares and revision ties are fixed with one free site between them and a revision tie
+# abuts its opposite, so they carry no padding of their own.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match u_regs.u_revision.* [$inst getName]]} {
+        dpl::set_padding_inst $inst 0 0
+    }
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 

@@ -244,3 +244,4 @@ set report_stage stitch
 source flow/report.tcl
 
 write_db $build/stitch.odb
+write_def $build/stitch.def
