@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
         if {[$inst getOrient] eq "MY"} { set east [expr {$east + $halo}] } else { set west [expr {$west - $halo}] }
         take $west [expr {[$box yMin] - $halo}] $east [expr {[$box yMax] + $halo}]
     } elseif {[$inst isPlaced]} {
-        take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        # taps keep the placement padding of one site on each side
+        take [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]
     }
 }
 foreach blockage [$block getBlockages] {

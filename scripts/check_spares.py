@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--stage", choices=("placed", "clocked"), default="clocked")
     args = parser.parse_args()
 
+    if args.stage == "clocked" and not args.chains:
+        raise CannotRun("--chains is needed at the clocked stage")
     failures = []
 
     def rule(ok, text):
@@ -347,8 +349,8 @@ def main():
         bank_kinds["flop" if kind.endswith("flop") else kind] += 1
     short = ["%s %d of %d" % (kind, bank_kinds[kind], count) for kind, count in plan["need"].items() if bank_kinds[kind] < count]
     expected_bank = sum(count for _, _, count in plan["bank"])
-    rule(len(bank) == expected_bank and not short, "bank cluster: %d cells (plan %d), release 2.1's kinds covered%s"
-         % (len(bank), expected_bank, (", short: " + ", ".join(short)) if short else ""))
+    rule(len(bank) == expected_bank and not short, "bank cluster: %d cells (plan %d), %s"
+         % (len(bank), expected_bank, ("short of release 2.1's kinds: " + ", ".join(short)) if short else "release 2.1's kinds covered"))
     rule(len(bank_ties) == 2 * math.ceil(expected_bank / plan["tie_block"]),
          "bank ties: %d" % len(bank_ties))
 
@@ -393,8 +395,6 @@ def main():
             rule(on_gate[role] >= 3, "bank flops on a copy of %s: %d (need 3)" % (gate, on_gate[role]))
         unstitched = [name for name in flops if pins[name].get("SI") is None or pins[name].get("SI") == pins[name].get("QN")]
         rule(not unstitched, "spare flops stitched: %d not %s" % (len(unstitched), unstitched[:5]))
-        if not args.chains:
-            raise CannotRun("--chains is needed at the clocked stage")
         with open(args.chains) as handle:
             listed = {line.split("\t")[2] for line in handle if line.strip() and not line.startswith("chain\t")}
         absent = [name for name in flops if name not in listed]

@@ -26,7 +26,7 @@ fi
 for mode in group bank revision; do
   case $mode in
     group) expect='^FAIL grid groups: 27, plan 28' ;;
-    bank) expect='^FAIL bank cluster: 97 cells \(plan 108\).* short: oa222 11 of 12' ;;
+    bank) expect="^FAIL bank cluster: 97 cells \\(plan 108\\), short of release 2.1's kinds: oa222 11 of 12" ;;
     revision) expect='^FAIL revision ties beside their opposites: 7 of 8, bit 3: not abutted' ;;
   esac
   broken=$out/broken_$mode.def
