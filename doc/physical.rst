@@ -596,7 +596,9 @@ by ties are marked dont_touch, so ``repair_tie_fanout``, ``repair_design``,
 ``repair_timing`` and the ECO's slew sizing leave them alone, and they are fixed,
 so neither legalization nor the ECO's placement moves them. ``global_connect``
 skips dont_touch cells (ODB-0383 warnings), so their supply pins are connected
-in the spares stage.
+in the spares stage. Spares keep one free site from a tap on either side, and
+the place stage gives spares and revision ties no padding of their own, since
+the ties of a revision bit abut.
 
 Spare flops are not marked dont_touch, because the clock gates stage and the
 tree move their clock pins, stitching moves SI, and hold repair may put a buffer
@@ -625,6 +627,37 @@ The two output pins (H and L, on M1) stand side by side, 0.16 um apart. A bit is
 changed by moving the via that lands the bit's wire on the revision tie's
 output pin to the opposite tie's output pin, with a short wire on the same
 layer where the two pins do not share a track. Nothing else changes.
+
+Results
+-------
+
+Run spares-1 built this flow through stitching on the current outline (core
+219.456 by 138.24 um, release 2.1's netlist with the spares).
+
+===============================================  ==================================
+Figure                                           spares-1
+===============================================  ==================================
+Spare cells                                      854 (1.04% of 81,746 cells at
+                                                 stitching, taps not counted)
+Spare area                                       106.17 um2 (0.81% of 13,035.7 um2)
+Grid groups moved off a macro or pin edge        5, by 4.8 to 23.1 um
+Largest distance from a site to a group centre   23.33 um
+Bank cluster centre (die)                        82.3, 118.3 um
+Bank cell to the nearest strobe gate copy        10.13 um at most
+Bank cell to the nearest active gate copy        5.38 um at most
+Spare flops gated and stitched                   64 of 64 (4 on a strobe gate copy,
+                                                 4 on an active gate copy)
+Core chains                                      983 or 984 flops
+Gated flop share                                 99.87% (14,807 of 14,826)
+Placement: worst setup slack, TNS, utilization   34.3 ps, 0 ps, 54.7%
+===============================================  ==================================
+
+The gate copies counted are those that clock register flops, not the copy that
+the cloning may give the spare flops alone. The plan asks for about 1.5% of the
+area as well as 1% of the cells. With about 24 cells a group in the kinds
+listed above, mostly single and double drives, the spares come to 0.81% of the
+area, so that part of the plan is not met. Reaching it would take twice the
+cells or larger drives throughout.
 
 Spare check
 -----------
