@@ -652,6 +652,11 @@ Gated flop share                                 99.87% (14,807 of 14,826)
 Placement: worst setup slack, TNS, utilization   34.3 ps, 0 ps, 54.7%
 ===============================================  ==================================
 
+The same run went on through the cts and groute stages. No spare or revision
+tie changed master, place or orientation there, and the check passed on the
+groute database, where the worst setup and hold slack read 10.0 ps and 9.5 ps.
+Detailed routing and the later stages were not run.
+
 The gate copies counted are those that clock register flops, not the copy that
 the cloning may give the spare flops alone. The plan asks for about 1.5% of the
 area as well as 1% of the cells. With about 24 cells a group in the kinds
