@@ -24,8 +24,8 @@ set spare_group_cells [list \
     [list buf    BUFx2_ASAP7_75t_L      1] \
     [list buf    BUFx4f_ASAP7_75t_L     2]]
 
-# Bank cluster, beside the register bank's strobe and active gates. The flops are split
-# between the two gates by the clock gates stage.
+# bank cluster beside the register bank's strobe and active gates, whose flops are clock
+# sinks of those two gates
 set spare_bank_cells [list \
     [list strobe_flop $::env(SCAN_FLOP) 4] \
     [list active_flop $::env(SCAN_FLOP) 4] \
