@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch check-spares cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -20,6 +20,10 @@ groute: $(B)/groute.odb
 route: $(B)/droute.odb
 eco: $(B)/eco.odb
 gds: $(B)/final.gds
+
+# spare cells on the stitched placement
+check-spares: $(B)/stitch.odb
+	python3 scripts/check_spares.py --def $(B)/stitch.def --chains $(B)/scan_chains.tsv
 
 # inputs of signoff's early check, and the floorplan check on them
 early: $(B)/place.odb $(B)/synth.v check
@@ -52,6 +56,7 @@ test-checks: $(B)/lib/done
 	bash tests/four_state/run_bad.sh $(B)/checks/four_state_bad
 	LIB_DIR=$(LIB_DIR)/slow OUT=$(B)/checks/measure bash tests/measure/run.sh
 	bash tests/scan_shift/run_bad.sh $(B)/checks/scan_shift_bad
+	bash tests/spares/run_bad.sh $(B)/checks/spares_bad
 	bash tests/power/run.sh
 
 ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
@@ -130,7 +135,10 @@ $(STAMPS)/pdn.md5: $(B)/pins.odb flow/pdn.tcl FORCE
 $(STAMPS)/scan.md5: $(B)/pdn.odb flow/scan_swap.tcl flow/report.tcl FORCE
 	$(call stamp,$(SCAN_FLOP) $(PLAIN_FLOP))
 
-$(STAMPS)/place.md5: $(B)/scan.odb flow/place.tcl flow/report.tcl constraints/func.sdc FORCE
+$(STAMPS)/spares.md5: $(B)/scan.odb flow/spares.tcl flow/spare_plan.tcl FORCE
+	$(call stamp,$(SCAN_FLOP) $(SPARE_BANK_AT) $(REFERENCE_WIDTH) $(REFERENCE_HEIGHT) $(MACRO_HALO))
+
+$(STAMPS)/place.md5: $(B)/spares.odb flow/place.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan.md5
@@ -147,6 +155,9 @@ $(B)/pdn.odb: $(STAMPS)/pdn.md5
 
 $(B)/scan.odb: $(STAMPS)/scan.md5
 	$(call run_stage,scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(B)/spares.odb: $(STAMPS)/spares.md5
+	$(call run_stage,spares,$(OPENROAD) flow/spares.tcl)
 
 $(B)/place.odb: $(STAMPS)/place.md5
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
