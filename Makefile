@@ -113,9 +113,9 @@ $(B)/synth.v: $(STAMPS)/synth.md5
 	$(call run_stage,synth,yosys -c flow/synth.tcl)
 
 # physical stages, each from the database of the one before
-$(STAMPS)/floorplan.md5: $(B)/synth.v flow/setup.tcl flow/floorplan.tcl $(STAMPS)/libs.md5 FORCE
-	$(call stamp,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(SCAN_FLOP) $(PLAIN_FLOP) \
-	    $(ROUTING_LAYERS) $(CLOCK_LAYERS))
+$(STAMPS)/floorplan.md5: $(B)/synth.v flow/setup.tcl flow/floorplan.tcl $(wildcard flow/spare_plan.tcl) $(STAMPS)/libs.md5 FORCE
+	$(call stamp,$(CORE_UTILIZATION) $(CORE_UTILIZATION_MAX) $(DIE_ASPECT) $(DIE_ASPECT_TOLERANCE) $(CORE_MARGIN) \
+	    $(CORE_SIZE) $(SCAN_FLOP) $(PLAIN_FLOP) $(ROUTING_LAYERS) $(CLOCK_LAYERS))
 
 $(STAMPS)/macros.md5: $(B)/floorplan.odb flow/macros.tcl FORCE
 	$(call stamp,$(REFERENCE_WIDTH) $(REFERENCE_HEIGHT) $(ZONE_WEST) $(ZONE_CENTRE) $(ZONE_EAST) \

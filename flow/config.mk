@@ -32,10 +32,15 @@ export TIE_CELLS        = TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
 export BUFFER_CELL      = BUFx2_ASAP7_75t_L A Y
 
 # floorplan
+# The outline is derived at floorplan from the netlist and the spare plan, and is fixed
+# in CORE_SIZE (width and height in um) only once the release's netlist is frozen.
 export CORE_UTILIZATION = 54
-export CORE_ASPECT      = 1.6
+export CORE_UTILIZATION_MAX = 54.5
+export DIE_ASPECT       = 1.6
+export DIE_ASPECT_TOLERANCE = 0.005
+export DIE_AREA_MAX     = 32000
 export CORE_MARGIN      = 2.16
-export CORE_SIZE       ?= 219.456 138.24
+export CORE_SIZE       ?=
 export SCAN_FLOP        = SDFHx1_ASAP7_75t_L
 export PLAIN_FLOP       = DFFHQNx1_ASAP7_75t_L
 export ROUTING_LAYERS   = M1-M7
