@@ -9,6 +9,10 @@ import sys
 from pathlib import Path
 
 TOLERANCE = 0.01
+ROW_HEIGHT = 0.27
+COLUMN_PITCH = 0.432
+# two tracks of M4 and of M5
+PIN_PITCH = 0.096
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # macro name pattern: zone, orientation and pin edge of the plan
@@ -51,6 +55,7 @@ class Checker:
     def __init__(self):
         self.failures = []
         self.passes = 0
+        self.figures = {}
 
     def expect(self, condition, rule, detail=""):
         if condition:
@@ -132,19 +137,55 @@ def port_edge(box, die):
     return min(distances, key=distances.get)
 
 
-def check(floorplan, placed, config, routed=False):
+def check(floorplan, placed, outline, order, config, routed=False):
     checker = Checker()
     core = placed["core"]
     die = placed["die"]
     zone_boxes = zones(config, core)
 
-    # The outline is sized for 54% from a release's netlist and then fixed in CORE_SIZE, so
-    # the core must be that one. Utilization may fall below 54% as cell area is recovered.
-    width, height = (float(value) for value in config["CORE_SIZE"].split())
-    checker.expect(abs(core[2] - core[0] - width) <= TOLERANCE and abs(core[3] - core[1] - height) <= TOLERANCE,
-                   "core outline", f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um is not the frozen {width} x {height} um")
-    utilization = floorplan["utilization"]
-    checker.expect(utilization <= 60.0, "core utilization at floorplan", f"{utilization:.1f}% is over 60%")
+    # outline, with the utilization counted as the floorplan stage sized it: cells at their
+    # scan size, SRAMs and spare cells, without taps and end caps
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    ratio = die_width / die_height
+    aspect = float(config["DIE_ASPECT"])
+    checker.expect(abs(ratio - aspect) <= float(config["DIE_ASPECT_TOLERANCE"]) + 1e-9, "die ratio",
+                   f"{die_width:.3f} / {die_height:.3f} um is {ratio:.4f}, planned {aspect} within {config['DIE_ASPECT_TOLERANCE']}")
+    checker.expect(die_width > die_height, "long side east to west", f"{die_width:.3f} x {die_height:.3f} um")
+    area_max = float(config["DIE_AREA_MAX"])
+    checker.expect(die_width * die_height <= area_max, "die area", f"{die_width * die_height:.1f} um2 is over {area_max:.0f} um2")
+    margin = float(config["CORE_MARGIN"])
+    checker.expect(all(abs(value - margin) <= TOLERANCE for value in
+                       (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])),
+                   "core margin", f"core {core} in die {die}, {margin} um each side")
+    for name, length, step in (("height", core_height, ROW_HEIGHT), ("width", core_width, COLUMN_PITCH)):
+        count = length / step
+        checker.expect(abs(count - round(count)) * step <= 0.0005, f"core {name} in whole steps of {step} um",
+                       f"{length:.3f} um is {count:.3f} steps")
+    for key in ("core", "die"):
+        checker.expect(floorplan[key] == placed[key], f"{key} at placement as at floorplan", f"{floorplan[key]} and {placed[key]}")
+    if config.get("CORE_SIZE"):
+        width, height = (float(value) for value in config["CORE_SIZE"].split())
+        checker.expect(abs(core_width - width) <= TOLERANCE and abs(core_height - height) <= TOLERANCE,
+                       "core outline", f"{core_width:.3f} x {core_height:.3f} um is not CORE_SIZE {width} x {height} um")
+
+    sized = outline["cell_area"] + outline["scan_growth"]
+    checker.expect(abs(outline["sram_area"] - floorplan["macro_area"]) <= 0.01, "SRAM area as sized",
+                   f"{outline['sram_area']:.2f} um2 sized, {floorplan['macro_area']:.2f} um2 placed")
+    # after the scan swap the database holds the sized cells plus taps and end caps
+    taps = floorplan["cell_area"] - sized
+    checker.expect(0 <= taps <= 0.01 * core_width * core_height, "cell area as sized",
+                   f"{floorplan['cell_area']:.2f} um2 in the database, {sized:.2f} um2 sized")
+    checker.expect([round(value, 3) for value in outline["core"]] == [round(core_width, 3), round(core_height, 3)],
+                   "core as sized", f"{outline['core']} sized, {core_width:.3f} x {core_height:.3f} um built")
+    checker.expect(outline["spare_plan"] != "assumed", "spare area from the spare plan",
+                   f"{outline['spare_area']:.1f} um2 assumed")
+    utilization = 100 * (sized + floorplan["macro_area"] + outline["spare_area"]) / (core_width * core_height)
+    low, high = float(config["CORE_UTILIZATION"]), float(config["CORE_UTILIZATION_MAX"])
+    checker.expect(low <= utilization <= high, "utilization at floorplan",
+                   f"{utilization:.2f}% is outside {low} to {high}%")
+    checker.figures.update({"die": f"{die_width:.3f} x {die_height:.3f} um", "die ratio": f"{ratio:.4f}",
+                            "die area": f"{die_width * die_height:.1f} um2", "utilization": f"{utilization:.2f}%"})
 
     limit = float(config["ZONE_DENSITY_MAX"])
     for zone in placed["zones"]:
@@ -203,6 +244,25 @@ def check(floorplan, placed, config, routed=False):
         else:
             checker.expect(port["signal"] in ("POWER", "GROUND"), f"port {port['name']}", "has no planned edge")
 
+    # order along each edge from its south or west end, as the chip routes to the ports
+    signal = {port["name"]: port for port in placed["ports"] if port["signal"] not in ("POWER", "GROUND")}
+    listed = [name for _, name in order]
+    missing = sorted(set(signal) - set(listed))
+    extra = sorted(set(listed) - set(signal))
+    checker.expect(not missing and not extra, "ports as in the pin order",
+                   f"missing from it {missing[:3]}, not ports {extra[:3]}")
+    for edge in ("west", "east", "south", "north"):
+        along = []
+        for name in (name for entry, name in order if entry == edge and name in signal):
+            box = signal[name]["box"]
+            along.append(((box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2, name))
+        swapped = [f"{second} at {b:.3f} before {first} at {a:.3f}" for (a, first), (b, second) in zip(along, along[1:]) if b <= a]
+        checker.expect(not swapped, f"{edge} ports in the pin order", "; ".join(swapped[:3]))
+        positions = sorted(position for position, _ in along)
+        gaps = [upper - lower for lower, upper in zip(positions, positions[1:])]
+        checker.expect(not gaps or min(gaps) >= PIN_PITCH - 0.0005, f"{edge} port pitch",
+                       f"{min(gaps or [0]):.3f} um, at least {PIN_PITCH} um")
+
     checker.expect(config.get("ROUTING_LAYERS") == "M1-M7", "routing layers in the settings",
                    config.get("ROUTING_LAYERS", "unset"))
     # a routed database keeps the signal layers of the routing stages, with M1 left to the pins
@@ -217,9 +277,23 @@ def check(floorplan, placed, config, routed=False):
     return checker
 
 
+def read_order(path):
+    order = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 2 or fields[0] not in ("west", "east", "south", "north"):
+            raise ValueError(f"{path} line {number}: {line!r}")
+        order.append((fields[0], fields[1]))
+    return order
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--reports", default="build/lfr/reports", help="folder with floorplan.json and place.json")
+    parser.add_argument("--reports", default="build/lfr/reports",
+                        help="folder with outline.json, floorplan.json and place.json")
+    parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--routed", action="store_true",
                         help="place.json comes from a routed database, such as an ECO's")
@@ -229,13 +303,17 @@ def main():
     try:
         floorplan = json.loads((reports / "floorplan.json").read_text())
         placed = json.loads((reports / "place.json").read_text())
+        outline = json.loads((reports / "outline.json").read_text())
+        order = read_order(args.pin_order)
         config = read_config(args.config)
-        checker = check(floorplan, placed, config, args.routed)
-    except (OSError, KeyError, ValueError) as error:
+        checker = check(floorplan, placed, outline, order, config, args.routed)
+    except (OSError, KeyError, ValueError, TypeError, ZeroDivisionError) as error:
         print(f"FAIL: cannot run the floorplan check: {error!r}")
         print("0 passed, 1 failed")
         return 1
 
+    for name, value in checker.figures.items():
+        print(f"{name}: {value}")
     for failure in checker.failures:
         print(f"FAIL: {failure}")
     print(f"{checker.passes} passed, {len(checker.failures)} failed")

@@ -26,7 +26,12 @@ expect() {
 expect legal pass ""
 expect wrong_orientation fail "u_upsample.u_ram_y.u_macro orientation"
 expect abutted fail "smoothing SRAMs stack in one column, one halo apart"
-expect wrong_outline fail "core outline"
+expect wrong_outline fail "die area"
+expect wrong_ratio fail "die ratio"
+expect part_row fail "core height in whole steps"
+expect crowded fail "utilization at floorplan"
+expect spares_assumed fail "spare area from the spare plan"
+expect pins_swapped fail "west ports in the pin order"
 expect missing fail "cannot run the floorplan check"
 # a placement report read as a routed database's, whose signal layers start at M2
 expect legal fail "routing layers in the database" --routed
