@@ -167,8 +167,8 @@ that reading, so its rows rest on the netlists and the trial's edit list.
      - The new outline is fixed in ``CORE_SIZE`` and stays under the
        specification's die area limit (34,897 um2). The integration notes give
        the new outline, pin positions and what the chip must change.
-     - Sign-off's lock and goals (die area); floorplan check in CI (frozen
-       outline).
+     - Sign-off's lock and goals (die area); floorplan check in CI (outline,
+       and ``CORE_SIZE`` once it is set).
    * - DR-19
      - The die is 1.570 to 1 and the core 1.588 to 1, not 1.6, and cells, scan
        growth and SRAMs fill 53.4% of the core, not 54%. A core of 220.32 by
@@ -177,8 +177,12 @@ that reading, so its rows rest on the netlists and the trial's edit list.
      - None. The outline is the floorplan stage's own derivation, which rounds
        both sides up from the exact 54% core, and the core is 1.6 to 1 within
        the row and site steps. With taps and scan flops the utilization at
-       floorplan is 53.7%. The plan states the figures.
-     - Floorplan report of the release run.
+       floorplan is 53.7%. The plan states the figures. Release 3.0 steps the
+       height by single rows and takes the ratio on the die, which gives a die
+       of 1.600 to 1 at 54.14% with the spare cells.
+     - Floorplan report of the release run. From release 3.0, the floorplan
+       check's die ratio and utilization at floorplan, and sign-off's
+       die_area_um2.
    * - DR-20
      - The plan did not name the clock cells' Vt. Over the 339 um path from the
        pin through the root to the far corner, RVT buffers and gates give about

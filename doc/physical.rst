@@ -134,66 +134,79 @@ Floorplan
 Core size
 ---------
 
-The core is sized so that cells and SRAMs fill 54% of it, with an aspect ratio
-of 1.6 and the long side east to west. The cell area counts each flop at the
-size of its scan twin, because the swap happens after the core is sized. The
-floorplan stage derives the outline from the synthesized netlist and writes
-the derivation to ``floorplan.txt``, but builds the outline given in
-``CORE_SIZE``. Release 2.0's ``CORE_SIZE`` is the derivation from release
-1.1's netlist:
+The core is sized so that cells, their scan growth, the SRAMs and the spare
+cells fill 54.0 to 54.5% of it, and the die is 1.600 to 1 (within 0.005) with
+the long side east to west. The cell area counts each flop at the size of its
+scan twin, because the swap happens after the core is sized. The spare area
+comes from ``spare_area`` in ``flow/spare_plan.tcl``, which depends on the core
+through the spare grid. The floorplan stage therefore sizes the core, asks the
+spare plan for its area at that size and sizes it again, until the outline
+holds still. Without the spare plan it counts 200 um2 of spares and writes
+``assumed`` in the report, and the floorplan check fails.
+
+The height steps by single rows (0.27 um) and the width by 0.432 um, which is
+a whole number of site widths (0.054 um) and M5 pitches (0.048 um). Starting
+from a core too large for 54%, the stage takes off one row at a time, with the
+column count nearest the ratio, and keeps the first core whose die ratio and
+utilization both lie in range. Since 0.432 um is 1.6 rows, one more row and
+one more column keep the die at exactly 1.600, so the search settles on the
+core nearest 54% from above. The derivation goes to ``floorplan.txt`` and
+``outline.json`` in ``build/lfr/reports``. ``CORE_SIZE`` is left empty while
+the netlist and the spare plan still change. Once the release's netlist is
+frozen it takes the derived core, so that a later netlist cannot move the
+outline, and the floorplan check then also holds the core to it.
+
+The outline of run outline-2 (release 3.0's netlist with the spare plan):
 
 ==========================================  ====================
 Item                                        Value
 ==========================================  ====================
-Cells after synthesis                       11,224.2 um2
-Scan flop growth (14,759 flops x 0.0729)    1,075.9 um2
+Cells after synthesis                       11,220.4 um2
+Scan flop growth (14,762 flops x 0.0729)    1,076.1 um2
 SRAMs (3 x 16.72 x 21.6 + 4 x 16.72 x 42)   3,892.4 um2
-Core area at 54%                            29,986.2 um2
-Width, sqrt(29,986.2 x 1.6)                 219.04 um
-Height, width / 1.6                         136.90 um
-Core, after rounding up                     219.456 x 138.24 um
-Die, with a 2.16 um margin                  223.776 x 142.56 um
-Die area                                    31,901.5 um2
+Spare cells                                 106.2 um2
+Total                                       16,295.1 um2
+Core, 505 rows by 511 columns               220.752 x 136.35 um
+Die, with a 2.16 um margin                  225.072 x 140.67 um
+Die ratio                                   1.6000
+Die area                                    31,660.9 um2
+Utilization at floorplan                    54.14%
 ==========================================  ====================
 
-The height is rounded up to whole multiples of 2.16 um (8 rows of 0.27 um),
-and the width to multiples of 0.432 um, which is a whole number of both site
-widths (0.054 um) and M5 pitches (0.048 um). With these steps and the 2.16 um
-margin, every SRAM corner lies on a row boundary and its M4 pins lie on M4
-tracks. With taps, end caps and scan flops in place, the utilization at
-floorplan is 53.7%. Releases 1.0 and 1.1 used the outline fixed at RTL freeze,
-a core of 229.824 x 144.72 um (die 234.144 x 149.04 um, 34,896.8 um2).
-
-The planned 7,000 um2 of cells would have given a core of about 180 by 112 um.
-The synthesis has 1.6 times that area, so the outline is larger than the
-plan's.
+One row fewer gives 54.35% and one more 53.93%. With taps and end caps
+(102.7 um2) and without the spares, which are added after the scan stage, the
+database stands at 54.13% after the scan swap. Release 2.0 used a core of
+219.456 x 138.24 um (die 223.776 x 142.56 um, ratio 1.570, 31,901.5 um2), and
+releases 1.0 and 1.1 a core of 229.824 x 144.72 um (34,896.8 um2). The
+planned 7,000 um2 of cells would have given a core of about 180 by 112 um, the
+reference core of the zones.
 
 Zones
 -----
 
 The zones are defined on a 180 by 112 um reference core and scale with the real
-one, by 1.2192 in x and 1.2343 in y. Core coordinates:
+one, by 1.2264 in x and 1.2174 in y. Core coordinates:
 
 ===========  ===========  =============  =========================================
 Zone         Reference    This core      Contents
 ===========  ===========  =============  =========================================
-West         x 0 to 35    x 0 to 42.67   lf_in and tf_in pins, tile map SRAM,
+West         x 0 to 35    x 0 to 42.92   lf_in and tf_in pins, tile map SRAM,
                                          ingress, dequantizer, chroma from luma,
                                          sequencer
-Centre west  x 35 to 75   x 42.67 to     smoothing SRAMs, smoothing datapath and
-                          91.44          seam registers
-North        x 10 to 70,  x 12.19 to     APB pins, bridge and registers
-             top 20 um    85.34, top
-                          24.69 um
-East         x 75 to 180  x 91.44 to     upsampler SRAMs, windows, lanes and adder
-                          219.456        tree, lf_out and pv_out pins
+Centre west  x 35 to 75   x 42.92 to     smoothing SRAMs, smoothing datapath and
+                          91.98          seam registers
+North        x 10 to 70,  x 12.26 to     APB pins, bridge and registers
+             top 20 um    85.85, top
+                          24.35 um
+East         x 75 to 180  x 91.98 to     upsampler SRAMs, windows, lanes and adder
+                          220.752        tree, lf_out and pv_out pins
 ===========  ===========  =============  =========================================
 
 The north zone lies over the top of the west and centre west zones and takes
 precedence there. Placed cell density in each zone must stay at or below 65%
-of its free row area. After placement in release 2.0 the zones stand at 48.6%
-(west), 49.8% (centre west), 46.8% (north) and 50.4% (east), and the
-utilization at 54.4%.
+of its free row area. After placement in run outline-2, which has no spare
+cells yet, the zones stand at 48.9% (west), 50.4% (centre west), 47.7%
+(north) and 50.9% (east), and the utilization at 54.8%.
 
 SRAMs
 -----
@@ -206,25 +219,25 @@ as follows (core coordinates of the lower left corner):
 Instance                          Master           Place (um)    Orient  Pins face
 ================================  ===============  ============  ======  =========
 u_front.u_tilemap.u_ram.u_macro   fakeram_256x64   0, 0          MY      east
-u_front.u_smooth.u_ram_x.u_macro  fakeram7_128x64  74.72, 0      R0      west
-u_front.u_smooth.u_ram_y.u_macro  fakeram7_128x64  74.72, 23.76  R0      west
-u_front.u_smooth.u_ram_b.u_macro  fakeram7_128x64  74.72, 47.52  R0      west
-u_upsample.u_ram_x.u_macro        fakeram_256x64   91.44, 0      MY      east
-u_upsample.u_ram_y.u_macro        fakeram_256x64   124.36, 0     R0      west
-u_upsample.u_ram_b.u_macro        fakeram_256x64   141.08, 0     MY      east
+u_front.u_smooth.u_ram_x.u_macro  fakeram7_128x64  75.26, 0      R0      west
+u_front.u_smooth.u_ram_y.u_macro  fakeram7_128x64  75.26, 23.76  R0      west
+u_front.u_smooth.u_ram_b.u_macro  fakeram7_128x64  75.26, 47.52  R0      west
+u_upsample.u_ram_x.u_macro        fakeram_256x64   91.98, 0      MY      east
+u_upsample.u_ram_y.u_macro        fakeram_256x64   124.9, 0      R0      west
+u_upsample.u_ram_b.u_macro        fakeram_256x64   141.62, 0     MY      east
 ================================  ===============  ============  ======  =========
 
 The smoothing column stands against the east boundary of its zone, so its
-east side abuts upsampler x. The south row of 256x64 macros is 157.8 um long
+east side abuts upsampler x. The south row of 256x64 macros is 158.34 um long
 and the smoothing column 69.12 um tall. The three pin channels are:
 
 =========================================  ==========================  =========
 Channel                                    Between                     Width
 =========================================  ==========================  =========
-Tile map and smoothing column, face to     x 16.72 to 74.72            58.00 um
+Tile map and smoothing column, face to     x 16.72 to 75.26            58.54 um
 face
-Upsampler x and y, face to face            x 108.16 to 124.36          16.20 um
-Upsampler b and the east core edge         x 157.80 to 219.456         61.66 um
+Upsampler x and y, face to face            x 108.70 to 124.90          16.20 um
+Upsampler b and the east core edge         x 158.34 to 220.752         62.41 um
 =========================================  ==========================  =========
 
 Every channel must be at least 15 um wide. Upsampler y and b stand back to
@@ -244,17 +257,20 @@ edges. Die coordinates:
 Ports                             Edge   Span
 ================================  =====  =======================================
 clk, rst_n                        south  x 21.04 to 23.04, beside the tile map
-scan_en, scan_in, scan_out        south  x 23.04 to 74.72, west of the column
-lf_in_*, tf_in_*                  west   y 46.32 to 140.4, above the tile map
-lf_out_*, pv_out_*                east   y 2.16 to 140.4
-apb_*, pclk, presetn              north  x 14.35 to 87.50, the north zone
+scan_en, scan_in, scan_out        south  x 23.04 to 75.26, west of the column
+lf_in_*, tf_in_*                  west   y 46.32 to 138.51, above the tile map
+lf_out_*, pv_out_*                east   y 2.16 to 138.51
+apb_*, pclk, presetn              north  x 14.42 to 88.01, the north zone
 ================================  =====  =======================================
 
 Each span follows from the macros and zones above, so the spans move with the
 outline while every port keeps its edge. The clk pin is 0.12 um wide, as wide
 as the trunk's M5 wire, and centred on the first M5 track at least 0.3 um past
-the start of its span (x 21.37). Within its span the placer orders pins by wire
-length to the cells.
+the start of its span (x 21.37). The placer chooses the slots within each
+span, and the ports are then dealt to them in the order of
+``flow/pin_order.txt``, release 1.1's order from the south or west end, since
+the chip routes to them in that order. Neighbouring ports on an edge stand at
+least two tracks (0.096 um) apart.
 
 Routing layers
 --------------
@@ -289,6 +305,14 @@ cell serves as end cap.
 
 Every supply pin must be on its net after each stage that adds cells, and both
 nets must pass the grid check.
+
+The chip's M8 straps meet the M7 straps at the feed points in
+``signoff/power_sources.toml``, which ``scripts/power_sources.tcl`` writes from
+the final database's M7 straps (``make signoff``). The first M7 strap lies
+1.0 um from the core's west edge, so release 3.0's core, 220.752 um wide,
+holds 21 straps of each net, as release 2.0's did, at the same x positions.
+The feed points are therefore release 2.0's, 126 a net (outline-2's grid gives
+the file byte for byte).
 
 
 Clock plan
@@ -690,26 +714,47 @@ The flow stops on:
 * a flop without its scan twin,
 * any finding of ``check_placement``.
 
-``scripts/check_floorplan.py`` reads ``floorplan.json`` and ``place.json``,
-which ``flow/report.tcl`` writes, and the settings. It covers what sign-off
-does not:
+``scripts/check_floorplan.py`` reads ``outline.json``, which the floorplan
+stage writes, ``floorplan.json`` and ``place.json``, which ``flow/report.tcl``
+writes, ``flow/pin_order.txt`` and the settings. It covers what sign-off does
+not:
 
 =============================  ===============================================
 Rule                           Limit
 =============================  ===============================================
-Core outline                   the one in ``CORE_SIZE``, 219.456 x 138.24 um
-Utilization at floorplan       at most 60%
+Die ratio                      1.600 within 0.005, the long side east to west
+Die area                       at most 32,000 um2
+Core                           whole rows of 0.27 um and whole steps of
+                               0.432 um, 2.16 um inside the die on each side,
+                               the same at placement, and ``CORE_SIZE`` when
+                               it is set
+Utilization at floorplan       54.0 to 54.5% of cells at their scan size,
+                               SRAMs and spare cells, with the cell and SRAM
+                               area taken from the database after the scan
+                               swap less taps and end caps
+Sizing                         the sized SRAM area and core are the
+                               database's, and the spare area comes from the
+                               spare plan
 Placed density in each zone    at most 65%
 SRAM zone and orientation      as in the SRAM table, the 256x64 macros on the
                                south edge, the 128x64 macros in one column
 Pin channel                    at least 15 um in front of every pin edge
 Sides without pins             core edge, another macro or a hard blockage
 Ports                          on their edge, the APB and clock ports within
-                               their zone
+                               their zone, in the order of
+                               ``flow/pin_order.txt`` along each edge and at
+                               least 0.096 um apart
 Routing layers                 M1 to M7 in the settings and the database
 Supply wiring                  nothing above M7
 Scan                           no flop without its scan twin
 =============================  ===============================================
 
-``tests/flow/run.sh`` runs it on a legal floorplan and on a copy with
-upsampler y turned to MY, which it must reject.
+The taps and end caps are the difference between the database's cell area
+after the scan swap and the sized cell area, and must lie between 0 and 1% of
+the core. ``tests/flow/run.sh`` runs the check on the reports of run
+outline-2 (``tests/flow/legal``) and on copies made by
+``tests/flow/make_cases.py``, each broken in one rule, which it must reject:
+upsampler y turned to MY, the smoothing SRAMs abutted, a core 20 rows and
+columns larger (die area), release 2.0's sizing on this netlist (die ratio), a
+core 0.1 um taller (whole rows), the spare area tripled (utilization), the
+spare area assumed, and two west ports swapped.

@@ -513,51 +513,63 @@ and queue pointer.
 Floorplan
 =========
 
-The core is 1.6 to 1 with the long side east to west, within the row and site
-steps, and is sized so that cells, their scan growth and the SRAMs fill 54% of
-it. The planned 7,000 um2 of
-cells would have given a core of about 180 by 112 um. The outline is derived
-by the floorplan stage from the synthesized netlist and then fixed in
-``CORE_SIZE``. Release 2.0 derives it from release 1.1's netlist:
+The die is 1.600 to 1 (within 0.005) with the long side east to west, and the
+core is sized so that cells, their scan growth, the SRAMs and the spare cells
+fill 54.0 to 54.5% of it. The height steps by single rows (0.27 um) and the
+width by 0.432 um, the common pitch of the sites and of M5. The die area must
+stay at or below 32,000 um2. The floorplan stage derives the outline from the
+synthesized netlist and the spare plan, and repeats the sizing until the spare
+grid, which follows the core, holds still. The outline is fixed in
+``CORE_SIZE`` once the release's netlist is frozen. Release 3.0 derives it from
+its own netlist (run outline-2):
 
 ==========================================  ====================
 Item                                        Value
 ==========================================  ====================
-Cells after synthesis                       11,224.2 um2
-Scan growth (14,759 flops)                  1,075.9 um2
+Cells after synthesis                       11,220.4 um2
+Scan growth (14,762 flops)                  1,076.1 um2
 SRAMs (3 x 16.72 x 21.6 + 4 x 16.72 x 42)   3,892.4 um2
-Core area at 54%                            29,986.2 um2
-Core, width and height rounded up           219.456 x 138.24 um
-Die, with a 2.16 um margin                  223.776 x 142.56 um
-Die area                                    31,901.5 um2
+Spare cells                                 106.2 um2
+Total                                       16,295.1 um2
+Core, 505 rows by 511 columns               220.752 x 136.35 um
+Die, with a 2.16 um margin                  225.072 x 140.67 um
+Die ratio                                   1.6000
+Die area                                    31,660.9 um2
+Utilization                                 54.14%
 ==========================================  ====================
 
-Heights are rounded up to 2.16 um (8 rows) and widths to 0.432 um, so the
-core's aspect ratio is 1.588 and the die's 1.570. With taps, end caps and the
-scan flops in place the utilization at floorplan is 53.7%. Release 1.0 and 1.1
-used a core of 229.824 by 144.72 um (die 34,896.8 um2), derived from release
-1.0's larger netlist. Release 2.0 changes the outline after RTL freeze, so the
-block's LEF, its pin positions and its place in the chip change with it. The
-die stays under the specification's limit of 34,897 um2.
+Because 0.432 um is 1.6 times 0.27 um, a die of n rows and n + 6 columns is
+exactly 1.600 to 1 with the 2.16 um margin, and the row count alone sets the
+utilization. 504 rows give 54.35% and 506 rows 53.93%, so 505 rows is the one
+count in range nearest 54%.
+
+Release 2.0 stepped the core height by 8 rows (2.16 um) and applied the ratio
+to the core, not the die. On release 3.0's netlist that gives a core of
+219.888 x 138.24 um in a die of 224.208 x 142.56 um, 1.573 to 1 at 53.6%.
+Release 2.0's own outline, from release 1.1's netlist, was a core of
+219.456 x 138.24 um in a die of 223.776 x 142.56 um (1.570 to 1,
+31,901.5 um2), and releases 1.0 and 1.1 used a core of 229.824 by 144.72 um
+(die 34,896.8 um2). Release 3.0 changes the outline, so the block's LEF, its
+pin positions and its place in the chip change with it.
 
 The zones are drawn on a 180 by 112 um reference core and scale with the real
-one, by 1.2192 in x and 1.2343 in y:
+one, by 1.2264 in x and 1.2174 in y:
 
 ===========  ============  ===============  =============================================
 Zone         Reference     Core (um)        Contents
 ===========  ============  ===============  =============================================
-West         x 0 to 35     x 0 to 42.67     lf_in and tf_in pins, tile map SRAM in the
+West         x 0 to 35     x 0 to 42.92     lf_in and tf_in pins, tile map SRAM in the
                                             southwest corner (MY, pins east), tile row
                                             cache, ingress, dequantizer, chroma from
                                             luma, sequencer
-Centre west  x 35 to 75    x 42.67 to       the three 128x64 SRAMs stacked from the south
-                           91.44            edge against the zone's east boundary, pins
+Centre west  x 35 to 75    x 42.92 to       the three 128x64 SRAMs stacked from the south
+                           91.98            edge against the zone's east boundary, pins
                                             west, smoothing datapath and seam registers
-North        x 10 to 70,   x 12.19 to       APB pins, bridge and registers
-             top 20 um     85.34, top
-                           24.69
-East         x 75 to 180   x 91.44 to       the three 256x64 SRAMs along the south edge,
-                           219.456          x and y facing one pin channel, windows,
+North        x 10 to 70,   x 12.26 to       APB pins, bridge and registers
+             top 20 um     85.85, top
+                           24.35
+East         x 75 to 180   x 91.98 to       the three 256x64 SRAMs along the south edge,
+                           220.752          x and y facing one pin channel, windows,
                                             lanes and adder tree above them, LF output
                                             queue, lf_out and pv_out pins on the east
                                             edge
@@ -572,17 +584,17 @@ The SRAMs, in core coordinates of their lower left corners:
 SRAM                Master           Place (um)    Orient  Pins face
 ==================  ===============  ============  ======  =====================
 tile map            fakeram_256x64   0, 0          MY      east
-smoothing x, y, b   fakeram7_128x64  74.72, 0,     R0      west
+smoothing x, y, b   fakeram7_128x64  75.26, 0,     R0      west
                                      23.76, 47.52
-upsampler x         fakeram_256x64   91.44, 0      MY      east
-upsampler y         fakeram_256x64   124.36, 0     R0      west
-upsampler b         fakeram_256x64   141.08, 0     MY      east
+upsampler x         fakeram_256x64   91.98, 0      MY      east
+upsampler y         fakeram_256x64   124.9, 0      R0      west
+upsampler b         fakeram_256x64   141.62, 0     MY      east
 ==================  ===============  ============  ======  =====================
 
-The south row is 157.8 um long, 72% of the core's width. The smoothing column
+The south row is 158.34 um long, 72% of the core's width. The smoothing column
 is 69.12 um tall (three macros and two 2.16 um halos), half the core's height.
-The pin channels are 58.0 um (tile map to the column), 16.2 um (upsampler x to
-y) and 61.66 um (upsampler b to the east edge). Each must be at least 15 um
+The pin channels are 58.54 um (tile map to the column), 16.2 um (upsampler x
+to y) and 62.41 um (upsampler b to the east edge). Each must be at least 15 um
 wide. Sides without pins abut the core edge or another macro, or carry a hard
 placement blockage one halo deep.
 
@@ -592,10 +604,10 @@ edges, at a pitch of at least two tracks (0.096 um on M4 and M5):
 =====  ==============================  =====  ================  =============
 Edge   Ports                           Count  Span (die, um)    Length needed
 =====  ==============================  =====  ================  =============
-West   lf_in_*, tf_in_*                92     y 46.32 to 140.4  8.8 um
-East   lf_out_*, pv_out_*              96     y 2.16 to 140.4   9.2 um
-North  apb_*, pclk, presetn            83     x 14.35 to 87.5   8.0 um
-South  clk, rst_n, scan_*              35     x 21.3 to 74.72   3.4 um
+West   lf_in_*, tf_in_*                92     y 46.32 to 138.5  8.8 um
+East   lf_out_*, pv_out_*              96     y 2.16 to 138.5   9.2 um
+North  apb_*, pclk, presetn            83     x 14.42 to 88.01  8.0 um
+South  clk, rst_n, scan_*              35     x 21.04 to 75.26  3.4 um
 =====  ==============================  =====  ================  =============
 
 Clock and reset enter at the southwest corner beside the tile map, so the
@@ -610,7 +622,8 @@ and width.
 At release 1.1's power (20.9 mW of cells and 11.6 mW of SRAMs) the smaller core
 carries 11% more current per unit of placeable area, so the static drop of
 1.08% (VDD) and 1.23% (VSS) is expected to grow to about 1.20% and 1.37%,
-below the 2% limit.
+below the 2% limit. Release 3.0's core (30,099.5 um2) is 0.8% smaller than
+release 2.0's (30,337.6 um2).
 The routing demand of release 1.1 (20.8% of the adjusted global-route supply,
 58.6% on M2) rises by the same 9.4% at equal wire length.
 

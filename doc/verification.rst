@@ -498,8 +498,8 @@ inputs on the views it writes.
      - gate-level runs of the full, quarter and idle windows, SAIF, ``report_power`` at TT with the SPEF, and the two ratios (15%, 40%)
      - idle with every gate open, windows swapped, a missing figure or report
    * - ``scripts/check_floorplan.py``
-     - floorplan and scan plan rules on the placed design
-     - upsampler y turned to MY, smoothing SRAMs abutted
+     - outline (die ratio, die area, whole rows, utilization at floorplan), floorplan, pin order and scan plan rules on the placed design
+     - upsampler y turned to MY, smoothing SRAMs abutted, die over 32,000 um2, release 2.0's sizing, a part row, spares tripled or assumed, two west ports swapped
    * - ``scripts/check_views.py``
      - the LEF's pins against the pin plan (edge and layer), and the Liberty models' setup, hold and clock-to-output arcs and insertion delays at SS and FF against OpenSTA on the routed netlist with its SPEF (1 ps, 5 ps for clock-to-output)
      - a pin on the wrong edge, a pin on the wrong layer, a setup arc 5 ps late, a missing LEF

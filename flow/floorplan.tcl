@@ -28,8 +28,8 @@ if {[file exists flow/spare_plan.tcl]} {
     source flow/spare_plan.tcl
     set spare_plan flow/spare_plan.tcl
 } else {
-    # Without the spare plan the spares are counted as 200 um2, about 1.5% of the
-    # cell area, so that the outline does not shrink when the plan arrives.
+    # Without the spare plan the spares are counted as 200 um2, about 1.5% of the cell
+    # area, and the floorplan check rejects the outline.
     proc spare_area {core_width core_height} { return 200.0 }
     set spare_plan assumed
 }
