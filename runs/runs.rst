@@ -325,5 +325,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 13,093
      - 56.3%
+   * - outline-2
+     - dcb26be with flow/spare_plan.tcl of 795783a
+     - global route, no spare cells placed
+     - +14.1
+     - 0
+     - +10.0
+     - 0
+     -
+     - 13,109
+     - 56.5%
 
 Records of the runs that decided something are in this folder, one file each.
