@@ -540,7 +540,7 @@ Utilization                                 54.14%
 
 Because 0.432 um is 1.6 times 0.27 um, a die of n rows and n + 6 columns is
 exactly 1.600 to 1 with the 2.16 um margin, and the row count alone sets the
-utilization. 504 rows give 54.35% and 506 rows 53.93%, so 505 rows is the one
+utilization. 504 rows give 54.35% and 506 rows 53.93%, so 505 rows is the
 count in range nearest 54%.
 
 Release 2.0 stepped the core height by 8 rows (2.16 um) and applied the ratio
