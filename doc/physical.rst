@@ -148,9 +148,9 @@ The height steps by single rows (0.27 um) and the width by 0.432 um, which is
 a whole number of site widths (0.054 um) and M5 pitches (0.048 um). Starting
 from a core too large for 54%, the stage takes off one row at a time, with the
 column count nearest the ratio, and keeps the first core whose die ratio and
-utilization both lie in range. Since 0.432 um is 1.6 rows, one more row and
-one more column keep the die at exactly 1.600, so the search settles on the
-core nearest 54% from above. The derivation goes to ``floorplan.txt`` and
+utilization both lie in range. Since 0.432 um is 1.6 row heights, one more
+row and one more column keep the die at exactly 1.600, so the search settles
+on the core nearest 54% from above. The derivation goes to ``floorplan.txt`` and
 ``outline.json`` in ``build/lfr/reports``. ``CORE_SIZE`` is left empty while
 the netlist and the spare plan still change. Once the release's netlist is
 frozen it takes the derived core, so that a later netlist cannot move the
