@@ -493,8 +493,8 @@ inputs on the views it writes.
      - gate-level runs of the full, quarter and idle windows, SAIF, ``report_power`` at TT with the SPEF, and the two ratios (15%, 40%)
      - idle with every gate open, windows swapped, a missing figure or report
    * - ``scripts/check_floorplan.py``
-     - floorplan and scan plan rules on the placed design
-     - upsampler y turned to MY, smoothing SRAMs abutted
+     - outline (die ratio, die area, whole rows, utilization at floorplan), floorplan, pin order and scan plan rules on the placed design
+     - upsampler y turned to MY, smoothing SRAMs abutted, die over 32,000 um2, release 2.0's sizing, a part row, spares tripled or assumed, two west ports swapped
    * - ``scripts/check_spares.py``
      - spare cells on a placed DEF against the spare plan: groups complete and fixed, inputs tied, every site within 30 um of a group, the bank cluster within 30 um of the strobe and active gate copies, spare flops gated and stitched, revision ties abutted to their opposites
      - one grid group removed, eleven bank OA222 removed, an opposite tie moved a site away
