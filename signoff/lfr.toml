@@ -62,9 +62,9 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
          "lf_in_flags[2]"]
 reason = "no register field lies above bit 15 (Interface, Registers), and the block follows rows and strips from the last-sample flags, so it reads neither the row-first nor the strip-first flag"
 
-# Release 1.1 recovers area and power inside the same outline, since the chip pays for
-# them four times: 5% of release 1.0's cell area (14,679.6 um2) and 8% of its
-# standard-cell power at the workload (25.72 mW).
+# The chip pays for area and power four times. Cell area, spare cells included, stays within
+# 5% under release 1.0's 14,679.6 um2, and standard-cell power at the workload within 8%
+# under release 1.0's 25.72 mW, as release 1.1 set them.
 [[goal]]
 figure = "cell_area_um2"
 max = 13945.0
@@ -74,8 +74,8 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 23.66
 
-# Release 2.0 moves the block to the outline that 54% starting utilization gives for
-# release 1.1's netlist (31,901.5 um2), since the chip pays for the die four times.
+# The die that 54% starting utilization gives for the netlist with its spare cells, at
+# 1.600 to 1, stays within release 2.0's budget.
 [[goal]]
 figure = "die_area_um2"
 max = 32000.0
