@@ -140,8 +140,8 @@ scan twin, because the swap happens after the core is sized. The spare area
 comes from ``spare_area`` in ``flow/spare_plan.tcl``, which depends on the core
 through the spare grid. The floorplan stage therefore sizes the core, asks the
 spare plan for its area at that size and sizes it again, until the outline
-holds still. Without the spare plan it counts 200 um2 of spares and writes
-``assumed`` in the report, and the floorplan check fails.
+holds still. The floorplan check fails when the report names any other
+source of the spare area.
 
 The height steps by single rows (0.27 um) and the width by 0.432 um, which is
 a whole number of site widths (0.054 um) and M5 pitches (0.048 um). Starting
@@ -886,4 +886,4 @@ outline-2 (``tests/flow/legal``) and on copies made by
 upsampler y turned to MY, the smoothing SRAMs abutted, a core 20 rows and
 columns larger (die area), release 2.0's sizing on this netlist (die ratio), a
 core 0.1 um taller (whole rows), the spare area tripled (utilization), the
-spare area assumed, and two west ports swapped.
+spare area from elsewhere than the plan, and two west ports swapped.

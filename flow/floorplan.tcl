@@ -24,15 +24,8 @@ set sram_area [expr {$sram_area / $dbu2}]
 set scan_area [expr {$flops * $scan_growth / $dbu2}]
 
 # spare cells
-if {[file exists flow/spare_plan.tcl]} {
-    source flow/spare_plan.tcl
-    set spare_plan flow/spare_plan.tcl
-} else {
-    # Without the spare plan the spares are counted as 200 um2, about 1.5% of the cell
-    # area, and the floorplan check rejects the outline.
-    proc spare_area {core_width core_height} { return 200.0 }
-    set spare_plan assumed
-}
+source flow/spare_plan.tcl
+set spare_plan flow/spare_plan.tcl
 
 # The height steps by single rows and the width by 0.432 um, the common pitch of the
 # sites (0.054 um) and of M5 (0.048 um). The ratio is taken on the die, margins included.

@@ -178,8 +178,8 @@ def check(floorplan, placed, outline, order, config, routed=False):
                    f"{floorplan['cell_area']:.2f} um2 in the database, {sized:.2f} um2 sized")
     checker.expect([round(value, 3) for value in outline["core"]] == [round(core_width, 3), round(core_height, 3)],
                    "core as sized", f"{outline['core']} sized, {core_width:.3f} x {core_height:.3f} um built")
-    checker.expect(outline["spare_plan"] != "assumed", "spare area from the spare plan",
-                   f"{outline['spare_area']:.1f} um2 assumed")
+    checker.expect(outline["spare_plan"] == "flow/spare_plan.tcl", "spare area from the spare plan",
+                   f"{outline['spare_area']:.1f} um2 from {outline['spare_plan']}")
     utilization = 100 * (sized + floorplan["macro_area"] + outline["spare_area"]) / (core_width * core_height)
     low, high = float(config["CORE_UTILIZATION"]), float(config["CORE_UTILIZATION_MAX"])
     checker.expect(low <= utilization <= high, "utilization at floorplan",
