@@ -19,7 +19,7 @@ if [ ${#sources[@]} -eq 0 ] || [ ${#models[@]} -eq 0 ]; then
   exit 1
 fi
 
-# the kit has no Verilog for the clock gate cell
+# the kit has no Verilog for the clock gate and tie cells
 cat > "$out/icg_standin.sv" <<'MODEL'
 module ICGx1_ASAP7_75t_L (
   output logic GCLK,
@@ -30,6 +30,16 @@ module ICGx1_ASAP7_75t_L (
   logic open_q;
   always_latch if (!CLK) open_q = ENA | SE;
   assign GCLK = CLK & open_q;
+endmodule
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
 endmodule
 MODEL
 

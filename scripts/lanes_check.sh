@@ -13,7 +13,7 @@ cd "$root"
 rtl=$(echo rtl/*.sv)
 models=$(echo rtl/models/*.sv)
 
-# the kit has no Verilog for the clock gate cell
+# the kit has no Verilog for the clock gate and tie cells
 cat > "$out/icg_standin.sv" <<'MODEL'
 module ICGx1_ASAP7_75t_L (
   output logic GCLK,
@@ -24,6 +24,16 @@ module ICGx1_ASAP7_75t_L (
   logic open_q;
   always_latch if (!CLK) open_q = ENA | SE;
   assign GCLK = CLK & open_q;
+endmodule
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
 endmodule
 MODEL
 
@@ -42,6 +52,7 @@ for count in $lanes; do
   log=$out/yosys_$count.log
   if yosys -q -l "$log" -p "
       read_liberty -lib $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+      read_liberty -lib $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
       read_liberty -lib $platform/lib/NLDM/fakeram7_128x64.lib
       read_liberty -lib $platform/lib/NLDM/fakeram_256x64.lib
       read_slang --top lfr -G LANES=$count $rtl

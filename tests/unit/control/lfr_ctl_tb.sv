@@ -2,7 +2,7 @@
 
 module lfr_ctl_tb;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4C465201;
+  localparam logic [31:0] BLOCK_ID = 32'h4C465202;
   localparam int CONFIG_REGS = 23;
   localparam int IN_DONE = 0;
   localparam int LF_DONE = 1;
@@ -415,7 +415,7 @@ module lfr_ctl_tb;
     logic [11:0] unmapped [12];
     int base;
     $display("test refused");
-    unmapped = '{12'h00C, 12'h011, 12'h006, 12'h01C, 12'h02C, 12'h038,
+    unmapped = '{12'h00C, 12'h011, 12'h006, 12'h01C, 12'h02C, 12'h039,
                  12'h03C, 12'h07C, 12'h08C, 12'h090, 12'h100, 12'hFFC};
     foreach (unmapped[index]) begin
       base = accesses;

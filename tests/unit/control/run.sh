@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The kit has no simulation model of the clock gate cell, so a behavioural
-# stand-in is written to the build folder for these runs only.
+# The kit has no simulation model of the clock gate and tie cells, so behavioural
+# stand-ins are written to the build folder for these runs only.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -19,6 +19,16 @@ module ICGx1_ASAP7_75t_L (
   always_latch if (!CLK) open_q = ENA | SE;
   assign GCLK = CLK & open_q;
 endmodule
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
+endmodule
 MODEL
 
 rtl=${RTL:-rtl}
@@ -28,6 +38,7 @@ sources=(
   $rtl/lfr_reset_dist.sv
   $rtl/lfr_apb_bridge.sv
   $rtl/lfr_regs.sv
+  $rtl/lfr_revision.sv
   $rtl/lfr_sram_128x64.sv
   $rtl/lfr_sram_256x64.sv
   ${MODELS:-$rtl/models/fakeram7_128x64.sv $rtl/models/fakeram_256x64.sv}

@@ -20,6 +20,7 @@ module tb_front_ivl;
   logic [47:0] cfg_dq;
   logic [47:0] cfg_inv;
   logic [31:0] cfg_cfl;
+  logic        cfg_skip = 1'b0;
   logic        lf_in_ready;
   logic        tf_in_ready;
   logic        st_valid;
