@@ -30,6 +30,7 @@ early: $(B)/place.odb $(B)/synth.v check
 
 check: $(B)/place.odb
 	python3 scripts/check_floorplan.py --reports $(REPORT_DIR) --config flow/config.mk
+	python3 scripts/check_spares.py --def $(B)/place.def --stage placed
 
 test-flow:
 	bash tests/flow/run.sh

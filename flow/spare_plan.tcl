@@ -46,7 +46,7 @@ set spare_bank_cells [list \
 # one tie pair for each group, and one for each started block of this many bank cells
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_tie_low  TIELOx1_ASAP7_75t_L
-set spare_bank_tie_block 24
+set spare_bank_tie_block 8
 
 # release 2.1's change, which the bank cluster must cover within spare_reach of the gates
 set spare_bank_need {flop 3 oa222 12 oa22 7 oa21 6 and5 6 and4 5 and3 3 nand2 3 nor2 3 inv 3 oai21 1 oa211 1 or3 1}

@@ -199,7 +199,9 @@ for {set first 0} {$first < [llength $bank]} {incr first $spare_bank_tie_block} 
     lappend protected $high $low
     incr block_index
 }
-foreach inst $bank { put $inst $bank_x $bank_y [um 15] }
+# Bank cells keep two free sites between them, so that a metal-only change can reach
+# their pins beside the tie wires.
+foreach inst $bank { put $inst $bank_x $bank_y [um 15] 2 }
 
 # grid groups, column by column from the southwest
 lassign [spare_grid [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]] columns grid_rows
@@ -240,8 +242,9 @@ if {[llength $moved]} { puts "spare groups moved off macros and channels: [join 
 global_connect
 
 # Gates and ties may not be sized, moved or rewired by any later stage, nor the tie nets
-# buffered. Flops are held from the scan stitching on, since the clock gates stage and
-# the tree rewire their clock pins.
+# buffered. Flops stay free, since the clock gates stage, the tree and the stitching rewire
+# their pins and OpenDB refuses to rewire a dont_touch cell (ODB-0370). No later stage can
+# size them, because every scan flop master is dont_use, and their places are firm.
 foreach inst $protected {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {

@@ -136,6 +136,23 @@ if {$chain != $core_chains} { error "only $chain core chains were filled" }
 # pclk chain
 dict set plan [expr {$chains - 1}] [order [groups [dict get $flops pclk]]]
 
+# A spare flop on a gate without a reset term holds an unknown value after reset, so no
+# chain ends on a spare flop and every scan_out is known. Spares at the end of a chain go
+# ahead of its last flop, or ahead of its last synchronizer pair.
+dict for {chain insts} $plan {
+    set tail {}
+    while {[llength $insts] && [string match spare_* [[lindex $insts end] getName]]} {
+        set tail [linsert $tail 0 [lindex $insts end]]
+        set insts [lrange $insts 0 end-1]
+    }
+    if {![llength $tail]} continue
+    if {![llength $insts]} { error "chain $chain holds only spare flops" }
+    set cut [expr {[llength $insts] - 1}]
+    if {[string match *_sync.q* [[lindex $insts end] getName]]} { incr cut -1 }
+    dict set plan $chain [concat [lrange $insts 0 $cut-1] $tail [lrange $insts $cut end]]
+    puts "chain $chain: [llength $tail] spare flops moved off its end"
+}
+
 # net of a port, and the cell that buffers it
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]

@@ -396,9 +396,17 @@ def main():
         unstitched = [name for name in flops if pins[name].get("SI") is None or pins[name].get("SI") == pins[name].get("QN")]
         rule(not unstitched, "spare flops stitched: %d not %s" % (len(unstitched), unstitched[:5]))
         with open(args.chains) as handle:
-            listed = {line.split("\t")[2] for line in handle if line.strip() and not line.startswith("chain\t")}
+            rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("chain\t")]
+        listed = {row[2] for row in rows}
         absent = [name for name in flops if name not in listed]
         rule(not absent, "spare flops in the chain table: %d of %d" % (len(flops) - len(absent), len(flops)))
+        # a grid spare flop holds an unknown value after reset, so none may drive a scan_out
+        tails = {}
+        for row in rows:
+            if row[0] not in tails or int(row[1]) > int(tails[row[0]][1]):
+                tails[row[0]] = row
+        spare_tails = sorted(row[2] for row in tails.values() if row[2].startswith("spare_"))
+        rule(not spare_tails, "chains ending on a spare flop: %d %s" % (len(spare_tails), spare_tails[:5]))
     else:
         print("note spare flop clocks and chains are judged at the clocked stage, not on this placement")
 

@@ -79,3 +79,13 @@ max = 23.66
 [[goal]]
 figure = "die_area_um2"
 max = 32000.0
+
+# A metal-only change cannot add hold buffers where it needs them, so every hold path at FF
+# keeps 10 ps in both modes after the last stage that changes wiring.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
