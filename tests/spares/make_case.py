@@ -3,7 +3,7 @@
 
 extract FULL.def CHAINS OUT.def OUT.tsv: keeps the rows, the spares, the revision ties,
     the clock gates that drive spare flops and every copy of the bank gates, the nets on
-    them without wiring, and the chain rows of the spare flops
+    them without wiring, and the chain rows of the spare flops and of each chain's last flop
 break IN.def OUT.def --mode group|bank|revision: one group removed, eleven bank OA222 removed,
     or one revision tie's opposite moved a site away
 """
@@ -74,9 +74,16 @@ def extract(full, chains, out, out_chains):
             handle.write(kept_nets[name][0].strip().replace("\n", " ") + " ;\n")
         handle.write("END NETS\nEND DESIGN\n")
 
-    with open(chains) as source, open(out_chains, "w") as handle:
-        for line in source:
-            if line.startswith("chain\t") or line.split("\t")[2].startswith("spare_"):
+    rows = open(chains).readlines()
+    last = {}
+    for line in rows[1:]:
+        chain, position = line.split("\t")[:2]
+        last[chain] = max(last.get(chain, -1), int(position))
+    with open(out_chains, "w") as handle:
+        for line in rows:
+            fields = line.split("\t")
+            if (line.startswith("chain\t") or fields[2].startswith("spare_")
+                    or int(fields[1]) == last[fields[0]]):
                 handle.write(line)
     print("%d components, %d nets" % (len(keep), len(kept_nets)))
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # usage: tests/spares/run_bad.sh [work_dir]
 # The committed case must pass the spare check. Copies of it with one grid group
-# removed, eleven bank OA222 removed, or one revision tie's opposite moved a site away
-# must each fail on the rule they break.
+# removed, eleven bank OA222 removed, one revision tie's opposite moved a site away, or a
+# spare flop at the end of its chain must each fail on the rule they break.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -46,6 +46,19 @@ for mode in group bank revision; do
     failed=1
   fi
 done
+
+# a chain table whose first spare flop is moved to the end of its chain
+awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 && !moved && $3 ~ /^spare_/ { $2 = 99999; moved = 1 } { print }' \
+  "$case_dir/case_chains.tsv" > "$out/broken_tail.tsv"
+python3 scripts/check_spares.py --def "$case_dir/case.def" --chains "$out/broken_tail.tsv" > "$out/check_tail.log" 2>&1
+status=$?
+grep '^FAIL\|^SPARES' "$out/check_tail.log"
+if [ $status -eq 1 ] && grep -Eq '^FAIL chains ending on a spare flop: 1' "$out/check_tail.log"; then
+  echo "tail: failed as expected"
+else
+  echo "tail: the check did not report the broken rule (exit $status)"
+  failed=1
+fi
 
 if [ $failed -eq 0 ]; then
   echo "BAD-INPUT TEST PASS: every broken copy failed the check"
