@@ -557,7 +557,7 @@ Place                  Contents                                        Cells
 Grid groups (7 by 4)   2 scan flops, 3 NAND2, 3 NOR2, 3 INV, 2 AND3,   24 and 2
                        2 OA21, 2 OA22, 2 AOI22, 2 XOR2, 3 BUF (NAND2,  ties each
                        NOR2, INV and BUF in mixed drives)
-Bank cluster           4 scan flops on the strobe gate, 4 on the       108 and 10
+Bank cluster           4 scan flops on the strobe gate, 4 on the       108 and 28
                        active gate, 22 OA222, 13 OA22, 11 OA21, 11     ties
                        AND5, 9 AND4, 6 AND3, 6 NAND2, 6 NOR2, 6 INV,
                        4 BUF, 2 OAI21, 2 OA211, 2 OR3
@@ -583,7 +583,8 @@ within two halos of a pin edge moves to the nearest free stretch of row. The
 channel between upsampler x and y is left open to spares for this reason, since
 it is 42 um deep and only a group inside it reaches its south end. Cells are
 placed around the centre, nearest first, each with one free site on its east
-side for pin access.
+side for pin access. Bank cells keep two, because a change of release 2.1's size
+brings about 50 new nets into the cluster.
 
 The bank cluster is centred at ``SPARE_BANK_AT`` (65.7, 94.1 um on the
 reference core), which lies between release 2.0's two copies of the strobe gate
@@ -594,7 +595,9 @@ Ties and clocks
 ---------------
 
 Every gate input and every spare flop's D input is tied low by the group's own
-TIELO (the bank cluster has one tie pair for each block of 24 cells). The
+TIELO (the bank cluster has one tie pair for each block of 8 cells, so that no
+tie net carries more than about 40 pins and a cut at one pin strands few
+others). The
 group's TIEHI drives nothing and is there as a constant one for a change. Gate
 outputs are left open. A spare flop's SE is on scan_en and its SI is stitched
 into a chain like any other flop, so the shift check tests it.
@@ -606,8 +609,10 @@ the clock gates stage, which moves it to the gate of the nearest gated flop in
 the clk domain before the gates are cloned, so it joins that flop's cluster and
 counts as gated. A spare flop on a gate whose enable has no reset term holds an
 unknown value through reset, which is harmless while its output only feeds the
-next scan input. A change that needs a resettable flop takes one from the bank
-cluster, whose gates include reset in their enables.
+next scan input. Stitching therefore never ends a chain on a spare flop, so that
+every scan_out is known after reset, and the spare check fails on a chain that
+does. A change that needs a resettable flop takes one from the bank cluster,
+whose gates include reset in their enables.
 
 Protection
 ----------
