@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch cts groute route eco gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch cts groute route eco scan_hold gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -19,6 +19,7 @@ cts: $(B)/cts.odb
 groute: $(B)/groute.odb
 route: $(B)/droute.odb
 eco: $(B)/eco.odb
+scan_hold: $(B)/scan_hold.odb
 gds: $(B)/final.gds
 
 # inputs of signoff's early check, and the floorplan check on them
@@ -53,6 +54,7 @@ test-checks: $(B)/lib/done
 	LIB_DIR=$(LIB_DIR)/slow OUT=$(B)/checks/measure bash tests/measure/run.sh
 	bash tests/scan_shift/run_bad.sh $(B)/checks/scan_shift_bad
 	bash tests/power/run.sh
+	bash tests/hold_buffers/run.sh
 
 ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
 
@@ -176,7 +178,12 @@ $(STAMPS)/droute.md5: $(B)/groute.odb flow/droute.tcl FORCE
 $(STAMPS)/eco.md5: $(B)/droute.odb flow/eco.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/eco_session.tcl flow/report.tcl constraints/func.sdc FORCE
 	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(FLOW_DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER))
 
-$(STAMPS)/final.md5: $(B)/eco.odb flow/final.tcl flow/report.tcl FORCE
+# scan_in paths repaired on the ECO's extraction, the last routing of the flow
+$(STAMPS)/scan_hold.md5: $(B)/eco.odb flow/scan_hold.tcl flow/eco_common.tcl flow/eco_session.tcl constraints/func.sdc FORCE
+	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SCAN_CHAINS) $(SCAN_HOLD_MARGIN) \
+	    $(SCAN_HOLD_FLOOR) $(SCAN_HOLD_BUFFER))
+
+$(STAMPS)/final.md5: $(B)/scan_hold.odb flow/final.tcl flow/hold_buffers.tcl flow/report.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
 $(STAMPS)/gds.md5: $(B)/final.odb flow/gds.py FORCE
@@ -203,6 +210,9 @@ $(B)/droute.odb: $(STAMPS)/droute.md5
 $(B)/eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_finish,$(OPENROAD) flow/eco_finish.tcl)
+
+$(B)/scan_hold.odb: $(STAMPS)/scan_hold.md5
+	$(call run_stage,scan_hold,$(OPENROAD) flow/scan_hold.tcl)
 
 $(B)/final.odb: $(STAMPS)/final.md5
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)

@@ -107,16 +107,24 @@ export CLOCK_BUFFERS    = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7
 export CLOCK_MAX_FANOUT = 8
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 10
-# The last repair, on extracted parasitics, aims at 10 ps of hold at FF. It is given 15,
-# because the router's repair passes also move wires of nets near the new cells. In release
-# 1.1 one such net (scan_in[5] to an SI pin) came back 4.6 fF lighter, and its hold fell
-# from 13.1 to 5.0 ps at the next extraction.
-export ECO_HOLD_MARGIN  = 15
+# The last general repair, on extracted parasitics, must leave 10 ps of hold at FF after its
+# own reroute. Every path but a scan_in one came out at most 0.9 ps under the repair's target
+# in releases 1.1 and 2.0 (3 to 4 ps in route-3 and route-4), so 14 ps keeps the 4 ps. The
+# scan_in paths are repaired again on the final wiring by the scan_hold stage.
+export ECO_HOLD_MARGIN  = 14
+# hold buffers in the final layout, release 2.0's count
+export HOLD_BUFFER_LIMIT = 1894
 # percent of the slew limit kept by the ECO's repair: route-6 left three scan enable pins
 # 0.1 ps over 320 ps in sign-off's extraction after a repair to the limit in OpenROAD's
 export ECO_SLEW_MARGIN  = 5
 # placed beside a driver that has no stronger drive, such as a flop on a long wire
 export ECO_SLEW_BUFFER  = BUFx4f_ASAP7_75t_L
+
+# scan_in paths on the ECO's extraction: buffers beside the pin up to the margin, and the
+# stage stops if a path ends below the floor after its own route
+export SCAN_HOLD_MARGIN = 14
+export SCAN_HOLD_FLOOR  = 10
+export SCAN_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 
 # routing, with M1 left to the cells' pins and rails
 export SIGNAL_ROUTE_LAYERS = M2-M7

@@ -1,5 +1,6 @@
 source flow/setup.tcl
-open_design $build/eco.odb
+source flow/hold_buffers.tcl
+open_design $build/scan_hold.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -15,6 +16,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
+write_hold_buffers $reports/hold_buffers.txt
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef

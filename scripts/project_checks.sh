@@ -22,6 +22,7 @@ run() {
 }
 
 run floorplan python3 scripts/check_floorplan.py --reports "$build/reports" --config flow/config.mk ${sources:+--routed}
+run hold_buffers python3 scripts/check_hold_buffers.py --report "$build/reports/hold_buffers.txt" --config flow/config.mk
 run scan_shift bash scripts/scan_shift.sh "$build/final.v" "$build/scan_chains.tsv" "$out/scan_shift"
 run four_state env ${sources:+RTL=$sources/rtl} bash scripts/four_state.sh "$out/four_state"
 run measure env LIB_DIR="${LIB_DIR:-$build/lib}/slow" ZONE_GATES="u_zone_front_gate.u_icg* u_zone_back_gate.u_icg*" bash scripts/measure.sh "$build/final.odb" "$build/final.spef"
