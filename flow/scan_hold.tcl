@@ -165,6 +165,8 @@ for {set attempt 1} {1} {incr attempt} {
         puts "scan_hold: wires of [[$iterm getNet] getName] removed for $pin"
     }
 }
+# kept for a look at the markers, and renamed to scan_hold.odb only when the stage passes
+write_db $build/scan_hold_routed.odb
 set violations [count_markers $reports/scan_hold_drc.rpt]
 set eco_violations [count_markers $reports/eco_drc.rpt]
 puts "scan_hold: $violations routing violations, $eco_violations after the ECO"
