@@ -36,7 +36,10 @@ groute     ``flow/groute.tcl``       groute.odb      global routing, repair on i
 droute     ``flow/droute.tcl``       droute.odb      detailed routing
 eco        ``flow/eco.tcl``,         eco.odb         repair on extracted parasitics, reroute,
            ``flow/eco_finish.tcl``                   markers, slack after the ECO
-final      ``flow/final.tcl``        final.odb       fill, netlist, DEF, extraction, SPEF
+scan_hold  ``flow/scan_hold.tcl``    scan_hold.odb   hold on the scan_in paths on the final
+                                                     wiring, reroute of their nets
+final      ``flow/final.tcl``        final.odb       fill, netlist, DEF, extraction, SPEF,
+                                                     hold buffers by path class
 gds        ``flow/gds.py``           final.gds       GDS with the platform's layer map, routed
                                                      picture
 =========  ========================  ==============  ===========================================
@@ -53,7 +56,8 @@ database (Release 2.1 ECO, below) with its views and pictures, and runs
 ECO's database and patched sources.
 
 ``make synth``, ``make floorplan`` (through the scan stage), ``make place``,
-``make cts``, ``make groute``, ``make route`` and ``make gds`` build up to a
+``make cts``, ``make groute``, ``make route``, ``make eco``, ``make scan_hold``
+and ``make gds`` build up to a
 stage. A stage is redone only when the content of its inputs
 changes. Its stamp in ``build/lfr/stamps`` holds the md5 of its scripts, of the
 database or netlist it starts from, and the values of its settings, and the
@@ -551,13 +555,11 @@ changed nets are routed again. Detailed routing follows on the same layers.
 ASAP7's technology LEF has no antenna rules, so no antenna repair is made.
 
 The ECO stage then extracts the routed wires, repairs setup and hold at SS and
-FF on those parasitics with a hold target of 10 ps, legalizes only the
+FF on those parasitics with a hold target of 14 ps, legalizes only the
 new and resized cells and routes their nets again. The extraction runs in a
 session of its own, because it replaces the wires of the database it reads.
-The chip needs 5 ps of hold margin from the block. In route-3 and route-4 the
-extraction after the repair read 3 to 4 ps less at FF than the repair's target,
-because the new cells' nets carry no wire until then, so the target is 5 ps
-above the margin.
+The target and the scan_in paths, which the scan_hold stage repairs again
+after this reroute, are covered under Hold after the last wiring change.
 
 Ahead of the timing repair the ECO reads the slew at every load on its
 extraction, because repair_design judges a net by its driver's slew on a wire
@@ -588,6 +590,138 @@ instances and the SRAMs as the empty cells that the platform ships.
 In route-1 global routing used 19% of the resources with no overflow, and M5
 to M7 stayed nearly empty. Detailed routing took 110 minutes and left two
 markers (runs/route-1.rst).
+
+
+Hold after the last wiring change
+=================================
+
+Every hold path at FF must keep at least 10 ps after the last stage that
+changes wiring, because a metal-only change cannot add hold buffers where it
+would need them. The last such stage is scan_hold. The final stage only adds
+fill. Hold is repaired twice after detailed routing:
+
+==========  =========================  ===========  ===========================
+Stage       Paths                      Target (FF)  Parasitics
+==========  =========================  ===========  ===========================
+eco         every path                 14 ps        detailed route's extraction
+scan_hold   the 16 scan_in paths       14 ps        ECO's extraction
+==========  =========================  ===========  ===========================
+
+The hold buffers of the final layout are held to release 2.0's count of 1,894.
+
+ECO target
+----------
+
+In releases 1.1 and 2.0 the ECO's reroute cost hold in two ways. A path that
+the repair buffered kept its target. A path that was not buffered, because it
+stood a little above the target, could lose hold when the router reworked its
+wires near the new cells. Release 2.0's sign-off at FF, in which both modes
+read the same hold on every scan_in path and nearly the same elsewhere, is
+given here by the class of the path and against the detailed route's
+extraction that the ECO repaired on:
+
+==================  ==========  ============  ==========================================
+Class               Repaired    Worst of the  Unrepaired paths that fell below 15 ps
+                    endpoints   repaired      (detailed route to sign-off)
+==================  ==========  ============  ==========================================
+scan_in port        7           19.22 ps      scan_in[6] to band3_tile[0]: 17.94 to 8.42 ps
+scan chain SI       533         16.12 ps      4, worst g_queue[0] entry[21]: 15.69 to
+                                              14.87 ps
+SRAM input          137         15.86 ps      none
+register to         167         15.16 ps      2, worst window[1] of channel 1: 16.76 to
+register                                      14.09 ps
+other ports         20          16.22 ps      none
+==================  ==========  ============  ==========================================
+
+The ECO's own extraction read these paths within 0.2 ps of sign-off
+(``eco_after.rpt``: 8.25 and 14.09 ps). Release 1.1, which aimed at 10 ps,
+signed off at +10.05 ps on every path but its scan_in path (scan_in[5], 13.1
+before the ECO and 5.1 ps at sign-off). Away from the scan_in paths, a path
+that the repair left alone fell by at most 2.7 ps, and in route-3 and route-4
+the extraction after the repair read 3 to 4 ps under its target. A target of
+14 ps keeps 10 ps with 4 ps lost. The scan_in paths fell by 8.1 and 9.5 ps, so
+they are repaired in a stage of their own.
+
+The target also sets the buffer count. On release 2.0's detailed route, 864
+endpoints at FF were below 15 ps and 456 below 14 ps. The ECO's repair on that
+database inserted 976 hold buffers for 15 ps and, in a session that stopped
+after the repair, 509 for 14 ps. With the 906 of the cts stage and the 12 of
+the groute stage, that makes 1,427 hold buffers ahead of the scan_hold stage,
+against the limit of 1,894.
+
+Scan input paths
+----------------
+
+The 16 scan_in pins lie on the south edge, and each drives a port buffer
+beside the pin whose wire runs to its chain's first flop, often far along the
+south rows.
+The flop stays where leaf-ordered stitching put it, because moving it would
+take it off its clock leaf. Such a wire is what the ECO's router shortened on
+scan_in[5] in release 1.1 and on scan_in[6] in release 2.0 (17.2 to 12.4 fF,
+which also sped up the slew at SI, and the flop's hold time grows with a faster
+slew). The ECO repair cannot reach such a path, since it stands above the
+target while the repair runs.
+
+``flow/scan_hold.tcl`` therefore times the scan_in paths on the ECO's
+extraction of ``eco.odb``, which is the final wiring, at FF and SS. A path
+below 14 ps at FF gets BUFx2_ASAP7_75t_L buffers one at a time between the
+port and its port buffer until the estimate reaches 14 ps, at most four a port.
+The buffers and the port buffer are the same cell side by side, so the chain
+times as it would with the buffers behind the port buffer, but the port buffer
+keeps its long wire with its extracted parasitics, and no router touches that
+wire again. The estimate then misses only the wire of the short nets at the
+pin.
+The buffers are legalized into the free sites next to the pin while every
+other cell, spare cells among them, is locked, and the script stops if any of
+them moved. No cell is sized.
+
+The port nets and the new nets lose their wires and are routed again by
+incremental global routing and detailed routing. Any other net whose wiring
+the router changed is counted and listed in ``scan_hold.txt``, and one with a
+non-default rule gets the ECO's wiring back, as in release 2.1's ECO. The
+route must leave no more markers than the ECO's. The block is then extracted
+in a session of its own and the scan_in paths are timed again. The stage
+stops if one of them is below 10 ps at FF. A path found at 14 ps or more is
+left alone, and then ``scan_hold.odb`` is ``eco.odb``.
+
+``build/lfr/reports/scan_hold.txt`` lists each scan_in path with its endpoint,
+its slack at FF and SS before, its buffers and its slack after, and the worst
+setup and hold at both corners. ``scan_hold_paths.rpt`` holds the full paths.
+The stage times the functional mode alone. Both modes give scan_in the same
+input delays, the SI check does not depend on scan_en, and OpenSTA finds no
+scan_in path at all under ``shift.sdc``. Sign-off times both, and in release
+2.0 it read the same slack on all 16 scan_in paths in both modes.
+
+Hold buffers by class
+---------------------
+
+repair_timing names its hold buffers ``holdN`` and the scan_hold stage
+``scan_hold_N_M``. The final stage (``flow/hold_buffers.tcl``) classes each one
+by the pins at the end of its chain of hold buffers and by what drives the
+chain, found back through buffers and inverters, and writes
+``build/lfr/reports/hold_buffers.txt``. The chain passes through a port
+buffer, since the scan_hold stage puts its buffers ahead of one. Release 2.0's
+cts stage did the same on 21 scan_in paths. A chain that also feeds logic is
+classed by its endpoint pins alone, since the path through the logic is the
+longer one. Endpoints of more than one class leave a buffer undetermined.
+
+=============  ==================================================  ===========
+Class          Chain ends at                                       Release 2.0
+=============  ==================================================  ===========
+scan           an SI pin, driven from a flop                       827
+scan_in        an SI pin, driven from a scan_in port               27
+sram           an SRAM input                                       48
+register       a register or clock gate input, from a register     459
+               or logic
+port           a port, or a register input driven from a port      533
+total                                                              1,894
+=============  ==================================================  ===========
+
+``scripts/check_hold_buffers.py`` reads the report and fails when the total is
+above ``HOLD_BUFFER_LIMIT`` (1,894), when a buffer is undetermined, or when the
+report cannot be read. ``scripts/project_checks.sh`` runs it on the build, and
+``tests/hold_buffers/run.sh`` runs it on release 2.0's counts and on five
+broken reports, which it must reject.
 
 
 Release 2.1 ECO

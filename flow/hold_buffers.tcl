@@ -2,11 +2,13 @@
 #
 # repair_timing names its hold buffers holdN and the scan_hold stage scan_hold_N_M. A buffer
 # is classed by the pins at the end of its chain of hold buffers and by what drives the
-# chain, found back through buffers and inverters: an SRAM input, a scan input from a flop
-# (scan) or from a scan_in port (scan_in), a port at either end (port), or a register or
-# clock gate input fed from a register or logic (register). A chain that also feeds logic is
-# classed by its endpoint pins alone, since the path through the logic is the longer one,
-# and endpoints of more than one class leave the buffer undetermined.
+# chain, found back through buffers and inverters. The chain passes through a port buffer,
+# since the scan_hold stage puts its buffers ahead of one. The classes are an SRAM input, a
+# scan input from a flop (scan) or from a scan_in port (scan_in), a port at either end
+# (port), and a register or clock gate input fed from a register or logic (register). A
+# chain that also feeds logic is classed by its endpoint pins alone, since the path through
+# the logic is the longer one, and endpoints of more than one class leave the buffer
+# undetermined.
 set hold_buffer_names {^(hold[0-9]+|scan_hold_[0-9]+_[0-9]+)$}
 
 proc is_hold_buffer {inst} {
@@ -41,7 +43,7 @@ proc chain_loads {inst} {
         set other [$load getInst]
         set master [$other getMaster]
         set name [$other getName]/[[$load getMTerm] getName]
-        if {[is_hold_buffer $other]} {
+        if {[is_hold_buffer $other] || [regexp {_port_buffer[0-9]*$} [$other getName]]} {
             lappend loads {*}[chain_loads $other]
         } elseif {[$master isBlock]} {
             lappend loads [list sram $name]
