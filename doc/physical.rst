@@ -679,7 +679,11 @@ The port nets and the new nets lose their wires and are routed again by
 incremental global routing and detailed routing. Any other net whose wiring
 the router changed is counted and listed in ``scan_hold.txt``, and one with a
 non-default rule gets the ECO's wiring back, as in release 2.1's ECO. The
-route must leave no more markers than the ECO's. The block is then extracted
+route must leave no more markers than the ECO's. Since the router has not
+checked a restored wire, its checker (``drt::check_drc``) then runs on the box
+around the pins of the routed and restored nets, 5 um wider on each side, in
+the new database and in the ECO's, and must find no more markers in the new
+one. The block is then extracted
 in a session of its own and the scan_in paths are timed again. The stage
 stops if one of them is below 10 ps at FF. A path found at 14 ps or more is
 left alone, and then ``scan_hold.odb`` is ``eco.odb``.

@@ -24,6 +24,15 @@ proc reroute {database names} {
     unset ::env(REROUTE_DB) ::env(REROUTE_NETS)
 }
 
+proc check_box {database box report} {
+    set ::env(CHECK_DB) $database
+    set ::env(CHECK_BOX) $box
+    set ::env(CHECK_REPORT) $report
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_session.tcl >@ stdout 2>@ stderr
+    unset ::env(CHECK_DB) ::env(CHECK_BOX) ::env(CHECK_REPORT)
+    return [count_markers $report]
+}
+
 # One set of RC rules serves both corners, but each corner takes the parasitics only from
 # its own read_spef. The port budgets follow the clock arrival, so the constraints are
 # read again on the new parasitics.

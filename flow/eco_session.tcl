@@ -26,4 +26,12 @@ if {[info exists ::env(REROUTE_DB)]} {
     exit
 }
 
-error "flow/eco_session.tcl: neither EXTRACT_DB nor REROUTE_DB is set"
+# The router's own check in the box CHECK_BOX (um), for a count of its markers.
+if {[info exists ::env(CHECK_DB)]} {
+    open_design $::env(CHECK_DB)
+    set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+    drt::check_drc -box [lmap value $::env(CHECK_BOX) { um $value }] -output_file $::env(CHECK_REPORT)
+    exit
+}
+
+error "flow/eco_session.tcl: none of EXTRACT_DB, REROUTE_DB and CHECK_DB is set"

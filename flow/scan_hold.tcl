@@ -205,6 +205,28 @@ puts "scan_hold: [llength $rerouted] nets routed again without an edit: [join $r
 puts "scan_hold: [llength $restored] of them with a non-default rule, wiring restored: [join $restored { }]"
 
 write_db $build/scan_hold_routed.odb
+
+# The router's check around the pins of the routed and restored nets must find no more
+# markers than in the ECO's database. A restored wire has not been checked by the router.
+set xs {}
+set ys {}
+foreach name [concat [dict keys $touched] $restored] {
+    set net [$block findNet $name]
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set rect [$term getBBox]
+        lappend xs [$rect xMin] [$rect xMax]
+        lappend ys [$rect yMin] [$rect yMax]
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set box [list [expr {max(0, [tcl::mathfunc::min {*}$xs] / double($dbu) - 5)}] [expr {max(0, [tcl::mathfunc::min {*}$ys] / double($dbu) - 5)}] \
+    [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 5}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + 5}]]
+set markers [check_box $build/scan_hold_routed.odb $box $reports/scan_hold_box_drc.rpt]
+set eco_markers [check_box $build/eco.odb $box $reports/scan_hold_eco_box_drc.rpt]
+puts [format "scan_hold: %d markers of the router's check in %.2f %.2f %.2f %.2f um, %d in the ECO's database" \
+    $markers {*}$box $eco_markers]
+if {$markers > $eco_markers} { error "scan_hold: $markers markers around the rerouted nets, $eco_markers before" }
+
 extract $build/scan_hold_routed.odb $build/scan_hold.spef
 load_parasitics $build/scan_hold.spef
 set after [scan_in_hold]

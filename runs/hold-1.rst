@@ -88,7 +88,11 @@ ECO aimed at 15 ps, and the 14 ps target leaves room (run hold-2).
 Not checked
 ===========
 
-Sign-off was not run on this database. The restored ``clk`` wiring was not
-checked for spacing against the new wires by a DRC tool. The ECO's router in
-run eco1-3 changed ``clk`` in the same way, and that run's restore passed
-sign-off's DRC.
+Sign-off was not run on this database. The restored ``clk`` wiring was checked
+after the run with the router's checker (``drt::check_drc``) on the box
+from 14 to 36 um in x and 0 to 12 um in y, which holds both pins, the new
+buffer and the port buffers. It found the same 32 markers in this database as
+in the ECO's, which passed sign-off's DRC in release 2.0. The stage has made
+that comparison itself since the commit after this record, on the box around
+the pins of its routed and restored nets (16.31 to 31.06 um by 0 to 8.21 um
+here, 11 markers in both).
