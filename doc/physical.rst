@@ -704,8 +704,8 @@ repair_timing names its hold buffers ``holdN`` and the scan_hold stage
 by the pins at the end of its chain of hold buffers and by what drives the
 chain, found back through buffers and inverters, and writes
 ``build/lfr/reports/hold_buffers.txt``. The chain passes through a port
-buffer, since the scan_hold stage puts its buffers ahead of one. Release 2.0's
-cts stage did the same on 21 scan_in paths. A chain that also feeds logic is
+buffer, since the scan_hold stage puts its buffers ahead of one, and 21 of
+release 2.0's hold buffers stand there too. A chain that also feeds logic is
 classed by its endpoint pins alone, since the path through the logic is the
 longer one. Endpoints of more than one class leave a buffer undetermined.
 
