@@ -654,26 +654,24 @@ Scan input paths
 
 The 16 scan_in pins lie on the south edge, and each drives a port buffer
 beside the pin whose wire runs to its chain's first flop, often far along the
-south rows.
-The flop stays where leaf-ordered stitching put it, because moving it would
-take it off its clock leaf. Such a wire is what the ECO's router shortened on
-scan_in[5] in release 1.1 and on scan_in[6] in release 2.0 (17.2 to 12.4 fF,
-which also sped up the slew at SI, and the flop's hold time grows with a faster
-slew). The ECO repair cannot reach such a path, since it stands above the
-target while the repair runs.
+south rows. The flop stays where leaf-ordered stitching put it, because moving
+it would take it off its clock leaf. Such a wire is what the ECO's router
+shortened on scan_in[5] in release 1.1 and on scan_in[6] in release 2.0 (17.2
+to 12.4 fF, which also sped up the slew at SI, and the flop's hold time grows
+with a faster slew). The ECO repair cannot reach such a path, since it stands
+above the target while the repair runs.
 
 ``flow/scan_hold.tcl`` therefore times the scan_in paths on the ECO's
 extraction of ``eco.odb``, which is the final wiring, at FF and SS. A path
 below 14 ps at FF gets BUFx2_ASAP7_75t_L buffers one at a time between the
-port and its port buffer until the estimate reaches 14 ps, at most four a port.
-The buffers and the port buffer are the same cell side by side, so the chain
-times as it would with the buffers behind the port buffer, but the port buffer
-keeps its long wire with its extracted parasitics, and no router touches that
-wire again. The estimate then misses only the wire of the short nets at the
-pin.
-The buffers are legalized into the free sites next to the pin while every
-other cell, spare cells among them, is locked, and the script stops if any of
-them moved. No cell is sized.
+port and its port buffer until the estimate reaches 14 ps, at most four a
+port. The buffers and the port buffer are the same cell side by side, so the
+chain times as it would with the buffers behind the port buffer, but the port
+buffer keeps its long wire with its extracted parasitics, and no router
+touches that wire again. The estimate then misses only the wire of the short
+nets at the pin. The buffers are legalized into the free sites next to the pin
+while every other cell, spare cells among them, is locked, and the script
+stops if any of them moved. No cell is sized.
 
 The port nets and the new nets lose their wires and are routed again by
 incremental global routing and detailed routing. Any other net whose wiring
@@ -683,10 +681,10 @@ route must leave no more markers than the ECO's. Since the router has not
 checked a restored wire, its checker (``drt::check_drc``) then runs on the box
 around the pins of the routed and restored nets, 5 um wider on each side, in
 the new database and in the ECO's, and must find no more markers in the new
-one. The block is then extracted
-in a session of its own and the scan_in paths are timed again. The stage
-stops if one of them is below 10 ps at FF. A path found at 14 ps or more is
-left alone, and then ``scan_hold.odb`` is ``eco.odb``.
+one. The block is then extracted in a session of its own and the scan_in paths
+are timed again. The stage stops if one of them is below 10 ps at FF. When
+every scan_in path is at 14 ps or more from the start, ``scan_hold.odb`` is a
+copy of ``eco.odb``.
 
 ``build/lfr/reports/scan_hold.txt`` lists each scan_in path with its endpoint,
 its slack at FF and SS before, its buffers and its slack after, and the worst
@@ -695,6 +693,15 @@ The stage times the functional mode alone. Both modes give scan_in the same
 input delays, the SI check does not depend on scan_en, and OpenSTA finds no
 scan_in path at all under ``shift.sdc``. Sign-off times both, and in release
 2.0 it read the same slack on all 16 scan_in paths in both modes.
+
+In run hold-1, on release 2.0's ECO database, only scan_in[6] was below the
+margin (8.25 ps at FF). One buffer, placed 1.4 um from the port buffer, took
+it to 16.70 ps in the estimate and to 18.02 ps on the new extraction (40.31 ps
+at SS), and the port buffer's wire kept its 12.43 fF. The other scan_in paths
+moved by at most 0.22 ps. The router left no marker and changed one net that
+no edit touched, the clock port net ``clk``, which got the ECO's wiring back.
+The stage took 37 min and 30.7 GB at four threads, 30 min of it in detailed
+routing, whose two full passes cover the whole block however few nets change.
 
 Hold buffers by class
 ---------------------
