@@ -96,6 +96,11 @@ proc size_up_slew_drivers {margin} {
             set inst [sta::sta_to_db_inst $cell]
             set name [$inst getName]
             set master [[$inst getMaster] getName]
+            # spare cells and any other dont_touch cell keep their master
+            if {[$inst isDoNotTouch]} {
+                puts "eco: slew round $round, $name ($master) is dont_touch and left"
+                continue
+            }
             set next [next_drive $master]
             # A flop has no stronger drive, so a buffer beside it takes over the long wire.
             if {$next eq ""} {
