@@ -566,7 +566,8 @@ extraction, because repair_design judges a net by its driver's slew on a wire
 load model here. Each driver of a load within 5% of the limit is sized to the
 next drive of its own cell and Vt that the flow may use, one step a round for
 up to six rounds. A driver with no larger such drive, a flop or a clock gate
-among them, is reported and left. In route-8 a BUFx2 fed twelve scan enable pins at
+among them, is reported and left, and so is a dont_touch driver such as a spare
+cell. In route-8 a BUFx2 fed twelve scan enable pins at
 up to 322.9 ps (limit 320 ps). In release-1.0 the step sized ``fanout10620``
 from BUFx2 to BUFx3 and the inverter ``_096166_`` from INVx1 to INVx2, and
 sign-off's worst signal slew is 295.9 ps.
