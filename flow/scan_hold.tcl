@@ -4,6 +4,7 @@ source flow/eco_common.tcl
 open_design $build/eco.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 load_parasitics $build/eco.spef
 
 # Hold at FF and SS on each scan_in path, from the port to its chain's first flop. The
@@ -130,7 +131,7 @@ global_connect
 check_supplies
 foreach buffer $added {
     lassign [$buffer getLocation] x y
-    puts [format "scan_hold: %s at %.3f %.3f um" [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "scan_hold: %s at %.3f %.3f um" [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # the port nets and the new nets
@@ -218,7 +219,6 @@ foreach name [concat [dict keys $touched] $restored] {
         lappend ys [$rect yMin] [$rect yMax]
     }
 }
-set dbu [$block getDbUnitsPerMicron]
 set box [list [expr {max(0, [tcl::mathfunc::min {*}$xs] / double($dbu) - 5)}] [expr {max(0, [tcl::mathfunc::min {*}$ys] / double($dbu) - 5)}] \
     [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 5}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + 5}]]
 set markers [check_box $build/scan_hold_routed.odb $box $reports/scan_hold_box_drc.rpt]
