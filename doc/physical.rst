@@ -645,10 +645,26 @@ they are repaired in a stage of their own.
 
 The target also sets the buffer count. On release 2.0's detailed route, 864
 endpoints at FF were below 15 ps and 456 below 14 ps. The ECO's repair on that
-database inserted 976 hold buffers for 15 ps and, in a session that stopped
-after the repair, 509 for 14 ps. With the 906 of the cts stage and the 12 of
-the groute stage, that makes 1,427 hold buffers ahead of the scan_hold stage,
-against the limit of 1,894.
+database inserted 976 hold buffers for 15 ps, and 509 for 14 ps in run hold-2.
+With the 906 of the cts stage and the 12 of the groute stage, that makes 1,427
+hold buffers ahead of the scan_hold stage, against the limit of 1,894. On
+hold-2's extraction after the ECO's reroute, every path at FF but scan_in[6]
+(8.24 ps) read 13.89 ps or more:
+
+================  ===========  =========================================
+Class             Worst (FF)   Endpoint
+================  ===========  =========================================
+scan_in port      8.24 ps      ``u_front.u_smooth.band3_tile[0]_reg/SI``
+scan chain SI     13.89 ps     ``u_front.u_tilemap.cache_q[349]_reg/SI``
+SRAM input        13.96 ps     ``u_upsample.u_ram_x.u_macro/wd_in[63]``
+register to       14.01 ps     ``u_upsample.g_channel[1].u_window.``
+register                       ``window[18]_reg/D``
+other ports       14.35 ps     ``u_front.u_ingress.g_tf_entry[0].``
+                               ``data_q[6]_reg/D``
+================  ===========  =========================================
+
+The two paths under 14 ps besides scan_in[6] had not been repaired (14.08 and
+14.24 ps on the detailed route) and lost 0.19 and 0.28 ps.
 
 Scan input paths
 ----------------
