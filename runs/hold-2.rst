@@ -1,0 +1,58 @@
+=====================================================
+hold-2: ECO at 14 ps and scan_hold on release 2.0
+=====================================================
+
+hold-2 ran the stages after detailed routing on release 2.0's ``droute.odb``,
+rebuilt byte for byte in release 2.1's release build: ``flow/eco.tcl`` with
+``ECO_HOLD_MARGIN`` at 14, ``flow/eco_finish.tcl``, ``flow/scan_hold.tcl`` and
+``flow/final.tcl``, each by ``make openroad`` at four threads held to four
+cores, without stamps. ``eco.tcl`` was release 2.0's (its slew step's
+dont_touch check came later), and the other scripts those of 8da80be. The
+ECO's session held its routing until run hold-1's session had ended, so its
+wall time (65 min) includes about 27 min of waiting.
+
+The ECO
+=======
+
+The repair saw release 2.0's timing and found half the endpoints::
+
+    before fast setup   274.03 ps  hold     2.39 ps
+    [INFO RSZ-0046] Found 457 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 509 hold buffers.
+    eco: 515 cells inserted, 0 resized, 0 removed
+    eco: 974 nets to route again
+    eco: 0 routing violations, 0 after the full route
+    after  slow setup    43.03 ps  hold    21.36 ps
+    after  fast setup   272.25 ps  hold     8.24 ps
+
+Detailed routing took 31 min 25 s and 30.4 GB. Release 2.0's ECO, aiming at
+15 ps, had found 865 endpoints, inserted 976 buffers and routed 1,824 nets.
+
+On the ECO's extraction, read by a timing session at FF over every endpoint:
+
+================  ===========  ==========================================  ================
+Class             Worst (FF)   Endpoint                                    Detailed route
+================  ===========  ==========================================  ================
+scan_in port      8.24 ps      u_front.u_smooth.band3_tile[0]_reg/SI       17.94 ps
+scan chain SI     13.89 ps     u_front.u_tilemap.cache_q[349]_reg/SI       14.08 ps
+SRAM input        13.96 ps     u_upsample.u_ram_x.u_macro/wd_in[63]        14.24 ps
+register to       14.01 ps     u_upsample.g_channel[1].u_window.           14.03 ps
+register                       window[18]_reg/D
+other ports       14.35 ps     u_front.u_ingress.g_tf_entry[0].            14.37 ps
+                               data_q[6]_reg/D
+================  ===========  ==========================================  ================
+
+Three endpoints ended under 14 ps, none of them repaired: scan_in[6] as in
+release 2.0, and two that stood just above the target and lost 0.19 and
+0.28 ps.
+
+The scan_hold stage
+===================
+
+scan_in[6] was again the only path below the margin, and one buffer brought
+its estimate to 16.68 ps::
+
+    scan_hold: scan_in[6]      8.24 ps at FF,   21.36 ps at SS, to u_front.u_smooth.band3_tile[0]_reg/SI
+    scan_hold: scan_in[6] with 1 buffers, 16.68 ps at FF before routing
+    scan_hold: scan_hold_6_0 at 25.812 2.970 um
+    scan_hold: 2 nets to route again: scan_hold_net_6_0 {scan_in[6]}
