@@ -108,9 +108,9 @@ export CLOCK_MAX_FANOUT = 8
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 10
 # The last general repair, on extracted parasitics, must leave 10 ps of hold at FF after its
-# own reroute. Every path but a scan_in one came out at most 0.9 ps under the repair's target
-# in releases 1.1 and 2.0 (3 to 4 ps in route-3 and route-4), so 14 ps keeps the 4 ps. The
-# scan_in paths are repaired again on the final wiring by the scan_hold stage.
+# own reroute. Apart from the scan_in paths, which the scan_hold stage repairs on the final
+# wiring, paths came out at most 0.9 ps under the target in releases 1.1 and 2.0 and 3 to
+# 4 ps under it in route-3 and route-4, so the target is 14 ps.
 export ECO_HOLD_MARGIN  = 14
 # hold buffers in the final layout, release 2.0's count
 export HOLD_BUFFER_LIMIT = 1894
