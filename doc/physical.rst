@@ -719,6 +719,9 @@ moved by at most 0.22 ps. The router left no marker and changed one net that
 no edit touched, the clock port net ``clk``, which got the ECO's wiring back.
 The stage took 37 min and 30.7 GB at four threads, 30 min of it in detailed
 routing, whose two full passes cover the whole block however few nets change.
+In run hold-2, after the ECO at 14 ps, the stage did the same on scan_in[6]
+(8.24 to 18.02 ps), and the worst hold at FF was then 13.89 ps on a scan chain
+path.
 
 Hold buffers by class
 ---------------------

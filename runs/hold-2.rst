@@ -56,3 +56,37 @@ its estimate to 16.68 ps::
     scan_hold: scan_in[6] with 1 buffers, 16.68 ps at FF before routing
     scan_hold: scan_hold_6_0 at 25.812 2.970 um
     scan_hold: 2 nets to route again: scan_hold_net_6_0 {scan_in[6]}
+    scan_hold: 0 routing violations, 0 after the ECO
+    scan_hold: 1 nets routed again without an edit: clk
+    scan_hold: 1 of them with a non-default rule, wiring restored: clk
+    scan_hold: 11 markers of the router's check in 16.31 0.00 31.06 8.21 um, 11 in the ECO's database
+
+As in hold-1, the router rerouted ``clk`` and nothing else that no edit
+touched, and the router's check found as many markers around the pins as in
+the ECO's database. On the new extraction scan_in[6] reads 18.02 ps at FF and
+40.42 ps at SS, and the other scan_in paths moved by at most 0.22 ps:
+
+=============  ==========  ==========  =======  ==========  ==========
+Port           FF before   SS before   Buffers  FF after    SS after
+=============  ==========  ==========  =======  ==========  ==========
+scan_in[0]     19.46 ps    55.30 ps    0        19.46 ps    55.30 ps
+scan_in[1]     20.90 ps    59.81 ps    0        20.96 ps    59.92 ps
+scan_in[2]     21.34 ps    61.63 ps    0        21.30 ps    61.57 ps
+scan_in[3]     21.32 ps    58.92 ps    0        21.34 ps    58.96 ps
+scan_in[4]     24.47 ps    65.47 ps    0        24.47 ps    65.46 ps
+scan_in[5]     20.45 ps    36.09 ps    0        20.39 ps    35.98 ps
+scan_in[6]     8.24 ps     21.36 ps    1        18.02 ps    40.42 ps
+scan_in[7]     41.37 ps    95.27 ps    0        41.15 ps    94.85 ps
+scan_in[8]     22.75 ps    28.00 ps    0        22.62 ps    27.97 ps
+scan_in[9]     36.67 ps    78.95 ps    0        36.70 ps    79.01 ps
+scan_in[10]    43.52 ps    50.92 ps    0        43.52 ps    50.92 ps
+scan_in[11]    32.74 ps    45.16 ps    0        32.73 ps    45.15 ps
+scan_in[12]    18.72 ps    31.24 ps    0        18.72 ps    31.24 ps
+scan_in[13]    58.82 ps    86.88 ps    0        58.82 ps    86.88 ps
+scan_in[14]    37.79 ps    62.46 ps    0        37.79 ps    62.46 ps
+scan_in[15]    40.72 ps    71.27 ps    0        40.72 ps    71.27 ps
+=============  ==========  ==========  =======  ==========  ==========
+
+The worst hold at FF is now 13.89 ps (the scan chain path above) and at SS
+27.97 ps, with setup at +43.03 ps at SS and +272.25 ps at FF. The stage took
+36 min 38 s and 30.2 GB, 29 min 26 s of it in detailed routing.
