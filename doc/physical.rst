@@ -736,17 +736,17 @@ release 2.0's hold buffers stand there too. A chain that also feeds logic is
 classed by its endpoint pins alone, since the path through the logic is the
 longer one. Endpoints of more than one class leave a buffer undetermined.
 
-=============  ==================================================  ===========
-Class          Chain ends at                                       Release 2.0
-=============  ==================================================  ===========
-scan           an SI pin, driven from a flop                       827
-scan_in        an SI pin, driven from a scan_in port               27
-sram           an SRAM input                                       48
-register       a register or clock gate input, from a register     459
+=============  ==================================================  ===========  ======
+Class          Chain ends at                                       Release 2.0  hold-2
+=============  ==================================================  ===========  ======
+scan           an SI pin, driven from a flop                       827          412
+scan_in        an SI pin, driven from a scan_in port               27           28
+sram           an SRAM input                                       48           35
+register       a register or clock gate input, from a register     459          423
                or logic
-port           a port, or a register input driven from a port      533
-total                                                              1,894
-=============  ==================================================  ===========
+port           a port, or a register input driven from a port      533          530
+total                                                              1,894        1,428
+=============  ==================================================  ===========  ======
 
 ``scripts/check_hold_buffers.py`` reads the report and fails when the total is
 above ``HOLD_BUFFER_LIMIT`` (1,894), when a buffer is undetermined, or when the

@@ -90,3 +90,31 @@ scan_in[15]    40.72 ps    71.27 ps    0        40.72 ps    71.27 ps
 The worst hold at FF is now 13.89 ps (the scan chain path above) and at SS
 27.97 ps, with setup at +43.03 ps at SS and +272.25 ps at FF. The stage took
 36 min 38 s and 30.2 GB, 29 min 26 s of it in detailed routing.
+
+Hold buffers
+============
+
+``final.tcl`` filled the rows and wrote ``hold_buffers.txt``, and the check
+passed::
+
+    PASS 1428 hold buffers, limit 1894
+
+=============  ===========  ======
+Class          Release 2.0  hold-2
+=============  ===========  ======
+scan           827          412
+scan_in        27           28
+sram           48           35
+register       459          423
+port           533          530
+total          1,894        1,428
+=============  ===========  ======
+
+The 466 fewer buffers are the ECO's, nearly all on scan chain SI paths.
+
+Not checked
+===========
+
+Sign-off was not run on hold-2's final database, so the figures above are the
+flow's own extraction and OpenSTA in the functional mode. The shift mode was
+not timed, and neither the views nor the project's other checks were run.
