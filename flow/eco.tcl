@@ -96,9 +96,9 @@ proc size_up_slew_drivers {margin} {
             set inst [sta::sta_to_db_inst $cell]
             set name [$inst getName]
             set master [[$inst getMaster] getName]
-            # spare cells and revision ties are never sized
+            # spare cells and any other dont_touch cell keep their master
             if {[$inst isDoNotTouch]} {
-                puts "eco: slew round $round, $name ($master) is dont_touch, left as it is"
+                puts "eco: slew round $round, $name ($master) is dont_touch and left"
                 continue
             }
             set next [next_drive $master]
