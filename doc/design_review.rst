@@ -12,6 +12,13 @@ smoothing skip and the ECO that carries it into release 2.0's database) was
 read against the requirements, the plan and the change itself, and its rows
 follow as ECO-01 to ECO-13. The first trial of the ECO was still routing during
 that reading, so its rows rest on the netlists and the trial's edit list.
+Release 3.0 (a new base with spare cells, revision ties, a 1.600 to 1 die and
+a 10 ps hold floor) brings rows R3-01 to R3-05 from the plan, and a reading of
+the requirements, the plan and the change for concrete failing cases gave rows
+R3-R01 to R3-R24. That reading had the placed database of run base-1 and the
+trial databases of runs spares-1, outline-2, hold-1 and hold-2, and no routed
+release 3.0 database, so its rows on routing, extraction, equivalence and LVS
+rest on reasoning or on those trials.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +364,226 @@ that reading, so its rows rest on the netlists and the trial's edit list.
      - none
      - No fault.
      - Sign-off's timing and clock figures on the ECO's database.
+   * - R3-01
+     - Release 2.1's change, redone on metal, needs 3 flops on the strobe and
+       active gates and 51 gates within 30 um of them (12 OA222, 7 OA22, 6
+       OA21, 6 AND5, 5 AND4, 3 AND3 and others). Built from NAND2, NOR2, INV
+       and OAI22 those cones take about 140 gates, more than a small cluster
+       and the grid groups in reach hold.
+     - high
+     - The bank cluster holds 4 flops on each of the two gates and 100 gates
+       in the kinds that change used, at least its count of each.
+     - The spare check's kinds and distances (``scripts/check_spares.py``),
+       and the mapping of release 2.1's edit list in the release record.
+   * - R3-02
+     - Release 1.1 repaired hold to 10 ps with 930 buffers and signed off at
+       +5.1 ps, release 2.0 repaired to 15 ps with 1,894 and signed off at
+       +8.4 ps. Ending at 10 ps after the last wiring change needs a repair
+       target near 14 ps.
+     - high
+     - The ECO repairs to 14 ps, the scan input paths get their own stage, and
+       the hold buffers stay at or under release 2.0's 1,894, counted by
+       class.
+     - Sign-off goals ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``
+       of at least 10 ps, and ``scripts/check_hold_buffers.py`` on the final
+       database.
+   * - R3-03
+     - The 16 scan input pins sit on the south edge and leaf-ordered chains
+       start up to 190 um away. Moving a chain head breaks its clock leaf, and
+       reordering chains breaks the leaf stitching.
+     - medium
+     - Chain heads stay. The scan_hold stage repairs the scan input paths with
+       buffers beside the pins on the ECO's final extraction, and no later
+       stage routes.
+     - ``reports/scan_hold.txt`` and sign-off's hold at FF in both modes.
+   * - R3-04
+     - Release 2.0's floorplan script steps the core height by 8 rows and
+       applies the ratio to the core, which gives 1.576 to 1 for this netlist,
+       and no 8-row step reaches 1.600 within 32,000 um2.
+     - medium
+     - The height steps by single rows, the width by 0.432 um, and the ratio
+       is taken on the die.
+     - The floorplan check's outline rules with their broken cases
+       (``tests/flow``), and ``die_area_um2`` from sign-off.
+   * - R3-05
+     - Most gates outside the register bank have no reset term in their
+       enables, so a spare flop on them stays unknown through reset, and the
+       four-state check simulates rtl/, which has no spares.
+     - medium
+     - No claim that spare flops are known. Their outputs feed only the next
+       scan input, no chain ends on one, and a change that needs a resettable
+       flop takes one from the bank cluster.
+     - Scan shift through every chain with the spare flops, the gate-level
+       runs on the final netlist, and the spare check's chain-tail rule.
+   * - R3-R01
+     - ``scripts/four_state.sh`` compiled rtl/ with a stand-in for the clock
+       gate cell only, so Icarus stopped on the revision ties (unknown module
+       TIEHIx1_ASAP7_75t_L).
+     - high
+     - Tie cell stand-ins beside the clock gate's in every Icarus and
+       Verilator script.
+     - ``make test-checks`` (four-state check).
+   * - R3-R02
+     - The control unit run listed lfr_regs.sv but not lfr_revision.sv, and
+       its bench expected release 2.0's ID and an unmapped 0x038.
+     - high
+     - The source list takes lfr_revision.sv, the bench expects 0x4C465202 and
+       uses 0x039 as an unmapped address.
+     - ``make test-units`` (control).
+   * - R3-R03
+     - The front unit's Icarus bench connects by ``.*`` and had no
+       ``cfg_skip``, so its four runs stopped. No unit case sets SKIP.
+     - high
+     - The bench holds ``cfg_skip`` low. The skip path is tested by the
+       bench's skip run and the four skip faults, not by a unit case.
+     - ``make test-units`` (front); bench run skip and
+       ``signoff/faults.toml``.
+   * - R3-R04
+     - The lanes check (elaboration at LANES 15, 25 and 30) failed in
+       Verilator and Yosys on the tie cells.
+     - medium
+     - Tie stand-ins for Verilator and the SIMPLE Liberty for Yosys.
+     - ``scripts/lanes_check.sh``, six elaborations.
+   * - R3-R05
+     - A grid spare flop holds an unknown value after reset. Last in a chain,
+       it would leave a scan_out port unknown in the layout while the four-
+       state check on rtl/ passes. In run spares-1 two spare flops stood near
+       chain ends.
+     - medium
+     - Stitching moves spare flops off the end of every chain, and the spare
+       check fails on a chain that ends on one.
+     - ``scripts/check_spares.py`` on the final database, and its broken chain
+       table in ``tests/spares``.
+   * - R3-R06
+     - Every spare flop is on a gated clock. A status change, such as a sticky
+       bit set by a frame event, needs a flop clocked on that event, and the
+       bank's gates open only on APB access, START or reset.
+     - medium
+     - Kept as planned, since spare flops must be gated sinks. Such a change
+       ORs its event into a bank gate's enable through a spare gate
+       (doc/integration.rst, Metal-only changes).
+     - Open: no trial of such a change.
+   * - R3-R07
+     - Nothing shows that release 2.1's change can be made on metal: the check
+       counts kinds and distances only, and the old cone's cells stay under
+       ``base_layers`` with inputs that float once cut.
+     - medium
+     - Freed inputs are tied to the unused group TIEHI or TIELO cells, as the
+       integration notes say. A trial metal-only ECO of release 2.1's patch on
+       the release 3.0 database was not run.
+     - Open: the release record maps the edit list onto the bank cluster by
+       kind and count only.
+   * - R3-R08
+     - The bank cluster stood 70% full in 4.7 by 4.9 um with tie nets of over
+       100 pins, so a cut at one pin could strand others and new nets had
+       little access.
+     - low
+     - One tie pair for each 8 bank cells and two free sites between bank
+       cells.
+     - The spare check's tie counts; the routed database of the closure run.
+   * - R3-R09
+     - The opposite tie of a revision bit has no net, so nothing shows that
+       its output pin keeps an access point once the block is routed.
+     - low
+     - None in the flow. The flip changes the bit's via and a short wire,
+       which a metal-only route may reroute.
+     - Open: no pin-access check on the routed database.
+   * - R3-R10
+     - Checked: synthesis keeps eight revision ties with one load each, and
+       placement and tie repair leave them fixed. After a flip of bit k, ID
+       reads 0x4C4652 followed by 0x02 XOR 2^k.
+     - none
+     - No fault.
+     - Sign-off's equiv and the bench's apb run on the netlist.
+   * - R3-R11
+     - Checked: on the release 3.0 core every spare group is complete and
+       fixed, inputs tied, outputs open, the largest site distance 23.2 um,
+       and the bank cluster near the strobe and active gates.
+     - none
+     - No fault.
+     - ``make check`` and ``make check-spares``.
+   * - R3-R12
+     - ``flow/spares.tcl`` said spare flops were held from stitching on, but
+       no stage set it, and two spare QN nets had hold buffers at global route
+       in run spares-1.
+     - low
+     - The comment now says why flops stay free. No repair can size them (scan
+       flop masters are dont_use), and a hold buffer on a chain link does not
+       touch the spare.
+     - The spare check's kinds and masters on the final database.
+   * - R3-R13
+     - The scan_hold stage enforces its 10 ps floor on the 16 scan input paths
+       only, so a register path repaired to 14 ps that extracts 4 ps low ends
+       near 10 ps unseen.
+     - medium
+     - Sign-off goals hold every path at FF to 10 ps in both modes.
+     - ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` goals.
+   * - R3-R14
+     - Run hold-1 gave 1,895 hold buffers against the limit of 1,894 on
+       release 2.0's database, and the spare flops add chain links.
+     - medium
+     - The ECO's target falls from 15 to 14 ps (run hold-2: 1,428 buffers).
+       The count by class is recorded.
+     - ``scripts/check_hold_buffers.py`` on the final database.
+   * - R3-R15
+     - The scan_hold stage restores ``clk``'s wiring after the route, and its
+       marker count came from the router's report before that.
+     - medium
+     - The stage runs the router's DRC check in a session of its own over the
+       box around the routed and restored nets, and fails on more markers than
+       the ECO's database has there.
+     - ``reports/scan_hold.txt`` and sign-off's drc.
+   * - R3-R16
+     - The hold work stood on a branch cut before the spare cells.
+     - medium
+     - Merged before the closure run.
+     - The closure run base-2.
+   * - R3-R17
+     - The flow's timer finds no gated path under shift.sdc, so hold in shift
+       mode rests on sign-off alone.
+     - low
+     - The shift-mode FF hold goal in sign-off.
+     - ``hold_slack_shift_FF_ns``.
+   * - R3-R18
+     - ``CORE_SIZE`` is derived at every synthesis, so about 120 um2 of
+       netlist change moves the outline by a row.
+     - low
+     - Kept derived until release. The release fixes it to the derived core.
+     - Open until release 3.0's run.
+   * - R3-R19
+     - Checked: 505 rows and 511 columns give a die of 225.072 by 140.67 um
+       (1.6000, 31,660.9 um2) at 54.14%, with clk and rst_n at the southwest
+       corner.
+     - none
+     - No fault.
+     - The floorplan check on the placed database.
+   * - R3-R20
+     - Checked: every spare flop is gated, their inputs are constant, and the
+       spares add well under 1% of leakage.
+     - none
+     - No fault.
+     - The power check and the gated share on the final database.
+   * - R3-R21
+     - Checked by reasoning: no spare input floats and open outputs are plain
+       unconnected pins for LVS.
+     - none
+     - No fault.
+     - Sign-off's drc and lvs.
+   * - R3-R22
+     - The spare area is 0.82% of the cell area against the plan's 1.5%.
+     - low
+     - Kept. The planned kinds at about 24 cells a group average 0.12 um2, so
+       1.5% would need twice the cells or mostly large buffers.
+     - ``scripts/check_spares.py`` prints the share.
+   * - R3-R23
+     - CI's ``make check`` ran only the floorplan check, so the spare rules
+       were first applied after stitching.
+     - low
+     - ``make check`` runs the spare check on the placement.
+     - ``make ci``.
+   * - R3-R24
+     - The README pointed at the removed ``make eco1`` rule and the review had
+       no rows for release 3.0.
+     - low
+     - README and these rows written again.
+     - This document.
