@@ -29,6 +29,8 @@ scan       ``flow/scan_swap.tcl``    scan.odb        scan flops, floorplan repor
 spares     ``flow/spares.tcl``       spares.odb      spare cells and revision ties, placed
                                                      and fixed
 place      ``flow/place.tcl``        place.odb       placement, repair, reports, picture
+gates      ``flow/clone_gates.tcl``  gates.odb       clock gate copies for clusters of flops,
+                                                     grid spare flops onto their nearest gate
 tree       ``flow/cts.tcl``          tree.odb        clock tree, trunk rule, SRAM clock pins set
                                                      aside
 stitch     ``flow/stitch.tcl``       stitch.odb      scan chains by clock leaf, scan_en tree
