@@ -69,6 +69,52 @@ to output). Clock insertion at SS is 302.4 ps and skew over the registers
 the same LEF, Liberty, netlist and SDC files, and a GDS and SPEF that differ
 only in their dates.
 
+Metal-only changes
+==================
+
+From release 3.0 the block carries spare cells (doc/physical.rst, Spare
+cells), so that a later functional change can keep every base layer and the
+chip can take it with new metal masks alone. Such a change keeps every cell
+in its place, the spare cells, fill, taps and rails among them, and so every
+layer up to M1 and V0. It changes signal wiring on V1 to V6 and M2 to M7 only,
+and leaves the supply straps, the pins and the outline as they are.
+
+================================  ===============================================
+Spares                            Use
+================================  ===============================================
+28 grid groups (7 by 4), 24       a fix anywhere in the datapath: every standard-
+cells and a tie pair each         cell site lies within 30 um of a group
+Bank cluster, 108 cells and 14    configuration and status changes beside the
+tie pairs                         register bank's strobe and active gates
+Revision ties, 8 pairs            the ID register's revision byte
+================================  ===============================================
+
+A change is made as follows:
+
+1. Find the patch, the changed flops and the logic that feeds them. Release
+   2.1's patch finder (``scripts/eco_patch.py`` at commit e5102bd) does this on
+   the final netlist and the resynthesized RTL.
+2. Give each new gate the nearest free spare of its kind, and each new flop a
+   spare flop. A spare flop is already a sink of a gated clock and a link of a
+   scan chain, so only its D input moves off the tie. Configuration and status
+   flops come from the bank cluster, whose gates include reset in their
+   enables. A flop that must load on an event the bank's gates do not open for
+   takes it into a gate's enable through a spare OR3.
+3. Cut each used spare input from its tie and wire it to the new logic. Inputs
+   of logic that the change leaves without a driver are tied to the nearest
+   group's TIELO or TIEHI output, so that nothing floats.
+4. Route the changed nets on V1 and above, extract, and check that hold at FF
+   stays at least 10 ps on every changed path. A metal-only change cannot add a
+   hold buffer, so a short path takes a spare BUF or a longer route.
+5. Sign the result off with a frozen table whose start is release 3.0's final
+   database and whose keep list holds ``base_layers``, ``ports``, ``pins``,
+   ``pin_order`` and ``outline``, and with sign-off's equivalence check against
+   the resynthesized RTL.
+
+A change of the ID revision moves one via or short wire a bit, from the
+revision tie's output to its abutted opposite's (doc/physical.rst, Revision
+ties). The register map and reset values stay unless the change is to them.
+
 Views
 =====
 
