@@ -335,5 +335,45 @@ hold at FF). Stages not reached leave their columns empty.
      -
      - 13,109
      - 56.5%
+   * - spares-1
+     - 48d087c
+     - global route, spare cells on release 2.0's outline
+     - +10.0
+     - 0
+     - +9.5
+     - 0
+     -
+     - 13,205
+     - 56.4%
+   * - hold-1
+     - 8da80be on release 2.0's ECO database
+     - scan_hold stage only (OpenROAD's extraction)
+     -
+     -
+     - +8.25 to +18.02 on scan_in[6]
+     -
+     - no new router markers
+     -
+     -
+   * - hold-2
+     - 8da80be, ECO at 14 ps on release 2.0's detailed route
+     - ECO, scan_hold and fill (OpenROAD's extraction)
+     -
+     -
+     - +13.89
+     -
+     - 0 router markers
+     -
+     -
+   * - base-1
+     - 4b745db
+     - global route
+     - +11.7
+     - 0
+     - +10.0
+     - 0
+     -
+     - 13,208
+     - 56.8%
 
 Records of the runs that decided something are in this folder, one file each.
