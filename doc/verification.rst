@@ -456,6 +456,13 @@ passed), proved the netlist equal to the resynthesized patched RTL, and
 caught all four faults (runs/eco1-3.rst). Release 2.1's release run did the
 same on its own build (runs/release-2.1.rst).
 
+On release 3.0's RTL, which carries the skip and the revision ties,
+``signoff run signoff/lfr.toml --only lock,design,bench,mutants,coverage,faults``
+passed every item: the twelve runs, 100% of lines and branches (1,480 and 396;
+the 31 points of the revision wrapper's constant generate arms are not
+counted), 28 of 30 mutants over all modules and 20 of 20 in control logic with
+the same two survivors, and all four faults.
+
 
 Checks of the project's own
 ===========================
