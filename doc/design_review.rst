@@ -548,8 +548,9 @@ rest on reasoning or on those trials.
      - ``CORE_SIZE`` is derived at every synthesis, so about 120 um2 of
        netlist change moves the outline by a row.
      - low
-     - Kept derived until release. The release fixes it to the derived core.
-     - Open until release 3.0's run.
+     - Kept derived. The same netlist always derives the same core, and a
+       later metal-only change keeps the outline through its frozen table.
+     - The floorplan check's outline rules on every run.
    * - R3-R19
      - Checked: 505 rows and 511 columns give a die of 225.072 by 140.67 um
        (1.6000, 31,660.9 um2) at 54.14%, with clk and rst_n at the southwest
