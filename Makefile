@@ -65,7 +65,7 @@ test-checks: $(B)/lib/done
 ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
 
 # the whole level from a clean checkout: GDS, views, sign-off and the project's own checks
-signoff: views pictures
+signoff: views pictures $(B)/synth_spares.v
 	DATABASE=$(B)/final.odb OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	signoff run signoff/lfr.toml --record > $(LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(LOGS)/signoff.log
 	tail -3 $(LOGS)/signoff.log
@@ -228,6 +228,14 @@ $(B)/scan_hold.odb: $(STAMPS)/scan_hold.md5
 
 $(B)/final.odb: $(STAMPS)/final.md5
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+# reference of sign-off's equivalence check: the synthesized netlist with the spare cells
+# added as the spares and clock gates stages add them
+$(STAMPS)/reference.md5: $(B)/synth.v $(B)/final.odb scripts/spare_reference.py FORCE
+	$(call stamp,)
+
+$(B)/synth_spares.v: $(STAMPS)/reference.md5
+	$(call run_stage,reference,python3 scripts/spare_reference.py --synth $(B)/synth.v --netlist $(B)/final.v --out $@)
 
 $(B)/final.gds: $(STAMPS)/gds.md5
 	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd def_path=$(B)/final.def -rd gds_path=$@)

@@ -18,7 +18,7 @@ the requirements, the plan and the change for concrete failing cases gave rows
 R3-R01 to R3-R24. That reading had the placed database of run base-1 and the
 trial databases of runs spares-1, outline-2, hold-1 and hold-2, and no routed
 release 3.0 database, so its rows on routing, extraction, equivalence and LVS
-rest on reasoning or on those trials.
+rest on reasoning or on those trials. Row R3-R25 comes from the closure run.
 
 .. list-table::
    :header-rows: 1
@@ -588,3 +588,13 @@ rest on reasoning or on those trials.
      - low
      - README and these rows written again.
      - This document.
+   * - R3-R25
+     - Found by the closure run base-2, not by the reading: sign-off's
+       equivalence check left 42 grid spare flops undecided, since synth.v has
+       no spare cells and a spare flop on a gate that stays shut through reset
+       matches no register of it.
+     - high
+     - The reference of the equivalence check is synth.v with the spare cells
+       added as the flow adds them (``scripts/spare_reference.py``). The spare
+       flops stay on their nearest gated leaves.
+     - Sign-off's equiv on the closure run's database.

@@ -69,6 +69,32 @@ to output). Clock insertion at SS is 302.4 ps and skew over the registers
 the same LEF, Liberty, netlist and SDC files, and a GDS and SPEF that differ
 only in their dates.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout, so every view changes and the chip must place
+the four instances again and move its routes to the new pin positions. The
+register map, the ID value (0x4C465202), the ports, their edges, layers and
+their order along each edge stay release 2.1's. Figures from the closure run
+base-2 (runs/base-2.rst):
+
+==========================  =======================  =======================
+Item                        Release 2.1              Release 3.0 (base-2)
+==========================  =======================  =======================
+Die                         223.776 x 142.56 um      225.072 x 140.67 um
+Die ratio                   1.570 to 1               1.600 to 1
+Die area                    31,901.5 um2             31,660.9 um2
+Core                        219.456 x 138.24 um      220.752 x 136.35 um
+M7 supply straps            21 VDD, 21 VSS           21 VDD, 21 VSS
+Feed points from M8         126 a net                126 a net
+Clock insertion at SS       302.4 ps                 298.2 ps
+Hold at FF inside the       +8.3 ps                  +13.2 ps
+block
+==========================  =======================  =======================
+
+The views of release 3.0 and their hashes come from its release run, which has
+not been made yet.
+
 Metal-only changes
 ==================
 

@@ -44,6 +44,8 @@ scan_hold  ``flow/scan_hold.tcl``    scan_hold.odb   hold on the scan_in paths o
                                                      wiring, reroute of their nets
 final      ``flow/final.tcl``        final.odb       fill, netlist, DEF, extraction, SPEF,
                                                      hold buffers by path class
+reference  ``scripts/spare_          synth_spares.v  the reference of sign-off's equivalence
+           reference.py``                            check (Spare cells, Equivalence)
 gds        ``flow/gds.py``           final.gds       GDS with the platform's layer map, routed
                                                      picture
 =========  ========================  ==============  ===========================================
@@ -638,6 +640,22 @@ in front of SI, and OpenDB refuses to rewire a pin of a dont_touch instance
 (ODB-0370). They are held otherwise. The scan flop masters are dont_use, so no
 repair can size them, the ECO's slew sizing never sizes a sequential cell, and
 the fill only fills gaps.
+
+Equivalence
+-----------
+
+Sign-off's equivalence check compares the final netlist with ``files.synth``
+register by register. ``synth.v`` has no spare cells, and a grid spare flop on a
+gate that stays shut through reset holds an unknown value until the gate first
+opens, so no register of ``synth.v`` matches it and the check leaves it
+undecided (run base-2: 42 of the 56 grid flops). The reference is therefore
+``synth_spares.v``, which ``scripts/spare_reference.py`` writes from ``synth.v``
+and the spare cells of the final netlist: each spare as the spares stage makes
+it, its inputs on its group's ties, SE on scan_en, SI on its own QN, and a spare
+flop's clock on the synthesized netlist's copy of the gate that the clock gates
+stage chose. The script stops on a spare pin on any other net. Every other
+cell of the reference is ``synth.v``'s, so the check still proves the whole
+function against synthesis.
 
 Revision ties
 -------------

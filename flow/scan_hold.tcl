@@ -105,6 +105,8 @@ proc check_floor {after} {
 if {![llength $added]} {
     file copy -force $build/eco.odb $build/scan_hold.odb
     file copy -force $build/eco.spef $build/scan_hold.spef
+    # a copy keeps the ECO's date, which make would take for an output older than its stamp
+    file mtime $build/scan_hold.odb [clock seconds]
     write_report $before {}
     check_floor $before
     exit

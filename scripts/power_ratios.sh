@@ -118,7 +118,8 @@ verilate() {
 
 # RTL bench, for the windows
 sources=("${src}tb/lfr_tb.sv" "${src}"rtl/*.sv "$work/models/own_cells.sv")
-models=("${src}rtl/models/fakeram7_128x64.sv" "${src}rtl/models/fakeram_256x64.sv")
+# the revision ties are kit cells, so the RTL takes the Liberty models too
+models=("${src}rtl/models/fakeram7_128x64.sv" "${src}rtl/models/fakeram_256x64.sv" "$work/models/liberty_cells.v")
 if ! fresh "$work/rtl.md5" "${sources[@]}" "${models[@]}" || [[ ! -x $work/rtl/Vbench ]]; then
     stage "building the RTL bench"
     rm -rf "$work/rtl"

@@ -3,7 +3,10 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/lfr/synth.v"
+# The spare cells come after synthesis, and a spare flop on a gate that stays shut through
+# reset holds an unknown value that no register of synth.v matches. The reference is
+# therefore synth.v with the spare cells added as the flow adds them.
+synth = "build/lfr/synth_spares.v"
 odb = "build/lfr/final.odb"
 gds = "build/lfr/final.gds"
 
