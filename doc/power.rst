@@ -108,6 +108,15 @@ is 99.87% (19 of 14,762 flops ungated), since the three new flops sit behind
 their banks' gates. Release 2.1's release run gave the same figures
 (runs/release-2.1.rst).
 
+Release 3.0's closure run base-2 (runs/base-2.rst), measured in the same way
+on its database, reads 20.911 mW of standard-cell power at full load, 6.423 mW
+at quarter load (30.7%) and 0.858 mW at idle (4.1%). The clock group takes
+5.915 mW at full load against release 2.0's 6.084, and leakage 0.167 mW. The
+872 spare cells have constant inputs and add only leakage, and the 64 spare
+flops sit behind clock gates (99.87% of 14,826 flops gated), so they switch
+only when their gate opens. The ECO's 14 ps hold target added 477 hold buffers
+where release 2.0's 15 ps added 976.
+
 Release 1.1's tree builds its own leaves below the taps, BUFx8 for about ten
 gates each, where release 1.0's tree builder chose BUFx24 and BUFx16f for the
 same loads (doc/physical.rst, Clock plan). That took 3.88 mW from the clock
@@ -217,3 +226,4 @@ Limits of the figures
   at idle saves more than these figures show.
 * No figure includes the chip's clock spine up to the clk port or the power of
   the ports' drivers outside the block.
+

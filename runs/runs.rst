@@ -375,5 +375,16 @@ hold at FF). Stages not reached leave their columns empty.
      -
      - 13,208
      - 56.8%
+   * - base-2
+     - d71a213 (stages to global route from 5ab553c)
+     - GDS, views, whole sign-off (equiv failed on 42 spare flops, then
+       SIGNOFF PASS, 29 passed, with the spare reference), own checks
+     - +21.0
+     - 0
+     - +13.2
+     - 0
+     - 0 router markers, 0 DRC
+     - 13,128
+     - 56.9%
 
 Records of the runs that decided something are in this folder, one file each.

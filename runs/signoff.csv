@@ -1,27 +1,30 @@
 name,figure,value
-lfr,bench_full_end_ns,53282.5
-lfr,bench_full_start_ns,40994.5
-lfr,bench_idle_end_ns,21980.5
-lfr,bench_idle_start_ns,1980.5
+lfr,bench_full_end_ns,53322.5
+lfr,bench_full_start_ns,41034.5
+lfr,bench_idle_end_ns,22020.5
+lfr,bench_idle_start_ns,2020.5
 lfr,bench_lf_cycles_per_pixel,12
 lfr,bench_preview_cycles_per_sample,1
 lfr,bench_preview_latency_cycles,9
-lfr,bench_quarter_end_ns,101558
-lfr,bench_quarter_start_ns,964.5
-lfr,cell_area_um2,13089.8
-lfr,cell_power_mw,21.037
-lfr,core_area_um2,30337.6
-lfr,die_area_um2,31901.5
-lfr,excepted_endpoints,432
+lfr,bench_quarter_end_ns,101598
+lfr,bench_quarter_start_ns,1004.5
+lfr,bench_skip_lf_cycles_per_pixel,12
+lfr,bench_skip_preview_cycles_per_sample,1
+lfr,bench_skip_preview_latency_cycles,9
+lfr,cell_area_um2,13128.4
+lfr,cell_power_mw,20.9129
+lfr,core_area_um2,30099.5
+lfr,die_area_um2,31660.9
+lfr,excepted_endpoints,436
 lfr,exceptions,10
-lfr,hold_slack_ns,0.008417
+lfr,hold_slack_ns,0.013204
 lfr,max_delays_ns,1
 lfr,period_ns,1
-lfr,power_mw,52.4031
-lfr,setup_slack_ns,0.043279
-lfr,synth_cells,76033
-lfr,timed_endpoints,62356
-lfr,wire_length_um,500511
+lfr,power_mw,52.279
+lfr,setup_slack_ns,0.020969
+lfr,synth_cells,76997
+lfr,timed_endpoints,62446
+lfr,wire_length_um,497540
 lfr_eco1,bench_full_end_ns,53322.5
 lfr_eco1,bench_full_start_ns,41034.5
 lfr_eco1,bench_idle_end_ns,22020.5
