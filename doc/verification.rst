@@ -461,7 +461,11 @@ On release 3.0's RTL, which carries the skip and the revision ties,
 passed every item: the twelve runs, 100% of lines and branches (1,480 and 396;
 the 31 points of the revision wrapper's constant generate arms are not
 counted), 28 of 30 mutants over all modules and 20 of 20 in control logic with
-the same two survivors, and all four faults.
+the same two survivors, and all four faults. On the closure run base-2's
+final netlist sign-off ran the 24 gate-level runs (24 passed), proved the
+netlist equal to the synthesized netlist with the spare cells and to the RTL,
+and the scan shift check shifted through all 16 chains with the 64 spare
+flops (runs/base-2.rst).
 
 
 Checks of the project's own

@@ -123,6 +123,36 @@ centre is 23.19 um, the bank cluster lies within 5.96 um of a strobe gate copy
 and 5.38 um of an active gate copy, all 64 spare flops are gated and stitched,
 and no chain ends on one.
 
+Release 2.1's change on the bank cluster
+=======================================
+
+Release 2.1's edit list, by kind, against the bank cluster of this run. The
+cluster lies within 6 um of its strobe and active gate copies, so every cell
+below is in reach of the 30 um the change needed. The one NAND2 that release
+2.1 added beside ``band3_edge`` in the smoothing stage comes from a grid group,
+since every standard-cell site lies within 23.2 um of one.
+
+==========  ======================  ===================
+Kind        Release 2.1's change    Bank cluster
+==========  ======================  ===================
+Scan flop   3                       8 (4 on each gate)
+OA222       12                      22
+OA22        7                       13
+OA21        6                       11
+AND5        6                       11
+AND4        5                       9
+AND3        3                       6
+NAND2       3                       6
+NOR2        3                       6
+INV         3                       6
+OAI21       1                       2
+OA211       1                       2
+OR3         1                       2
+BUF         0                       4
+==========  ======================  ===================
+
+The mapping is by kind and count only. The change was not redone on metal.
+
 What was not done
 =================
 
