@@ -707,6 +707,14 @@ tie changed master, place or orientation there, and the check passed on the
 groute database, where the worst setup and hold slack read 10.0 ps and 9.5 ps.
 Detailed routing and the later stages were not run.
 
+The closure run base-2 built the spares on release 3.0's outline, with one tie
+pair for every 8 bank cells and two free sites between bank cells. On its final
+database the spare check read 872 spare cells (1.05% of 83,056 cells) and
+106.96 um2 (0.81% of the cell area), 23.19 um as the largest distance from a
+site to a group centre, and the bank cluster within 5.96 um of a strobe gate
+copy and 5.38 um of an active gate copy. All 64 spare flops were gated and
+stitched, and no chain ended on one (runs/base-2.rst).
+
 The gate copies counted are those that clock register flops, not the copy that
 the cloning may give the spare flops alone. The plan asks for about 1.5% of the
 area as well as 1% of the cells. With about 24 cells a group in the kinds
