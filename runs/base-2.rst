@@ -162,3 +162,9 @@ after the reference stage, and the power check was run again by hand after its
 fix. ``runs/signoff.csv`` is that second run's record. No release run was
 made, and a trial metal-only change of release 2.1's patch on this database
 was not run.
+
+CI
+==
+
+A dry run of ``.ci/run`` on a fresh clone of 9a9880b with an empty home folder
+passed in 1,160 s. The later commits change only notes and records.
