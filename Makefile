@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff revision-trial test-mask-diff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -71,6 +71,31 @@ signoff: views pictures $(B)/synth_spares.v
 	tail -3 $(LOGS)/signoff.log
 	bash scripts/project_checks.sh $(B)
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
+
+# a metal-only trial on the final database: the revision byte set to REVISION by moving
+# each changed bit to the other tie of its pair, then the layout, decks and timing items
+REVISION ?= 0x03
+TRIAL    := build/lfr_revision
+BASE_LAYERS = well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT
+revision-trial: $(B)/final.odb
+	@rm -rf $(TRIAL) && mkdir -p $(TRIAL)/logs $(TRIAL)/reports
+	BUILD_DIR=$(TRIAL) REPORT_DIR=$(TRIAL)/reports LIB_DIR=$(LIB_DIR) REVISION_BASE=$(B)/final.odb REVISION=$(REVISION) \
+	    $(OPENROAD) flow/revision.tcl > $(TRIAL)/logs/revision.log 2>&1 || { tail -30 $(TRIAL)/logs/revision.log; exit 1; }
+	klayout -zz -r flow/gds.py -rd def_path=$(TRIAL)/final.def -rd gds_path=$(TRIAL)/final.gds > $(TRIAL)/logs/gds.log 2>&1
+	cat $(TRIAL)/reports/revision.txt
+	signoff run signoff/lfr_revision.toml --only frozen,placement,routing,grid,drc,lvs,corners,parasitics,slack \
+	    --out $(TRIAL)/signoff > $(TRIAL)/logs/signoff.log 2>&1; echo "signoff exit $$?" >> $(TRIAL)/logs/signoff.log
+	tail -3 $(TRIAL)/logs/signoff.log
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(B)/final.gds --changed $(TRIAL)/final.gds --top $(DESIGN) \
+	    --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --frozen $(BASE_LAYERS) --threads $(THREADS) > $(TRIAL)/reports/mask_diff.txt 2>&1; \
+	    echo "mask_diff exit $$?" >> $(TRIAL)/reports/mask_diff.txt
+	tail -2 $(TRIAL)/reports/mask_diff.txt
+	grep -q '^signoff exit 0$$' $(TRIAL)/logs/signoff.log
+	grep -q '^mask_diff exit 0$$' $(TRIAL)/reports/mask_diff.txt
+
+# the small cases of the mask comparison, a metal change that passes and two that fail
+test-mask-diff:
+	bash tests/mask_diff/run_bad.sh $(B)/checks/mask_diff_bad
 
 clean:
 	rm -rf $(B)

@@ -41,8 +41,6 @@ sign-off was then run again on the same databases with the new reference::
 
 Flow
 ====
-Flow
-====
 
 =============  ========  ==================================================
 Stage          Seconds   Result
