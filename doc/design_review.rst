@@ -18,7 +18,8 @@ the requirements, the plan and the change for concrete failing cases gave rows
 R3-R01 to R3-R24. That reading had the placed database of run base-1 and the
 trial databases of runs spares-1, outline-2, hold-1 and hold-2, and no routed
 release 3.0 database, so its rows on routing, extraction, equivalence and LVS
-rest on reasoning or on those trials. Row R3-R25 comes from the closure run.
+rest on reasoning or on those trials. Row R3-R25 comes from the closure run,
+and row R3-R26 from the trial of a revision change on its database.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +488,8 @@ rest on reasoning or on those trials. Row R3-R25 comes from the closure run.
      - low
      - None in the flow. The flip changes the bit's via and a short wire,
        which a metal-only route may reroute.
-     - Open: no pin-access check on the routed database.
+     - Runs revision-1 and revision-2: all eight bits flipped on the routed
+       database, every opposite pin reached with no router marker.
    * - R3-R10
      - Checked: synthesis keeps eight revision ties with one load each, and
        placement and tie repair leave them fixed. After a flip of bit k, ID
@@ -598,3 +600,15 @@ rest on reasoning or on those trials. Row R3-R25 comes from the closure run.
        added as the flow adds them (``scripts/spare_reference.py``). The spare
        flops stay on their nearest gated leaves.
      - Sign-off's equiv on the closure run's database.
+   * - R3-R26
+     - Found by run revision-1, not by the reading: the integration notes and
+       the trial's frozen table said that a metal-only change keeps M1. Each
+       new V1 on a cell pin brings an M1 pad, and sign-off's frozen check
+       failed on M1 with the eight new VIA12 of a revision change, whose pads
+       stand 0.0009 um2 outside the tie pins.
+     - medium
+     - A metal-only change of this block changes M1 to M7. The notes say so,
+       the trial's frozen table keeps the base layers, and the mask
+       comparison fails on any drawn change below M1.
+     - ``scripts/mask_diff.py`` in ``make revision-trial``, with its small
+       cases in ``tests/mask_diff``.

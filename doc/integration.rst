@@ -75,11 +75,11 @@ Release 3.0
 Release 3.0 is a new base layout, so every view changes and the chip must place
 the four instances again and move its routes to the new pin positions. The
 register map, the ID value (0x4C465202), the ports, their edges, layers and
-their order along each edge stay release 2.1's. Figures from the closure run
-base-2 (runs/base-2.rst):
+their order along each edge stay release 2.1's. Figures from its release run
+(runs/release-3.0.rst):
 
 ==========================  =======================  =======================
-Item                        Release 2.1              Release 3.0 (base-2)
+Item                        Release 2.1              Release 3.0
 ==========================  =======================  =======================
 Die                         223.776 x 142.56 um      225.072 x 140.67 um
 Die ratio                   1.570 to 1               1.600 to 1
@@ -87,13 +87,29 @@ Die area                    31,901.5 um2             31,660.9 um2
 Core                        219.456 x 138.24 um      220.752 x 136.35 um
 M7 supply straps            21 VDD, 21 VSS           21 VDD, 21 VSS
 Feed points from M8         126 a net                126 a net
-Clock insertion at SS       302.4 ps                 298.2 ps
-Hold at FF inside the       +8.3 ps                  +13.2 ps
+Clock insertion at SS       302.4 ps                 298.6 ps
+Hold at FF inside the       +8.3 ps                  +13.6 ps
 block
 ==========================  =======================  =======================
 
-The views of release 3.0 and their hashes come from its release run, which has
-not been made yet.
+The views of release 3.0, from ``make views`` in its release run. Each
+Liberty model was written in a session with only its own corner loaded, and
+the view check passed on them.
+
+================  ================================================================
+View              SHA-256 (release 3.0)
+================  ================================================================
+lfr.lef           c63121688c9bea48bf1beb74696fff52700d8fe276c29eb64563c2aa0cb31dd8
+lfr_slow.lib      692293743fad6445779a0a0fdfdc6dd7151193e8ac055d8136f3378086a3bb2b
+lfr_fast.lib      e427f4c29c89ff25c6f4d5881e484b45b1f63b72f7d1bcba104324d50fc4bb7d
+final.gds         5b8c6e9cd0cf345fb71a698f9ce9bdb180776fa8f28e379f8d8c850ae814da43
+final.v           59d208d83d70f20b5e8167e12e6e03327b2f9c1078895246c7559149798cd8a4
+final.spef        d40795cdb96910040ad902b26c2536698c6885ba180ba0f69e659666396430ab
+func.sdc          57b818298cd78f7dc74bbc93f6fadda248fe202b4518189a4cbdd98958d56b76
+shift.sdc         310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e4897ddf6f306a16
+================  ================================================================
+
+The SDC files are release 2.1's.
 
 Metal-only changes
 ==================
@@ -102,8 +118,10 @@ From release 3.0 the block carries spare cells (doc/physical.rst, Spare
 cells), so that a later functional change can keep every base layer and the
 chip can take it with new metal masks alone. Such a change keeps every cell
 in its place, the spare cells, fill, taps and rails among them, and so every
-layer up to M1 and V0. It changes signal wiring on V1 to V6 and M2 to M7 only,
-and leaves the supply straps, the pins and the outline as they are.
+layer below M1. It changes signal wiring on M1 to M7 and V1 to V6, and leaves
+the supply straps, the pins and the outline as they are. M1 changes too,
+because the cells' pins are on M1 and each new V1 on a pin brings an M1 pad
+that can stand outside the pin (runs/revision-1.rst).
 
 ================================  ===============================================
 Spares                            Use
@@ -129,17 +147,22 @@ A change is made as follows:
 3. Cut each used spare input from its tie and wire it to the new logic. Inputs
    of logic that the change leaves without a driver are tied to the nearest
    group's TIELO or TIEHI output, so that nothing floats.
-4. Route the changed nets on V1 and above, extract, and check that hold at FF
+4. Route the changed nets, extract, and check that hold at FF
    stays at least 10 ps on every changed path. A metal-only change cannot add a
    hold buffer, so a short path takes a spare BUF or a longer route.
 5. Sign the result off with a frozen table whose start is release 3.0's final
    database and whose keep list holds ``base_layers``, ``ports``, ``pins``,
    ``pin_order`` and ``outline``, and with sign-off's equivalence check against
-   the resynthesized RTL.
+   the resynthesized RTL. ``scripts/mask_diff.py`` compares the two GDS files
+   layer by layer and fails if a layer below M1 differs.
 
-A change of the ID revision moves one via or short wire a bit, from the
-revision tie's output to its abutted opposite's (doc/physical.rst, Revision
-ties). The register map and reset values stay unless the change is to them.
+A change of the ID revision moves each changed bit's net from the revision
+tie's output to its abutted opposite's (doc/physical.rst, Revision ties).
+``make revision-trial REVISION=0xNN`` does this on the final database with
+``flow/revision.tcl``, routes only those nets, and runs the frozen, layout,
+deck and timing items of sign-off (``signoff/lfr_revision.toml``) and the mask
+comparison on the result. The register map and reset values stay unless the
+change is to them.
 
 Views
 =====

@@ -674,9 +674,34 @@ Bits            Value  Revision tie         Opposite
 ==============  =====  ===================  ===================
 
 The two output pins (H and L, on M1) stand side by side, 0.16 um apart. A bit is
-changed by moving the via that lands the bit's wire on the revision tie's
-output pin to the opposite tie's output pin, with a short wire on the same
-layer where the two pins do not share a track. Nothing else changes.
+changed by moving its net from the revision tie's output pin to the opposite
+tie's: the V1 that lands the bit's wire, with its M1 pad, moves to the other
+pin, and the M2 wire follows. No cell is added, moved or resized.
+
+``flow/revision.tcl`` makes the change on the final database for a revision
+given as ``REVISION``. It lifts dont_touch from the pair and the net for the
+edit and sets it again, removes the bit's wires, and routes incrementally. A
+net that the router changes without an edit and that has a non-default rule
+gets the base's wiring back, as in the scan_hold stage. ``make
+revision-trial`` then runs sign-off's frozen, placement, routing, grid, DRC,
+LVS, corner, parasitic and slack items on the result (``signoff/lfr_revision.toml``,
+whose frozen table keeps the base layers, ports, pins, pin order and outline)
+and ``scripts/mask_diff.py``, which XORs each drawn layer of the two GDS files
+and fails if a layer below M1 differs.
+
+In run revision-1, all eight bits were flipped on base-2's database (0x02 to
+0xFD). Every opposite tie's pin was reached with no router marker, the frozen
+items passed but one, and timing equalled base-2's. The item that failed froze
+M1: each new VIA12 brings an M1 pad, and 9 small M1 shapes (0.0009 um2)
+stand outside the pins. Every layer below M1 was unchanged. A metal-only change
+of this block therefore changes M1 to M7 (runs/revision-1.rst).
+
+Run revision-2 repeated the flip on release 3.0's final database with the
+configuration that keeps the base layers. The router reached every opposite
+pin with no marker and changed only ``clk`` unasked (restored). Every frozen,
+layout, deck and timing item run passed with timing unchanged, and the mask
+comparison found every layer below M1 unchanged, 8 small M1 shapes at the new
+VIA12 pads, and changes up to M5 (runs/revision-2.rst).
 
 Results
 -------

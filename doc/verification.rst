@@ -512,6 +512,9 @@ inputs on the views it writes.
    * - ``scripts/check_views.py``
      - the LEF's pins against the pin plan (edge and layer), and the Liberty models' setup, hold and clock-to-output arcs and insertion delays at SS and FF against OpenSTA on the routed netlist with its SPEF (1 ps, 5 ps for clock-to-output)
      - a pin on the wrong edge, a pin on the wrong layer, a setup arc 5 ps late, a missing LEF
+   * - ``scripts/mask_diff.py``
+     - XOR of each drawn layer of two GDS files, flattened and merged, for a metal-only change; fails if a layer below M1 differs (``make revision-trial``; its small cases run with ``make test-mask-diff``, not in CI)
+     - a cell moved by one database unit, an M1 pad outside a pin; a change on M2 and V1 must pass
 
 Icarus takes a known branch where an ``if`` or ``case`` condition is unknown,
 so the four-state check can miss an unknown that a pessimistic simulator would

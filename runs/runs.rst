@@ -386,5 +386,38 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 13,128
      - 56.9%
+   * - release-3.0
+     - 4b7eedc, unbroken from an empty build folder
+     - GDS, views, whole sign-off (SIGNOFF PASS, 29 passed), own checks,
+       ``--release`` against base-2's record (pass)
+     - +23.6
+     - 0
+     - +13.6
+     - 0
+     - 0 router markers, 0 DRC
+     - 13,128
+     - 56.9%
+   * - revision-1
+     - b62d433's flow/revision.tcl on base-2's final database, with M1 frozen
+     - ID revision 0x02 to 0xFD on metal, sign-off's frozen, layout, deck and
+       timing items (frozen failed on M1)
+     - +21.0
+     - 0
+     - +13.2
+     -
+     - 0 router markers, 0 DRC
+     - 13,128
+     -
+   * - revision-2
+     - b62d433 on release 3.0's final database
+     - ID revision 0x02 to 0xFD on metal, sign-off's frozen, layout, deck and
+       timing items (all pass), mask comparison (pass)
+     - +23.6
+     - 0
+     - +13.6
+     -
+     - 0 router markers, 0 DRC
+     - 13,128
+     -
 
 Records of the runs that decided something are in this folder, one file each.
