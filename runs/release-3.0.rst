@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 release-3.0: a base layout with spare cells and a 1.6:1 die
-==========================================================
+===========================================================
 
 Release 3.0 is commit 4b7eedc. It carries release 2.1's function in the RTL,
 spare cells and a tie-driven ID revision byte for metal-only changes, a die of
