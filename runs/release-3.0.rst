@@ -253,8 +253,9 @@ CI
 ==
 
 A dry run of ``.ci/run`` on a fresh clone of 4b7eedc, the release commit,
-with an empty home folder passed in 1,229 s, and one of b62d433, which adds
-the revision trial's make rules, passed in 1,340 s.
+with an empty home folder passed in 1,229 s. One of b62d433, which adds the
+revision trial's make rules, passed in 1,340 s, and one of 684c67a, which
+adds this record, in 1,193 s.
 
 Not checked
 ===========
