@@ -9,7 +9,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff revision-trial test-mask-diff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff signoff-base revision-trial test-mask-diff early test-checks check test-flow test-model test-units signoff-bench signoff-bench-eco2 signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -48,6 +48,10 @@ test-units:
 signoff-bench:
 	signoff run signoff/lfr.toml --only lock,design,bench,mutants,coverage,faults
 
+# the same on release 3.1's patched copies, with the deliberate faults of its change
+signoff-bench-eco2: eco2-src
+	signoff run signoff/lfr_eco2.toml --only lock,design,bench,mutants,coverage,faults
+
 # constraints and taps on the placed database
 signoff-early: $(B)/place.odb
 	signoff run signoff/lfr.toml --early $(B)/place.odb
@@ -59,13 +63,18 @@ test-checks: $(B)/lib/done
 	LIB_DIR=$(LIB_DIR)/slow OUT=$(B)/checks/measure bash tests/measure/run.sh
 	bash tests/scan_shift/run_bad.sh $(B)/checks/scan_shift_bad
 	bash tests/spares/run_bad.sh $(B)/checks/spares_bad
+	bash tests/base_check/run_bad.sh $(B)/checks/base_bad
 	bash tests/power/run.sh
 	bash tests/hold_buffers/run.sh
 
-ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
+ci: test-model test-units test-checks signoff-bench signoff-bench-eco2 test-flow place check signoff-early
 
-# the whole level from a clean checkout: GDS, views, sign-off and the project's own checks
-signoff: views pictures $(B)/synth_spares.v
+# The whole block from a clean checkout: release 3.0's GDS, views, sign-off and the project's
+# own checks, then release 3.1's ECO on it and the same for the ECO. With RELEASE30 set, release
+# 3.0 is taken from its release run's database after the sum check instead of being rebuilt.
+signoff: $(if $(RELEASE30),,signoff-base) eco2-signoff
+
+signoff-base: views pictures $(B)/synth_spares.v
 	DATABASE=$(B)/final.odb OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	signoff run signoff/lfr.toml --record > $(LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(LOGS)/signoff.log
 	tail -3 $(LOGS)/signoff.log
@@ -93,12 +102,158 @@ revision-trial: $(B)/final.odb
 	grep -q '^signoff exit 0$$' $(TRIAL)/logs/signoff.log
 	grep -q '^mask_diff exit 0$$' $(TRIAL)/reports/mask_diff.txt
 
-# the small cases of the mask comparison, a metal change that passes and two that fail
+# the small cases of the mask comparison: a metal change that passes under both frozen lists, and four that fail
 test-mask-diff:
 	bash tests/mask_diff/run_bad.sh $(B)/checks/mask_diff_bad
 
+# Release 3.1: STATUS.REFUSED, CTRL.CLEAR and ID revision 0x03, as a metal-only ECO on
+# release 3.0's final database. The RTL and bench change is eco/*.patch, applied to a copy
+# of release 3.0's sources, which stay as they are.
+E2           := build/lfr_eco2
+ECO2_STAMPS  := $(E2)/stamps
+ECO2_LOGS    := $(E2)/logs
+ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO2_COPIED  := $(RTL_FILES) $(wildcard rtl/models/*.sv) $(wildcard model/*.py) tb/lfr_tb.sv \
+                $(wildcard tests/cases/*/*)
+
+.PHONY: eco2-src eco2-synth
+
+eco2-src: $(E2)/src/done
+eco2-synth: $(E2)/synth.v
+
+$(ECO2_STAMPS)/src.md5: $(ECO2_PATCHES) $(ECO2_COPIED) FORCE
+	$(call stamp,)
+
+# every patch is tried first, so that a patch that does not apply leaves no partial copy
+$(E2)/src/done: $(ECO2_STAMPS)/src.md5
+	@rm -rf $(E2)/src && mkdir -p $(E2)/src/tests
+	@cp -r rtl model tb $(E2)/src/
+	@cp -r tests/cases $(E2)/src/tests/
+	@for patch in $(ECO2_PATCHES); do \
+	    patch -p1 --dry-run --fuzz=0 --batch --quiet -d $(E2)/src < $$patch > /dev/null \
+	        || { echo "$$patch does not apply to release 3.0's sources"; rm -rf $(E2)/src; exit 1; }; \
+	done
+	@for patch in $(ECO2_PATCHES); do patch -p1 --fuzz=0 --batch --quiet -d $(E2)/src < $$patch || exit 1; done
+	@touch $@
+
+define run_eco2_stage
+	@mkdir -p $(ECO2_LOGS) $(E2)/reports
+	@start=$$(date +%s); \
+	$(2) > $(ECO2_LOGS)/$(1).log 2>&1 || { tail -30 $(ECO2_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(E2)/reports/stage_times.txt
+endef
+
+# the patched RTL, synthesized as release 3.0's was
+$(ECO2_STAMPS)/synth.md5: $(E2)/src/done flow/synth.tcl flow/constant_inputs.py $(STAMPS)/libs.md5 $(B)/lib/done FORCE
+	@{ md5sum flow/synth.tcl flow/constant_inputs.py $(STAMPS)/libs.md5 $(E2)/src/rtl/*.sv; \
+	    echo '$(strip $(SYNTH_DONT_USE) $(FLOP_DONT_USE) $(ABC_DELAY_PS) $(TIE_CELLS) $(BUFFER_CELL))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E2)/synth.v: $(ECO2_STAMPS)/synth.md5
+	$(call run_eco2_stage,synth,BUILD_DIR=$(E2) REPORT_DIR=$(E2)/reports \
+	    RTL_FILES="$$(ls $(E2)/src/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" yosys -c flow/synth.tcl)
+
+# Release 3.0's final database as released, the ECO's base. RELEASE30 names the build folder
+# of release 3.0's release run, which must match the sums in eco/release-3.0.sha256. Without
+# it the base is this build's rebuild of release 3.0, whose base layers need not be release
+# 3.0's masks, so that a result made on it is not a metal-only change of the chip's masks.
+RELEASE30   ?=
+BASE30      := $(E2)/base
+BASE_COPIED := final.odb final.def final.v final.gds final.spef scan_chains.tsv
+
+$(ECO2_STAMPS)/base.md5: eco/release-3.0.sha256 scripts/check_base.sh $(if $(RELEASE30),,$(B)/final.gds $(B)/final.spef) FORCE
+	$(call stamp,$(RELEASE30))
+
+$(BASE30)/done: $(ECO2_STAMPS)/base.md5
+	@rm -rf $(BASE30) && mkdir -p $(BASE30)
+	@source=$(or $(RELEASE30),$(B)); \
+	    for file in $(BASE_COPIED); do cp $$source/$$file $(BASE30)/ || exit 1; done; \
+	    cp -r $$source/reports $(BASE30)/reports
+ifneq ($(RELEASE30),)
+	bash scripts/check_base.sh $(BASE30) eco/release-3.0.sha256
+	@echo "base: release 3.0's final database as released, from $(RELEASE30), sums checked" | tee $(BASE30)/origin.txt
+else
+	@echo "base: a rebuild of release 3.0 in $(B), not release 3.0's database as released;" \
+	    "its base layers need not be release 3.0's masks, so the ECO's result is not a metal-only change" \
+	    | tee $(BASE30)/origin.txt
+endif
+	@touch $@
+
+# the ECO on release 3.0's final database: spares rewired, the changed nets routed on M2 to M5
+ECO2_ROUTE_LAYERS = M2-M5
+ECO2_ENV = BUILD_DIR=$(E2) REPORT_DIR=$(E2)/reports ECO_BASE=$(BASE30)/final.odb ECO2_ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS)
+
+$(ECO2_STAMPS)/eco.md5: $(ECO2_STAMPS)/base.md5 $(BASE30)/done $(B)/lib/done flow/eco2.tcl flow/eco_common.tcl flow/eco_session.tcl \
+    flow/hold_buffers.tcl flow/setup.tcl flow/report.tcl constraints/func.sdc FORCE
+	$(call stamp,$(ECO2_ROUTE_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT))
+
+$(E2)/final.odb: $(ECO2_STAMPS)/eco.md5
+	@if [[ -n "$(RELEASE30)" ]]; then bash scripts/check_base.sh $(BASE30) eco/release-3.0.sha256 > /dev/null || exit 1; fi
+	@mkdir -p $(E2)/reports
+	@cp $(BASE30)/reports/floorplan.json $(BASE30)/reports/outline.json $(E2)/reports/
+	@cp $(BASE30)/scan_chains.tsv $(E2)/
+	$(call run_eco2_stage,eco2,$(ECO2_ENV) $(OPENROAD) flow/eco2.tcl)
+
+$(ECO2_STAMPS)/gds.md5: $(E2)/final.odb flow/gds.py FORCE
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(CELL_GDS))
+
+$(E2)/final.gds: $(ECO2_STAMPS)/gds.md5
+	$(call run_eco2_stage,gds,klayout -zz -r flow/gds.py -rd def_path=$(E2)/final.def -rd gds_path=$@)
+
+# reference of the equivalence check: the patched RTL's synthesis with the unused spares
+$(ECO2_STAMPS)/reference.md5: $(E2)/synth.v $(E2)/final.odb scripts/spare_reference.py FORCE
+	$(call stamp,)
+
+$(E2)/synth_spares.v: $(ECO2_STAMPS)/reference.md5
+	$(call run_eco2_stage,reference,python3 scripts/spare_reference.py --synth $(E2)/synth.v --netlist $(E2)/final.v \
+	    --out $@ --skip-used)
+
+.PHONY: eco2 eco2-views eco2-pictures eco2-masks eco2-signoff check-base test-base-check
+eco2: $(E2)/final.gds
+
+check-base: $(BASE30)/done
+	cat $(BASE30)/origin.txt
+
+# the sum check on a changed copy of the kept database's netlist, which must fail
+test-base-check:
+	bash tests/base_check/run_bad.sh $(B)/checks/base_bad $(RELEASE30)
+
+# release 3.1's views, pictures, mask comparison, sign-off and the project's checks
+eco2-views: $(E2)/final.gds
+	@mkdir -p $(E2)/views
+	$(ECO2_ENV) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(ECO2_LOGS)/views_slow.log 2>&1
+	$(ECO2_ENV) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(ECO2_LOGS)/views_fast.log 2>&1
+	cp $(E2)/final.gds $(E2)/final.v $(E2)/final.spef $(E2)/views/
+	cp constraints/func.sdc constraints/shift.sdc $(E2)/views/
+	python3 scripts/check_views.py --views $(E2)/views --netlist $(E2)/final.v --spef $(E2)/final.spef \
+	    --lib-dir $(LIB_DIR) --sram-libs $(SRAM_LIBS) --threads $(THREADS) --work $(E2)/checks/views \
+	    > $(ECO2_LOGS)/check_views.log 2>&1 || { tail -20 $(ECO2_LOGS)/check_views.log; exit 1; }
+	tail -1 $(ECO2_LOGS)/check_views.log
+
+eco2-pictures: $(E2)/final.gds
+	$(call run_eco2_stage,picture_routed,klayout -zz -r flow/picture.py -rd def_path=$(E2)/final.def -rd style=routed \
+	    -rd picture_path=runs/$(DESIGN)_eco2_routed.png)
+	$(call run_eco2_stage,picture_overview,klayout -zz -r flow/picture.py -rd def_path=$(E2)/final.def -rd style=overview \
+	    -rd picture_path=runs/$(DESIGN)_eco2_overview.png)
+
+# Every layer below M1 holds the cells, and V5 to M7 the supply straps and the clock trunk.
+ECO2_FROZEN_LAYERS = $(BASE_LAYERS) V5 M6 V6 M7
+eco2-masks: $(E2)/final.gds
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(BASE30)/final.gds --changed $(E2)/final.gds --top $(DESIGN) \
+	    --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --frozen $(ECO2_FROZEN_LAYERS) --threads $(THREADS) \
+	    > $(E2)/reports/mask_diff.txt 2>&1; echo "mask_diff exit $$?" >> $(E2)/reports/mask_diff.txt
+	tail -2 $(E2)/reports/mask_diff.txt
+	grep -q '^mask_diff exit 0$$' $(E2)/reports/mask_diff.txt
+
+eco2-signoff: eco2-views eco2-pictures eco2-masks $(E2)/synth_spares.v
+	cat $(BASE30)/origin.txt
+	signoff run signoff/lfr_eco2.toml --record > $(ECO2_LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(ECO2_LOGS)/signoff.log
+	tail -3 $(ECO2_LOGS)/signoff.log
+	SPARE_OPTIONS='--after-eco --revision 0x03' bash scripts/project_checks.sh $(E2) $(E2)/src
+	grep -q '^SIGNOFF PASS' $(ECO2_LOGS)/signoff.log
+
 clean:
-	rm -rf $(B)
+	rm -rf $(B) $(E2)
 
 # a session with the flow's settings, for example: make openroad SCRIPT=debug.tcl
 openroad:

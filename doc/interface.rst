@@ -232,6 +232,73 @@ lf_in and tf_in both valid                             independent; the order ru
 =====================================================  =======================================================
 
 
+Release 3.1: refusal flag
+-------------------------
+
+Release 3.1 adds a sticky flag for refused accesses, so that software can
+check once after a burst of configuration writes instead of checking pslverr
+on every response. It is made as a metal-only change of release 3.0 (doc/physical.rst,
+Release 3.1 ECO), and the RTL in ``rtl/`` stays release 3.0's. Everything not
+listed here is as in release 3.0.
+
+======  ======  ======  ===========  ====================================================
+Offset  Name    Access  Reset        Fields in release 3.1
+======  ======  ======  ===========  ====================================================
+0x000   CTRL    W       0            bit 0 START, bit 1 CLEAR: a write of 1 clears REFUSED
+0x004   STATUS  R       0x11         bits 3:0 as in release 3.0, bit 4 REFUSED
+0x008   ID      R       0x4C465203   revision 0x03
+======  ======  ======  ===========  ====================================================
+
+REFUSED is set when the register bank ends an access with pslverr, which covers
+every refused access of the Registers section. A CTRL write that is not refused
+and has bit 1 set clears it. A refused access never clears it, so a CTRL write
+that is refused for its START bit sets REFUSED even with bit 1 set. Reads never
+change it, because software polls STATUS for IDLE and START_PENDING, and because
+an APB reset can cut a read short after the core has carried it out. CTRL reads
+0 as before.
+
+REFUSED resets to 1 with the core reset, so STATUS reads 0x11 after it. A core
+reset clears both configuration sets, and an access that overlaps the end of a
+core reset can end with pslverr from the bridge while the bank is still held,
+so that access cannot set the flag. The reset value tells software after every
+core reset that writes may have been lost. An access that the bridge answers
+with pslverr during a core reset touches no register, REFUSED included. The APB
+reset does not touch REFUSED.
+
+=====================================================  ======================================================
+Case (release 3.1)                                     Outcome for REFUSED
+=====================================================  ======================================================
+Read or write of an address not listed                 set
+Write to STATUS, ID or a counter                       set
+Configuration or SMOOTH write, START pending           set, register unchanged
+START write while START is pending                     set, no second request
+SMOOTH write in the cycle START takes effect           set, since START is still pending in that cycle
+CTRL write of 0x2 (CLEAR), START not pending           cleared
+CTRL write of 0x2 while START is pending               cleared, START stays pending, no pslverr
+CTRL write of 0x3 (START, CLEAR), START not pending    START is taken and REFUSED is cleared by the one write
+CTRL write of 0x3 while START is pending               pslverr, set, no second request
+CTRL write with bit 1 at 0                             unchanged (START as in release 3.0)
+Read of a listed register, STATUS included             unchanged
+Refused write, then a core reset alone                 1 after the reset (its reset value), and the
+                                                       configuration at reset values
+Core reset while REFUSED is 0                          1 after the reset
+Access over the end of a core reset                    ended with pslverr by the bridge: not carried out,
+                                                       and 1 from the reset; ended normally: carried out
+                                                       as listed above
+APB reset in the setup phase of a STATUS read          the read does not start, REFUSED unchanged
+APB reset in the setup phase of a CLEAR write          the write does not start, REFUSED unchanged
+APB reset in the access phase of a STATUS read         carried out at most once, REFUSED unchanged
+APB reset in the access phase of a CLEAR write         carried out at most once: REFUSED reads 0 if the
+                                                       request reached the core, else its earlier value,
+                                                       and nothing else changes
+APB reset after pready of a STATUS read                carried out, REFUSED unchanged
+APB reset after pready of a CLEAR write                carried out, REFUSED cleared
+=====================================================  ======================================================
+
+The flag is set and cleared at the clk edge at which the bank
+takes the access, so a STATUS read that follows an APB response on the same
+master always sees the result of that access.
+
 Resets
 ======
 

@@ -1031,6 +1031,108 @@ From release 3.0 the function is part of the RTL, and the layout is built
 from it like any other.
 
 
+Release 3.1 ECO
+===============
+
+Release 3.1 adds STATUS.REFUSED and CTRL.CLEAR and sets the ID revision to 0x03
+(doc/interface.rst, Release 3.1: refusal flag) as a metal-only change of
+release 3.0's final database. Release 3.0's RTL, bench and flow stay as they
+are, so make still rebuilds release 3.0. The RTL and bench change is
+``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in
+``build/lfr_eco2/src``, and ``flow/eco2.tcl`` makes the layout change.
+
+Base
+----
+
+The flow does not rebuild release 3.0's layout byte for byte, since the
+mirroring step of the place and cts stages depends on the order of nets in
+memory (runs/release-3.1.rst, Base). A metal-only change therefore starts from
+release 3.0's own final database, kept from its release run. ``RELEASE30``
+names that run's build folder. Make copies its final database, DEF, netlist,
+GDS, SPEF, chain table and reports to ``build/lfr_eco2/base`` and checks the
+four files of ``eco/release-3.0.sha256`` with ``scripts/check_base.sh``, once
+after the copy and again before the ECO starts. Without ``RELEASE30``, make
+rebuilds release 3.0, signs it off and makes the ECO on the rebuild, and says
+that this base is not release 3.0's masks, so its result is not a metal-only
+change of the chip.
+
+Logic
+-----
+
+The patch adds one resettable flop and its next-state logic, one term into
+read data bit 4 and the revision bit. The script reads the nets below from the
+base netlist by name, checks each against the cell that drives it, and maps the
+new logic onto bank cluster spares. The bank's flops keep their state on QN, so
+most of the nets that it reads are inverted.
+
+===================================  ======================================  =======
+Net read                             Meaning                                 Source
+===================================  ======================================  =======
+``acc_valid``                        an access in this cycle                 bridge
+QN of ``u_bridge.acc_valid_reg``     no access                               bridge
+QN of ``u_bridge.acc_write_reg``     not a write                             bridge
+QN of ``u_bridge.acc_wdata[1]_reg``  CLEAR bit at 0                          bridge
+``u_regs.refused``                   the access is refused (D of acc_err)    bank
+output of ``_099153_`` (NAND2)       not a CTRL access                       bank
+output of ``_099509_`` (NAND2)       not a STATUS access                     bank
+A of ``_099141_``                    reset low                               u_reset
+``u_regs.read_data[4]``              read data bit 4 of the other registers  bank
+===================================  ======================================  =======
+
+The REFUSED flop is a bank flop on the strobe gate, whose enable holds
+acc_valid and reset, so that the flop loads on every access and in reset. It
+holds REFUSED inverted, so that its QN gives REFUSED and reset loads 0.
+
+==============  ====================  ==================================================
+Spare kind      Function              Equation
+==============  ====================  ==================================================
+OR3             not CLEAR             not write, or not CTRL, or CLEAR bit at 0
+OAI21           not held              not (REFUSED and (no access or not CLEAR))
+NAND2           not set               not (access and refused)
+AND3            next state, inverted  reset low and not set and not held, into D
+scan flop       REFUSED               QN
+INV             REFUSED inverted
+NOR2            STATUS bit 4          REFUSED and a STATUS access
+OR3             read data bit 4       read_data[4] or STATUS bit 4, into acc_rdata[4]
+==============  ====================  ==================================================
+
+A refused CTRL write with CLEAR set is caught by the NAND2, so it sets REFUSED
+whatever CLEAR says. The third input of the second OR3 stays on its tie. Bit 0
+of the revision moves from ``u_regs.u_revision.g_bit[0].g_tie.u_tie`` (TIELO)
+to ``spare_revision_0`` (TIEHI) as in ``flow/revision.tcl``. The spares are
+chosen nearest first to the pins that each joins. No cell is added, removed,
+moved or resized.
+
+Routing
+-------
+
+Each edit lifts dont_touch from the cell and the nets it touches and sets it
+again. Every net that gains or loses a pin loses its wires: the new nets, the
+design nets that gain a load, the chain net on the flop's QN, the tie nets whose
+pins were cut, ``u_regs.read_data[4]`` and the revision bit. The global router
+routes them incrementally on M2 to M5, and the detailed router follows their
+guides with the flow's layer range, because a lower range stops it on the
+other nets' guides (DRT-0155). The script fails if a changed net reaches above
+M5 or the router leaves a marker. A net that the router takes up without an
+edit and that carries a non-default rule (``clk`` in both revision trials) gets
+its base wiring back, and any other such net is listed in
+``reports/eco2_edits.txt``. The script then extracts the new layout and
+reports setup and hold on the two new endpoints.
+
+Checks
+------
+
+``signoff/lfr_eco2.toml`` includes the locked limits. Its frozen table starts
+from the base copy and keeps the base layers, ports, pins, pin order, outline
+and clock tree. The equivalence reference is the patched RTL's synthesis with
+the spares that the ECO left unused (``scripts/spare_reference.py
+--skip-used``). The bench, gate-level runs, coverage and mutants run on the
+patched copy, and the faults of ``signoff/lfr_eco2_faults.toml`` plant five
+bugs in the new logic. ``make eco2-masks`` compares the ECO's GDS with the
+base's and fails if a layer below M1, or V5, M6, V6 or M7, differs. The spare
+check runs in its after-ECO mode, which lists the used spares, holds the
+unused ones to every rule and checks the revision byte.
+
 Constraints
 ===========
 

@@ -513,8 +513,14 @@ inputs on the views it writes.
      - the LEF's pins against the pin plan (edge and layer), and the Liberty models' setup, hold and clock-to-output arcs and insertion delays at SS and FF against OpenSTA on the routed netlist with its SPEF (1 ps, 5 ps for clock-to-output)
      - a pin on the wrong edge, a pin on the wrong layer, a setup arc 5 ps late, a missing LEF
    * - ``scripts/mask_diff.py``
-     - XOR of each drawn layer of two GDS files, flattened and merged, for a metal-only change; fails if a layer below M1 differs (``make revision-trial``; its small cases run with ``make test-mask-diff``, not in CI)
-     - a cell moved by one database unit, an M1 pad outside a pin; a change on M2 and V1 must pass
+     - XOR of each drawn layer of two GDS files, flattened and merged, for a metal-only change; fails if a frozen layer differs: the layers below M1 (``make revision-trial``), and V5, M6, V6 and M7 as well for release 3.1 (``make eco2-masks``); its small cases run with ``make test-mask-diff``, not in CI
+     - a cell moved by one database unit, an M1 pad outside a pin, a wire on M6, shapes on V5 and M7; a change on M2 and V1 must pass with both lists
+   * - ``scripts/check_base.sh``
+     - the SHA-256 sums of release 3.0's kept final database (``eco/release-3.0.sha256``) on the ECO's copy of it, before release 3.1's ECO starts
+     - a changed byte, a missing file, an empty sum list; with ``make test-base-check RELEASE30=...``, a copy of the kept database whose netlist differs in one byte
+   * - ``scripts/check_spares.py --after-eco``
+     - after a metal-only change: used spares by kind and place, the unused ones held to every rule above, used inputs either tied or on a driven net, used flops still stitched, the revision byte from the ties
+     - a used gate with an input left open, a used flop taken off its chain, both ties of a revision bit connected, the wrong revision byte
 
 Icarus takes a known branch where an ``if`` or ``case`` condition is unknown,
 so the four-state check can miss an unknown that a pessimistic simulator would

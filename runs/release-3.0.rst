@@ -213,7 +213,26 @@ difference. ``cts.odb`` differs: the cts stage's timing report reads 46.5 ps
 of slew on the net into ``u_regs.config_strobe[3]_reg/D`` where base-2 read
 46.3 ps, and every later database differs from there. The cause was not
 looked for. Every figure of the release lies within the record check's bars
-of base-2's.
+of base-2's. It was looked for later, for release 3.1: the flip of one cell by
+the mirroring step of the cts stage, which depends on the order of nets in
+memory (runs/release-3.1.rst, Base).
+
+Kept database
+=============
+
+The release run's final database is kept as the base of later metal-only
+changes, since the flow does not rebuild it byte for byte. These are its
+SHA-256 sums, also in ``eco/release-3.0.sha256``, which ``make`` checks before
+an ECO starts from it (added after the release, which did not change).
+
+=========  ===========  ================================================================
+File       Bytes        SHA-256
+=========  ===========  ================================================================
+final.odb  166,212,616  30468664bdc2e2f2b264484ea50ce29670c91250f04bc774568d169305834cad
+final.def  101,429,577  ced241a5a1871b9daf593a011d0b91ce082861007559561a12c29b1532f50d06
+final.v    17,784,489   59d208d83d70f20b5e8167e12e6e03327b2f9c1078895246c7559149798cd8a4
+final.gds  116,544,938  5b8c6e9cd0cf345fb71a698f9ce9bdb180776fa8f28e379f8d8c850ae814da43
+=========  ===========  ================================================================
 
 Views
 =====

@@ -2,6 +2,8 @@
 """Spare cells and revision ties on a placed DEF, against flow/spare_plan.tcl.
 
 usage: check_spares.py --def FILE [--chains scan_chains.tsv] [--stage placed|clocked]
+                       [--after-eco --revision BYTE]
+With --after-eco the DEF is a metal-only change of the release, in which spares may be used.
 Exit 0 when every rule holds, 1 when one is broken, 2 when the check cannot run.
 """
 import argparse
@@ -166,7 +168,16 @@ def main():
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--chains")
     parser.add_argument("--stage", choices=("placed", "clocked"), default="clocked")
+    parser.add_argument("--after-eco", action="store_true", help="spares may be used by a metal-only change")
+    parser.add_argument("--revision", metavar="BYTE", help="revision byte the ties must give after the change (0x03)")
     args = parser.parse_args()
+    if args.after_eco != (args.revision is not None):
+        parser.error("--after-eco and --revision go together")
+    if args.after_eco:
+        try:
+            args.revision = int(args.revision, 0)
+        except ValueError:
+            parser.error("--revision %s is not a number" % args.revision)
 
     if args.stage == "clocked" and not args.chains:
         raise CannotRun("--chains is needed at the clocked stage")
@@ -291,9 +302,51 @@ def main():
           % (len(spares), len(design_cells), 100.0 * len(spares) / len(design_cells), spare_area, design_area,
              100.0 * spare_area / design_area, " ".join(missing) or "none"))
 
+    # used spares
+    ties = [name for name in spares if re.search(r"_tie(hi|lo)(_\d+)?$", name)]
+    cells = [name for name in spares if name not in ties and name not in revision.values()]
+    used = []
+    if args.after_eco:
+        tie_nets = {pins[name][pin] for name in ties for pin in masters[components[name]["master"]]["outputs"]
+                    if pin in pins[name]}
+
+        def is_used(name):
+            master = masters[components[name]["master"]]
+            for pin in master["inputs"] - {"CLK", "SE", "SI"}:
+                net = pins[name].get(pin)
+                if net is not None and net not in tie_nets:
+                    return True
+            return components[name]["master"] != config["SCAN_FLOP"] and any(pin in pins[name] for pin in master["outputs"])
+
+        def kind_of(name):
+            return re.match(r"spare_(?:g\d+|bank)_(\w+?)_\d+$", name).group(1)
+
+        def place_of(name):
+            match = re.match(r"spare_(g\d+)_", name)
+            return match.group(1) if match else "bank cluster"
+
+        used = sorted((name for name in cells if is_used(name)), key=lambda name: (kind_of(name), name))
+        used_flops = [name for name in used if components[name]["master"] == config["SCAN_FLOP"]]
+        print("used spares: %d (gates %d, flops %d)" % (len(used), len(used) - len(used_flops), len(used_flops)))
+        for name in used:
+            x, y = box(name)[:2]
+            print("     %-12s %-22s %-28s (%.3f, %.3f) %s%s" % (kind_of(name), components[name]["master"], name, x, y,
+                  "" if name in bank else "group ", place_of(name)))
+        unused = [name for name in cells if name not in used]
+        print("unused spares by kind: " + ", ".join("%s %d" % item for item in sorted(Counter(map(kind_of, unused)).items())))
+        places = Counter(map(place_of, unused))
+        print("unused spares by place: " + ", ".join("%s %d" % (group, places[group]) for group in sorted(groups))
+              + ", bank cluster %d" % places["bank cluster"])
+        left = Counter(kind_of(name) for name in unused if name in bank)
+        print("bank cluster left: " + ", ".join("%s %d" % (kind, left[kind]) for kind, _, _ in plan["bank"]))
+    label = "unused " if args.after_eco else ""
+
     # placement
-    loose = [name for name in spares if components[name]["status"] not in ("FIXED", "FIRM")]
-    rule(not loose, "spares fixed: %d not fixed %s" % (len(loose), loose[:5]))
+    loose = [name for name in spares if name not in used and components[name]["status"] not in ("FIXED", "FIRM")]
+    rule(not loose, "%sspares fixed: %d not fixed %s" % (label, len(loose), loose[:5]))
+    if args.after_eco:
+        loose = [name for name in used if components[name]["status"] != "FIXED"]
+        rule(not loose, "used spares FIXED: %d of %d %s" % (len(used) - len(loose), len(used), loose[:5]))
 
     # ties: every gate and flop input on its own group's low tie, outputs open
     def own_tie(name):
@@ -304,8 +357,8 @@ def main():
 
     untied = []
     driven = []
-    for name in spares:
-        if name in revision.values() or re.search(r"_tie(hi|lo)(_\d+)?$", name):
+    for name in cells:
+        if name in used:
             continue
         master = masters[components[name]["master"]]
         for pin in sorted(master["inputs"]):
@@ -318,8 +371,32 @@ def main():
         for pin in sorted(master["outputs"]):
             if pin != "QN" and pin in pins[name]:
                 driven.append("%s/%s" % (name, pin))
-    rule(not untied, "spare inputs on their own group's tie: %d not %s" % (len(untied), untied[:5]))
-    rule(not driven, "spare gate outputs open: %d connected %s" % (len(driven), driven[:5]))
+    rule(not untied, "%sspare inputs on their own group's tie: %d not %s" % (label, len(untied), untied[:5]))
+    rule(not driven, "%sspare gate outputs open: %d connected %s" % (label, len(driven), driven[:5]))
+
+    # used spares: inputs tied or driven, gate outputs loaded
+    if args.after_eco:
+        loose_inputs = []
+        count = 0
+        for name in used:
+            for pin in sorted(masters[components[name]["master"]]["inputs"] - {"CLK", "SE", "SI"}):
+                count += 1
+                net = pins[name].get(pin)
+                if net is None:
+                    loose_inputs.append("%s/%s open" % (name, pin))
+                elif net not in tie_nets and not driver(net) and not any(inst == "PIN" for inst, _ in nets[net]):
+                    loose_inputs.append("%s/%s on undriven %s" % (name, pin, net))
+        rule(not loose_inputs, "used spare inputs on a spare tie or a driven net: %d of %d %s"
+             % (count - len(loose_inputs), count, loose_inputs[:5]))
+        idle = []
+        for name in used:
+            if name in used_flops:
+                continue
+            outputs = [pins[name][pin] for pin in masters[components[name]["master"]]["outputs"] if pin in pins[name]]
+            if not any(len(nets[net]) > 1 for net in outputs):
+                idle.append(name)
+        rule(not idle, "used spare gates driving a load: %d of %d %s"
+             % (len(used) - len(used_flops) - len(idle), len(used) - len(used_flops), idle[:5]))
 
     # distance from every site to the nearest group centre
     centres = []
@@ -393,8 +470,14 @@ def main():
         rule(not ungated, "spare flops clocked by a clock gate: %d of %d %s" % (len(flops) - len(ungated), len(flops), ungated[:5]))
         for role, gate in BANK_GATES.items():
             rule(on_gate[role] >= 3, "bank flops on a copy of %s: %d (need 3)" % (gate, on_gate[role]))
-        unstitched = [name for name in flops if pins[name].get("SI") is None or pins[name].get("SI") == pins[name].get("QN")]
-        rule(not unstitched, "spare flops stitched: %d not %s" % (len(unstitched), unstitched[:5]))
+        unstitched = [name for name in flops if name not in used
+                      and (pins[name].get("SI") is None or pins[name].get("SI") == pins[name].get("QN"))]
+        rule(not unstitched, "%sspare flops stitched: %d not %s" % (label, len(unstitched), unstitched[:5]))
+        if args.after_eco:
+            unstitched = [name for name in used_flops if pins[name].get("SI") is None or pins[name].get("SE") is None
+                          or pins[name].get("SI") == pins[name].get("QN")]
+            rule(not unstitched, "used spare flops stitched, SI and SE connected: %d of %d %s"
+                 % (len(used_flops) - len(unstitched), len(used_flops), unstitched[:5]))
         with open(args.chains) as handle:
             rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("chain\t")]
         listed = {row[2] for row in rows}
@@ -412,6 +495,7 @@ def main():
 
     # revision ties and their opposites
     bad = []
+    byte = 0
     for bit in range(plan["revision_bits"]):
         tie = REVISION_TIE.format(bit)
         opposite = revision.get(bit)
@@ -429,18 +513,36 @@ def main():
             reason = "not in one row"
         elif not (abs(box(tie)[2] - box(opposite)[0]) < 1e-6 or abs(box(opposite)[2] - box(tie)[0]) < 1e-6):
             reason = "not abutted"
+        elif args.after_eco:
+            # after the change either tie of the pair may drive the bit, never both
+            connected = [(name, pins[name][pin]) for name in (tie, opposite)
+                         for pin in masters[components[name]["master"]]["outputs"] if pin in pins[name]]
+            if len(connected) != 1:
+                reason = "%d ties of the pair connected" % len(connected)
+            elif len(nets[connected[0][1]]) < 2:
+                reason = "revision tie drives nothing"
         elif not any(pin in pins[tie] for pin in masters[a["master"]]["outputs"]):
             reason = "revision tie drives nothing"
         elif any(pin in pins[opposite] for pin in masters[b["master"]]["outputs"]):
             reason = "opposite tie is connected"
         if reason:
             bad.append("bit %d: %s" % (bit, reason))
+        elif args.after_eco:
+            source, net = connected[0]
+            value = int(components[source]["master"] == plan["tie_high"])
+            byte |= value << bit
+            x, y = box(tie)[:2]
+            print("     bit %d: %s %s and %s %s abutted at (%.3f, %.3f), %s = %d from %s"
+                  % (bit, tie, a["master"], opposite, b["master"], x, y, net, value, source))
         else:
             x, y = box(tie)[:2]
             print("     bit %d: %s %s and %s %s abutted at (%.3f, %.3f)"
                   % (bit, tie, a["master"], opposite, b["master"], x, y))
     rule(not bad, "revision ties beside their opposites: %d of %d%s" % (
         plan["revision_bits"] - len(bad), plan["revision_bits"], (", " + "; ".join(bad)) if bad else ""))
+    if args.after_eco:
+        rule(not bad and byte == args.revision, "revision byte from the ties: %s, expected 0x%02X"
+             % ("unknown" if bad else "0x%02X" % byte, args.revision))
 
     if failures:
         print("SPARES FAIL: %d rules broken" % len(failures))

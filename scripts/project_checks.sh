@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/project_checks.sh BUILD_DIR [SOURCES], where SOURCES is a patched copy of rtl/, tb/ and tests/cases
-# for an ECO build, whose placement report comes from its routed database
+# for an ECO build, whose placement report comes from its routed database; SPARE_OPTIONS adds options
+# to the spare check, such as the after-ECO mode
 set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${1:-build/lfr}
@@ -22,7 +23,7 @@ run() {
 }
 
 run floorplan python3 scripts/check_floorplan.py --reports "$build/reports" --config flow/config.mk ${sources:+--routed}
-run spares python3 scripts/check_spares.py --def "$build/final.def" --chains "$build/scan_chains.tsv"
+run spares python3 scripts/check_spares.py --def "$build/final.def" --chains "$build/scan_chains.tsv" ${SPARE_OPTIONS:-}
 run hold_buffers python3 scripts/check_hold_buffers.py --report "$build/reports/hold_buffers.txt" --config flow/config.mk
 run scan_shift bash scripts/scan_shift.sh "$build/final.v" "$build/scan_chains.tsv" "$out/scan_shift"
 run four_state env ${sources:+RTL=$sources/rtl} bash scripts/four_state.sh "$out/four_state"

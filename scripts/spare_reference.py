@@ -2,14 +2,17 @@
 """Writes the reference netlist for sign-off's equivalence check: the synthesized
 netlist with the spare cells added as the spares and clock gates stages add them.
 
-usage: spare_reference.py --synth synth.v --netlist final.v --out synth_spares.v
+usage: spare_reference.py --synth synth.v --netlist final.v --out synth_spares.v [--skip-used]
+
+With --skip-used (after a metal-only change), a spare that the change has put to use is left
+out, since the synthesized netlist of the changed RTL holds its function.
 """
 import argparse
 import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)")
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s(?:\[\d+\])?|[^\s()]+)\s*\)")
 
 
 def plain(name):
@@ -22,11 +25,23 @@ def instances(text):
         yield cell, plain(name), {pin: net.strip() for pin, net in PIN.findall(body)}
 
 
+def used(pins):
+    """A spare is used once a data input leaves its tie, or a gate or tie output drives a net."""
+    for pin, net in pins.items():
+        net = plain(net)
+        if pin in ("CLK", "SE", "SI", "QN"):
+            continue
+        if not re.fullmatch(r"spare_\w+_low(_\d+)?", net):
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--skip-used", action="store_true")
     args = parser.parse_args()
 
     synth = open(args.synth).read()
@@ -41,8 +56,12 @@ def main():
     lines = []
     wires = set()
     spares = 0
+    skipped = []
     for cell, name, pins in instances(netlist):
         if not name.startswith("spare_"):
+            continue
+        if args.skip_used and used(pins):
+            skipped.append(name)
             continue
         spares += 1
         connections = []
@@ -79,6 +98,8 @@ def main():
         handle.write(f"// written by scripts/spare_reference.py from {args.synth} and the spare cells of {args.netlist}\n")
         handle.write(synth[:end] + "\n".join(added) + "\n" + synth[end:])
     print(f"spare_reference: {spares} spare cells added to {args.synth}")
+    if args.skip_used:
+        print(f"spare_reference: {len(skipped)} used spare cells left out: {' '.join(skipped)}")
 
 
 if __name__ == "__main__":

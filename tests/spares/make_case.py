@@ -6,6 +6,10 @@ extract FULL.def CHAINS OUT.def OUT.tsv: keeps the rows, the spares, the revisio
     them without wiring, and the chain rows of the spare flops and of each chain's last flop
 break IN.def OUT.def --mode group|bank|revision: one group removed, eleven bank OA222 removed,
     or one revision tie's opposite moved a site away
+eco IN.def OUT.def --mode good|open|unchained|both: a metal-only change that uses a NAND2 and
+    an inverter of g13, a bank OA222 and a bank strobe flop and moves revision bit 0 to its
+    opposite tie (0x03); then the same with the NAND2's tied input left open, with the used
+    flop taken off its chain, or with both ties of bit 0 on its net
 """
 import argparse
 import re
@@ -111,6 +115,72 @@ def break_case(source, out, mode):
         handle.write(text)
 
 
+def connect(text, net, inst, pin):
+    match = re.search(r"^- %s .*;$" % re.escape(net), text, re.M)
+    if match:
+        line = match.group(0)[:-1].rstrip() + " ( %s %s ) ;" % (inst, pin)
+        return text[:match.start()] + line + text[match.end():]
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = re.sub(r"^NETS \d+ ;", "NETS %d ;" % (count + 1), text, flags=re.M)
+    return text.replace("END NETS\n", "- %s ( %s %s ) ;\nEND NETS\n" % (net, inst, pin))
+
+
+def disconnect(text, inst, pin):
+    pattern = r" \( %s %s \)" % (re.escape(inst), re.escape(pin))
+    if not re.search(pattern, text):
+        sys.exit("no %s/%s on a net" % (inst, pin))
+    return re.sub(pattern, "", text)
+
+
+def net_of(text, inst, pin):
+    match = re.search(r"^- (\S+) .*\( %s %s \)" % (re.escape(inst), re.escape(pin)), text, re.M)
+    if not match:
+        sys.exit("no %s/%s on a net" % (inst, pin))
+    return match.group(1)
+
+
+def eco_case(source, out, mode):
+    text = open(source).read()
+    # the revision nets are the only data nets of the case whose drivers are in it
+    moves = [
+        ("spare_g13_nand2_00", "A", "u_regs.revision[2]"),
+        ("spare_g13_nand2_00", "Y", "eco_g13_nand"),
+        ("spare_g13_inv_00", "A", "eco_g13_nand"),
+        ("spare_g13_inv_00", "Y", "eco_g13_out"),
+        ("u_regs.cfg_inv\\[13\\]_reg", "D", "eco_g13_out"),
+        ("spare_bank_oa222_00", "A1", "u_regs.revision[1]"),
+        ("spare_bank_oa222_00", "Y", "eco_strobe_d"),
+        ("spare_bank_strobe_flop_00", "D", "eco_strobe_d"),
+    ]
+    for inst, pin, net in moves:
+        if re.search(r" \( %s %s \)" % (re.escape(inst), re.escape(pin)), text):
+            text = disconnect(text, inst, pin)
+        text = connect(text, net, inst, pin)
+    if mode != "both":
+        text = disconnect(text, "u_regs.u_revision.g_bit\\[0\\].g_tie.u_tie", "L")
+    text = connect(text, "u_regs.revision[0]", "spare_revision_0", "H")
+
+    if mode == "open":
+        text = disconnect(text, "spare_g13_nand2_00", "B")
+    elif mode == "unchained":
+        # the flop's scan input net takes over the loads of its QN
+        flop = "spare_bank_strobe_flop_00"
+        scan_in = net_of(text, flop, "SI")
+        scan_out = net_of(text, flop, "QN")
+        line = re.search(r"^- %s (.*) ;$" % re.escape(scan_out), text, re.M)
+        loads = [load for load in re.findall(r"\( (\S+) (\S+) \)", line.group(1)) if load[0] != flop]
+        text = text[:line.start()] + text[line.end() + 1:]
+        count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+        text = re.sub(r"^NETS \d+ ;", "NETS %d ;" % (count - 1), text, flags=re.M)
+        for inst, pin in loads:
+            text = connect(text, scan_in, inst, pin)
+        text = disconnect(text, flop, "SI")
+        text = disconnect(text, flop, "SE")
+    with open(out, "w") as handle:
+        handle.write(text)
+    print("change with %d moves, mode %s" % (len(moves), mode))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -123,9 +193,15 @@ def main():
     command.add_argument("source")
     command.add_argument("out")
     command.add_argument("--mode", choices=("group", "bank", "revision"), required=True)
+    command = commands.add_parser("eco")
+    command.add_argument("source")
+    command.add_argument("out")
+    command.add_argument("--mode", choices=("good", "open", "unchained", "both"), required=True)
     args = parser.parse_args()
     if args.command == "extract":
         extract(args.full, args.chains, args.out, args.out_chains)
+    elif args.command == "eco":
+        eco_case(args.source, args.out, args.mode)
     else:
         break_case(args.source, args.out, args.mode)
 
