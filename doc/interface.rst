@@ -277,7 +277,7 @@ CTRL write of 0x2 (CLEAR), START not pending           cleared
 CTRL write of 0x2 while START is pending               cleared, START stays pending, no pslverr
 CTRL write of 0x3 (START, CLEAR), START not pending    START is taken and REFUSED is cleared by the one write
 CTRL write of 0x3 while START is pending               pslverr, set, no second request
-CTRL write with bit 1 at 0                             unchanged (START as in release 3.0)
+CTRL write with bit 1 at 0, not refused                unchanged (START as in release 3.0)
 Read of a listed register, STATUS included             unchanged
 Refused write, then a core reset alone                 1 after the reset (its reset value), and the
                                                        configuration at reset values
@@ -336,7 +336,7 @@ Both resets
 -----------
 
 With both resets held together at their minimum lengths from any state, the
-block comes out idle: STATUS reads 0x1 (IDLE), configuration registers read
+block comes out idle: STATUS reads 0x1 (IDLE; 0x11 from release 3.1), configuration registers read
 their reset values, and every output valid and ready is low until the first
 START (lf_in) or until the reset leaves the distribution registers (tf_in).
 

@@ -486,8 +486,8 @@ inputs on the views it writes.
      - What it does
      - Bad input that must fail
    * - ``scripts/four_state.sh``
-     - RTL in Icarus from unknown state, both resets at their minimum length, then 800 cycles in which every control output must be 0 or 1, and one APB write and read
-     - a copy of lfr_lf_out without the reset of lf_out_valid
+     - RTL in Icarus from unknown state, both resets at their minimum length, then 800 cycles in which every control output must be 0 or 1, APB reads of STATUS and ID in which every bit of prdata and pslverr must be 0 or 1, and one APB write and read
+     - a copy of lfr_lf_out without the reset of lf_out_valid, a copy of lfr_regs without the reset of pending (STATUS bit 1), release 3.1's patched copy without the reset of refused_flag (STATUS bit 4, skipped when ``make eco2-src`` has not run)
    * - ``scripts/scan_shift.sh``
      - traces the 16 chains of a netlist against ``scan_chains.tsv`` and shifts a random pattern through each with scan_en high (Verilator, cells from the kit's typical Liberty)
      - swapped SI connections, an SI tied low, a name clash

@@ -43,6 +43,36 @@ proc source_of {net} {
     }
 }
 
+# highest routing level that a net's wiring reaches, 0 for none
+proc wire_top_level {wire} {
+    if {$wire eq "NULL"} { return 0 }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set top 0
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} { set top [$layer getRoutingLevel] }
+    }
+    return $top
+}
+
+# the registers in a net's fan-in cone
+proc cone_registers {net {seen {}}} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} { return [list [$inst getName]] }
+        if {[dict exists $seen [$inst getName]]} { return {} }
+        dict set seen [$inst getName] 1
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            lappend registers {*}[cone_registers [$input getNet] $seen]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
 proc expect_source {net inst_name pin} {
     set source [source_of $net]
     if {$source ne [list $inst_name $pin]} {
@@ -66,13 +96,17 @@ foreach iterm [$valid getITerms] {
 }
 
 # The bank's own decodes, shared: the inverted CTRL hit is the NAND2 in front of the start
-# strobe, the inverted STATUS hit the NAND2 that gates bits 1 to 3 of STATUS into the read
-# data, and the inverted reset the copy that gates acc_valid into the start strobe.
+# strobe, and the inverted STATUS hit the NAND2 that gates bits 1 to 3 of STATUS into the read
+# data. Both must be decodes of the held address alone; equivalence proves the rest.
 set ctrl_hit_n   [pin_net _099153_ Y]
 set status_hit_n [pin_net _099509_ Y]
-set reset_n      [pin_net _099141_ A]
-expect_source $reset_n u_reset.rst_bridge_reg QN
-if {[[pin_net _099141_ B] getName] ne "acc_valid"} { error "eco2: _099141_ does not gate acc_valid" }
+set address {}
+for {set bit 0} {$bit < 12} {incr bit} { lappend address "u_bridge.acc_addr\\\[$bit\\\]_reg" }
+foreach net [list $ctrl_hit_n $status_hit_n] {
+    if {[cone_registers $net] ne [lsort $address]} {
+        error "eco2: [$net getName] is not a decode of acc_addr alone: [cone_registers $net]"
+    }
+}
 if {[$read_bit getName] ne {u_regs.read_data[4]}} { error "eco2: acc_rdata\[4\] is on [$read_bit getName]" }
 if {[$refused getName] ne "u_regs.refused"} { error "eco2: acc_err is on [$refused getName]" }
 
@@ -179,6 +213,32 @@ set flop [take_spare spare_bank_strobe_flop_* [centre [concat [$refused getITerm
 set flag [[$flop findITerm QN] getNet]
 if {$flag eq "NULL"} { error "eco2: [$flop getName]/QN is not on its chain" }
 
+# The inverted reset comes from the copy of the reset register's QN nearest the flop whose
+# wiring stays on the ECO's layers, since routing a net again moves all of its wiring.
+set top_level [[[ord::get_db_tech] findLayer [lindex [split $::env(ECO2_ROUTE_LAYERS) -] 1]] getRoutingLevel]
+lassign [centre [list [$flop findITerm D]]] flop_x flop_y
+set reset_n ""
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driven 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driven 1 }
+    }
+    if {!$driven || [catch { source_of $net } source] || $source ne {u_reset.rst_bridge_reg QN}} continue
+    if {[wire_top_level [$net getWire]] > $top_level} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [list $iterm]] x y
+        set distance [expr {hypot($x - $flop_x, $y - $flop_y)}]
+        if {$reset_n eq "" || $distance < $reset_distance} {
+            set reset_n $net
+            set reset_distance $distance
+        }
+    }
+}
+if {$reset_n eq ""} { error "eco2: no copy of the inverted reset on $::env(ECO2_ROUTE_LAYERS)" }
+puts [format "eco2: inverted reset from %s, a load %.2f um from the flop" [$reset_n getName] [expr {$reset_distance / $dbu}]]
+
 set clear_gate [take_spare spare_bank_or3_* [centre [concat [$write_n getITerms] [$ctrl_hit_n getITerms]]]]
 set clear_net [new_net eco2_clear_n]
 hook $clear_gate A $write_n
@@ -241,7 +301,13 @@ foreach object [list $revision_tie $revision_net] { $object setDoNotTouch 0 }
 foreach object [list $revision_tie $revision_net] flag $flags { $object setDoNotTouch $flag }
 drive $opposite H $revision_net
 
-# every touched net is routed again from its pins
+# Every touched net is routed again from its pins. A net whose base wiring reaches above
+# the ECO's layers would change those masks, so none may be touched.
+dict for {name net} $touched {
+    if {[wire_top_level [$net getWire]] > $top_level} {
+        error "eco2: net $name is wired above $::env(ECO2_ROUTE_LAYERS) in the base"
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -283,8 +349,9 @@ proc same_wire {a b} {
     return 1
 }
 
-# Nets that the router changed without an edit get the base's wiring back where they carry a
-# non-default rule (the clock), as in the scan_hold stage; any other is reported.
+# A net that the router changed without an edit gets the base's wiring back where it carries
+# a non-default rule (the clock) or where either wiring reaches above the ECO's layers, so
+# that V5 to M7 stay as they are. Any other such net is listed.
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(ECO_BASE)
 set base_block [[$base_db getChip] getBlock]
@@ -293,32 +360,22 @@ set restored {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set base_net [$base_block findNet [$net getName]]
-    if {$base_net eq "NULL"} {
-        if {[string match eco2_* [$net getName]]} continue
-        error "eco2: net [$net getName] is not in the base"
-    }
+    if {$base_net eq "NULL"} { error "eco2: net [$net getName] is not in the base" }
     if {[same_wire [$net getWire] [$base_net getWire]]} continue
     lappend rerouted [$net getName]
-    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[$net getNonDefaultRule] eq "NULL" && [wire_top_level [$net getWire]] <= $top_level
+        && [wire_top_level [$base_net getWire]] <= $top_level} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     if {[$base_net getWire] ne "NULL"} { [odb::dbWire_create $net] append [$base_net getWire] }
     lappend restored [$net getName]
 }
 odb::dbDatabase_destroy $base_db
 
-# the changed nets stay on M1 to the ECO's top layer, M1 only for the pads of new vias
-set top_level [[[ord::get_db_tech] findLayer [lindex [split $::env(ECO2_ROUTE_LAYERS) -] 1]] getRoutingLevel]
+# the changed nets stay on the ECO's layers, M1 only for the pads of new vias
 set high {}
 dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] {
-        set layer [$shape getTechLayer]
-        if {[$shape isVia]} { set layer [[$shape getTechVia] getTopLayer] }
-        if {[$layer getRoutingLevel] > $top_level} { lappend high $name }
-    }
+    if {[wire_top_level [$net getWire]] > $top_level} { lappend high $name }
 }
-set high [lsort -unique $high]
 if {[llength $high]} { error "eco2: nets routed above $::env(ECO2_ROUTE_LAYERS): $high" }
 
 write_db $build/final.odb
@@ -348,6 +405,8 @@ foreach corner {slow fast} {
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 close $out
+set fast_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$fast_hold < 10.0} { puts [format "eco2: hold at FF is %.2f ps, under the 10 ps floor" $fast_hold] }
 foreach corner {slow fast} {
     foreach pin [list [$flop getName]/D [$read_flop getName]/D] {
         report_checks -to [get_pins $pin] -path_delay max -scenes $corner -digits 2 >> $reports/eco2_timing.txt

@@ -6,6 +6,8 @@ module lfr_four_state_tb;
   localparam int PRESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 800;
   localparam int APB_TIMEOUT = 100;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] ID = 12'h008;
   localparam logic [11:0] DQ_X = 12'h010;
   localparam logic [31:0] WRITE_VALUE = 32'h0000_1234;
 
@@ -113,10 +115,16 @@ module lfr_four_state_tb;
     end
 
   // apb access, setup then access phase, ends on pready
-  task automatic apb_access(input logic write, input logic [11:0] address,
+  task automatic apb_access(input logic write, input logic [11:0] address, input string name,
                             input logic [31:0] data, output logic [31:0] rdata,
                             output logic error);
     int waited;
+    logic [31:0] unknown_bits;
+    string kind;
+
+    kind = "read";
+    if (write)
+      kind = "write";
     @(posedge pclk);
     apb_psel <= 1'b1;
     apb_pwrite <= write;
@@ -133,17 +141,19 @@ module lfr_four_state_tb;
     error = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+    for (int i = 0; i < 32; i++)
+      unknown_bits[i] = $isunknown(rdata[i]);
     if (waited >= APB_TIMEOUT) begin
-      $display("apb %s 0x%03h: no pready within %0d pclk cycles (pready=%b)",
-               write ? "write" : "read", address, APB_TIMEOUT, apb_pready);
+      $display("apb %s of %s: no pready within %0d pclk cycles (pready=%b)",
+               kind, name, APB_TIMEOUT, apb_pready);
       errors++;
-    end else if ($isunknown(apb_pready) || $isunknown(apb_pslverr) || $isunknown(apb_prdata)) begin
-      $display("apb %s 0x%03h: pready=%b pslverr=%b prdata=%h not known",
-               write ? "write" : "read", address, apb_pready, apb_pslverr, apb_prdata);
+    end else if ($isunknown(apb_pready) || $isunknown(error) || unknown_bits != '0) begin
+      $display("apb %s of %s: X or Z, pready=%b pslverr=%b prdata=%b, unknown bits 0x%08h",
+               kind, name, apb_pready, error, rdata, unknown_bits);
       errors++;
     end else begin
-      $display("apb %s 0x%03h: pready after %0d pclk cycles, pslverr=%b prdata=0x%08h",
-               write ? "write" : "read", address, waited, apb_pslverr, apb_prdata);
+      $display("apb %s of %s (0x%03h): pready after %0d pclk cycles, pslverr=%b prdata=0x%08h",
+               kind, name, address, waited, error, rdata);
     end
   endtask
 
@@ -181,14 +191,20 @@ module lfr_four_state_tb;
     $display("resets released at %0.3f ns, checking %0d clk cycles", $realtime, CHECK_CYCLES);
     checking = 1'b1;
 
+    // status and id straight after reset, each bit known
     repeat (10) @(posedge pclk);
-    apb_access(1'b1, DQ_X, WRITE_VALUE, rdata, error);
+    apb_access(1'b0, STATUS, "STATUS", '0, rdata, error);
+    repeat (4) @(posedge pclk);
+    apb_access(1'b0, ID, "ID", '0, rdata, error);
+
+    repeat (4) @(posedge pclk);
+    apb_access(1'b1, DQ_X, "DQ_X", WRITE_VALUE, rdata, error);
     if (error !== 1'b0) begin
       $display("apb write of DQ_X: pslverr=%b, expected 0", error);
       errors++;
     end
     repeat (4) @(posedge pclk);
-    apb_access(1'b0, DQ_X, '0, rdata, error);
+    apb_access(1'b0, DQ_X, "DQ_X", '0, rdata, error);
     if (error !== 1'b0 || rdata !== WRITE_VALUE) begin
       $display("apb read of DQ_X: pslverr=%b prdata=0x%08h, expected 0 and 0x%08h",
                error, rdata, WRITE_VALUE);
@@ -206,7 +222,7 @@ module lfr_four_state_tb;
       end
 
     if (errors == 0)
-      $display("FOUR-STATE PASS: %0d control outputs known for %0d cycles, apb write and read known",
+      $display("FOUR-STATE PASS: %0d control outputs known for %0d cycles, STATUS, ID and DQ_X known over apb",
                SIGNALS, CHECK_CYCLES);
     else
       $display("FOUR-STATE FAIL: %0d errors", errors);
