@@ -19,7 +19,12 @@ R3-R01 to R3-R24. That reading had the placed database of run base-1 and the
 trial databases of runs spares-1, outline-2, hold-1 and hold-2, and no routed
 release 3.0 database, so its rows on routing, extraction, equivalence and LVS
 rest on reasoning or on those trials. Row R3-R25 comes from the closure run,
-and row R3-R26 from the trial of a revision change on its database.
+and row R3-R26 from the trial of a revision change on its database. Release
+3.1 (STATUS.REFUSED, CTRL.CLEAR and ID revision 0x03 as a metal-only ECO on
+release 3.0's database) brings rows R31-01 to R31-04 from the plan, and a
+reading of the requirements, the plan and the change gave rows R31-R01 to
+R31-R08. That reading had release 3.0's final netlist and the ECO's edits on
+it before routing, and no routed ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -612,3 +617,134 @@ and row R3-R26 from the trial of a revision change on its database.
        comparison fails on any drawn change below M1.
      - ``scripts/mask_diff.py`` in ``make revision-trial``, with its small
        cases in ``tests/mask_diff``.
+
+   * - R31-01
+     - Closure run base-2 and release 3.0's release run, both at seven threads
+       on seven cores, left different base layers (active area 7,251.774 and
+       7,251.792 um2 in runs revision-1 and revision-2) from the cts stage on.
+       A 3.1 made on a rebuild passes its own frozen table and mask
+       comparison, which take the build's own database, while its base layers
+       differ from the masks that the chip holds. A match of final.v proves no
+       placement, and the release record held no sum for final.odb or
+       final.def.
+     - high
+     - The ECO, its frozen table and the mask comparison start from release
+       3.0's own database kept from its release run, named by ``RELEASE30``
+       and checked against SHA-256 sums added to its record
+       (``eco/release-3.0.sha256``). A rebuild where that is absent says that
+       its result is not a metal-only change. The cts stage's departure was
+       looked for and recorded (runs/release-3.1.rst, Base).
+     - ``scripts/check_base.sh`` before the ECO, with a changed copy of the
+       kept netlist seen to fail (``make test-base-check``) and small cases in
+       CI; the mask comparison against release 3.0's release GDS.
+   * - R31-02
+     - An access whose request arrives in the last cycle of a core reset ends
+       with pslverr from the bridge one to two cycles later, while the strobe
+       gate is shut, so REFUSED stays clear. A refused write followed by a core
+       reset alone leaves REFUSED clear as well, though the write and the
+       configuration are both lost.
+     - medium
+     - REFUSED resets to 1 (STATUS resets to 0x11), so that software sees after
+       any core reset that writes may have been lost.
+     - Bench run refused: reset value, a refused write then a core reset
+       alone, an access over the end of a core reset.
+   * - R31-03
+     - With clear on read, software that polls STATUS for IDLE or
+       START_PENDING clears REFUSED unseen, and an APB reset that cuts a
+       STATUS read short after the core has carried it out clears the bit
+       while the master never gets the data.
+     - medium
+     - REFUSED is cleared by a write of 1 to CTRL bit 1 (CLEAR), never by a
+       read, and a refused access never clears it, so a lost access can only
+       leave the bit set.
+     - Bench run refused: STATUS reads leave REFUSED, CLEAR clears it, a CTRL
+       write refused for START sets it, an APB reset in each phase of a STATUS
+       read and of a CLEAR write.
+   * - R31-04
+     - ``scripts/mask_diff.py`` compares whole layers, so it cannot hold the M6
+       and M7 straps while allowing signal wires there, and the router
+       rerouted clk, whose trunk is on M6 and M7, in both revision trials.
+     - medium
+     - The ECO routes on M2 to M5 at most, takes no net whose base wiring
+       reaches above M5, gives clk and any other net that the router takes up
+       unasked above M5 its base wiring back, and V5, M6, V6 and M7 are
+       compared whole with the layers below M1.
+     - The mask comparison's layer table in runs/release-3.1.rst, sign-off's
+       frozen item with ``layers`` V5 to M7, and the ECO's own layer check.
+   * - R31-R01
+     - The change had no bench patch at the time of the reading: the locked
+       bench on the patched RTL expects STATUS 0x1 and ID 0x4C465202 and
+       ended BENCH FAIL (5 errors) in run apb, and no row of the release 3.1
+       table was tested.
+     - high
+     - ``eco/tb.patch`` written from the interface document: reset value
+       0x11, ID 0x4C465203, expected REFUSED kept by a model of the flag in
+       the bench, and run refused for every row of the release 3.1 table.
+     - ``make signoff-bench-eco2`` in CI; bench and gatesim of
+       ``signoff/lfr_eco2.toml``.
+   * - R31-R02
+     - No deliberate fault showed that the bench would catch a flag that is
+       never set, set by an accepted access, cleared by a read, not cleared by
+       CLEAR or reset to 0.
+     - medium
+     - Seven fault patches under ``tests/faults`` in
+       ``signoff/lfr_eco2_faults.toml``: those five, CLEAR winning over a
+       refused 0x3 write, and bit 1 of any accepted write clearing the flag.
+     - Sign-off's faults item of ``signoff/lfr_eco2.toml``.
+   * - R31-R03
+     - The four-state check read only DQ_X over APB. With REFUSED's reset
+       removed from the patched RTL (STATUS bit 4 unknown after reset) it
+       still passed.
+     - medium
+     - The four-state bench reads STATUS and ID after the resets and requires
+       every bit known.
+     - ``tests/four_state/run_bad.sh``: the refused_flag copy without reset
+       and a pending flop without reset now fail.
+   * - R31-R04
+     - Without ``RELEASE30`` the ECO runs on the build's own rebuild, its
+       frozen table and mask comparison pass by construction, and
+       ``make signoff`` can end in a pass whose base layers are not release
+       3.0's masks.
+     - medium
+     - Kept as the plan allows: make prints for that base, and writes into
+       the ECO's build, that its result is not a metal-only change. The
+       release is made only with ``RELEASE30``, and its record gives the
+       base check.
+     - The base line of ``make signoff`` and runs/release-3.1.rst, Base.
+   * - R31-R05
+     - A route on M6 was caught only by the mask comparison: the frozen table
+       had no ``layers`` entry, and the script checked layers only on the nets
+       that it touched, not on nets that the router took up unasked. A leaf
+       clock net rerouted on M2 to M5 would be listed, not restored.
+     - low
+     - The frozen table keeps ``layers`` V5, M6, V6 and M7, and every net that
+       the router took up unasked and that carries a rule or reaches above M5
+       gets its base wiring back. Other such nets stay listed in the edit
+       list with their timing in sign-off.
+     - Sign-off's frozen item; ``reports/eco2_edits.txt``; the mask
+       comparison's cases for M6, V5 and M7.
+   * - R31-R06
+     - The script reported the new paths' hold but compared nothing with the
+       10 ps floor, and has no repair step with a spare BUF or a detour.
+     - low
+     - The script prints a line when hold at FF is under 10 ps, and sign-off's
+       goals hold both modes at 10 ps. No repair step was written, since the
+       new paths start at a flop and pass two or three gates (about 45 ps at
+       FF for the shortest, the flag's own loop).
+     - Goals ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` of
+       ``signoff/lfr_eco2.toml``.
+   * - R31-R07
+     - The two shared decodes were taken by name without a check, so on a base
+       with other synthesis numbering the script would wire a wrong decode
+       and only equivalence would catch it.
+     - low
+     - Both are checked to be decodes of the twelve acc_addr registers alone.
+     - Sign-off's equivalence item on the ECO's database.
+   * - R31-R08
+     - The interface document still gave STATUS 0x1 after both resets, and its
+       row for a CTRL write with bit 1 at 0 contradicted the row for a START
+       write while START is pending.
+     - low
+     - Both resets now name 0x11 for release 3.1, and the row reads "not
+       refused".
+     - Bench run refused (START while pending with bit 1 at 0 sets the flag).

@@ -111,6 +111,43 @@ shift.sdc         310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e4897ddf6f306a
 
 The SDC files are release 2.1's.
 
+Release 3.1
+-----------
+
+Release 3.1 adds STATUS bit 4 REFUSED and CTRL bit 1 CLEAR and changes the ID
+register's revision to 0x4C465203 (interface document, Release 3.1: refusal
+flag). STATUS reads 0x11 after a core reset. Software that never reads bit 4
+and never writes CTRL bit 1 sees release 3.0's function, since release 3.0
+ignores CTRL bit 1 and reads STATUS bit 4 as 0.
+
+The change is made on metal alone, on release 3.0's final database as
+released (doc/physical.rst, Release 3.1 ECO). Every cell stays in its place,
+and every layer below M1 and the layers V5, M6, V6 and M7 are unchanged, so
+the chip keeps release 3.0's base masks and its supply straps. These masks
+change (XOR of the two GDS files, closure run eco2-4):
+
+=====  ===========  =================
+Layer  GDS layer    Changed shapes
+=====  ===========  =================
+M1     19/0         19
+V1     21/0         137
+M2     20/0         291
+V2     25/0         484
+M3     30/0         257
+V3     35/0         89
+M4     40/0         48
+V4     45/0         16
+M5     50/0         8
+=====  ===========  =================
+
+The LEF is byte for byte release 3.0's, so the chip keeps its placement of the
+four instances and its routes to the pins. The GDS, the netlist, the SPEF and
+both Liberty models change. The Liberty models keep release 3.0's area and
+differ in arcs of pins whose nets the router moved: by at most 2.09 ps at SS
+and 1.02 ps at FF (clock to output of ``scan_out[15]``), and by under 0.3 ps on
+every other pin but ``apb_paddr[10]``. The scan chains keep their lengths and
+order, since the REFUSED flop is a spare flop that was already on chain.
+
 Metal-only changes
 ==================
 

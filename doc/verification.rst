@@ -468,6 +468,55 @@ and the scan shift check shifted through all 16 chains with the 64 spare
 flops (runs/base-2.rst).
 
 
+Refusal flag (release 3.1)
+==========================
+
+Release 3.1's bench is ``eco/tb.patch`` on a copy of the bench, written from
+the interface document's release 3.1 section, and ``eco/design.json`` runs it
+on the patched copy of the sources. The bench keeps a model of REFUSED, which
+is set by every core reset and every pslverr and cleared by an accepted CTRL
+write with bit 1 set. Every comparison of the whole STATUS word uses the
+model's value (0x11 after reset), the ID check expects 0x4C465203, and every
+STATUS poll while waiting for START checks the flag, so every run checks it.
+The patched bench takes a comma-separated list in ``+test=``, running the
+tests in turn with both resets at their minimum lengths between them, since
+sign-off allows at most twelve runs: frames and apb share one run.
+
+=========  ==================================================================
+Run        Checks of the flag
+=========  ==================================================================
+refused    every row of the release 3.1 case table: reset value; each kind
+           of refused access sets it and accepted accesses leave it; CLEAR
+           alone with and without START pending; 0x3 with and without START
+           pending; a refused write, then a core reset alone; a core reset
+           with the flag clear; SMOOTH writes stepped a clk cycle at a time
+           over the cycle in which START takes effect (11 refused, 13 taken,
+           each with pslverr, flag and SMOOTH agreeing); presetn in the setup
+           phase, the access phase and after pready of a STATUS read and of a
+           CLEAR write, with the flag set and clear; a CLEAR write and a
+           STATUS read stepped over the end of a core reset
+frames,    as before, with CLEAR written before the refused writes and the
+apb        flag checked after them
+resets,    CLEAR before each refused write of the sweeps, and the flag after
+skip       each step
+=========  ==================================================================
+
+With presetn in the access phase of a CLEAR write and the flag set, the flag
+may read 0 or 1, since the ports cannot show whether the request reached the
+core. The bench accepts either and counts them. With the flag clear it must
+stay 0. Seven faults in ``signoff/lfr_eco2_faults.toml`` must each fail the
+bench: the flag never set, set by an accepted access, cleared by a read, not
+cleared by CLEAR, reset to 0, CLEAR winning over a refused 0x3 write, and
+bit 1 of any accepted write clearing it.
+
+On the patched RTL, ``signoff run signoff/lfr_eco2.toml --only
+lock,design,bench,mutants,coverage,faults`` passed every item: the twelve
+runs in 30.6 s of Verilator time (refused 0.66 s), 100% of lines and branches
+(1,487 and 400), 28 of 30 mutants over all modules and 20 of 20 in control
+logic with release 1.1's two survivors, and the seven faults. No drawn mutant
+fell in the refusal logic, which the faults cover. The gate-level runs and
+the equivalence check on the ECO's netlist are in runs/release-3.1.rst.
+
 Checks of the project's own
 ===========================
 

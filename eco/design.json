@@ -23,12 +23,12 @@
       "+test=backpressure +cases=build/lfr_eco2/src/tests/cases",
       "+test=widths +cases=build/lfr_eco2/src/tests/cases",
       "+test=groups +cases=build/lfr_eco2/src/tests/cases",
-      "+test=frames +cases=build/lfr_eco2/src/tests/cases",
-      "+test=apb +cases=build/lfr_eco2/src/tests/cases",
+      "+test=frames,apb +cases=build/lfr_eco2/src/tests/cases",
       "+test=resets +cases=build/lfr_eco2/src/tests/cases",
       "+test=tiles +cases=build/lfr_eco2/src/tests/cases",
       "+test=rows +cases=build/lfr_eco2/src/tests/cases",
-      "+test=skip +cases=build/lfr_eco2/src/tests/cases"
+      "+test=skip +cases=build/lfr_eco2/src/tests/cases",
+      "+test=refused +cases=build/lfr_eco2/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

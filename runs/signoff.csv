@@ -51,3 +51,29 @@ lfr_eco1,setup_slack_ns,0.042507
 lfr_eco1,synth_cells,75983
 lfr_eco1,timed_endpoints,62368
 lfr_eco1,wire_length_um,501407
+lfr_eco2,bench_full_end_ns,53322.5
+lfr_eco2,bench_full_start_ns,41034.5
+lfr_eco2,bench_idle_end_ns,22020.5
+lfr_eco2,bench_idle_start_ns,2020.5
+lfr_eco2,bench_lf_cycles_per_pixel,12
+lfr_eco2,bench_preview_cycles_per_sample,1
+lfr_eco2,bench_preview_latency_cycles,9
+lfr_eco2,bench_quarter_end_ns,101598
+lfr_eco2,bench_quarter_start_ns,1004.5
+lfr_eco2,bench_skip_lf_cycles_per_pixel,12
+lfr_eco2,bench_skip_preview_cycles_per_sample,1
+lfr_eco2,bench_skip_preview_latency_cycles,9
+lfr_eco2,cell_area_um2,13128.4
+lfr_eco2,cell_power_mw,20.9097
+lfr_eco2,core_area_um2,30099.5
+lfr_eco2,die_area_um2,31660.9
+lfr_eco2,excepted_endpoints,440
+lfr_eco2,exceptions,10
+lfr_eco2,hold_slack_ns,0.01362
+lfr_eco2,max_delays_ns,1
+lfr_eco2,period_ns,1
+lfr_eco2,power_mw,52.2758
+lfr_eco2,setup_slack_ns,0.023575
+lfr_eco2,synth_cells,76776
+lfr_eco2,timed_endpoints,62448
+lfr_eco2,wire_length_um,497669

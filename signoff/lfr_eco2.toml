@@ -14,7 +14,8 @@ gds = "build/lfr_eco2/final.gds"
 [frozen]
 start = "build/lfr_eco2/base/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a metal-only change keeps every cell, fill included, in its place and size, the pins, the outline and the clock tree; it rewires spare cells and the revision tie from M1 up"
+layers = ["V5", "M6", "V6", "M7"]
+reason = "a metal-only change keeps every cell, fill included, in its place and size, the pins, the outline and the clock tree, and the chip keeps the masks of V5 to M7 (supply straps and clock trunk); it rewires spare cells and the revision tie on M1 to M5"
 
 [[mode]]
 name = "func"
