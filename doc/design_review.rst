@@ -729,8 +729,8 @@ it before routing, and no routed ECO database.
      - low
      - The script prints a line when hold at FF is under 10 ps, and sign-off's
        goals hold both modes at 10 ps. No repair step was written, since the
-       new paths start at a flop and pass two or three gates (about 45 ps at
-       FF for the shortest, the flag's own loop).
+       new paths start at a flop and pass two or three gates: the shortest
+       had +34.8 ps at FF in the ECO's extraction (runs/release-3.1.rst).
      - Goals ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` of
        ``signoff/lfr_eco2.toml``.
    * - R31-R07

@@ -124,7 +124,7 @@ The change is made on metal alone, on release 3.0's final database as
 released (doc/physical.rst, Release 3.1 ECO). Every cell stays in its place,
 and every layer below M1 and the layers V5, M6, V6 and M7 are unchanged, so
 the chip keeps release 3.0's base masks and its supply straps. These masks
-change (XOR of the two GDS files, closure run eco2-4):
+change (XOR of the two GDS files, release run of release 3.1):
 
 =====  ===========  =================
 Layer  GDS layer    Changed shapes
@@ -144,9 +144,26 @@ The LEF is byte for byte release 3.0's, so the chip keeps its placement of the
 four instances and its routes to the pins. The GDS, the netlist, the SPEF and
 both Liberty models change. The Liberty models keep release 3.0's area and
 differ in arcs of pins whose nets the router moved: by at most 2.09 ps at SS
-and 1.02 ps at FF (clock to output of ``scan_out[15]``), and by under 0.3 ps on
-every other pin but ``apb_paddr[10]``. The scan chains keep their lengths and
+and 1.02 ps at FF (clock to output of ``scan_out[15]``), by 0.38 ps on the
+setup arc of ``apb_paddr[10]``, and by under 0.3 ps on every other pin. The scan chains keep their lengths and
 order, since the REFUSED flop is a spare flop that was already on chain.
+The views of release 3.1, from ``make eco2-views`` in its release run, passed
+the view check:
+
+================  ================================================================
+View              SHA-256 (release 3.1)
+================  ================================================================
+lfr.lef           c63121688c9bea48bf1beb74696fff52700d8fe276c29eb64563c2aa0cb31dd8
+lfr_slow.lib      38f317896c368eaa480f30b4511477dc2dea2609619edc2acdc3e1c9c6847f83
+lfr_fast.lib      21a871018e87f7b6e27d9982192630cea08b072261b11a6e214789bf9c151cee
+final.gds         b22ddcb2b97b4926c1d58256a599676b9f6a7094b1ee68607a39ba476e6f790d
+final.v           aacef84b884f3dec1016ebc86dd4563097584bcd196c6ed8e4777c164a0a7a62
+final.spef        2bd7cb5cbb4b9877a22acf41d237cc94eaf6fd5e8ff83c36bbcc914b71195c47
+func.sdc          57b818298cd78f7dc74bbc93f6fadda248fe202b4518189a4cbdd98958d56b76
+shift.sdc         310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e4897ddf6f306a16
+================  ================================================================
+
+The LEF and the SDC files are release 3.0's.
 
 Metal-only changes
 ==================

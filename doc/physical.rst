@@ -1133,6 +1133,13 @@ base's and fails if a layer below M1, or V5, M6, V6 or M7, differs. The spare
 check runs in its after-ECO mode, which lists the used spares, holds the
 unused ones to every rule and checks the revision byte.
 
+In release 3.1's release run the ECO changed 24 nets with 8 bank spares and
+one revision tie, the router left no marker and took up only ``clk``, whose
+wiring was put back, and sign-off's frozen item counted 24 nets rerouted. Setup
+and hold in the functional mode and every clock and power figure stayed
+release 3.0's, the new paths kept +34.8 ps of hold at FF or more, and nine
+masks changed, M1 to M5 and V1 to V4 (runs/release-3.1.rst).
+
 Constraints
 ===========
 

@@ -419,5 +419,59 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 13,128
      -
+   * - eco2-1
+     - c7e7cee on release 3.0's kept database
+     - release 3.1's ECO: stopped at detailed routing (DRT-0155, the M2 to M5
+       range reached the detailed router)
+     -
+     -
+     -
+     -
+     -
+     - 13,128
+     -
+   * - eco2-2
+     - c7e7cee with the range fix, on the kept database
+     - release 3.1's ECO: detailed route with 0 markers, then stopped in the
+       layer check (no ``odb::getWireShapes``)
+     -
+     -
+     -
+     -
+     - 0 router markers
+     - 13,128
+     -
+   * - eco2-3
+     - 13a4dd5 on the kept database
+     - release 3.1's ECO to GDS; sign-off's layout, logic and timing items
+       (20 of 20 pass), mask comparison (pass)
+     - +23.6
+     - 0
+     - +13.6
+     -
+     - 0 router markers, 0 DRC
+     - 13,128
+     -
+   * - eco2-4
+     - e67155f's bench on eco2-3's database
+     - closure run: SIGNOFF PASS lfr_eco2 (30 passed), every project check
+     - +23.6
+     - 0
+     - +13.6
+     -
+     - 0 router markers, 0 DRC
+     - 13,128
+     -
+   * - release-3.1
+     - e67155f, fresh clone, kept release 3.0 database
+     - release: SIGNOFF PASS lfr_eco2 (30 passed), every project check,
+       mask comparison and view check; ``--release`` 31 passed
+     - +23.6
+     - 0
+     - +13.6
+     -
+     - 0 router markers, 0 DRC
+     - 13,128
+     -
 
 Records of the runs that decided something are in this folder, one file each.
