@@ -208,7 +208,9 @@ A change is made as follows:
    database and whose keep list holds ``base_layers``, ``ports``, ``pins``,
    ``pin_order`` and ``outline``, and with sign-off's equivalence check against
    the resynthesized RTL. ``scripts/mask_diff.py`` compares the two GDS files
-   layer by layer and fails if a layer below M1 differs.
+   layer by layer and fails if a layer below M1 differs. Release 3.1 also kept
+   the clock tree and the layers V5 to M7, routed its nets on M2 to M5 only,
+   and started from release 3.0's database as released, checked by its sums.
 
 A change of the ID revision moves each changed bit's net from the revision
 tie's output to its abutted opposite's (doc/physical.rst, Revision ties).

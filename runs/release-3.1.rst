@@ -290,6 +290,15 @@ release-3.1        this run
 The release run's ECO database, DEF and netlist are byte for byte eco2-3's,
 which the closure run signed off; the GDS and SPEF differ only in their dates.
 
+CI
+==
+
+``.ci/run`` passed in a fresh clone with an empty HOME and build folder: on
+21bfa29 in 1,752 s (five cores, beside the release run) and on c27a7d7 in
+1,870 s (seven cores). ``make ci`` now also runs release 3.1's function
+checks on the patched copy and the base check's small cases, so it takes
+about half an hour.
+
 Not checked
 ===========
 
