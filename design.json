@@ -3,7 +3,7 @@
   "files": ["rtl/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 # Until the tree is built, the setup uncertainty also carries the 80 ps skew budget.
@@ -92,8 +92,8 @@ set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
 # The request and acknowledge levels cross through two-flop synchronizers, and the held
 # address, data and read data are sampled only once the synchronized level qualifies them.
 # Each crossing path is bounded to one core period, wire and flop delay alone.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # pclk and clk are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -85,7 +85,6 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

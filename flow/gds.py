@@ -44,5 +44,8 @@ if orphans:
 
 # The SRAMs have abstract views only and stay as empty cells, as the platform ships them.
 print("empty SRAM cells:", " ".join(sorted(srams)))
-result.write(gds_path)
+# no time stamps, so that the same database gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(gds_path, save)
 print(f"wrote {gds_path}")

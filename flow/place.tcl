@@ -31,8 +31,9 @@ repair_design
 global_connect
 
 # detailed placement
+# No optimize_mirroring here or after the tree: its order among nets of equal wirelength
+# follows the heap, so the same input gave two layouts.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 

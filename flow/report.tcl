@@ -147,3 +147,7 @@ if {$report_stage ne "floorplan"} {
 set out [open $reports/$report_stage.json w]
 puts $out [json::write object {*}$summary]
 close $out
+
+if {$report_stage ne "floorplan"} {
+    source flow/paths.tcl
+}

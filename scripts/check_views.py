@@ -12,7 +12,7 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 EDGES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 TILE_MAP = "fakeram_256x64"
 SMOOTH_COLUMN = "fakeram7_128x64"
-PERIODS = {"clk": 1000.0, "pclk": 5000.0}
+PERIODS = {"clk": 833.0, "pclk": 5000.0}
 
 # sampled arcs, one or two ports of each interface
 INPUTS = {

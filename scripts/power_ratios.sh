@@ -132,7 +132,7 @@ for window in $windows; do
     folder=$out/$window
     mkdir -p "$folder"
     rm -f "$folder"/{window.txt,gl.log,counts.txt,activity.saif,saif.log} "$folder"/{power,annotation}_*
-    "$work/rtl/Vbench" +test=${test_of[$window]} +period_ns=1.0 +cases=${src}tests/cases > "$folder/rtl.log" 2>&1 || true
+    "$work/rtl/Vbench" +test=${test_of[$window]} +period_ns=0.833 +cases=${src}tests/cases > "$folder/rtl.log" 2>&1 || true
     grep -q "BENCH PASS" "$folder/rtl.log" || fail "the RTL run for $window does not pass, see $folder/rtl.log"
     if [[ $window == full && -n $full_window ]]; then
         [[ $full_window =~ ^[0-9.]+:[0-9.]+$ ]] || fail "--full-window takes FROM:TO in ns"
@@ -165,7 +165,7 @@ pids=()
 for window in $windows; do
     folder=$out/$window
     read -r start end _ < "$folder/window.txt"
-    ( cd "$root" && exec "$work/gl/Vbench" +test=${test_of[$window]} +period_ns=1.0 +cases=${src}tests/cases \
+    ( cd "$root" && exec "$work/gl/Vbench" +test=${test_of[$window]} +period_ns=0.833 +cases=${src}tests/cases \
         +power_from_ns=$start +power_to_ns=$end +power_counts="$folder/counts.txt" "${extra[@]}" ) \
         > "$folder/gl.log" 2>&1 &
     pids+=($!)

@@ -10,13 +10,13 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power.macro_mw]
-fakeram_256x64 = 2.0
-fakeram7_128x64 = 1.2
+fakeram_256x64 = 2.4
+fakeram7_128x64 = 1.44
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

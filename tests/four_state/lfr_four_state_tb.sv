@@ -15,7 +15,7 @@ module lfr_four_state_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
-  always #0.5 clk = !clk;
+  always #0.4165 clk = !clk;
 
   initial begin
     #1.37;

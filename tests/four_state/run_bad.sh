@@ -6,7 +6,6 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(mkdir -p "${1:-$root/build/four_state_bad}" && cd "${1:-$root/build/four_state_bad}" && pwd) || exit 1
-eco2_rtl=$root/build/lfr_eco2/src/rtl
 
 failed=0
 passed=0
@@ -56,7 +55,7 @@ line="      lf_out_valid <= 1'b0;"
   || broken lf_out_valid "the reset line of lf_out_valid was not found once in lfr_lf_out.sv"
 grep -vxF "$line" "$source" > "$target"
 patch_matches "$source" "$target" 1 0 || broken lf_out_valid "the patch did not remove exactly one line"
-run_case lf_out_valid "^lf_out_valid: X or Z" lf_out_valid
+run_case lf_out_valid "lf_out_valid\(: X or Z\|=x\)" lf_out_valid
 
 # pending without reset, seen as STATUS bit 1
 copy_rtl "$root/rtl" pending || broken pending "the RTL could not be copied"
@@ -69,20 +68,15 @@ grep -vxF "$line" "$source" > "$target"
 patch_matches "$source" "$target" 1 0 || broken pending "the patch did not remove exactly one line"
 run_case pending "^apb read of STATUS: X or Z.*unknown bits 0x00000002$" "STATUS bit 1"
 
-# refused_flag without reset on release 3.1's patched copy, seen as STATUS bit 4
-# The copy exists only after make eco2-src, which make test-checks does not run first.
-if [ -d "$eco2_rtl" ]; then
-  copy_rtl "$eco2_rtl" refused_flag || broken refused_flag "the patched RTL could not be copied"
-  source=$eco2_rtl/lfr_regs.sv
-  target=$out/refused_flag/rtl/lfr_regs.sv
-  sed -e "/^    if (rst)\$/{N;N;s/^    if (rst)\n      refused_flag <= 1'b1;\n    else if (acc_valid && refused)\$/    if (acc_valid \&\& refused)/}" \
-    "$source" > "$target"
-  patch_matches "$source" "$target" 3 1 \
-    || broken refused_flag "the reset arm of refused_flag was not replaced exactly once in lfr_regs.sv"
-  run_case refused_flag "^apb read of STATUS: X or Z.*unknown bits 0x00000010$" "STATUS bit 4"
-else
-  echo "BAD-INPUT TEST SKIPPED (refused_flag): no release 3.1 copy at $eco2_rtl, run make eco2-src first"
-fi
+# refused_flag without reset, seen as STATUS bit 4
+copy_rtl "$root/rtl" refused_flag || broken refused_flag "the RTL could not be copied"
+source=$root/rtl/lfr_regs.sv
+target=$out/refused_flag/rtl/lfr_regs.sv
+sed -e "/^    if (rst)\$/{N;N;s/^    if (rst)\n      refused_flag <= 1'b1;\n    else if (acc_valid \&\& refused)\$/    if (acc_valid \&\& refused)/}" \
+  "$source" > "$target"
+patch_matches "$source" "$target" 3 1 \
+  || broken refused_flag "the reset arm of refused_flag was not replaced exactly once in lfr_regs.sv"
+run_case refused_flag "^apb read of STATUS: X or Z.*unknown bits 0x00000010$" "STATUS bit 4"
 
 if [ $failed -ne 0 ]; then
   echo "BAD-INPUT TEST FAIL: not every bad input failed the check"

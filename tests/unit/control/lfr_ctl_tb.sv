@@ -2,7 +2,7 @@
 
 module lfr_ctl_tb;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4C465202;
+  localparam logic [31:0] BLOCK_ID = 32'h4C465203;
   localparam int CONFIG_REGS = 23;
   localparam int IN_DONE = 0;
   localparam int LF_DONE = 1;
@@ -175,6 +175,12 @@ module lfr_ctl_tb;
   logic pending_seen = 1'b0;
   logic open_seen = 1'b0;
 
+  // expected STATUS.REFUSED
+  logic refused_model = 1'b1;
+
+  always @(negedge rst_n)
+    refused_model = 1'b1;
+
   // the testbench drives and samples at falling edges, so that no stimulus
   // races the rising edge in any simulator
   always @(posedge clk)
@@ -268,6 +274,10 @@ module lfr_ctl_tb;
       waited++;
     end while (seen_ready !== 1'b1 && presetn !== 1'b0 && waited < 400);
     check(waited < 400, $sformatf("apb access to %h timed out", addr));
+    if (err === 1'b1)
+      refused_model = 1'b1;
+    else if (write && addr == 12'h000 && wdata[1])
+      refused_model = 1'b0;
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
@@ -309,6 +319,8 @@ module lfr_ctl_tb;
         seen_ok = (pslverr === 1'b0 && prdata === BLOCK_ID);
         waited++;
       end while (seen_ready !== 1'b1 && waited < 400);
+      if (pslverr === 1'b1)
+        refused_model = 1'b1;
       if (waited >= 400 || !seen_ok)
         bad++;
       @(negedge pclk);
@@ -337,6 +349,10 @@ module lfr_ctl_tb;
   task automatic settle();
     repeat (8) @(negedge clk);
   endtask
+
+  function automatic logic [31:0] with_refused(input logic [31:0] status);
+    return status | {27'h0, refused_model, 4'h0};
+  endfunction
 
   task automatic read_status(output logic [31:0] status);
     logic err;
@@ -388,7 +404,7 @@ module lfr_ctl_tb;
   task automatic test_reset_values();
     $display("test reset_values");
     apb_read(12'h000, 32'h0, 1'b0);
-    apb_read(12'h004, 32'h1, 1'b0);
+    apb_read(12'h004, with_refused(32'h1), 1'b0);
     apb_read(12'h008, BLOCK_ID, 1'b0);
     apb_read(12'h080, 32'h0, 1'b0);
     apb_read(12'h084, 32'h0, 1'b0);
@@ -428,13 +444,13 @@ module lfr_ctl_tb;
     apb_write(12'h080, 32'h5, 1'b1);
     apb_write(12'h084, 32'h5, 1'b1);
     apb_write(12'h088, 32'h5, 1'b1);
-    apb_read(12'h004, 32'h1, 1'b0);
+    apb_read(12'h004, with_refused(32'h1), 1'b0);
     apb_read(12'h008, BLOCK_ID, 1'b0);
     apb_read(12'h080, 32'h0, 1'b0);
     apb_read(12'h084, 32'h0, 1'b0);
     apb_read(12'h088, 32'h0, 1'b0);
     apb_write(12'h000, 32'hFFFFFFFE, 1'b0);
-    apb_read(12'h004, 32'h1, 1'b0);
+    apb_read(12'h004, with_refused(32'h1), 1'b0);
     check(go_pulses == 0, "a CTRL write without START starts nothing");
     check_shadow("after refused writes");
   endtask
@@ -450,7 +466,7 @@ module lfr_ctl_tb;
     apb_write(12'h000, 32'h1, 1'b0);
     model_start();
     read_status(status);
-    check(status === 32'h4, $sformatf("STATUS after START from idle is %h", status));
+    check(status === with_refused(32'h4), $sformatf("STATUS after START from idle is %h", status));
     check(go_pulses == base + 1, "START from idle takes effect once");
     check_active("START from idle");
 
@@ -465,7 +481,7 @@ module lfr_ctl_tb;
     // second START waits for the frame
     apb_write(12'h000, 32'h1, 1'b0);
     read_status(status);
-    check(status === 32'h6, $sformatf("STATUS with START pending and frame open is %h", status));
+    check(status === with_refused(32'h6), $sformatf("STATUS with START pending and frame open is %h", status));
     for (int index = 0; index < CONFIG_REGS; index += 2)
       apb_write(config_addr(index), 32'h00005A5A, 1'b1);
     apb_write(12'h000, 32'h1, 1'b1);
@@ -476,19 +492,19 @@ module lfr_ctl_tb;
     pulse(IN_DONE);
     settle();
     read_status(status);
-    check(status === 32'h2, $sformatf("STATUS with frame in flight is %h", status));
+    check(status === with_refused(32'h2), $sformatf("STATUS with frame in flight is %h", status));
     check(frame_open === 1'b0, "frame_open falls with frame_in_done");
     pulse(LF_DONE);
     settle();
     read_status(status);
-    check(status === 32'h2, $sformatf("STATUS with preview in flight is %h", status));
+    check(status === with_refused(32'h2), $sformatf("STATUS with preview in flight is %h", status));
     check_active("half drained");
     check(go_pulses == base + 1, "no START base both outputs finish");
     pulse(PV_DONE);
     settle();
     model_start();
     read_status(status);
-    check(status === 32'h4, $sformatf("STATUS after the drain is %h", status));
+    check(status === with_refused(32'h4), $sformatf("STATUS after the drain is %h", status));
     check(go_pulses == base + 2, "pending START takes effect once");
     check_active("pending START after drain");
 
@@ -505,7 +521,7 @@ module lfr_ctl_tb;
     check_active("second order");
     drain_frame();
     read_status(status);
-    check(status === 32'h1, $sformatf("STATUS after the last frame is %h", status));
+    check(status === with_refused(32'h1), $sformatf("STATUS after the last frame is %h", status));
   endtask
 
   // START strobe against the last done pulse, at every offset
@@ -542,10 +558,56 @@ module lfr_ctl_tb;
       check(open_rise == ((pending_rise > drain) ? pending_rise : drain) + 1,
             $sformatf("offset %0d: pending at %0d, drain at %0d, open at %0d", offset, pending_rise, drain, open_rise));
       read_status(status);
-      check(status === 32'h4, $sformatf("offset %0d: STATUS %h", offset, status));
+      check(status === with_refused(32'h4), $sformatf("offset %0d: STATUS %h", offset, status));
       drain_frame();
     end
     check(strobe > 0, "collision sweep ran");
+  endtask
+
+  task automatic expect_flag(input logic [31:0] expected, input string when);
+    check(refused_model === expected[4], $sformatf("%s: REFUSED model at %b", when, refused_model));
+    apb_read(12'h004, expected, 1'b0);
+  endtask
+
+  // STATUS.REFUSED from a core reset through CLEAR and refused CTRL writes
+  task automatic test_refused_flag();
+    $display("test refused_flag");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    settle();
+    model_reset();
+
+    // reset value, and reads leave it in either state
+    expect_flag(32'h11, "after core reset");
+    expect_flag(32'h11, "second read");
+    apb_write(12'h000, 32'h2, 1'b0);
+    expect_flag(32'h01, "after CLEAR");
+    expect_flag(32'h01, "second read after CLEAR");
+    apb_write(12'h008, 32'h0, 1'b1);
+    expect_flag(32'h11, "after a refused write to ID");
+    expect_flag(32'h11, "second read after the refused write");
+
+    // START with CLEAR while START is pending is refused, so the flag stays set
+    apb_write(12'h000, 32'h1, 1'b0);
+    model_start();
+    expect_flag(32'h14, "after START from idle");
+    apb_write(12'h000, 32'h1, 1'b0);
+    expect_flag(32'h16, "with START pending");
+    apb_write(12'h000, 32'h3, 1'b1);
+    expect_flag(32'h16, "after START with CLEAR refused, flag set before");
+    apb_write(12'h000, 32'h2, 1'b0);
+    expect_flag(32'h06, "after CLEAR with START pending");
+    apb_write(12'h000, 32'h3, 1'b1);
+    expect_flag(32'h16, "after START with CLEAR refused, flag clear before");
+
+    drain_frame();
+    model_start();
+    expect_flag(32'h14, "after the pending START");
+    check_active("pending START with REFUSED set");
+    drain_frame();
+    expect_flag(32'h11, "after the last frame");
   endtask
 
   task automatic test_counters();
@@ -564,10 +626,10 @@ module lfr_ctl_tb;
     apb_read(12'h088, 32'd300, 1'b0);
     map_complete = 1'b1;
     settle();
-    apb_read(12'h004, 32'h9, 1'b0);
+    apb_read(12'h004, with_refused(32'h9), 1'b0);
     map_complete = 1'b0;
     settle();
-    apb_read(12'h004, 32'h1, 1'b0);
+    apb_read(12'h004, with_refused(32'h1), 1'b0);
   endtask
 
   task automatic test_back_to_back();
@@ -602,7 +664,7 @@ module lfr_ctl_tb;
     model_reset();
     check_shadow("after core reset");
     check_active("after core reset");
-    apb_read(12'h004, 32'h1, 1'b0);
+    apb_read(12'h004, with_refused(32'h1), 1'b0);
   endtask
 
   // an access across the end of a core reset is refused or carried out as a whole
@@ -771,7 +833,7 @@ module lfr_ctl_tb;
       check(frame_open === 1'b0, "frame_open low after both resets");
       model_reset();
       check_active("both resets");
-      apb_read(12'h004, 32'h1, 1'b0);
+      apb_read(12'h004, with_refused(32'h1), 1'b0);
       apb_read(12'h080, 32'h0, 1'b0);
       check_shadow("both resets");
     end
@@ -891,6 +953,7 @@ module lfr_ctl_tb;
     test_refused();
     test_start();
     test_collision();
+    test_refused_flag();
     test_counters();
     test_back_to_back();
     test_core_reset_answer();
