@@ -17,7 +17,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff revision-trial test-mask-diff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff cts-repeat revision-trial test-mask-diff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -175,7 +175,7 @@ $(STAMPS)/spares.md5: $(B)/scan.odb flow/spares.tcl flow/spare_plan.tcl FORCE
 	$(call stamp,$(SCAN_FLOP) $(SPARE_BANK_AT) $(REFERENCE_WIDTH) $(REFERENCE_HEIGHT) $(MACRO_HALO))
 
 $(STAMPS)/place.md5: $(B)/spares.odb flow/place.tcl flow/report.tcl constraints/func.sdc FORCE
-	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH))
+	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH) $(PORT_FLOP_SPAN) $(PORT_FLOP_EXCLUDE))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -218,6 +218,23 @@ $(STAMPS)/groute.md5: $(B)/cts.odb flow/groute.tcl flow/report.tcl constraints/f
 
 $(STAMPS)/droute.md5: $(B)/groute.odb flow/droute.tcl FORCE
 	$(call stamp,$(SIGNAL_ROUTE_LAYERS) $(CLOCK_LAYERS))
+
+# The cts stage again from the same stitch.odb, once on another set of THREADS cores and once
+# on fewer cores at THREADS threads, each database compared with the flow's. The second set
+# is the next THREADS cores that make may use, and the third the first REPEAT_CORE_COUNT.
+REPEAT_CORE_COUNT ?= 4
+REPEAT_MOVED := $(shell python3 -c 'import os; c = sorted(os.sched_getaffinity(0)); n = $(THREADS); print(",".join(map(str, (c[n:2 * n] if len(c) >= 2 * n else c[-n:]))))')
+REPEAT_FEWER := $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(REPEAT_CORE_COUNT)])))')
+cts-repeat: $(B)/cts.odb
+	@rm -rf $(B)/repeat && mkdir -p $(B)/repeat
+	@for variant in "moved $(REPEAT_MOVED)" "fewer $(REPEAT_FEWER)"; do \
+	    set -- $$variant; folder=$(B)/repeat/$$1; \
+	    mkdir -p $$folder/reports && cp $(B)/stitch.odb $(B)/sram_clocks.txt $$folder/; \
+	    BUILD_DIR=$$folder REPORT_DIR=$$folder/reports LIB_DIR=$(LIB_DIR) taskset -c $$2 \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) flow/cts_repair.tcl > $$folder/cts.log 2>&1 || exit 1; \
+	    if cmp -s $$folder/cts.odb $(B)/cts.odb; then same=identical; else same=different; fi; \
+	    echo "cts on cores $$2 at $(THREADS) threads: $$same to the flow's cts.odb (cores $(CORES))" | tee -a $(B)/repeat/summary.txt; \
+	done
 
 # repair on extracted parasitics, and the changed nets routed again
 $(STAMPS)/eco.md5: $(B)/droute.odb flow/eco.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/eco_session.tcl flow/report.tcl constraints/func.sdc FORCE

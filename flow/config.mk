@@ -71,6 +71,10 @@ export TOP_SUPPLY_LAYER = M7
 
 # placement
 export PLACE_DENSITY    = 0.60
+# port flops lie within this many um of their pins, apart from the scan ports, whose chain
+# heads and tails stay where stitching puts them, and the clocks and resets
+export PORT_FLOP_SPAN   = 20
+export PORT_FLOP_EXCLUDE = scan_* clk pclk rst_n presetn
 export PLACE_PAD        = 1
 export ZONE_DENSITY_MAX = 65
 # slvt is held back for timing repair after the clock tree

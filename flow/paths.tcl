@@ -64,11 +64,16 @@ set named {
     "pv_out_ready to any"  {-from [get_ports pv_out_ready]}
     "any to lf_in_ready"   {-to [get_ports lf_in_ready]}
     "any to tf_in_ready"   {-to [get_ports tf_in_ready]}
-    "any to zone_front_q"  {-to [get_cells -hierarchical *zone_front_q*]}
+    "any to zone_front"    {-to [get_cells -hierarchical *zone_front_*_q*]}
     "any to zone_back_q"   {-to [get_cells -hierarchical *zone_back_q*]}
 }
 foreach {name selection} $named {
-    set found [find_timing_paths -path_delay max -corner slow {*}[subst $selection] -group_path_count 1]
+    lassign [subst $selection] side objects
+    if {![llength $objects]} {
+        puts $out [format "%-22s no such object" $name]
+        continue
+    }
+    set found [find_timing_paths -path_delay max -corner slow $side $objects -group_path_count 1]
     if {![llength $found]} {
         puts $out [format "%-22s no path" $name]
         continue
@@ -76,5 +81,45 @@ foreach {name selection} $named {
     set path_end [lindex $found 0]
     puts $out [format "%-22s %8.1f  %s -> %s" $name [sta::time_sta_ui [$path_end slack]] \
         [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+# distance from each output pin to the flop behind it, through buffers
+proc port_source {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} { return $inst }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+    }
+    return ""
+}
+
+puts $out ""
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+puts $out "output pins and the cell behind each, through buffers (um, Manhattan), worst of each port"
+set port_distance {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set source [port_source [$bterm getNet]]
+    if {$source eq ""} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [$source getLocation] x y
+    set distance [expr {(abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / $dbu}]
+    set port [regsub {\[\d+\]$} [$bterm getName] {[*]}]
+    if {![dict exists $port_distance $port] || [lindex [dict get $port_distance $port] 0] < $distance} {
+        dict set port_distance $port [list $distance [$source getName] [[$source getMaster] getName]]
+    }
+}
+foreach port [lsort [dict keys $port_distance]] {
+    lassign [dict get $port_distance $port] distance name master
+    puts $out [format "%-18s %7.1f  %s (%s)" $port $distance $name $master]
 }
 close $out

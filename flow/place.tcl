@@ -16,6 +16,66 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
+# port flops beside their pins
+# Every data port is registered at the edge, and the placer pulls such flops toward the logic
+# behind them (lf_out_data up to 90 um in from its pins). Each flop that a signal pin drives
+# or that drives a signal pin is moved to its pin when it lies further than PORT_FLOP_SPAN
+# away, and legalization spreads them along the edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set span [expr {$::env(PORT_FLOP_SPAN) * $dbu}]
+set moved 0
+proc move_to {inst x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set master [$inst getMaster]
+    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    set excluded 0
+    foreach pattern $::env(PORT_FLOP_EXCLUDE) {
+        if {[string match $pattern [$bterm getName]]} { set excluded 1 }
+    }
+    if {$excluded} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+
+    # an output's flop and the inverters or buffers between it and the pin
+    set cells {}
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        for {set depth 0} {$depth < 4} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            lappend cells $driver
+            if {[[$driver getMaster] isSequential]} break
+            if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} { set cells {}; break }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+            }
+        }
+        if {![llength $cells] || ![[[lindex $cells end] getMaster] isSequential]} continue
+    } else {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} { lappend cells $inst }
+        }
+    }
+
+    foreach inst $cells {
+        lassign [$inst getLocation] ix iy
+        if {abs($ix - $x) + abs($iy - $y) <= $span} continue
+        move_to $inst $x $y
+        incr moved
+    }
+}
+puts "port flops moved to their pins: $moved"
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L

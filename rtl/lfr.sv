@@ -79,7 +79,9 @@ module lfr #(
   logic         pv_out_fire;
 
   // zone
-  logic zone_front_q;
+  logic zone_front_wake_q;
+  logic zone_front_busy_q;
+  logic zone_front_open;
   logic zone_back_q;
   logic zone_front_clk;
   logic zone_back_clk;
@@ -87,6 +89,7 @@ module lfr #(
   logic st_valid_next;
   logic st_credit_next;
   logic busy_front;
+  logic busy_front_state;
   logic busy_upsample;
   logic busy_lf_out;
   logic cfg_event;
@@ -122,7 +125,7 @@ module lfr #(
     .rst(rst_front),
     .rst_ahead(rst_ahead_front),
     .scan_en(scan_en),
-    .zone_open(zone_front_q),
+    .zone_open(zone_front_open),
     .lf_in_valid(lf_in_valid),
     .lf_in_data(lf_in_data),
     .lf_in_flags(lf_in_flags),
@@ -146,6 +149,7 @@ module lfr #(
     .map_complete(map_complete),
     .lf_in_fire(lf_in_fire),
     .busy(busy_front),
+    .busy_state(busy_front_state),
     .wake(wake_front)
   );
 
@@ -252,22 +256,30 @@ module lfr #(
   // Zone gates. Above their bank gates, the clock of the front end stops while it has no
   // work, and so does the clock of the upsampler with the LF output queue (the back zone),
   // because the clock tree above the bank gates would otherwise switch every cycle. A zone
-  // gate passes the edge at the end of a cycle only when its zone register is high in that
-  // cycle, so the register is loaded one cycle ahead from the zone's busy terms, which cover
-  // every register change at the next edge, and from everything that can make the zone busy
-  // in the cycle after: a reset about to reach it, a configuration change, an input that the
-  // front end would take (wake_front), and a change of the signals that one zone passes to
-  // the other, which each zone announces one cycle ahead (st_valid_next, st_credit_next).
-  // The front end takes inputs only while zone_front_q is high.
+  // gate passes the edge at the end of a cycle only when its zone is open in that cycle, so
+  // the zone is decided one cycle ahead from the zone's busy terms, which cover every
+  // register change at the next edge, and from everything that can make the zone busy in the
+  // cycle after: a reset about to reach it, a configuration change, an input that the front
+  // end would take (wake_front), and a change of the signals that one zone passes to the
+  // other, which each zone announces one cycle ahead (st_valid_next, st_credit_next).
+  // The front end takes inputs only while its zone is open.
+  //
+  // The front zone is held in two flops whose OR is the zone. The wake flop takes only the
+  // port valids and the ready flops, so the path from lf_in_valid and tf_in_valid is one
+  // gate. The busy flop takes the rest, with busy_front_state in place of busy_front, which
+  // differs only by the port pushes that wake already covers.
   always_ff @(posedge clk) begin
-    zone_front_q <= busy_front || wake_front || st_credit_next || rst_ahead_front || cfg_event;
+    zone_front_wake_q <= wake_front;
+    zone_front_busy_q <= busy_front_state || st_credit_next || rst_ahead_front || cfg_event;
     zone_back_q <= busy_upsample || busy_lf_out || st_valid_next
                    || rst_ahead_upsample || rst_ahead_lf_out || cfg_event;
   end
 
+  assign zone_front_open = zone_front_wake_q | zone_front_busy_q;
+
   lfr_clock_gate u_zone_front_gate (
     .clk(clk),
-    .en(zone_front_q),
+    .en(zone_front_open),
     .scan_en(scan_en),
     .gclk(zone_front_clk)
   );

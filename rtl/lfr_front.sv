@@ -27,6 +27,7 @@ module lfr_front (
   output logic        map_complete,
   output logic        lf_in_fire,
   output logic        busy,
+  output logic        busy_state,
   output logic        wake
 );
 
@@ -67,6 +68,7 @@ module lfr_front (
   logic [47:0] cfl_data;
 
   logic        ingress_busy;
+  logic        ingress_busy_state;
   logic        seq_busy;
   logic        dequant_busy;
   logic        cfl_busy;
@@ -101,6 +103,7 @@ module lfr_front (
     .group_last_row(group_last_row),
     .lf_in_fire(lf_in_fire),
     .busy(ingress_busy),
+    .busy_state(ingress_busy_state),
     .wake(wake)
   );
 
@@ -214,5 +217,8 @@ module lfr_front (
   );
 
   assign busy = scan_en | ingress_busy | seq_busy | dequant_busy | cfl_busy | smooth_busy | tilemap_busy;
+
+  // busy without the port pushes, which wake covers, for the zone flop that the pins do not reach
+  assign busy_state = scan_en | ingress_busy_state | seq_busy | dequant_busy | cfl_busy | smooth_busy | tilemap_busy;
 
 endmodule

@@ -26,6 +26,7 @@ module lfr_ingress (
   output logic [7:0]  group_last_row,
   output logic        lf_in_fire,
   output logic        busy,
+  output logic        busy_state,
   output logic        wake
 );
 
@@ -44,6 +45,7 @@ module lfr_ingress (
   logic [1:0]  lf_gclk;
 
   logic        lf_push;
+  logic [7:0]  lf_last_flags;
   logic [1:0]  lf_full_next;
   logic        lf_wr_next;
   logic        lf_rd_next;
@@ -99,9 +101,12 @@ module lfr_ingress (
     end
   end
 
-  // group and frame boundaries of the beat being accepted
-  assign group_end = lf_push & lf_in_flags[ROW_LAST] & (lf_in_flags[STRIP_LAST] | (row_q == 8'd255));
-  assign frame_end = lf_push & lf_in_flags[ROW_LAST] & lf_in_flags[FRAME_LAST];
+  // Group and frame boundaries are taken from the flags of the beat accepted in the cycle
+  // before, as stored in its entry, because the flag pins go to flops only. The port is shut
+  // for the cycle after every beat, so no beat is taken before a boundary is known.
+  assign lf_last_flags = lf_flags_q[~lf_wr_q];
+  assign group_end = lf_in_fire & lf_last_flags[ROW_LAST] & (lf_last_flags[STRIP_LAST] | (row_q == 8'd255));
+  assign frame_end = lf_in_fire & lf_last_flags[ROW_LAST] & lf_last_flags[FRAME_LAST];
 
   // a finished frame waits for frame_open to fall and rise again
   assign frame_closed_next = frame_end | (frame_closed_q & frame_open_q);
@@ -128,7 +133,7 @@ module lfr_ingress (
       lf_full_q <= lf_full_next;
       lf_wr_q <= lf_wr_next;
       lf_rd_q <= lf_rd_next;
-      lf_ready_q <= ~(&lf_full_next) & group_open_next & frame_open_q & ~frame_closed_next;
+      lf_ready_q <= ~lf_push & ~(&lf_full_next) & group_open_next & frame_open_q & ~frame_closed_next;
       lf_load_q[0] <= ~(&lf_full_next) & ~lf_wr_next;
       lf_load_q[1] <= ~(&lf_full_next) & lf_wr_next;
       frame_open_q <= frame_open;
@@ -137,8 +142,8 @@ module lfr_ingress (
       frame_in_done <= frame_end;
       group_done <= group_end;
       lf_in_fire <= lf_push;
-      if (lf_push & lf_in_flags[ROW_LAST]) begin
-        row_q <= lf_in_flags[STRIP_LAST] ? 8'd0 : row_q + 8'd1;
+      if (lf_in_fire & lf_last_flags[ROW_LAST]) begin
+        row_q <= lf_last_flags[STRIP_LAST] ? 8'd0 : row_q + 8'd1;
       end
     end
   end
@@ -223,16 +228,18 @@ module lfr_ingress (
   // The ready and load flags follow the state one edge late, so each is compared with the value
   // that the present state gives. A free entry follows the port data on every edge and is left
   // out, because it is read only after the push that fills it.
-  assign lf_ready_held = ~(&lf_full_q) & group_open_q & frame_open_q & ~frame_closed_q;
+  assign lf_ready_held = ~lf_in_fire & ~(&lf_full_q) & group_open_q & frame_open_q & ~frame_closed_q;
   assign lf_load_held = {~(&lf_full_q) & lf_wr_q, ~(&lf_full_q) & ~lf_wr_q};
   assign tf_ready_held = ~(&tf_full_q) & map_open & ~map_closed_q;
   assign tf_load_held = {~(&tf_full_q) & tf_wr_q, ~(&tf_full_q) & ~tf_wr_q};
 
-  assign busy = lf_push | lf_pop | map_done | frame_in_done | group_done | lf_in_fire
+  assign busy_state = lf_pop | map_done | frame_in_done | group_done | lf_in_fire
               | (frame_open ^ frame_open_q) | (frame_closed_q & ~frame_open_q)
               | (lf_ready_q ^ lf_ready_held) | (lf_load_q != lf_load_held)
-              | tf_push | tf_pop | (map_closed_q & ~map_open)
+              | tf_pop | (map_closed_q & ~map_open)
               | (tf_ready_q ^ tf_ready_held) | (tf_load_q != tf_load_held);
+
+  assign busy = busy_state | lf_push | tf_push;
 
   // A valid input that the present state would take. An input that it would refuse needs no
   // clock: the ready state changes only through busy cycles.

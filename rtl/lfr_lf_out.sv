@@ -22,14 +22,20 @@ module lfr_lf_out (
   logic [2:0]  read_pointer;
   logic [67:0] entry [4];
   logic [67:0] incoming;
-  logic        empty;
+  (* keep *) logic        empty;
+  (* keep *) logic [67:0] head;
   logic        load;
+  logic        take;
   logic        gclk_queue;
   logic        gclk_out;
 
   assign incoming = {lfq_flags, lfq_tile, lfq_data};
+  // lf_out_ready reaches only the port register load and the read pointer, through one
+  // gate, with the kept signals holding the rest of each cone apart
   assign empty = write_pointer == read_pointer;
+  assign head = empty ? incoming : entry[read_pointer[1:0]];
   assign load = !lf_out_valid || lf_out_ready;
+  assign take = load && (!empty || lfq_push);
 
   // every push is written, and an empty queue also passes it straight to the port
   lfr_clock_gate u_gate_queue (
@@ -54,9 +60,9 @@ module lfr_lf_out (
       end
       if (load) begin
         lf_out_valid <= !empty || lfq_push;
-        if (!empty || lfq_push) begin
-          read_pointer <= read_pointer + 3'd1;
-        end
+      end
+      if (take) begin
+        read_pointer <= read_pointer + 3'd1;
       end
     end
   end
@@ -69,12 +75,8 @@ module lfr_lf_out (
   );
 
   always_ff @(posedge gclk_out) begin
-    if (load) begin
-      if (!empty) begin
-        {lf_out_tile, lf_out_data} <= entry[read_pointer[1:0]][63:0];
-      end else if (lfq_push) begin
-        {lf_out_tile, lf_out_data} <= incoming[63:0];
-      end
+    if (take) begin
+      {lf_out_tile, lf_out_data} <= head[63:0];
     end
   end
 
@@ -82,12 +84,8 @@ module lfr_lf_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       lf_out_flags <= '0;
-    end else if (load) begin
-      if (!empty) begin
-        lf_out_flags <= entry[read_pointer[1:0]][67:64];
-      end else if (lfq_push) begin
-        lf_out_flags <= incoming[67:64];
-      end
+    end else if (take) begin
+      lf_out_flags <= head[67:64];
     end
   end
 

@@ -291,6 +291,21 @@ module lfr_regs (
   for (genvar index = 0; index < 3; index++) begin : g_count
     logic        count_gclk;
     logic [31:0] count_q;
+    logic [31:0] count_next;
+
+    // Increment through a kept prefix of ANDs, because mapping folds a plain increment into
+    // a ripple chain that misses the period.
+    for (genvar level = 0; level <= 5; level++) begin : g_level
+      (* keep *) logic [31:0] ones;
+
+      if (level == 0) begin : g_first
+        assign ones = count_q;
+      end else begin : g_merge
+        assign ones = g_level[level-1].ones & ~(~g_level[level-1].ones << (1 << (level - 1)));
+      end
+    end
+
+    assign count_next = count_q ^ {g_level[5].ones[30:0], 1'b1};
 
     lfr_clock_gate u_count_gate (
       .clk(clk),
@@ -303,7 +318,7 @@ module lfr_regs (
       if (rst)
         count_q <= '0;
       else
-        count_q <= count_q + 32'd1;
+        count_q <= count_next;
     end
 
     assign count[index] = count_q;

@@ -25,11 +25,14 @@ module lfr_upsample_preview #(
   logic [4:0]       write_count;
   logic             filled;
   logic [INDEX-1:0] read_index;
-  logic             nonempty;
+  (* keep *) logic [INDEX-1:0] read_index_next;
+  (* keep *) logic [4:0]       read_count_next;
+  (* keep *) logic             nonempty;
   logic             load;
+  logic             take;
   logic             gclk_out;
   logic [23:0]      entry [DEPTH];
-  logic [23:0]      head;
+  (* keep *) logic [23:0] head;
 
   // entry select is registered the cycle before the write
   always_ff @(posedge clk) begin
@@ -74,25 +77,28 @@ module lfr_upsample_preview #(
     assign entry[e] = stored;
   end
 
-  // pv_out_ready reaches only the port register load and the read pointer
+  // pv_out_ready reaches only the port register load and the read pointer, through one
+  // gate. The kept signals hold the rest of each cone apart, because synthesis takes every
+  // input as early and would otherwise put the pin at the start of a chain.
   assign nonempty = write_count != read_count;
   assign load = !pv_out_valid || pv_out_ready;
+  assign take = load && nonempty;
   assign head = entry[read_index];
+  assign read_count_next = read_count + 5'd1;
+  assign read_index_next = read_index == INDEX'(DEPTH - 1) ? '0 : read_index + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_index <= '0;
       read_count <= '0;
       pv_out_valid <= 1'b0;
-    end else if (load) begin
-      pv_out_valid <= nonempty;
-      if (nonempty) begin
-        read_count <= read_count + 5'd1;
-        if (read_index == INDEX'(DEPTH - 1)) begin
-          read_index <= '0;
-        end else begin
-          read_index <= read_index + 1'b1;
-        end
+    end else begin
+      if (load) begin
+        pv_out_valid <= nonempty;
+      end
+      if (take) begin
+        read_count <= read_count_next;
+        read_index <= read_index_next;
       end
     end
   end
@@ -106,7 +112,7 @@ module lfr_upsample_preview #(
   );
 
   always_ff @(posedge gclk_out) begin
-    if (load && nonempty) begin
+    if (take) begin
       pv_out_data <= head[15:0];
     end
   end
@@ -115,7 +121,7 @@ module lfr_upsample_preview #(
   always_ff @(posedge clk) begin
     if (rst) begin
       {pv_out_flags, pv_out_phase, pv_out_chan} <= '0;
-    end else if (load && nonempty) begin
+    end else if (take) begin
       {pv_out_flags, pv_out_phase, pv_out_chan} <= head[23:16];
     end
   end

@@ -197,6 +197,7 @@ int main(int argc, char **argv) {
     uint64_t cycle = 0;
     uint64_t idle_since = 0;
     uint64_t busy_low = 0, counted = 0, last_busy = 0;
+    bool frame_last_taken = false;
     bool announced = false, announced_known = false;
 
     top->clk = 0;
@@ -331,8 +332,11 @@ int main(int argc, char **argv) {
 
         // outputs of the flops just clocked
         if (top->lf_in_fire != lf_accept) fail(cycle, "lf_in_fire %d for accept %d", top->lf_in_fire, lf_accept);
+        // the frame's end is read from the stored flags of its last beat, one edge after it is taken
         bool frame_last = lf_accept && (lf[lf_next].flags & 0x12) == 0x12;
-        if (top->frame_in_done != frame_last) fail(cycle, "frame_in_done %d, expected %d", top->frame_in_done, frame_last);
+        if (top->frame_in_done != frame_last_taken)
+            fail(cycle, "frame_in_done %d, expected %d", top->frame_in_done, frame_last_taken);
+        frame_last_taken = frame_last;
         if (top->frame_in_done) {
             frame_open = false;
             frame_done_seen = true;

@@ -33,6 +33,7 @@ module tb_front_ivl;
   logic        lf_in_fire;
   logic        zone_open = 1'b1;
   logic        busy;
+  logic        busy_state;
   logic        wake;
   logic        st_valid_next;
 
