@@ -175,7 +175,7 @@ $(STAMPS)/spares.md5: $(B)/scan.odb flow/spares.tcl flow/spare_plan.tcl FORCE
 	$(call stamp,$(SCAN_FLOP) $(SPARE_BANK_AT) $(REFERENCE_WIDTH) $(REFERENCE_HEIGHT) $(MACRO_HALO))
 
 $(STAMPS)/place.md5: $(B)/spares.odb flow/place.tcl flow/report.tcl constraints/func.sdc FORCE
-	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH) $(PORT_FLOP_SPAN) $(PORT_FLOP_EXCLUDE))
+	$(call stamp,$(PLACE_DENSITY) $(PLACE_PAD) $(FLOW_DONT_USE) $(NORTH_DEPTH) $(PORT_FLOP_EXCLUDE))
 
 $(B)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)

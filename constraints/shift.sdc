@@ -68,8 +68,8 @@ set_output_delay {*}$apb_clock -min 0 $apb_out
 # The tester runs both clocks, but the bridge still joins them only through its
 # synchronizers and qualified hold registers, so its paths keep the functional bound of
 # one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The tester gives the two clocks no fixed phase, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -18,7 +18,7 @@ drives every output from a flop.
 =====================  =====  ======  ================================================  ==============
 Port                   Dir    Width   Meaning                                           Edge, budget
 =====================  =====  ======  ================================================  ==============
-``clk``                in     1       core clock, 1.0 GHz                               southwest
+``clk``                in     1       core clock, 1.2 GHz                               southwest
 ``rst_n``              in     1       core reset, synchronous to clk, active low        southwest, 500 ps
 ``pclk``               in     1       APB clock, 200 MHz, asynchronous to clk           north
 ``presetn``            in     1       APB reset, synchronous to pclk, active low        north, 500 ps
@@ -119,6 +119,11 @@ The block enforces the order at its inputs:
   row would otherwise be overwritten while it is still to be read.
 - lf_in_ready is low at the first sample of a frame until START has taken
   effect (see CTRL below), and after the frame's last sample until then.
+- lf_in_ready is low in the cycle after every lf_in transfer. The block reads
+  the row, group and frame flags of a beat from its own register of that beat,
+  one cycle after the transfer, so it does not take the next beat before it
+  knows whether a group or frame has ended. The front end needs one beat every
+  11 cycles, so this costs no throughput.
 
 - lf_in_ready and tf_in_ready are low while the block's front-end clock is
   stopped. After an idle period the block restarts it in the cycle after

@@ -420,7 +420,8 @@ Signal              Width   From, to                 Meaning
 Clocks, resets and gating
 =========================
 
-The core clock ``clk`` runs at 1.0 GHz and the APB clock ``pclk`` at 200 MHz,
+The core clock ``clk`` runs at 1.2 GHz (833 ps) from release 4.0, and ran at
+1.0 GHz through release 3.1. The APB clock ``pclk`` runs at 200 MHz,
 asynchronous to it. Scan shift runs both at 100 MHz from the tester.
 
 Resets are synchronous and active low. ``rst_n`` is registered at the pin and
@@ -435,11 +436,10 @@ lanes and kept through synthesis.
 Above the bank gates, two zone gates stop the clock of a zone while it has no
 work: ``u_zone_front_gate`` the front end, and ``u_zone_back_gate`` the
 upsampler with the LF output queue (the back zone). The register file, the core
-half of the APB bridge, the reset distribution and the zone registers
-``zone_front_q`` and ``zone_back_q`` stay on the free-running clock. A zone gate
-passes the edge at the end of a cycle only when its zone register is high in
-that cycle, so the register is loaded one cycle ahead with the OR of these
-terms:
+half of the APB bridge, the reset distribution and the zone registers stay on
+the free-running clock. A zone gate passes the edge at the end of a cycle only
+when its zone is open in that cycle, so the zone is decided one cycle ahead
+from the OR of these terms:
 
 =====================  ===================  =================================================
 Term                   Zone                 Covers
@@ -460,9 +460,14 @@ cfg_event              both                 a change of the configuration sets o
                                             effect, or the last sample of a frame accepted)
 =====================  ===================  =================================================
 
-lf_in_ready and tf_in_ready are ANDed with ``zone_front_q``, and the lf and tf
-entry gates take it in their enables, so that no input reaches a register while
-the front zone may be stopped. If a zone's terms are all low in a cycle, the
+The back zone is one register, ``zone_back_q``. The front zone is the OR of two
+registers: ``zone_front_wake_q`` takes wake alone, which is one gate from
+lf_in_valid and tf_in_valid, and ``zone_front_busy_q`` takes every other term,
+with the front end's busy less the port pushes, which wake already covers. The
+pins thus reach the zone through one gate at 1.2 GHz. lf_in_ready and
+tf_in_ready are ANDed with the front zone, and the lf and tf entry gates take it
+in their enables, so that no input reaches a register while the front zone may
+be stopped. If a zone's terms are all low in a cycle, the
 next edge changes nothing in the zone, and the zone's inputs do not change
 before the edge after it: a port valid that its ready state refuses stays
 refused, since the ready state changes only in busy cycles, and the signals
@@ -487,28 +492,63 @@ tb/lfr_tb.sv test quarter with counters added to a scratch copy of lfr.sv).
 Timing budget
 =============
 
-At the slow corner a register to register path has this budget:
+At the slow corner a register to register path has this budget at 1.2 GHz,
+with release 3.1's 1.0 GHz figures beside it:
 
-=================================================  =======
-Item                                               ps
-=================================================  =======
-Period                                             1,000
-Setup uncertainty                                  30
-Skew                                               80
-OCV, 5% of data path and unshared clock            60
-Scan flop clock to QN and setup (SDFHx1, LVT)      115
-Logic and wire                                     715
-=================================================  =======
+=================================================  =========  =========
+Item                                               1.2 GHz    1.0 GHz
+                                                   (ps)       (ps)
+=================================================  =========  =========
+Period                                             833        1,000
+Setup uncertainty                                  30         30
+Skew (the tree reached 48 ps)                      50         80
+OCV, 5% of data path and unshared clock            45         60
+Scan flop clock to QN and setup (SDFHx1, LVT)      115        115
+Logic and wire                                     about 590  715
+=================================================  =========  =========
 
 SRAM reads take 218 ps with 10% derate added (240 ps), and every read is
-captured in a flop next to the macro. Until the clock tree is built, the flow
-adds the 80 ps skew budget to the setup uncertainty (110 ps).
+captured in a flop next to the macro, which fits both grades. Until the clock
+tree is built, the flow adds the 80 ps skew budget to the setup uncertainty
+(110 ps), which leaves about 560 ps. Release 3.0's worst paths needed 15 to 20%
+less delay for 1.2 GHz. The cuts were made in the RTL (release 4.0, below),
+and the tree's repair may use SLVT on combinational cells (at most 35% of
+cells). Flops stay LVT, since the scan flop is kept out of every repair, so
+a shift path's clock to QN at FF keeps its hold margin.
 
-Port budgets count from the mean clock arrival at the registers. Every input
-goes to a flop (or a flop's enable) in the first rank behind the pin, and every
-output leaves from a flop, except lf_in_ready and tf_in_ready, which leave
-through an AND with ``zone_front_q``. An output ready drives only its port register
-and queue pointer.
+Port budgets count from the mean clock arrival at the registers. Every data
+and flag input goes to a flop in the first rank behind the pin, with no gate or
+mux ahead of it, and every output leaves from a flop, except lf_in_ready and
+tf_in_ready, which leave through an AND with the front zone. The port flops are
+placed at their pins. The budgets are in picoseconds and do not move with the
+period, because the neighbours' clock to output and wire do not shrink with
+this block's clock. At 1.2 GHz the paths that the ready and valid inputs start,
+and the two ready outputs, have these budgets (period less the port delay and
+the setup uncertainty, before port skew and setup):
+
+=========================================  ===========  ===============================
+Path                                       Budget (ps)  Logic between pin and flop
+=========================================  ===========  ===============================
+lf_in_valid to the skid state and wake     353          one to three gates
+tf_in_valid to the skid state and wake     403          one to three gates
+pv_out_ready to port register, pointer     303          one gate and the load buffers
+lf_out_ready to port register, pointer     403          one gate and the load buffers
+lf_in_ready, tf_in_ready (outputs)         353, 403     one AND of flops
+=========================================  ===========  ===============================
+
+flow/paths.tcl reports these paths by name, with the failing endpoints by
+group and the slack histogram, at every stage of the flow.
+
+The APB bridge's crossings are bounded to one core period, 833 ps, with
+``set_max_delay -ignore_clock_latency`` in both directions and both modes, and
+their hold checks are false paths, since the clocks are asynchronous.
+
+The synchronizers have two flops. The kit's Liberty gives no metastability
+figures (no resolution time constant or window), so no MTBF can be computed
+from it and none is stated. The first flop of each synchronizer has a full
+core period less its clock to output and the second flop's setup to resolve,
+about 720 ps at SS at 1.2 GHz (about 885 ps at 1.0 GHz), and its only load is
+the second flop.
 
 
 Floorplan

@@ -71,9 +71,8 @@ export TOP_SUPPLY_LAYER = M7
 
 # placement
 export PLACE_DENSITY    = 0.60
-# port flops lie within this many um of their pins, apart from the scan ports, whose chain
-# heads and tails stay where stitching puts them, and the clocks and resets
-export PORT_FLOP_SPAN   = 20
+# port flops start at their pins, apart from the scan ports, whose chain heads and tails stay
+# where stitching puts them, and the clocks and resets
 export PORT_FLOP_EXCLUDE = scan_* clk pclk rst_n presetn
 export PLACE_PAD        = 1
 export ZONE_DENSITY_MAX = 65

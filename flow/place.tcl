@@ -4,33 +4,19 @@ read_constraints constraints/func.sdc
 
 if {![check_setup -verbose]} { error "check_setup is not clean" }
 
-# global placement
-set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
-# Spares and revision ties are fixed with one free site between them and a revision tie
-# abuts its opposite, so they carry no padding of their own.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]] || [string match u_regs.u_revision.* [$inst getName]]} {
-        dpl::set_padding_inst $inst 0 0
-    }
-}
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-    -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
-
-# port flops beside their pins
+# port cells at their pins
 # Every data port is registered at the edge, and the placer pulls such flops toward the logic
 # behind them (lf_out_data up to 90 um in from its pins). Each flop that a signal pin drives
-# or that drives a signal pin is moved to its pin when it lies further than PORT_FLOP_SPAN
-# away, and legalization spreads them along the edge.
+# or that drives a signal pin is therefore put at its pin and held there through global
+# placement, so that the logic behind it is placed toward the edge, and legalization then
+# spreads the flops along it. The cells between an output flop and its pin and the gate
+# that drives the flop's D pin alone (its load mux) go with it, and a pin's cells are
+# stacked inward one row or one column apart.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set span [expr {$::env(PORT_FLOP_SPAN) * $dbu}]
-set moved 0
-proc move_to {inst x y} {
-    set core [[ord::get_db_block] getCoreArea]
-    set master [$inst getMaster]
-    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-}
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_cells {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -39,11 +25,7 @@ foreach bterm [$block getBTerms] {
         if {[string match $pattern [$bterm getName]]} { set excluded 1 }
     }
     if {$excluded} continue
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [$pin_box xCenter]
-    set y [$pin_box yCenter]
 
-    # an output's flop and the inverters or buffers between it and the pin
     set cells {}
     if {[$bterm getIoType] eq "OUTPUT"} {
         for {set depth 0} {$depth < 4} {incr depth} {
@@ -60,6 +42,12 @@ foreach bterm [$block getBTerms] {
             }
         }
         if {![llength $cells] || ![[[lindex $cells end] getMaster] isSequential]} continue
+        set d_net [[[lindex $cells end] findITerm D] getNet]
+        if {$d_net ne "NULL" && [llength [$d_net getITerms]] == 2} {
+            foreach iterm [$d_net getITerms] {
+                if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} { lappend cells [$iterm getInst] }
+            }
+        }
     } else {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -67,14 +55,40 @@ foreach bterm [$block getBTerms] {
         }
     }
 
+    # inward from the pin's edge
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    set step_x 0
+    set step_y 0
+    if {$x <= [$core xMin]} { set step_x $row_height }
+    if {$x >= [$core xMax]} { set step_x [expr {-$row_height}] }
+    if {$y <= [$core yMin]} { set step_y $row_height }
+    if {$y >= [$core yMax]} { set step_y [expr {-$row_height}] }
     foreach inst $cells {
-        lassign [$inst getLocation] ix iy
-        if {abs($ix - $x) + abs($iy - $y) <= $span} continue
-        move_to $inst $x $y
-        incr moved
+        set master [$inst getMaster]
+        $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setPlacementStatus FIRM
+        lappend port_cells $inst
+        set x [expr {$x + $step_x}]
+        set y [expr {$y + $step_y}]
     }
 }
-puts "port flops moved to their pins: $moved"
+puts "port cells held at their pins: [llength $port_cells]"
+
+# global placement
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+# Spares and revision ties are fixed with one free site between them and a revision tie
+# abuts its opposite, so they carry no padding of their own.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match u_regs.u_revision.* [$inst getName]]} {
+        dpl::set_padding_inst $inst 0 0
+    }
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+foreach inst $port_cells { $inst setPlacementStatus PLACED }
 
 # port buffers and electrical repair
 estimate_parasitics -placement

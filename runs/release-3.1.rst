@@ -135,7 +135,7 @@ spare_bank_and3_03         AND3x1       80.190, 116.910     next state, inverted
 spare_bank_inv_02          INVx1        84.672, 117.720     REFUSED inverted
 spare_bank_nor2_05         NOR2x1       80.136, 116.100     STATUS bit 4
 spare_bank_or3_00          OR3x1        81.648, 114.210     read data bit 4
-spare_revision_0           TIEHIx1      82.512, 116.640     ID revision bit 0
+spare_revision_0           TIEHIx1      82.674, 116.640     ID revision bit 0
 =========================  ===========  ==================  =====================
 
 The bank cluster keeps 100 unused cells: 3 strobe flops and 4 active flops,
@@ -213,10 +213,78 @@ Shift setup at SS fell by 11.7 ps on release 3.0's own worst shift path
 (``u_bridge.acc_addr[10]_reg`` to ``u_regs.smooth_strobe_reg``), which runs
 through the address decode and ``u_regs.refused``, nets that gained loads and
 were routed again; it keeps 287 ps. The REFUSED flop's D, tied low before, is
-one of the two new timed endpoints; the other was not traced. The frozen item also
-counted one cell added and one removed, with the placed cell lists of start
-and final equal: the two are the revision tie pair, whose output connections
-swapped.
+one of the two new timed endpoints; the other was not traced. The frozen item
+also counted one cell added and one removed, which the next section explains.
+
+Frozen check's cell counts
+==========================
+
+Both sign-off runs gave the same cell figures in their reports
+(``build/signoff/lfr_eco2/report.json`` and
+``build/signoff_release/report.json``, top-level ``figures``):
+
+.. code-block:: text
+
+   "cells_added": 1,
+   "cells_removed": 1,
+   "cells_resized": 0,
+   "cells_moved": 0,
+   "nets_rerouted": 24,
+
+The goals check bars only ``cells_moved`` and ``cells_resized`` (``0 (at
+most 0)``), so the run passed with these figures. No cell was added or
+removed. Release 3.0's final database as released (``base/final.odb`` and
+``base/final.def``) and the ECO's ``final.odb`` and ``final.def`` hold the
+same 229,471 instances, with equal names, masters, places and orientations,
+in a comparison of the two DEF files' components. The frozen check's own
+dumps of the two databases (``start.txt`` and ``final.txt`` in
+``build/signoff/lfr_eco2/frozen``) are also byte for byte equal.
+
+The two counted cells are the two halves of revision bit 0's tie pair, which
+abut in one row. The ECO moved ``u_regs.revision[0]`` (one load, pin A of the
+NAND2x1 ``_100209_``) from the TIELO's output to the spare TIEHI's, as the
+ECO's log states
+(``revision bit 0: u_regs.revision[0] from
+u_regs.u_revision.g_bit\[0\].g_tie.u_tie to spare_revision_0``). OpenROAD
+on both ``.odb`` files gave these cells and connections:
+
+============================================  =======  ==================  ================  ================  =======
+Cell                                          Master   Place (um)          Release 3.0       Release 3.1       Counted
+============================================  =======  ==================  ================  ================  =======
+``spare_revision_0``                          TIEHIx1  82.674, 116.640 R0  H open            H to revision[0]  added
+``u_regs.u_revision.g_bit[0].g_tie.u_tie``    TIELOx1  82.512, 116.640 R0  L to revision[0]  L open            removed
+============================================  =======  ==================  ================  ================  =======
+
+The other spare tie, ``spare_revision_1`` (TIELOx1 at 82.674, 116.370 MX),
+is open in both and was not counted.
+
+The frozen check takes its cell figures from the netlists written from the
+two databases, not from their instance lists. It keys a cell by its instance
+name and counts only instances with at least one signal connection (``_cells``
+in the tool's ``checks/frozen.py``), and ``write_verilog`` gives a cell whose
+pins are all open an empty port list. The TIEHI therefore appears in the ECO's
+netlist and the TIELO drops out of it, although neither cell entered, left,
+moved or changed master:
+
+.. code-block:: text
+
+   build/signoff/lfr_eco2/frozen/start.v, from release 3.0's final.odb
+    TIEHIx1_ASAP7_75t_L spare_revision_0 ();
+    TIELOx1_ASAP7_75t_L \u_regs.u_revision.g_bit[0].g_tie.u_tie  (.L(\u_regs.revision [0]));
+   build/signoff/lfr_eco2/layout/final.v, from the ECO's final.odb
+    TIEHIx1_ASAP7_75t_L spare_revision_0 (.H(\u_regs.revision [0]));
+    TIELOx1_ASAP7_75t_L \u_regs.u_revision.g_bit[0].g_tie.u_tie  ();
+
+A short script applying that rule to these two netlists, and to the base's
+and the ECO's own ``final.v``, gave the same result: 83,013 connected
+instances on each side, ``spare_revision_0`` added,
+``u_regs.u_revision.g_bit[0].g_tie.u_tie`` removed and none resized.
+
+This section was drawn from the two reports, the frozen and layout folders
+of both sign-off runs (whose dumps and netlists are equal), the ECO's log, the
+tool's ``checks/frozen.py``, and the base's and the ECO's DEF, netlist and
+database in the release run's build folder
+(``/var/cache/rakaia-lfr/rel31_build``).
 
 Masks
 =====
@@ -310,5 +378,7 @@ Not checked
   cts stage was rerun at four threads, not at seven.
 * The four-state check runs on the patched RTL; STATUS after reset on the
   netlist is checked by the gate-level bench runs (0x11).
+* The frozen check was not run again, and its cell figures were reproduced
+  with a script on the netlists rather than with the tool's own reader.
 * Without ``RELEASE30`` make rebuilds release 3.0 and makes the ECO on that
   rebuild; no such run was made for release 3.1.

@@ -7,9 +7,9 @@ from pathlib import Path
 
 WINDOWS = ("full", "quarter", "idle")
 LIMITS = {"quarter": 0.40, "idle": 0.15}
-# full-load standard-cell power at TT, 8% below release 1.0's 25.721 mW, because the
-# chip pays it four times
-FULL_LIMIT_MW = 23.66
+# full-load standard-cell power at TT, 8% below release 1.0's 25.721 mW at 1.0 GHz because
+# the chip pays it four times, and scaled by the clock for the 1.2 GHz grade
+FULL_LIMIT_MW = 28.4
 FIGURES = {"full": ("full_start_ns", "full_end_ns"), "quarter": ("quarter_start_ns", "quarter_end_ns"),
            "idle": ("idle_start_ns", "idle_end_ns")}
 GROUPS = ("Sequential", "Combinational", "Clock")

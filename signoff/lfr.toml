@@ -67,7 +67,8 @@ reason = "no register field lies above bit 15 (Interface, Registers), and the bl
 
 # The chip pays for area and power four times. Cell area, spare cells included, stays within
 # 5% under release 1.0's 14,679.6 um2, and standard-cell power at the workload within 8%
-# under release 1.0's 25.72 mW, as release 1.1 set them.
+# under release 1.0's 25.72 mW, as release 1.1 set them. At the same activity per cycle,
+# power rises with the clock, so the 1.2 GHz grade's bound is 23.66 mW times 1.2.
 [[goal]]
 figure = "cell_area_um2"
 max = 13945.0
@@ -75,7 +76,7 @@ max = 13945.0
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 23.66
+max = 28.4
 
 # The die that 54% starting utilization gives for the netlist with its spare cells, at
 # 1.600 to 1, stays within release 2.0's budget.
