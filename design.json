@@ -23,12 +23,12 @@
       "+test=backpressure",
       "+test=widths",
       "+test=groups",
-      "+test=frames",
-      "+test=apb",
+      "+test=frames,apb",
       "+test=resets",
       "+test=tiles",
       "+test=rows",
-      "+test=skip"
+      "+test=skip",
+      "+test=refused"
     ]
   },
   "spec": "doc/plan.rst",
