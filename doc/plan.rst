@@ -287,7 +287,13 @@ column (bits 15:0 oldest), appends the new sample as row ``s``, chooses the five
 window rows through the vertical mirror, and writes back rows ``s - 3`` to
 ``s``. Overlap columns use seam registers (two smoothed columns per side for
 four rows). The assembled column (five samples) and its minimum and maximum go
-into that channel's column queue.
+into that channel's column queue. The ten comparisons of the minimum and
+maximum are registered in the cycle after the column is assembled and the
+selection is made in the next, so the column queues are written one cycle
+after the control and LF queues. The assembled column holds for at least four
+cycles, because entries come at least four cycles apart, which
+``lfr_upsample`` asserts, and a feed takes an entry only in the cycle after
+its push, so the later write is still in time.
 
 Each channel has a 5 x 5 window register that shifts by one column. A row of
 ``w`` outputs takes ``w + 4`` window entries. The first four fill the window
@@ -308,10 +314,20 @@ The 25 MAC lanes each own one window position. A lane chooses its sample from
 the three channels' windows and its weight from the four phases' weights for
 its position, both from registered selects, and holds both operands at zero
 when no phase is issued (operand isolation). The pipeline after the window
-register has six stages: two of multiply, two of adder tree, one of round,
-clamp and saturate, and the preview queue's output register. The window's
-minimum and maximum come from the five column minima and maxima and travel
-with the phase. The preview queue holds 19 samples, and a slot starts only when
+register has six stages, as in release 3.1, with the work spread for 1.2 GHz:
+the lane's Booth rows compressed to a sum and carry pair, the pairs of each
+group of five lanes compressed to one pair, the five groups compressed to one
+pair, the one carry-propagate add with a constant row, one stage of round,
+clamp and saturate, and the preview queue's output register. The lanes keep
+their Booth rows non-negative, each with an offset of 2^16, and the tree's
+constant row adds back the offsets and the +1 of each negative top row. That
+constant depends only on the weights, so it is taken from the active set and
+registered twice. The Booth digits of the four phase weights are decoded ahead
+of the lane's weight pick, so the pick is the last gate before the rows. The
+window's minimum and maximum come from the five column minima and maxima: the
+comparisons run in the channel's second issue cycle and the selection in its
+third, and the result is held for the channel's later phases, because the
+window and the channel pick stay fixed for the channel's four issue cycles. The preview queue holds 19 samples, and a slot starts only when
 the queue has room for every sample in flight. When the next slot is
 decided, 7 samples of the running slot have not reached the output register
 yet, so 19 entries (7 plus 12) keep slots back to back, and 16 would stretch

@@ -71,6 +71,8 @@ module lfr_ingress (
   logic [7:0]  row_q;
   logic [8:0]  beat_q;
   logic        map_closed_q;
+  (* keep *) logic [8:0] beat_next;
+  (* keep *) logic       beat_last;
 
   logic        group_end;
   logic        frame_end;
@@ -184,8 +186,12 @@ module lfr_ingress (
     end
   end
 
-  // a map is exactly 512 beats, then the port stays shut until the tile map reopens
-  assign map_closed_next = (tf_push & (&beat_q)) | (map_closed_q & map_open);
+  // A map is exactly 512 beats, then the port stays shut until the tile map reopens. The
+  // count's next value and last beat are kept apart from tf_push, which mapping would
+  // otherwise feed in as the carry of the increment.
+  assign beat_next = beat_q + 9'd1;
+  assign beat_last = &beat_q;
+  assign map_closed_next = (tf_push & beat_last) | (map_closed_q & map_open);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,7 +211,7 @@ module lfr_ingress (
       tf_load_q[1] <= ~(&tf_full_next) & tf_wr_next;
       map_closed_q <= map_closed_next;
       if (tf_push) begin
-        beat_q <= beat_q + 9'd1;
+        beat_q <= beat_next;
       end
     end
   end

@@ -217,6 +217,7 @@ module lfr_upsample #(
   end
 
   // column assembly: read in cycle 1, data in cycle 3, write back in cycle 4
+  // and column queues in cycle 5
 
   logic [4:1]  stage;
   logic        ram_ce;
@@ -224,8 +225,10 @@ module lfr_upsample #(
   logic [7:0]  ram_addr;
   logic [3:0]  seam_write;
   logic [7:0]  queue_select;
+  logic [7:0]  column_select;
   logic [2:0]  write_index;
   logic        gclk_assemble;
+  logic        gclk_range;
   logic [3:0]  gclk_seam;
   logic [63:0] ram_rdata [3];
   logic [63:0] ram_wdata [3];
@@ -237,6 +240,7 @@ module lfr_upsample #(
       ram_ce <= 1'b0;
       seam_write <= '0;
       queue_select <= '0;
+      column_select <= '0;
       write_index <= '0;
     end else begin
       stage <= {stage[3:1], st_valid};
@@ -247,6 +251,7 @@ module lfr_upsample #(
       for (int e = 0; e < 8; e++) begin
         queue_select[e] <= stage[3] && write_index == e;
       end
+      column_select <= queue_select;
       if (stage[4]) begin
         write_index <= write_index + 3'd1;
       end
@@ -269,6 +274,13 @@ module lfr_upsample #(
     .en      (stage[3]),
     .scan_en (scan_en),
     .gclk    (gclk_assemble)
+  );
+
+  lfr_clock_gate u_gate_range (
+    .clk     (clk),
+    .en      (stage[4]),
+    .scan_en (scan_en),
+    .gclk    (gclk_range)
   );
 
   for (genvar k = 0; k < 4; k++) begin : g_seam_gate
@@ -313,6 +325,7 @@ module lfr_upsample #(
   for (genvar c = 0; c < 3; c++) begin : g_column
     lfr_upsample_column u_column (
       .gclk_assemble (gclk_assemble),
+      .gclk_range    (gclk_range),
       .gclk_seam     (gclk_seam),
       .rdata         (ram_rdata[c]),
       .sample        (entry_data[c*16 +: 16]),
@@ -347,6 +360,10 @@ module lfr_upsample #(
   logic [29:0]  control_read;
   logic [67:0]  lf_read;
 
+  // The columns are written a cycle after the control and LF fields, once
+  // the minimum and maximum are ready. That is still in time, because a feed
+  // takes an entry no earlier than the cycle after its push and loads the
+  // window from the queue in the cycle after the take.
   for (genvar c = 0; c < 3; c++) begin : g_queue
     lfr_upsample_queue #(
       .WIDTH (112),
@@ -354,7 +371,7 @@ module lfr_upsample #(
     ) u_queue (
       .clk          (clk),
       .scan_en      (scan_en),
-      .write_select (queue_select),
+      .write_select (column_select),
       .write_data   (assembled[c]),
       .read_select  (feed_select[c]),
       .read_data    (column_read[c])
@@ -574,7 +591,6 @@ module lfr_upsample #(
   logic                                  next_final;
   logic [3:0]                            next_flags;
   logic [GROUPS-1:0]                     issue;
-  logic [GROUPS-1:0]                     issue_late;
   logic [GROUPS-1:0][SAMPLE_OPTIONS-1:0] sample_pick;
   logic [GROUPS-1:0][WEIGHT_OPTIONS-1:0] weight_pick;
   logic                                  side_issue;
@@ -605,10 +621,8 @@ module lfr_upsample #(
     always_ff @(posedge clk) begin
       if (rst) begin
         issue[g] <= 1'b0;
-        issue_late[g] <= 1'b0;
       end else begin
         issue[g] <= next_run;
-        issue_late[g] <= issue[g];
       end
     end
 
@@ -664,12 +678,12 @@ module lfr_upsample #(
   // MAC lanes: lane k owns window position k, then k + LANES in later passes
 
   logic [LANES-1:0]                lane_issue;
-  logic [LANES-1:0]                lane_issue_late;
   logic [LANES*SAMPLE_OPTIONS-1:0] lane_sample_pick;
   logic [LANES*WEIGHT_OPTIONS-1:0] lane_weight_pick;
   logic [LANES*3*PASSES*16-1:0]    lane_samples;
   logic [LANES*4*PASSES*12-1:0]    lane_weights;
-  logic [LANES*28-1:0]             lane_products;
+  logic [LANES*28-1:0]             lane_sums;
+  logic [LANES*28-1:0]             lane_carries;
 
   function automatic int weight_index(input int row, input int col);
     int low;
@@ -682,12 +696,10 @@ module lfr_upsample #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     if (k < ACTIVE) begin : g_used
       assign lane_issue[k] = issue[k/5];
-      assign lane_issue_late[k] = issue_late[k/5];
       assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = sample_pick[k/5];
       assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = weight_pick[k/5];
     end else begin : g_idle
       assign lane_issue[k] = 1'b0;
-      assign lane_issue_late[k] = 1'b0;
       assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = '0;
       assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = '0;
     end
@@ -728,12 +740,12 @@ module lfr_upsample #(
     .clk         (clk),
     .scan_en     (scan_en),
     .issue       (lane_issue),
-    .issue_late  (lane_issue_late),
     .sample_pick (lane_sample_pick),
     .weight_pick (lane_weight_pick),
     .samples     (lane_samples),
     .weights     (lane_weights),
-    .product     (lane_products)
+    .sum         (lane_sums),
+    .carry       (lane_carries)
   );
 
   // adder tree, round and clamp, preview queue
@@ -766,7 +778,9 @@ module lfr_upsample #(
     .pass_final   (side_final),
     .flags        (side_flags),
     .extremes     (extremes),
-    .products     (lane_products[ACTIVE*28-1:0]),
+    .weights      (cfg_upw),
+    .sums         (lane_sums[ACTIVE*28-1:0]),
+    .carries      (lane_carries[ACTIVE*28-1:0]),
     .allocate     (allocate),
     .result       (result),
     .busy         (tree_busy)
@@ -793,15 +807,16 @@ module lfr_upsample #(
   );
 
   // zone busy
-  // The SRAM read capture and the queue and seam writes follow stage, the
-  // window use, issue, pick and side registers follow run or start_q, and
-  // skipped and lfq_push follow the feed load.
-  logic [11:0] busy_terms;
+  // The SRAM read capture, the column order registers and the queue and seam
+  // writes follow stage, the window use, issue, pick and side registers
+  // follow run or start_q, and skipped and lfq_push follow the feed load.
+  // The column queues write the cycle after stage 4, when the push has set
+  // every feed's available, so feed_active covers that edge.
+  logic [10:0] busy_terms;
 
   assign busy_terms = {
     preview_busy,
     tree_busy,
-    issue_late[0],
     start_q || run,
     feed_active[2],
     feed_active[1],

@@ -1,6 +1,5 @@
 module lfr_upsample_adder #(
-  parameter int WIDTH = 28,
-  parameter bit HOLD_LEVELS = 1'b1
+  parameter int WIDTH = 33
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -29,36 +28,27 @@ module lfr_upsample_adder #(
     return merged;
   endfunction
 
-  // Kogge-Stone prefix levels. With HOLD_LEVELS each level is kept as a net,
-  // because logic mapping otherwise folds the tree back into a ripple chain.
+  // Kogge-Stone prefix levels, each kept as a net, because logic mapping
+  // otherwise folds the tree back into a ripple chain.
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    logic [WIDTH-1:0] generate_in;
-    logic [WIDTH-1:0] propagate_in;
+    logic [WIDTH-1:0]            generate_in;
+    logic [WIDTH-1:0]            propagate_in;
+    (* keep *) logic [WIDTH-1:0] generate_out;
+    (* keep *) logic [WIDTH-1:0] propagate_out;
 
-    if (HOLD_LEVELS) begin : g_held
-      (* keep *) logic [WIDTH-1:0] generate_out;
-      (* keep *) logic [WIDTH-1:0] propagate_out;
-
-      assign generate_out = merge_generate(generate_in, propagate_in, 1 << l);
-      assign propagate_out = merge_propagate(propagate_in, 1 << l);
-    end else begin : g_held
-      logic [WIDTH-1:0] generate_out;
-      logic [WIDTH-1:0] propagate_out;
-
-      assign generate_out = merge_generate(generate_in, propagate_in, 1 << l);
-      assign propagate_out = merge_propagate(propagate_in, 1 << l);
-    end
+    assign generate_out = merge_generate(generate_in, propagate_in, 1 << l);
+    assign propagate_out = merge_propagate(propagate_in, 1 << l);
 
     if (l == 0) begin : g_first
       assign generate_in = a & b;
       assign propagate_in = a ^ b;
     end else begin : g_next
-      assign generate_in = g_level[l-1].g_held.generate_out;
-      assign propagate_in = g_level[l-1].g_held.propagate_out;
+      assign generate_in = g_level[l-1].generate_out;
+      assign propagate_in = g_level[l-1].propagate_out;
     end
   end
 
-  assign carries = g_level[LEVELS-1].g_held.generate_out;
+  assign carries = g_level[LEVELS-1].generate_out;
   assign sum = a ^ b ^ {carries[WIDTH-2:0], 1'b0};
 
 endmodule

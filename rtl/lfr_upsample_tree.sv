@@ -13,23 +13,28 @@ module lfr_upsample_tree #(
   input  logic                 pass_final,
   input  logic [3:0]           flags,
   input  logic [479:0]         extremes,
-  input  logic [LANES*28-1:0]  products,
+  input  logic [179:0]         weights,
+  input  logic [LANES*28-1:0]  sums,
+  input  logic [LANES*28-1:0]  carries,
   output logic                 allocate,
   output logic [23:0]          result,
   output logic                 busy
 );
 
   localparam int GROUPS = (LANES + 4) / 5;
-  localparam int TOTAL_ROWS = PASSES > 1 ? GROUPS + 1 : GROUPS;
+  localparam int TOTAL_ROWS = PASSES > 1 ? 4 : 3;
+
+  // Each lane leaves out 2^16 of every Booth row, and the tree puts back
+  // the sum for all lanes here, modulo 2^33.
+  localparam longint LANE_OFFSET = longint'(LANES) * 64'h5550000;
+  localparam logic [32:0] OFFSET = 33'(-LANE_OFFSET);
 
   typedef struct packed {
-    logic [1:0]         chan;
-    logic [1:0]         phase;
-    logic               first;
-    logic               final_pass;
-    logic [3:0]         flags;
-    logic signed [15:0] minimum;
-    logic signed [15:0] maximum;
+    logic [1:0] chan;
+    logic [1:0] phase;
+    logic       first;
+    logic       final_pass;
+    logic [3:0] flags;
   } side_t;
 
   logic [4:1]                gclk_stage;
@@ -40,10 +45,32 @@ module lfr_upsample_tree #(
   side_t                     side_four;
   logic [79:0]               minima;
   logic [79:0]               maxima;
+  logic [4:0]                minimum_pick;
+  logic [4:0]                maximum_pick;
+  logic [4:0]                minimum_pick_q;
+  logic [4:0]                maximum_pick_q;
+  logic                      range_load;
+  logic                      gclk_range;
   logic signed [15:0]        minimum;
   logic signed [15:0]        maximum;
+  logic signed [15:0]        minimum_q;
+  logic signed [15:0]        maximum_q;
+  logic signed [15:0]        minimum_four;
+  logic signed [15:0]        maximum_four;
+  logic [14:0]               top_negative;
+  logic [14:0]               top_negative_q;
+  logic [4:0]                top_count;
+  logic [4:0]                top_count_q;
   logic [30:0]               group_sum [GROUPS];
-  logic [30:0]               group_q [GROUPS];
+  logic [30:0]               group_carry [GROUPS];
+  logic [30:0]               group_sum_q [GROUPS];
+  logic [30:1]               group_carry_q [GROUPS];
+  logic [GROUPS*66-1:0]      middle_rows;
+  logic [32:0]               middle_sum;
+  logic [32:0]               middle_carry;
+  logic [32:0]               middle_sum_q;
+  logic [32:1]               middle_carry_q;
+  logic [32:0]               offset;
   logic [TOTAL_ROWS*33-1:0]  total_rows;
   logic [32:0]               total_sum;
   logic [32:0]               total_carry;
@@ -64,6 +91,14 @@ module lfr_upsample_tree #(
   logic [34:0]               high_carry;
   logic [34:0]               high_difference;
   logic signed [15:0]        clamped;
+
+  function automatic int weight_index(input int row, input int col);
+    int low;
+    int high;
+    low = row < col ? row : col;
+    high = row < col ? col : row;
+    return low * (9 - low) / 2 + high;
+  endfunction
 
   // stage gates follow the issue valid down the pipeline
   for (genvar s = 1; s <= 4; s++) begin : g_gate
@@ -93,6 +128,26 @@ module lfr_upsample_tree #(
     end
   end
 
+  always_ff @(posedge gclk_stage[1]) begin
+    side_one.chan <= chan;
+    side_one.phase <= phase;
+    side_one.first <= pass_first;
+    side_one.final_pass <= pass_final;
+    side_one.flags <= flags;
+  end
+
+  always_ff @(posedge gclk_stage[2]) begin
+    side_two <= side_one;
+  end
+
+  always_ff @(posedge gclk_stage[3]) begin
+    side_three <= side_two;
+  end
+
+  always_ff @(posedge gclk_stage[4]) begin
+    side_four <= side_three;
+  end
+
   // window minimum and maximum of the issued channel, each copy of the
   // one-hot channel pick serves a quarter of the column extremes
   always_comb begin
@@ -107,76 +162,190 @@ module lfr_upsample_tree #(
     maxima = picked[159:80];
   end
 
-  lfr_upsample_range u_minimum (
-    .values  (minima),
-    .minimum (minimum),
-    .maximum ()
-  );
+  // Compare in the second issue cycle of a channel and select in the third,
+  // then hold the range for its later phases. This relies on the window and
+  // the channel pick holding through the channel's four or more issues.
+  always_comb begin
+    logic signed [15:0] low [5];
+    logic signed [15:0] high [5];
+    logic               low_less [5][5];
+    logic               high_less [5][5];
 
-  lfr_upsample_range u_maximum (
-    .values  (maxima),
-    .minimum (),
-    .maximum (maximum)
-  );
+    for (int a = 0; a < 5; a++) begin
+      low[a] = minima[a*16 +: 16];
+      high[a] = maxima[a*16 +: 16];
+    end
 
-  always_ff @(posedge gclk_stage[1]) begin
-    side_one.chan <= chan;
-    side_one.phase <= phase;
-    side_one.first <= pass_first;
-    side_one.final_pass <= pass_final;
-    side_one.flags <= flags;
-    side_one.minimum <= minimum;
-    side_one.maximum <= maximum;
+    // one comparison per pair, any one of equal values will do
+    for (int a = 0; a < 5; a++) begin
+      for (int b = 0; b < 5; b++) begin
+        low_less[a][b] = 1'b0;
+        high_less[a][b] = 1'b0;
+        if (b > a) begin
+          low_less[a][b] = low[a] < low[b];
+          high_less[a][b] = high[a] < high[b];
+        end
+      end
+    end
+
+    for (int a = 0; a < 5; a++) begin
+      minimum_pick[a] = 1'b1;
+      maximum_pick[a] = 1'b1;
+      for (int b = 0; b < 5; b++) begin
+        if (b < a) begin
+          minimum_pick[a] = minimum_pick[a] & ~low_less[b][a];
+          maximum_pick[a] = maximum_pick[a] & high_less[b][a];
+        end else if (b > a) begin
+          minimum_pick[a] = minimum_pick[a] & low_less[a][b];
+          maximum_pick[a] = maximum_pick[a] & ~high_less[a][b];
+        end
+      end
+    end
   end
 
   always_ff @(posedge gclk_stage[2]) begin
-    side_two <= side_one;
+    minimum_pick_q <= minimum_pick;
+    maximum_pick_q <= maximum_pick;
   end
 
-  // tree, five lanes per group
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      range_load <= 1'b0;
+    end else begin
+      range_load <= valid[1] && side_one.phase == 2'd0 && side_one.first;
+    end
+  end
+
+  always_comb begin
+    minimum = '0;
+    maximum = '0;
+    for (int a = 0; a < 5; a++) begin
+      minimum = minimum | (minima[a*16 +: 16] & {16{minimum_pick_q[a]}});
+      maximum = maximum | (maxima[a*16 +: 16] & {16{maximum_pick_q[a]}});
+    end
+  end
+
+  lfr_clock_gate u_gate_range (
+    .clk     (clk),
+    .en      (range_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_range)
+  );
+
+  always_ff @(posedge gclk_range) begin
+    minimum_q <= minimum;
+    maximum_q <= maximum;
+  end
+
+  always_ff @(posedge gclk_stage[4]) begin
+    minimum_four <= minimum_q;
+    maximum_four <= maximum_q;
+  end
+
+  // groups of five lanes, carry-save in and out
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int MEMBERS = LANES - 5 * g < 5 ? LANES - 5 * g : 5;
 
-    logic [MEMBERS*31-1:0] rows;
-    logic [30:0]           partial_sum;
-    logic [30:0]           partial_carry;
+    logic [MEMBERS*62-1:0] rows;
 
     for (genvar n = 0; n < MEMBERS; n++) begin : g_member
-      assign rows[n*31 +: 31] = 31'($signed(products[(5*g+n)*28 +: 28]));
+      assign rows[n*62 +: 31] = 31'(sums[(5*g+n)*28 +: 28]);
+      assign rows[n*62 + 31 +: 31] = 31'(carries[(5*g+n)*28 +: 28]);
     end
 
     lfr_upsample_compress #(
       .WIDTH (31),
-      .ROWS  (MEMBERS)
+      .ROWS  (2 * MEMBERS)
     ) u_compress (
       .rows  (rows),
-      .sum   (partial_sum),
-      .carry (partial_carry)
-    );
-
-    lfr_upsample_adder #(
-      .WIDTH (31)
-    ) u_adder (
-      .a   (partial_sum),
-      .b   (partial_carry),
-      .sum (group_sum[g])
+      .sum   (group_sum[g]),
+      .carry (group_carry[g])
     );
   end
 
-  always_ff @(posedge gclk_stage[3]) begin
-    side_three <= side_two;
+  always_ff @(posedge gclk_stage[2]) begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_q[g] <= group_sum[g];
+      group_sum_q[g] <= group_sum[g];
+      group_carry_q[g] <= group_carry[g][30:1];
     end
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_total_row
-    assign total_rows[g*33 +: 33] = 33'($signed(group_q[g]));
+  // all groups into one carry-save pair
+  for (genvar g = 0; g < GROUPS; g++) begin : g_middle_row
+    assign middle_rows[g*66 +: 33] = 33'(group_sum_q[g]);
+    assign middle_rows[g*66 + 33 +: 33] = 33'({group_carry_q[g], 1'b0});
   end
+
+  lfr_upsample_compress #(
+    .WIDTH (33),
+    .ROWS  (2 * GROUPS)
+  ) u_compress_middle (
+    .rows  (middle_rows),
+    .sum   (middle_sum),
+    .carry (middle_carry)
+  );
+
+  // Negative top Booth rows over the 25 kernel positions. The weights only
+  // change between frames, but the count is still registered on its own to
+  // keep the weight registers off the adder.
+  always_comb begin
+    logic [11:0] weight;
+
+    for (int w = 0; w < 15; w++) begin
+      weight = weights[w*12 +: 12];
+      top_negative[w] = weight[11] & ~(weight[10] & weight[9]);
+    end
+  end
+
+  always_ff @(posedge gclk_stage[2]) begin
+    top_negative_q <= top_negative;
+  end
+
+  always_comb begin
+    logic [31:0] positions;
+    logic [1:0]  pair [16];
+    logic [2:0]  quad [8];
+    logic [3:0]  octet [4];
+    logic [4:0]  half [2];
+
+    positions = '0;
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        positions[i*5+j] = top_negative_q[weight_index(i, j)];
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      pair[n] = 2'(positions[2*n]) + 2'(positions[2*n+1]);
+    end
+    for (int n = 0; n < 8; n++) begin
+      quad[n] = 3'(pair[2*n]) + 3'(pair[2*n+1]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      octet[n] = 4'(quad[2*n]) + 4'(quad[2*n+1]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      half[n] = 5'(octet[2*n]) + 5'(octet[2*n+1]);
+    end
+    top_count = half[0] + half[1];
+  end
+
+  always_ff @(posedge gclk_stage[3]) begin
+    middle_sum_q <= middle_sum;
+    middle_carry_q <= middle_carry[32:1];
+    top_count_q <= top_count;
+  end
+
+  // Row offsets in every pass, and the +1 of each negative top row once, in
+  // the first pass. Every phase uses the same 25 weights, so one count serves all.
+  assign offset = OFFSET | (33'(side_three.first ? top_count_q : 5'd0) << 10);
+
+  assign total_rows[0 +: 33] = middle_sum_q;
+  assign total_rows[33 +: 33] = {middle_carry_q, 1'b0};
+  assign total_rows[66 +: 33] = offset;
 
   // later passes add to the first
   if (PASSES > 1) begin : g_accumulate
-    assign total_rows[GROUPS*33 +: 33] = side_three.first ? 33'd0 : total_q;
+    assign total_rows[99 +: 33] = side_three.first ? 33'd0 : total_q;
   end
 
   lfr_upsample_compress #(
@@ -197,7 +366,6 @@ module lfr_upsample_tree #(
   );
 
   always_ff @(posedge gclk_stage[4]) begin
-    side_four <= side_three;
     total_q <= total;
   end
 
@@ -231,8 +399,8 @@ module lfr_upsample_tree #(
   assign bias = {24'd0, ~negative[0], {10{negative[0]}}};
   assign low_bias = {24'd0, ~negative[1], {10{negative[1]}}};
   assign high_bias = {24'hffffff, ~negative[2], {10{negative[2]}}};
-  assign low_rows = {~(35'($signed(side_four.minimum)) << 11), low_bias, extended[1]};
-  assign high_rows = {~(35'($signed(side_four.maximum)) << 11), high_bias, extended[2]};
+  assign low_rows = {~(35'(minimum_four) << 11), low_bias, extended[1]};
+  assign high_rows = {~(35'(maximum_four) << 11), high_bias, extended[2]};
 
   lfr_upsample_adder #(
     .WIDTH (35)
@@ -279,9 +447,9 @@ module lfr_upsample_tree #(
   // the window range lies inside 16 bits, so the clamp also saturates
   always_comb begin
     if (low_difference[34]) begin
-      clamped = side_four.minimum;
+      clamped = minimum_four;
     end else if (!high_difference[34]) begin
-      clamped = side_four.maximum;
+      clamped = maximum_four;
     end else begin
       clamped = rounded[26:11];
     end

@@ -37,7 +37,6 @@ sources=(
   $rtl/lfr_upsample_adder.sv
   $rtl/lfr_upsample_compress.sv
   $rtl/lfr_mac_lane.sv
-  $rtl/lfr_upsample_range.sv
   $rtl/lfr_upsample_column.sv
   $rtl/lfr_upsample_queue.sv
   $rtl/lfr_upsample_feed.sv
