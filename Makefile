@@ -17,7 +17,7 @@ NLDM     := $(PLATFORM_DIR)/lib/NLDM
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff cts-repeat revision-trial test-mask-diff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci clean openroad FORCE
+.PHONY: synth floorplan place stitch check-spares cts groute route eco scan_hold gds pictures views signoff cts-repeat revision-trial test-mask-diff early test-checks check test-flow test-model test-units signoff-bench signoff-early ci ci-function ci-flow clean openroad FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/scan.odb
@@ -73,7 +73,13 @@ test-checks: $(B)/lib/done
 	bash tests/power/run.sh
 	bash tests/hold_buffers/run.sh
 
-ci: test-model test-units test-checks signoff-bench test-flow place check signoff-early
+# the function checks and the flow to placement side by side
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function: test-model test-units test-checks signoff-bench
+
+ci-flow: test-flow place check signoff-early
 
 # the whole block from a clean checkout: GDS, views, sign-off and the project's own checks
 signoff: views pictures $(B)/synth_spares.v

@@ -535,8 +535,10 @@ a shift path's clock to QN at FF keeps its hold margin.
 Port budgets count from the mean clock arrival at the registers. Every data
 and flag input goes to a flop in the first rank behind the pin, with no gate or
 mux ahead of it, and every output leaves from a flop, except lf_in_ready and
-tf_in_ready, which leave through an AND with the front zone. The port flops are
-placed at their pins. The budgets are in picoseconds and do not move with the
+tf_in_ready, each of which leaves through one AND-OR gate of three flops (the
+ready flop and the two front zone flops). The port flops, with an output
+flop's inverter and load mux, are held at their pins through global placement,
+and legalization spreads them along the edge. The budgets are in picoseconds and do not move with the
 period, because the neighbours' clock to output and wire do not shrink with
 this block's clock. At 1.2 GHz the paths that the ready and valid inputs start,
 and the two ready outputs, have these budgets (period less the port delay and
@@ -549,7 +551,8 @@ lf_in_valid to the skid state and wake     353          one to three gates
 tf_in_valid to the skid state and wake     403          one to three gates
 pv_out_ready to port register, pointer     303          one gate and the load buffers
 lf_out_ready to port register, pointer     403          one gate and the load buffers
-lf_in_ready, tf_in_ready (outputs)         353, 403     one AND of flops
+pv_out_ready, lf_out_ready to fire flops   303, 403     one AND
+lf_in_ready, tf_in_ready (outputs)         353, 403     one AND-OR of three flops
 =========================================  ===========  ===============================
 
 flow/paths.tcl reports these paths by name, with the failing endpoints by
@@ -690,3 +693,34 @@ buffers and gates are SLVT. The longest path from the clock pin through the
 root to the far corner is about 339 um, against 356 um in release 1.1, which
 had 300.5 ps of insertion delay and 47.1 ps of skew. Insertion delay is at most
 350 ps and skew at most 80 ps.
+
+
+Release 4.0
+===========
+
+Release 4.0 is a new base layout of release 3.1's function with ``clk`` closed
+at 1.2 GHz (833 ps) at the slow corner, 0.63 V and 100 C. Every other target
+stands as before, and the port budgets stay in picoseconds. The function does
+not change, so the register map, the reset values and the identifier
+0x4C465203 stay release 3.1's. The speed grade is a property of the chip's
+part, not of the block's registers.
+
+The RTL was cut at the causes that the trial placement of release 3.1's RTL at
+833 ps showed (runs/grade-1.rst): the front zone register's pin paths, the
+ingress's same-cycle flag decode, the pixel counters' ripple increment, the
+column range ahead of the column queues, the lanes' carry-propagate adders and
+the tree, and the ready inputs' path to the port registers. The stage count
+from the window register to pv_out stays six, so the preview queue stays at 19
+entries with a room limit of 7, and the preview latency stays 9 cycles. The
+RTL froze at commit 05f4eb9. Later RTL changes add assertions only.
+
+The outline follows the rule of 54.0 to 54.5% starting utilization at 1.600
+to 1. The frozen netlist with its spare cells needs 15,727.2 um2 (10,688.5 um2
+of cells, 1,039.3 um2 of scan growth, 3,892.4 um2 of SRAM and 107.0 um2 of
+spares), 52.3% of release 3.0's core, which is below the band. The rule
+therefore gives a smaller outline: a core of 216.864 by 133.920 um (496 rows)
+in a die of 221.184 by 138.240 um (30,576.5 um2, 54.15% at floorplan), against
+release 3.0's 225.072 by 140.670 um (31,660.9 um2). This die replaces the
+32,000 um2 die goal of release 3.0, because the chip pays for the die four
+times. The zones, SRAM places and channels keep release 3.0's arrangement
+scaled to the new core, and each edge keeps its order of ports.

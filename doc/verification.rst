@@ -471,9 +471,11 @@ flops (runs/base-2.rst).
 Refusal flag (release 3.1)
 ==========================
 
-Release 3.1's bench is ``eco/tb.patch`` on a copy of the bench, written from
-the interface document's release 3.1 section, and ``eco/design.json`` runs it
-on the patched copy of the sources. The bench keeps a model of REFUSED, which
+Release 3.1's bench was ``eco/tb.patch`` on a copy of the bench, written from
+the interface document's release 3.1 section, and ``eco/design.json`` ran it
+on the patched copy of the sources (commit e67155f). From release 4.0 on the
+patched bench is tb/lfr_tb.sv, the RTL change is in rtl/, and design.json runs
+the same twelve runs. The bench keeps a model of REFUSED, which
 is set by every core reset and every pslverr and cleared by an accepted CTRL
 write with bit 1 set. Every comparison of the whole STATUS word uses the
 model's value (0x11 after reset), the ID check expects 0x4C465203, and every
@@ -504,8 +506,8 @@ skip       each step
 With presetn in the access phase of a CLEAR write and the flag set, the flag
 may read 0 or 1, since the ports cannot show whether the request reached the
 core. The bench accepts either and counts them. With the flag clear it must
-stay 0. Seven faults in ``signoff/lfr_eco2_faults.toml`` must each fail the
-bench: the flag never set, set by an accepted access, cleared by a read, not
+stay 0. Seven faults, in ``signoff/lfr_eco2_faults.toml`` for release 3.1
+and in signoff/faults.toml from release 4.0, must each fail the bench: the flag never set, set by an accepted access, cleared by a read, not
 cleared by CLEAR, reset to 0, CLEAR winning over a refused 0x3 write, and
 bit 1 of any accepted write clearing it.
 
@@ -516,6 +518,35 @@ runs in 30.6 s of Verilator time (refused 0.66 s), 100% of lines and branches
 logic with release 1.1's two survivors, and the seven faults. No drawn mutant
 fell in the refusal logic, which the faults cover. The gate-level runs and
 the equivalence check on the ECO's netlist are in runs/release-3.1.rst.
+
+Release 4.0 at 1.2 GHz
+======================
+
+Every bench run of the 1.2 GHz grade passes ``+period_ns=0.833``, which
+sign-off adds from design.json, and the project's power runs, four-state run
+and unit benches use the same period. pclk stays at 200 MHz, so there are 6
+core cycles to a pclk cycle instead of 5.
+
+Two runs of the locked bench fail at 833 ps on their own stimulus checks.
+The skip and refused runs step their SMOOTH writes over the cycle in which
+START takes effect, and place them with ``5 * lead`` core cycles for
+``lead`` pclk cycles, which holds only at 1.0 GHz. At 833 ps the writes all
+land on one side of START and the runs stop with "the SMOOTH writes did not
+straddle the cycle in which START takes effect" before any output is judged.
+Both stand in signoff/pending. Coverage, mutants and the deliberate faults need
+every run to pass, and so do the gate-level runs, so they stand in
+signoff/pending too. signoff/lfr_bench_1ghz.toml runs the same RTL, bench and
+twelve runs with the bench's clock at 1.0 ns, where every run passes, for the
+bench, coverage, mutants and faults. ``make signoff-bench`` and ``make
+signoff`` run it after the grade's own run. The other ten runs pass at 833 ps.
+
+The ingress now shuts lf_in_ready in the cycle after every beat and reads a
+beat's row, group and frame flags from its skid entry one cycle after the
+transfer, so frame_in_done and group_done come one cycle later than in
+release 3.1. The front end's unit bench expects frame_in_done one edge after
+the last beat is taken, and its lockstep check of busy takes the port pushes
+as before, since the front end keeps them in busy and leaves them out only of
+the zone flop that the pins do not reach.
 
 Checks of the project's own
 ===========================

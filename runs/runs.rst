@@ -3,7 +3,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full-size design (all units, 25 lanes,
-seven SRAMs) at 1.0 GHz. Timing is at the slow corner with 5% derates and the
+seven SRAMs), at 1.0 GHz up to release-3.1 and at 1.2 GHz from grade-1 on. Timing is at the slow corner with 5% derates and the
 SRAM derate. Placement rows use the pre-tree setup uncertainty of 110 ps with
 ideal clocks and placement parasitics; later stages use propagated clocks.
 Timing of the routed runs is sign-off's, with extracted parasitics (worst over corners,
@@ -473,5 +473,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 router markers, 0 DRC
      - 13,128
      -
+   * - grade-1
+     - 1425bcf less the mirroring change (release 3.1's RTL at 833 ps)
+     - detailed placement
+     - -127.8
+     - -31,554.8
+     - -12.8
+     -
+     -
+     - 13,048
+     - 56.3%
 
 Records of the runs that decided something are in this folder, one file each.

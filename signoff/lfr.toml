@@ -78,11 +78,11 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 28.4
 
-# The die that 54% starting utilization gives for the netlist with its spare cells, at
-# 1.600 to 1, stays within release 2.0's budget.
+# The die that 54% starting utilization gives for release 4.0's frozen netlist with its
+# spare cells, at 1.600 to 1 (221.184 by 138.240 um), since the chip pays for it four times.
 [[goal]]
 figure = "die_area_um2"
-max = 32000.0
+max = 30576.6
 
 # A metal-only change cannot add hold buffers where it needs them, so every hold path at FF
 # keeps 10 ps in both modes after the last stage that changes wiring.
