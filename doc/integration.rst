@@ -163,7 +163,44 @@ func.sdc          57b818298cd78f7dc74bbc93f6fadda248fe202b4518189a4cbdd98958d56b
 shift.sdc         310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e4897ddf6f306a16
 ================  ================================================================
 
-The LEF and the SDC files are release 3.0's.
+The LEF and the SDC files are release 3.0's. Release 3.1 is built from its
+commit e67155f with ``RELEASE30`` naming release 3.0's kept release database.
+
+Release 4.0
+-----------
+
+Release 4.0 is the block's 1.2 GHz speed grade: release 3.1's function, with
+``clk`` at 833 ps at the slow corner, on a new base layout. The register map,
+the reset values and the identifier 0x4C465203 are release 3.1's, so software
+cannot tell the grades apart from the block. The chip's part number carries
+the grade. The port budgets are the same in picoseconds as at 1.0 GHz, so the
+neighbours keep their own budgets, and pclk stays at 200 MHz.
+
+One interface change is visible at a port: lf_in_ready is low in the cycle
+after every lf_in transfer (interface document, Ports). The front end needs
+one beat every 11 cycles, so a source that offers beats back to back loses no
+throughput, but it must not assume that ready stays high after a transfer.
+
+The outline is new, because the rule of 54.0 to 54.5% starting utilization at
+1.600 to 1 gives a smaller die for the frozen netlist (doc/plan.rst, Release
+4.0). Every view changes, and the chip must place the four instances again
+from the new LEF and move its routes to the new pin positions. Each edge keeps
+its order of ports, and clock and reset stay at the southwest corner:
+
+==========================  =======================  =======================
+Item                        Release 3.0 and 3.1      Release 4.0
+==========================  =======================  =======================
+Die                         225.072 x 140.67 um      221.184 x 138.240 um
+Die area                    31,660.9 um2             30,576.5 um2
+Core                        220.752 x 136.35 um      216.864 x 133.920 um
+Core clock                  1.0 GHz                  1.2 GHz
+SRAM power for IR drop      2.0 and 1.2 mW           2.4 and 1.44 mW
+                            (256x64, 128x64)         (256x64, 128x64)
+==========================  =======================  =======================
+
+The release 4.0 figures above are those of the floorplan of closure run
+closure-1. Release 4.0 is not signed off yet (README), so no views of it are
+released.
 
 Metal-only changes
 ==================
