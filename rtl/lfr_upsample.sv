@@ -843,6 +843,14 @@ module lfr_upsample #(
       if (stage[4]) begin
         assert (!available[2][7]) else $error("column queue overflow");
       end
+      // The tree compares the window extremes in the cycle after a channel's
+      // first phase-0 issue and selects from them in the next, so the window
+      // must not load from that issue to two cycles after it.
+      for (int c = 0; c < 3; c++) begin
+        if (run && count >= COUNT_BITS'(c * SPAN) && count <= COUNT_BITS'(c * SPAN + 2)) begin
+          assert (!feed_load[c]) else $error("window %0d loads within 2 cycles of its phase-0 issue", c);
+        end
+      end
       if (st_valid) begin
         assert ((mirror_next & 15'o04444) == '0) else $error("mirror slot above 3 for window rows 0 to 3");
         // The write back in stage 4 takes the read capture and entry_data as

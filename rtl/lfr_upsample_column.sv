@@ -66,7 +66,8 @@ module lfr_upsample_column (
     assign seam[k] = stored;
   end
 
-  // minimum and maximum, one comparison per pair, ties to the higher index
+  // minimum and maximum, one comparison per pair; on ties the minimum takes
+  // the higher index and the maximum the lower
   always_comb begin
     for (int a = 0; a < 5; a++) begin
       value[a] = rows_q[a*16 +: 16];

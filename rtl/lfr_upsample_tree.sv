@@ -457,4 +457,21 @@ module lfr_upsample_tree #(
 
   assign result = {side_four.flags, side_four.phase, side_four.chan, clamped};
 
+  // checks
+
+  logic [179:0] check_weights;
+
+  always_ff @(posedge clk) begin
+    check_weights <= weights;
+  end
+
+  // top_negative_q loads a cycle after the lanes took the weights
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (issue || valid != '0) begin
+        assert (weights == check_weights) else $error("weights change while an issue is in the lanes or the tree");
+      end
+    end
+  end
+
 endmodule
