@@ -24,7 +24,15 @@ and row R3-R26 from the trial of a revision change on its database. Release
 release 3.0's database) brings rows R31-01 to R31-04 from the plan, and a
 reading of the requirements, the plan and the change gave rows R31-R01 to
 R31-R08. That reading had release 3.0's final netlist and the ECO's edits on
-it before routing, and no routed ECO database.
+it before routing, and no routed ECO database. Release 4.0 (the 1.2 GHz grade
+on a new base) brings rows R4-01 to R4-05 from the plan, and a reading of the
+requirements, the plan and the changed RTL, constraints and placement script
+for failing cases gave rows RV4-01 to RV4-06. That reading had the RTL and
+scripts of commits 05f4eb9 to 9fefb05 with the upsampler's last edits still in
+the working tree, simulated the front end and upsampler unit benches and ten
+of the twelve bench runs at 833 ps, and had no routed database. It did not
+check the gate-level runs, the four-state run, any flow run, or determinism
+inside synthesis, placement and routing.
 
 .. list-table::
    :header-rows: 1
@@ -748,3 +756,106 @@ it before routing, and no routed ECO database.
      - Both resets now name 0x11 for release 3.1, and the row reads "not
        refused".
      - Bench run refused (START while pending with bit 1 at 0 sets the flag).
+   * - R4-01
+     - With every input straight to a flop, a port register cannot know in
+       the same edge whether its beat was taken, and release 2.0's worst path
+       (lf_out_ready to lf_out_data, +43.3 ps at 1.0 GHz) is about -123 ps
+       at 833 ps.
+     - high
+     - Each ready input reaches the load enable of its port register and
+       queue read pointer through one gate (``take``), with the rest of each
+       cone held apart by kept nets, and the port registers, their inverters
+       and load muxes are held at their pins through global placement. The
+       ready also reaches the fire flop that counts the transfer, through one
+       AND.
+     - flow/paths.tcl's named paths at every stage: closure-1 placed
+       lf_out_ready at +48.7 ps and pv_out_ready at +13.7 ps, and +11.1 and
+       +21.0 ps after the tree's repair. Bench run backpressure.
+   * - R4-02
+     - The front zone register's whole input cone sat behind the valids, so
+       tf_in_valid to zone_front_q was six gates from the pin (-127.8 ps in
+       run grade-1).
+     - high
+     - The front zone is the OR of a wake flop, one gate from the valids, and
+       a busy flop with every other term, so the zone is exactly release
+       3.1's. lf_in_ready and tf_in_ready are one AND-OR of the ready flop and
+       the two zone flops. The ingress reads the group and frame ends from the
+       stored flags of the last beat, one cycle later, and shuts lf_in_ready
+       in the cycle after each beat, so the flag pins reach flops only.
+     - Named paths (closure-1 placed: lf_in_valid +49.2 ps, tf_in_valid +46.9
+       ps, zone +128.8 ps after the tree); front end unit bench with zone
+       gaps; bench runs widths, groups and frames,apb.
+   * - R4-03
+     - One more preview stage would leave 8 samples outstanding at the slot
+       decision against a room limit of 7, so every slot would take 13
+       cycles.
+     - medium
+     - No stage was added: the cuts reshape the six stages from the window
+       register to pv_out (carry-save lanes and tree, one carry-propagate
+       add), so the queue stays at 19 entries with a room limit of 7.
+     - The workload's figures at 833 ps: 12 cycles per LF pixel, 1 cycle per
+       preview sample, latency 9.
+   * - R4-04
+     - The exact-rebuild check could never pass: the GDS carried wall-clock
+       time stamps, and the tree stage's repair depended on the core count,
+       which two runs with the same affinity cannot show.
+     - medium
+     - GDS written without time stamps, optimize_mirroring out of place and
+       cts, every build tool held to exactly THREADS cores with the core set
+       in stage_times.txt, and ``make cts-repeat`` runs the cts stage again
+       on another core set of the same size and on fewer cores.
+     - ``make cts-repeat`` on the closure run, and the release record's
+       comparison of the closure and release databases (not yet made).
+   * - R4-05
+     - SLVT on the window flops would shorten clock to QN at FF by 5 to 6 ps
+       and take the worst shift hold hop below the 10 ps floor.
+     - medium
+     - Flops stay LVT: the scan flop is on every repair's dont-use list at
+       every threshold, so only combinational and clock cells take SLVT.
+     - Hold at FF in both modes (goals at 10 ps) and the Vt report.
+   * - RV4-01
+     - The tree takes the window minimum and maximum over two cycles from the
+       live window, so a schedule that loaded the window within two cycles of
+       the channel's phase-0 issue would clamp with a mix of two windows'
+       ranges, with no check to catch it.
+     - medium
+     - An assertion in ``lfr_upsample`` that no window loads from its
+       channel's phase-0 issue to two cycles after it. It fired in a scratch
+       copy whose X window could load one cycle early.
+     - Upsampler unit bench and every bench run (assertions on).
+   * - RV4-02
+     - The count of negative top Booth rows is registered a cycle after the
+       lanes took the weights, so a weight change during an issue would add a
+       wrong constant.
+     - low
+     - An assertion in ``lfr_upsample_tree`` that the weights are stable
+       while an issue is in the lanes or the tree. It fired in a scratch run
+       that changed a weight during a frame.
+     - Upsampler unit bench and bench run frames,apb.
+   * - RV4-03
+     - The placement script clamped every held cell of a pin to one point in
+       the die margin, so the stacking inward never happened.
+     - low
+     - None yet. Legalization spreads the cells, and closure-1 placed every
+       port flop within 7 um of its pin.
+     - Output pin distances in flow/paths.tcl's report.
+   * - RV4-04
+     - lf_in_ready is an AND-OR of three flops, not the one AND of two flops
+       that the plan stated, and the script did not hold those flops at the
+       west pins.
+     - low
+     - The plan now states the AND-OR. The outputs keep +131.0 ps and +182.9
+       ps after the tree's repair in closure-1, so the flops stay free.
+     - Named paths lf_in_ready and tf_in_ready at every stage.
+   * - RV4-05
+     - pv_out_ready and lf_out_ready also reach the fire and frame-done flops,
+       which the plan did not name.
+     - low
+     - The plan names them, through one AND.
+     - Named ready paths at every stage.
+   * - RV4-06
+     - The plan's upsampler text, a dead range module and a comment on ties
+       were out of date.
+     - low
+     - Plan updated, the module removed, the comment corrected.
+     - Reading only.
