@@ -837,7 +837,7 @@ inside synthesis, placement and routing.
        the die margin, so the stacking inward never happened.
      - low
      - None yet. Legalization spreads the cells, and closure-1 placed every
-       port flop within 7 um of its pin.
+       output flop within 6.7 um of its pin.
      - Output pin distances in flow/paths.tcl's report.
    * - RV4-04
      - lf_in_ready is an AND-OR of three flops, not the one AND of two flops

@@ -72,6 +72,37 @@ check. ``make clean`` removes ``build/lfr`` and the picture.
 Stage times and logs go to ``build/lfr/reports/stage_times.txt`` and
 ``build/lfr/logs``.
 
+Exact rebuild
+-------------
+
+The next metal-only change needs the base's masks, so the flow must rebuild a
+release byte for byte. Every build tool (Yosys, OpenROAD and KLayout) runs
+under ``taskset`` on exactly ``THREADS`` cores, because the tree stage's
+repair followed the cores that its threads got (runs/repeat-1.0.rst). The core
+set is ``CORES``, by default the first ``THREADS`` cores that make may use,
+and make stops when it names another number of cores. Each line of
+stage_times.txt gives the core set of its stage. optimize_mirroring is left
+out of the place and cts stages, since its order among nets of equal
+wirelength follows the heap (runs/release-3.1.rst), and flow/gds.py writes the
+GDS without time stamps. ``make cts-repeat`` runs the cts stage again from the
+same stitch.odb on the next ``THREADS`` cores and on ``REPEAT_CORE_COUNT``
+cores at ``THREADS`` threads, and compares each cts.odb with the flow's.
+
+Port cells
+----------
+
+Every data port is registered at the edge. Before global placement, the place
+stage puts each flop that a signal pin drives, and each flop that drives a
+signal pin together with the inverter between them and the gate that drives
+its D pin alone (its load mux), at the pin, and holds them FIRM through global
+placement so that the logic behind them is drawn toward the edge. Legalization
+then spreads them along the edge. The scan ports, clocks and resets are left
+out (``PORT_FLOP_EXCLUDE``), since the chain heads and tails stay where
+stitching puts them. flow/paths.tcl reports the distance from each output pin
+to the flop behind it at every stage. In closure-1 every output flop was within
+6.7 um of its pin at placement, where the trial grade-1 had lf_out_data flops up
+to 90 um in.
+
 
 Libraries and corners
 =====================
