@@ -77,9 +77,11 @@ test-checks: $(B)/lib/done
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: test-model test-units test-checks signoff-bench
+ci-function:
+	$(MAKE) test-model test-units test-checks signoff-bench
 
-ci-flow: test-flow place check signoff-early
+ci-flow:
+	$(MAKE) test-flow place check signoff-early
 
 # the whole block from a clean checkout: GDS, views, sign-off and the project's own checks
 signoff: views pictures $(B)/synth_spares.v
