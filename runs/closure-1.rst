@@ -1,0 +1,77 @@
+=================================================
+closure-1: release 4.0's first full run at 1.2 GHz
+=================================================
+
+closure-1 ran ``make THREADS=7 signoff`` in a fresh clone of 05f4eb9, the RTL
+freeze of release 4.0, from an empty build folder with the locked limits
+beside it, held to cores 0 to 6. It was the first run of the cut RTL (runs
+grade-1, closure-1's own placement) past placement.
+
+Placement and the tree
+======================
+
+The netlist after synthesis is 71,239 cells and 10,688.5 um2, against 75,969
+cells and 11,204.1 um2 for release 3.1's RTL in run grade-1, because the lanes
+lost their carry-propagate adders and second registers. The floorplan rule gave a core of 216.864 by
+133.920 um at 54.15% (doc/plan.rst, Release 4.0).
+
+=================  ==============  ===========  ===========  =================
+Stage              Setup WNS (ps)  TNS (ps)     Hold (ps)    Cell area (um2)
+=================  ==============  ===========  ===========  =================
+place (ideal)      -12.7 (see      -16.8        -12.8        12,188.0
+                   below)
+stitch (tree, no   -110.8          -19,365.4    +1.4
+repair)
+cts                +11.1           0            +10.0
+groute             +10.0           0            +9.9         12,701.8
+=================  ==============  ===========  ===========  =================
+
+The placed report's own line reads ``wns -2971.0 ps``, on two endpoints, from
+``u_front.u_smooth.st_valid_reg`` through a NOR2 whose other input is scan_en
+into ``zone_front_busy_q_reg``. Until the stitch stage builds the scan enable
+tree, scan_en drives every scan flop from one buffer, and its slew of 134 ns
+(``u_upsample.u_lane[24].carry[14]_reg/SE 320.00 134357.03`` in the gates
+stage's report, as in release 3.0's) passes through the NOR2 even with scan_en
+held low by case analysis. The stitch stage's tree removes it. Every other
+placed endpoint has -12.7 ps or more (three smoothing paths), within the 42 ps
+bar. The named port paths at placement were lf_in_valid +49.2 ps,
+tf_in_valid +46.9 ps, lf_out_ready +48.7 ps and pv_out_ready +13.7 ps.
+
+After the tree and before repair, the window to lane paths fell to -110.8 ps
+(386 endpoints): the lane operand selects fan out through BUFx2 buffers of 32
+loads each, from the placement's repair, and the window and lane flops sit on
+different leaves. The cts stage's repair with SLVT cleared every failing
+endpoint. Global routing had no overflow (M2 at 64.6%, 658,224 um of wire).
+
+Repeat of the cts stage
+=======================
+
+``make cts-repeat`` ran the cts stage twice more from closure-1's stitch.odb,
+each in a folder of its own at seven threads, and compared the databases with
+``cmp``:
+
+.. code-block:: text
+
+   cts on cores 8,9,10,11,12,13,14 at 7 threads: identical to the flow's cts.odb (cores 0,1,2,3,4,5,6)
+   cts on cores 7,8,9,10 at 7 threads: identical to the flow's cts.odb (cores 0,1,2,3,4,5,6)
+
+With optimize_mirroring gone, the stage gave the same database on another set
+of seven cores and on four cores at seven threads. Release 1.0's cts stage had
+given another database on four cores (runs/repeat-1.0.rst), and release 3.0's
+two runs departed in one mirrored cell (runs/release-3.1.rst, Base), so the
+core-count dependence of release 1.0 is taken to have come from the same
+mirroring step. Only this stage was repeated, on one netlist.
+
+Routing
+=======
+
+Detailed routing took 2,407 s and ended with 0 violations, 503,144 um of wire
+and 829,796 vias. The ECO stage's extraction of the detailed route read:
+
+.. code-block:: text
+
+   before slow setup    -1.70 ps  hold    28.14 ps
+   before fast setup   115.65 ps  hold     4.30 ps
+
+and its hold repair at the 14 ps target found 411 endpoints and inserted 414
+hold buffers.
