@@ -17,10 +17,22 @@ proc extract {database spef} {
 }
 
 # The marker nets lose their wires and are routed again in a session of its own.
+# The router can stop with DRT-1231 on a pin that lost its access point, on a net that was
+# not touched (closure-1: a scan enable pin in an upsampler queue). That pin's net then
+# loses its wires too, and the session starts again from the same database.
 proc reroute {database names} {
     set ::env(REROUTE_DB) $database
-    set ::env(REROUTE_NETS) $names
-    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_session.tcl >@ stdout 2>@ stderr
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set ::env(REROUTE_NETS) $names
+        set failed [catch { exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_session.tcl 2>@1 } output]
+        puts $output
+        if {!$failed} break
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin] || $attempt == 4} {
+            error "reroute of [llength $names] nets failed"
+        }
+        puts "reroute: $pin has no access point, its net is routed again too"
+        lappend names $pin
+    }
     unset ::env(REROUTE_DB) ::env(REROUTE_NETS)
 }
 

@@ -16,7 +16,14 @@ if {[info exists ::env(REROUTE_DB)]} {
     set block [ord::get_db_block]
     set_routing_layers -signal $::env(SIGNAL_ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
     foreach name $::env(REROUTE_NETS) {
-        set net [$block findNet $name]
+        # a pin stands for its net
+        if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { error "no instance $inst_name" }
+            set net [[$inst findITerm $pin_name] getNet]
+        } else {
+            set net [$block findNet $name]
+        }
         if {$net eq "NULL"} { error "marker on net $name, which the database does not have" }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
