@@ -37,6 +37,13 @@ placed endpoint has -12.7 ps or more (three smoothing paths), within the 42 ps
 bar. The named port paths at placement were lf_in_valid +49.2 ps,
 tf_in_valid +46.9 ps, lf_out_ready +48.7 ps and pv_out_ready +13.7 ps.
 
+The placed picture (``runs/closure-1_placed.png``) shows an empty crescent
+beside the middle of the west and east edges. The port cells of each pin were
+held at one point in the die margin during global placement (review row
+RV4-03), so their piles pushed the other cells away, and legalization then
+spread them along the edge and left the space behind. Spreading the held cells
+along the edge from the start is the fix for the next run.
+
 After the tree and before repair, the window to lane paths fell to -110.8 ps
 (386 endpoints): the lane operand selects fan out through BUFx2 buffers of 32
 loads each, from the placement's repair, and the window and lane flops sit on
@@ -75,3 +82,23 @@ and 829,796 vias. The ECO stage's extraction of the detailed route read:
 
 and its hold repair at the 14 ps target found 411 endpoints and inserted 414
 hold buffers.
+
+The ECO's route left 295 markers (168 shorts, 93 end-of-line keep-outs, 15
+metal spacing and others), spread over the core, where release 3.0's left
+markers on 41 nets. The stage's first round of rerouting, on the 266 nets that
+the markers name in a new session, went from 808 violations after its first
+pass to 22 after its second, and then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_upsample.g_queue\[2\].u_queue.entry\[412\]_reg/SE does not have access point
+   Error: eco_session.tcl, 27 DRT-1231
+   Error: eco_finish.tcl, 21 child process exited abnormally
+
+This is the router's known stop on a pin that lost its access point, on a net
+the round did not touch (a branch of the scan enable tree). The reroute now
+catches DRT-1231, adds the pin's net to the rerouted nets and starts the
+session again from the same database, up to four times (commit 39eca4a). The
+run went on from the ECO's routed database with that change applied by hand to
+the clone's two ECO scripts and the eco_finish step run again, so closure-1 is
+not an unbroken run from one commit.
