@@ -836,9 +836,14 @@ inside synthesis, placement and routing.
      - The placement script clamped every held cell of a pin to one point in
        the die margin, so the stacking inward never happened.
      - low
-     - None yet. Legalization spreads the cells, and closure-1 placed every
-       output flop within 6.7 um of its pin.
-     - Output pin distances in flow/paths.tcl's report.
+     - Each pin's cells start at the core edge on a row and abut one another
+       inward. closure-1, placed before the fix, showed an empty crescent
+       beside the middle of the west and east edges, where the piles had
+       pushed other cells away; the place stage of the fix on closure-1's
+       spares.odb (run port-1) left none, with every output flop within 6.8
+       um of its pin.
+     - Output pin distances in flow/paths.tcl's report, and the placed
+       picture.
    * - RV4-04
      - lf_in_ready is an AND-OR of three flops, not the one AND of two flops
        that the plan stated, and the script did not hold those flops at the

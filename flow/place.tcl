@@ -10,8 +10,8 @@ if {![check_setup -verbose]} { error "check_setup is not clean" }
 # or that drives a signal pin is therefore put at its pin and held there through global
 # placement, so that the logic behind it is placed toward the edge, and legalization then
 # spreads the flops along it. The cells between an output flop and its pin and the gate
-# that drives the flop's D pin alone (its load mux) go with it, and a pin's cells are
-# stacked inward one row or one column apart.
+# that drives the flop's D pin alone (its load mux) go with it, and a pin's cells abut
+# one another inward from the core edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -59,20 +59,26 @@ foreach bterm [$block getBTerms] {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set x [$pin_box xCenter]
     set y [$pin_box yCenter]
-    set step_x 0
-    set step_y 0
-    if {$x <= [$core xMin]} { set step_x $row_height }
-    if {$x >= [$core xMax]} { set step_x [expr {-$row_height}] }
-    if {$y <= [$core yMin]} { set step_y $row_height }
-    if {$y >= [$core yMax]} { set step_y [expr {-$row_height}] }
+    # The pin lies in the die margin, so the first cell starts at the core edge and on a
+    # row, and each next one abuts it further in.
+    set west [expr {$x <= [$core xMin]}]
+    set east [expr {$x >= [$core xMax]}]
+    set south [expr {$y <= [$core yMin]}]
+    set north [expr {$y >= [$core yMax]}]
+    set y [expr {[$core yMin] + ((min(max($y, [$core yMin]), [$core yMax] - $row_height) - [$core yMin]) / $row_height) * $row_height}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    if {$north} { set y [$core yMax] }
     foreach inst $cells {
         set master [$inst getMaster]
-        $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-            [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set width [$master getWidth]
+        if {$east} { set x [expr {$x - $width}] }
+        if {$north} { set y [expr {$y - $row_height}] }
+        $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+            [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
         $inst setPlacementStatus FIRM
         lappend port_cells $inst
-        set x [expr {$x + $step_x}]
-        set y [expr {$y + $step_y}]
+        if {$west} { set x [expr {$x + $width}] }
+        if {$south} { set y [expr {$y + $row_height}] }
     }
 }
 puts "port cells held at their pins: [llength $port_cells]"

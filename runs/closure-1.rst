@@ -41,8 +41,12 @@ The placed picture (``runs/closure-1_placed.png``) shows an empty crescent
 beside the middle of the west and east edges. The port cells of each pin were
 held at one point in the die margin during global placement (review row
 RV4-03), so their piles pushed the other cells away, and legalization then
-spread them along the edge and left the space behind. Spreading the held cells
-along the edge from the start is the fix for the next run.
+spread them along the edge and left the space behind. The place stage now
+starts each pin's cells at the core edge on a row and abuts them inward. Run
+port-1, the place stage alone with that change on closure-1's spares.odb at
+four threads, left no crescent, and its named port paths came out within a few
+picoseconds of closure-1's (lf_in_valid +44.4, tf_in_valid +36.1, lf_out_ready
++54.6, pv_out_ready +13.9 ps).
 
 After the tree and before repair, the window to lane paths fell to -110.8 ps
 (386 endpoints): the lane operand selects fan out through BUFx2 buffers of 32
