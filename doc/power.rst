@@ -227,3 +227,18 @@ Limits of the figures
 * No figure includes the chip's clock spine up to the clk port or the power of
   the ports' drivers outside the block.
 
+
+
+Release 4.0
+===========
+
+At the same activity per cycle, dynamic power rises with the clock. For the
+1.2 GHz grade the bound on standard-cell power at the workload is therefore
+23.66 mW times 1.2, 28.4 mW, in sign-off's goals and in the project's power
+check, and the SRAM figures for static IR drop are 2.4 mW per 256x64 and 1.44
+mW per 128x64. The ratio limits (15% idle, 40% quarter load) stand. Every
+power run of the grade uses the bench's ``+period_ns=0.833``, so the activity
+and the clock ratio to pclk are the 1.2 GHz ones. SLVT on the paths that the
+tree's repair speeds up adds leakage, which counts against the idle share.
+Release 4.0 has no final layout yet (runs/closure-1.rst), so none of its power
+figures has been measured.

@@ -495,5 +495,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0 after detailed routing
      - 12,702 (global route)
      - 57.1%
+   * - port-1
+     - db8a32e's place stage on closure-1's spares.odb
+     - detailed placement (the scan enable artifact aside, as in closure-1)
+     - -15.4
+     - -36.6
+     - -12.9
+     -
+     -
+     - 12,184
+     - 55.4%
 
 Records of the runs that decided something are in this folder, one file each.
