@@ -106,3 +106,40 @@ session again from the same database, up to four times (commit 39eca4a). The
 run went on from the ECO's routed database with that change applied by hand to
 the clone's two ECO scripts and the eco_finish step run again, so closure-1 is
 not an unbroken run from one commit.
+
+The second attempt of the reroute, with the SE pin's net added, ended clean,
+and the ECO's extraction of the result read (OpenROAD's extraction, not
+sign-off's):
+
+.. code-block:: text
+
+   reroute: u_upsample.g_queue\[2\].u_queue.entry\[412\]_reg/SE has no access point, its net is routed again too
+   eco: 0 routing violations, 0 after the full route
+   after  slow setup     3.18 ps  hold    21.00 ps
+   after  fast setup   138.04 ps  hold    12.27 ps
+
+=========================  ================  ================
+ECO, extracted (ps)        Before repair     After the ECO
+=========================  ================  ================
+Setup at SS                -1.70             +3.18
+Hold at SS                 +28.14            +21.00
+Setup at FF                +115.65           +138.04
+Hold at FF                 +4.30             +12.27
+Routing markers            0 (full route)    0
+=========================  ================  ================
+
+After the ECO, lf_out_ready is the worst setup path at +3.2 ps (to
+``u_lf_out.lf_out_tile[10]_reg``), pv_out_ready has +17.6 ps, lf_in_valid
++51.4 ps and tf_in_valid +87.2 ps, and no endpoint fails.
+
+Not run
+=======
+
+The run stopped at the ECO and went on by hand from its database as above. The
+scan_hold, final and GDS stages then ran, but sign-off, the views, the
+pictures of the routed block and the project's checks on the layout (scan
+shift, measure, power and the rest) were not run in this session, so release
+4.0 has no sign-off figure, no power figure and no hold buffer count by class
+yet. The release run, and the SHA-256 comparison of its final databases with
+the closure run's, were not made.
+

@@ -486,13 +486,13 @@ hold at FF). Stages not reached leave their columns empty.
    * - closure-1
      - 05f4eb9, fresh clone; ECO reroute of 39eca4a applied by hand after its
        stop
-     - ECO (repair and reroute on the extracted route); global route: +10.0 ps,
-       hold +9.9 ps; after the ECO's route, 295 markers
-     - -1.7 (extracted detailed route, before the ECO's repair)
-     - 0 (global route)
-     - +4.3 at FF before the ECO's repair
+     - ECO (repair and reroute on the extracted route, OpenROAD's extraction);
+       sign-off not run
+     - +3.2 (-1.7 before the ECO's repair)
      - 0
-     - 0 after detailed routing
+     - +12.3 at FF (+4.3 before the ECO's repair)
+     - 0
+     - 0 after detailed routing and after the ECO
      - 12,702 (global route)
      - 57.1%
    * - port-1
