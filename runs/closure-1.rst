@@ -1,6 +1,6 @@
-=================================================
+==================================================
 closure-1: release 4.0's first full run at 1.2 GHz
-=================================================
+==================================================
 
 closure-1 ran ``make THREADS=7 signoff`` in a fresh clone of 05f4eb9, the RTL
 freeze of release 4.0, from an empty build folder with the locked limits

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 grade-1: release 3.1's RTL at 833 ps through placement
-=====================================================
+======================================================
 
 grade-1 took the RTL of release 3.1 (release 3.0's rtl/ with the REFUSED and
 CLEAR change) and release 3.0's flow, with clk at 833 ps in the functional
