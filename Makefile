@@ -52,12 +52,9 @@ test-units:
 	bash tests/unit/front/run.sh
 	bash tests/unit/upsample/run.sh
 
-# Function checks on the RTL: lock, design and bench at the grade's clock, then coverage,
-# mutants and the deliberate faults with the bench clock at 1.0 ns, since the locked bench's
-# skip run fails at 833 ps (signoff/pending).
+# function checks on the RTL
 signoff-bench:
-	signoff run signoff/lfr.toml --only lock,design,bench
-	signoff run signoff/lfr_bench_1ghz.toml --only design,bench,mutants,coverage,faults
+	signoff run signoff/lfr.toml --only lock,design,bench,mutants,coverage,faults
 
 # constraints and taps on the placed database
 signoff-early: $(B)/place.odb
@@ -88,12 +85,8 @@ signoff: views pictures $(B)/synth_spares.v
 	DATABASE=$(B)/final.odb OUTPUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	signoff run signoff/lfr.toml --record > $(LOGS)/signoff.log 2>&1; echo "signoff exit $$?" >> $(LOGS)/signoff.log
 	tail -3 $(LOGS)/signoff.log
-	signoff run signoff/lfr_bench_1ghz.toml --only design,bench,mutants,coverage,faults > $(LOGS)/signoff_bench_1ghz.log 2>&1; \
-	    echo "signoff exit $$?" >> $(LOGS)/signoff_bench_1ghz.log
-	tail -3 $(LOGS)/signoff_bench_1ghz.log
 	bash scripts/project_checks.sh $(B)
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
-	grep -q '^signoff exit 0$$' $(LOGS)/signoff_bench_1ghz.log
 
 # a metal-only trial on the final database: the revision byte set to REVISION by moving
 # each changed bit to the other tie of its pair, then the layout, decks and timing items

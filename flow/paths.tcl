@@ -64,6 +64,8 @@ set named {
     "pv_out_ready to any"  {-from [get_ports pv_out_ready]}
     "any to lf_in_ready"   {-to [get_ports lf_in_ready]}
     "any to tf_in_ready"   {-to [get_ports tf_in_ready]}
+    "any to lf_out_valid"  {-to [get_ports lf_out_valid]}
+    "any to pv_out_valid"  {-to [get_ports pv_out_valid]}
     "any to zone_front"    {-to [get_cells -hierarchical *zone_front_*_q*]}
     "any to zone_back_q"   {-to [get_cells -hierarchical *zone_back_q*]}
 }

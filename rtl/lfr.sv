@@ -37,6 +37,7 @@ module lfr #(
 );
 
   // resets
+  logic rst_port;
   logic rst_front;
   logic rst_ahead_front;
   logic rst_upsample;
@@ -108,6 +109,7 @@ module lfr #(
     .pclk(pclk),
     .presetn(presetn),
     .scan_en(scan_en),
+    .rst_port(rst_port),
     .rst_front(rst_front),
     .rst_ahead_front(rst_ahead_front),
     .rst_upsample(rst_upsample),
@@ -124,6 +126,7 @@ module lfr #(
     .clk(zone_front_clk),
     .rst(rst_front),
     .rst_ahead(rst_ahead_front),
+    .rst_port(rst_port),
     .scan_en(scan_en),
     .zone_open(zone_front_open),
     .lf_in_valid(lf_in_valid),
@@ -159,6 +162,7 @@ module lfr #(
     .clk(zone_back_clk),
     .rst(rst_upsample),
     .rst_ahead(rst_ahead_upsample),
+    .rst_port(rst_port),
     .scan_en(scan_en),
     .st_valid(st_valid),
     .st_data(st_data),
@@ -188,6 +192,7 @@ module lfr #(
     .clk(zone_back_clk),
     .rst(rst_lf_out),
     .rst_ahead(rst_ahead_lf_out),
+    .rst_port(rst_port),
     .scan_en(scan_en),
     .lfq_push(lfq_push),
     .lfq_data(lfq_data),

@@ -2,6 +2,7 @@ module lfr_ingress (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_ahead,
+  input  logic        rst_port,
   input  logic        scan_en,
   input  logic        zone_open,
   input  logic        lf_in_valid,
@@ -86,9 +87,9 @@ module lfr_ingress (
   logic        tf_ready_held;
   logic [1:0]  tf_load_held;
 
-  // the ports are shut while the zone clock may be stopped
-  assign lf_in_ready = lf_ready_q & zone_open;
-  assign tf_in_ready = tf_ready_q & zone_open;
+  // the ports are shut while the zone clock may be stopped and in core reset
+  assign lf_in_ready = lf_ready_q & zone_open & !rst_port;
+  assign tf_in_ready = tf_ready_q & zone_open & !rst_port;
 
   assign lf_push = lf_in_valid & lf_in_ready;
   assign tf_push = tf_in_valid & tf_in_ready;

@@ -2,6 +2,7 @@ module lfr_lf_out (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_ahead,
+  input  logic        rst_port,
   input  logic        scan_en,
   input  logic        lfq_push,
   input  logic [47:0] lfq_data,
@@ -18,6 +19,7 @@ module lfr_lf_out (
   output logic        busy
 );
 
+  logic        valid_q;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [67:0] entry [4];
@@ -34,7 +36,7 @@ module lfr_lf_out (
   // gate, with the kept signals holding the rest of each cone apart
   assign empty = write_pointer == read_pointer;
   assign head = empty ? incoming : entry[read_pointer[1:0]];
-  assign load = !lf_out_valid || lf_out_ready;
+  assign load = !valid_q || lf_out_ready;
   assign take = load && (!empty || lfq_push);
 
   // every push is written, and an empty queue also passes it straight to the port
@@ -53,13 +55,13 @@ module lfr_lf_out (
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      lf_out_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
       if (lfq_push) begin
         write_pointer <= write_pointer + 3'd1;
       end
       if (load) begin
-        lf_out_valid <= !empty || lfq_push;
+        valid_q <= !empty || lfq_push;
       end
       if (take) begin
         read_pointer <= read_pointer + 3'd1;
@@ -69,7 +71,7 @@ module lfr_lf_out (
 
   lfr_clock_gate u_gate_out (
     .clk     (clk),
-    .en      (lf_out_valid | lfq_push),
+    .en      (valid_q | lfq_push),
     .scan_en (scan_en),
     .gclk    (gclk_out)
   );
@@ -89,6 +91,10 @@ module lfr_lf_out (
     end
   end
 
+  // The port is shut from the first edge of a core reset. What the queue does until the
+  // unit reset arrives is cleared by it.
+  assign lf_out_valid = valid_q & !rst_port;
+
   // a credit goes back when a pixel leaves the port
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,8 +108,8 @@ module lfr_lf_out (
 
   assign lfq_credit = lf_out_fire;
 
-  // The queue is empty whenever lf_out_valid is low, so lf_out_ready moves nothing then. A
+  // The queue is empty whenever valid_q is low, so lf_out_ready moves nothing then. A
   // waiting pixel keeps busy high, because its handshake can complete in any cycle.
-  assign busy = scan_en | lfq_push | lf_out_valid | lf_out_fire | lf_frame_done;
+  assign busy = scan_en | lfq_push | valid_q | lf_out_fire | lf_frame_done;
 
 endmodule

@@ -4,6 +4,7 @@ module lfr_reset_dist (
   input  logic pclk,
   input  logic presetn,
   input  logic scan_en,
+  output logic rst_port,
   output logic rst_front,
   output logic rst_ahead_front,
   output logic rst_upsample,
@@ -16,21 +17,21 @@ module lfr_reset_dist (
   output logic prst
 );
 
-  logic rst_pin;
   logic rst_ahead_bridge;
 
-  // pin register
+  // The pin register also shuts the four handshakes at once, because the unit
+  // resets reach the port flops only two edges later.
   always_ff @(posedge clk) begin
-    rst_pin <= !rst_n;
+    rst_port <= !rst_n;
   end
 
   // distribution, one register per unit
   always_ff @(posedge clk) begin
-    rst_ahead_front <= rst_pin;
-    rst_ahead_upsample <= rst_pin;
-    rst_ahead_lf_out <= rst_pin;
-    rst_ahead_regs <= rst_pin;
-    rst_ahead_bridge <= rst_pin;
+    rst_ahead_front <= rst_port;
+    rst_ahead_upsample <= rst_port;
+    rst_ahead_lf_out <= rst_port;
+    rst_ahead_regs <= rst_port;
+    rst_ahead_bridge <= rst_port;
   end
 
   // the bridge reset must stay cycle-aligned with rst_regs, because the bridge

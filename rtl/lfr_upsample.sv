@@ -4,6 +4,7 @@ module lfr_upsample #(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_ahead,
+  input  logic         rst_port,
   input  logic         scan_en,
   input  logic         st_valid,
   input  logic [47:0]  st_data,
@@ -791,6 +792,7 @@ module lfr_upsample #(
   ) u_preview (
     .clk           (clk),
     .rst           (rst),
+    .rst_port      (rst_port),
     .scan_en       (scan_en),
     .allocate      (allocate),
     .write_data    (result),

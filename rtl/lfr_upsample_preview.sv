@@ -3,6 +3,7 @@ module lfr_upsample_preview #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port,
   input  logic        scan_en,
   input  logic        allocate,
   input  logic [23:0] write_data,
@@ -28,6 +29,7 @@ module lfr_upsample_preview #(
   (* keep *) logic [INDEX-1:0] read_index_next;
   (* keep *) logic [4:0]       read_count_next;
   (* keep *) logic             nonempty;
+  logic             valid_q;
   logic             load;
   logic             take;
   logic             gclk_out;
@@ -81,7 +83,7 @@ module lfr_upsample_preview #(
   // gate. The kept signals hold the rest of each cone apart, because synthesis takes every
   // input as early and would otherwise put the pin at the start of a chain.
   assign nonempty = write_count != read_count;
-  assign load = !pv_out_valid || pv_out_ready;
+  assign load = !valid_q || pv_out_ready;
   assign take = load && nonempty;
   assign head = entry[read_index];
   assign read_count_next = read_count + 5'd1;
@@ -91,10 +93,10 @@ module lfr_upsample_preview #(
     if (rst) begin
       read_index <= '0;
       read_count <= '0;
-      pv_out_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
       if (load) begin
-        pv_out_valid <= nonempty;
+        valid_q <= nonempty;
       end
       if (take) begin
         read_count <= read_count_next;
@@ -106,7 +108,7 @@ module lfr_upsample_preview #(
   // the port register can only load while it is full or a write has just landed
   lfr_clock_gate u_gate_out (
     .clk     (clk),
-    .en      (pv_out_valid | filled),
+    .en      (valid_q | filled),
     .scan_en (scan_en),
     .gclk    (gclk_out)
   );
@@ -126,6 +128,10 @@ module lfr_upsample_preview #(
     end
   end
 
+  // The port is shut from the first edge of a core reset. What the queue does until the
+  // unit reset arrives is cleared by it.
+  assign pv_out_valid = valid_q & !rst_port;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pv_out_fire <= 1'b0;
@@ -138,6 +144,6 @@ module lfr_upsample_preview #(
 
   // A waiting sample keeps the output gate open. Without one the queue is
   // empty, apart from the cycle after a write, which sets filled.
-  assign busy = allocate || write_select != '0 || filled || pv_out_valid || pv_out_fire;
+  assign busy = allocate || write_select != '0 || filled || valid_q || pv_out_fire;
 
 endmodule

@@ -24,9 +24,14 @@ module lfr_tb;
   localparam int EDGE_STEPS    = 24;
   localparam int EDGE_WINDOW   = 24;
 
-  // rst_n reaches the port flops through the pin and distribution registers,
-  // so outputs are judged only from this many reset edges on
+  // rst_n reaches the bridge through the pin and distribution registers, so
+  // APB outcomes are judged only from this many reset edges on
   localparam int RESET_GRACE = 6;
+
+  // The block registers rst_n at its pin, so the edge that first samples it
+  // low may still carry a transfer. From the next edge on, no port accepts or
+  // offers one.
+  localparam int PORT_GRACE = 1;
 
   localparam logic [11:0] ADDR_CTRL       = 12'h000;
   localparam logic [11:0] ADDR_STATUS     = 12'h004;
@@ -307,6 +312,16 @@ module lfr_tb;
     return real'(stamp) * period_ns + period_ns / 2.0;
   endfunction
 
+  // clk cycles in a number of pclk cycles, rounded, at the run's clock periods
+  function automatic int clk_cycles_of(int pclk_cycles);
+    return $rtoi(real'(pclk_cycles) * 2.0 * pclk_half_ns / period_ns + 0.5);
+  endfunction
+
+  // whole pclk cycles in a number of clk cycles
+  function automatic int pclk_cycles_in(int clk_cycles);
+    return $rtoi(real'(clk_cycles) * period_ns / (2.0 * pclk_half_ns));
+  endfunction
+
   // geometry
 
   function automatic int strips_of(int w);
@@ -531,6 +546,10 @@ module lfr_tb;
     return reset_edges >= RESET_GRACE;
   endfunction
 
+  function automatic bit ports_quiet();
+    return (!rst_n && reset_edges >= PORT_GRACE) || reset_judged();
+  endfunction
+
   function automatic void drive_lf_in();
     bit on = flow_step(CH_LF_IN);
     if (!rst_n) begin
@@ -568,7 +587,7 @@ module lfr_tb;
     int f;
     logic [7:0] fl;
 
-    if (reset_judged() && (lf_in_ready !== 1'b0 || tf_in_ready !== 1'b0))
+    if (ports_quiet() && (lf_in_ready !== 1'b0 || tf_in_ready !== 1'b0))
       report($sformatf("input ready high in core reset (lf_in_ready %b, tf_in_ready %b)", lf_in_ready, tf_in_ready));
     if (rst_n && reset_seen && start_issued == 0 && lf_in_ready !== 1'b0)
       report("lf_in_ready high after core reset before any START");
@@ -633,12 +652,12 @@ module lfr_tb;
     bit on = flow_step(CH_LF_OUT);
     lf_out_ready = on && !outputs_blocked && !lf_out_held && cycle >= lf_out_blocked_until;
 
-    if (reset_settling()) begin
+    if (ports_quiet()) begin
+      if (lf_out_valid !== 1'b0) report("lf_out_valid high in core reset");
       lf_hold = 1'b0;
       return;
     end
-    if (reset_judged() || !rst_n) begin
-      if (lf_out_valid !== 1'b0) report("lf_out_valid high in core reset");
+    if (reset_settling()) begin
       lf_hold = 1'b0;
       return;
     end
@@ -676,12 +695,12 @@ module lfr_tb;
     bit on = flow_step(CH_PV_OUT);
     pv_out_ready = on && !outputs_blocked;
 
-    if (reset_settling()) begin
+    if (ports_quiet()) begin
+      if (pv_out_valid !== 1'b0) report("pv_out_valid high in core reset");
       pv_hold = 1'b0;
       return;
     end
-    if (reset_judged() || !rst_n) begin
-      if (pv_out_valid !== 1'b0) report("pv_out_valid high in core reset");
+    if (reset_settling()) begin
       pv_hold = 1'b0;
       return;
     end
@@ -1594,7 +1613,7 @@ module lfr_tb;
     outputs_blocked = 1'b0;
     while (pv_next < frame_pv_first[p] + frame_pv_count[p]) @(posedge clk);
     drain = pv_out_at[pv_next - 1] - released;
-    lead = (drain + 300) / 5;
+    lead = pclk_cycles_in(drain + 300);
 
     p = load_case("tiny");
     block_outputs_at = last_beat(p);
@@ -1612,7 +1631,7 @@ module lfr_tb;
       expect_status(STATUS_PENDING, STATUS_PENDING, "with a START written, REFUSED cleared and the outputs held");
 
       @(negedge pclk);
-      offset = 5 * lead + SKIP_WINDOW - drain - step;
+      offset = clk_cycles_of(lead) + SKIP_WINDOW - drain - step;
       fork
         begin
           repeat (lead) @(negedge pclk);
@@ -1630,9 +1649,9 @@ module lfr_tb;
       end
       apb_expect(ADDR_SMOOTH, shadow_model[CFG_SMOOTH], 32'hFFFF_FFFF,
                  $sformatf(" (SMOOTH after a write %0s with the outputs released %0d cycles before it)",
-                           err === 1'b1 ? "refused" : "taken", 5 * lead - offset));
+                           err === 1'b1 ? "refused" : "taken", clk_cycles_of(lead) - offset));
       expect_status(32'h0, 32'h0, $sformatf("after a SMOOTH write %0s with the outputs released %0d cycles before it",
-                                            err === 1'b1 ? "refused" : "taken", 5 * lead - offset));
+                                            err === 1'b1 ? "refused" : "taken", clk_cycles_of(lead) - offset));
       p = q;
     end
     finish_traffic();
@@ -1879,7 +1898,7 @@ module lfr_tb;
     outputs_blocked = 1'b0;
     while (pv_next < frame_pv_first[p] + frame_pv_count[p]) @(posedge clk);
     drain = pv_out_at[pv_next - 1] - released;
-    lead = (drain + 100) / 5;
+    lead = pclk_cycles_in(drain + 100);
 
     p = load_case("h1b");
     block_outputs_at = last_beat(p);
@@ -1895,7 +1914,7 @@ module lfr_tb;
       value = ~shadow_model[CFG_SMOOTH] & 32'h1;
 
       @(negedge pclk);
-      offset = 5 * lead + EDGE_WINDOW - drain - step;
+      offset = clk_cycles_of(lead) + EDGE_WINDOW - drain - step;
       fork
         begin
           repeat (lead) @(negedge pclk);
@@ -1912,10 +1931,10 @@ module lfr_tb;
         shadow_model[CFG_SMOOTH] = value;
       end
       expect_status(32'h0, 32'h0, $sformatf("after a SMOOTH write %0s with the outputs released %0d cycles before it",
-                                            err === 1'b1 ? "refused" : "taken", 5 * lead - offset));
+                                            err === 1'b1 ? "refused" : "taken", clk_cycles_of(lead) - offset));
       apb_expect(ADDR_SMOOTH, shadow_model[CFG_SMOOTH], 32'hFFFF_FFFF,
                  $sformatf(" (SMOOTH after a write %0s with the outputs released %0d cycles before it)",
-                           err === 1'b1 ? "refused" : "taken", 5 * lead - offset));
+                           err === 1'b1 ? "refused" : "taken", clk_cycles_of(lead) - offset));
       p = q;
     end
     finish_traffic();

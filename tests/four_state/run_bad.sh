@@ -44,15 +44,15 @@ broken() {
   exit 1
 }
 
-# lf_out_valid without reset
+# lf_out_valid's flop without reset
 # A write pointer without reset no longer serves: the LF output queue's zone clock stops
 # after reset, so the pointer's X never reaches lf_out_valid while the block is idle.
 copy_rtl "$root/rtl" lf_out_valid || broken lf_out_valid "the RTL could not be copied"
 source=$root/rtl/lfr_lf_out.sv
 target=$out/lf_out_valid/rtl/lfr_lf_out.sv
-line="      lf_out_valid <= 1'b0;"
+line="      valid_q <= 1'b0;"
 [ "$(grep -cxF "$line" "$source")" -eq 1 ] \
-  || broken lf_out_valid "the reset line of lf_out_valid was not found once in lfr_lf_out.sv"
+  || broken lf_out_valid "the reset line of valid_q was not found once in lfr_lf_out.sv"
 grep -vxF "$line" "$source" > "$target"
 patch_matches "$source" "$target" 1 0 || broken lf_out_valid "the patch did not remove exactly one line"
 run_case lf_out_valid "lf_out_valid\(: X or Z\|=x\)" lf_out_valid

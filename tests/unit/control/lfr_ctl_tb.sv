@@ -71,6 +71,7 @@ module lfr_ctl_tb;
     .pclk(pclk),
     .presetn(presetn),
     .scan_en(scan_en),
+    .rst_port(),
     .rst_front(rst_front),
     .rst_ahead_front(rst_ahead_front),
     .rst_upsample(rst_upsample),

@@ -10,6 +10,7 @@ module tb_front_ivl;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic        rst_ahead = 1'b1;
+  logic        rst_port = 1'b0;
   logic        lf_in_valid;
   logic [47:0] lf_in_data;
   logic [7:0]  lf_in_flags;
