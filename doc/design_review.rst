@@ -475,7 +475,7 @@ inside synthesis, placement and routing.
      - medium
      - Kept as planned, since spare flops must be gated sinks. Such a change
        ORs its event into a bank gate's enable through a spare gate
-       (doc/integration.rst, Metal-only changes).
+       (integration notes, Metal-only changes).
      - Open: no trial of such a change.
    * - R3-R07
      - Nothing shows that release 2.1's change can be made on metal: the check

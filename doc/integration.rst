@@ -8,10 +8,12 @@ the VarDCT merge and preview DMA (lf_out, pv_out on the east edge). Software
 reaches its registers over APB on the north edge.
 
 The figures below come from release 2.0 (run release-2.0), built by one
-``make signoff`` from a clean checkout, unless a line says otherwise. Release
-2.1, the current release, changes only what its section lists. Release
-2.0 has release 1.1's netlist, constraints and ports, on the same edges, layers
-and in the same order along each edge, on a smaller outline:
+``make signoff`` from a clean checkout, unless a line says otherwise. Each
+later release changes what its own section lists. The current release, 4.0, is
+timed with clk at 1.2 GHz (833 ps) at the slow corner and pclk at 200 MHz, and
+it is not signed off yet. Release 2.0 has release 1.1's netlist, constraints
+and ports, on the same edges, layers and in the same order along each edge, on
+a smaller outline:
 
 ==========================  =======================  =======================
 Item                        Release 1.1              Release 2.0
@@ -36,7 +38,7 @@ changes the ID register's revision to 0x4C465202 (interface document,
 Registers). Software that never writes SMOOTH sees release 2.0's function,
 and software that must know whether the block has the bit reads ID.
 
-The change is an ECO on release 2.0's final database (doc/physical.rst,
+The change is an ECO on release 2.0's final database (physical design document,
 Release 2.1 ECO): 55 cells are added and 32 removed, and no release-2.0 cell
 moves. The outline, the pins, their order and the supply straps are release
 2.0's, so the chip keeps its placement of the four instances and its routes
@@ -115,13 +117,13 @@ Release 3.1
 -----------
 
 Release 3.1 adds STATUS bit 4 REFUSED and CTRL bit 1 CLEAR and changes the ID
-register's revision to 0x4C465203 (interface document, Release 3.1: refusal
-flag). STATUS reads 0x11 after a core reset. Software that never reads bit 4
-and never writes CTRL bit 1 sees release 3.0's function, since release 3.0
+register's revision to 0x4C465203 (interface document, Refusal flag). STATUS
+reads 0x11 after a core reset. Software that never reads bit 4 and never
+writes CTRL bit 1 sees release 3.0's function, since release 3.0
 ignores CTRL bit 1 and reads STATUS bit 4 as 0.
 
 The change is made on metal alone, on release 3.0's final database as
-released (doc/physical.rst, Release 3.1 ECO). Every cell stays in its place,
+released (physical design document, Release 3.1 ECO). Every cell stays in its place,
 and every layer below M1 and the layers V5, M6, V6 and M7 are unchanged, so
 the chip keeps release 3.0's base masks and its supply straps. These masks
 change (XOR of the two GDS files, release run of release 3.1):
@@ -182,7 +184,7 @@ one beat every 11 cycles, so a source that offers beats back to back loses no
 throughput, but it must not assume that ready stays high after a transfer.
 
 The outline is new, because the rule of 54.0 to 54.5% starting utilization at
-1.600 to 1 gives a smaller die for the frozen netlist (doc/plan.rst, Release
+1.600 to 1 gives a smaller die for the frozen netlist (design plan, Release
 4.0). Every view changes, and the chip must place the four instances again
 from the new LEF and move its routes to the new pin positions. Each edge keeps
 its order of ports, and clock and reset stay at the southwest corner:
@@ -205,7 +207,7 @@ released.
 Metal-only changes
 ==================
 
-From release 3.0 the block carries spare cells (doc/physical.rst, Spare
+From release 3.0 the block carries spare cells (physical design document, Spare
 cells), so that a later functional change can keep every base layer and the
 chip can take it with new metal masks alone. Such a change keeps every cell
 in its place, the spare cells, fill, taps and rails among them, and so every
@@ -250,7 +252,7 @@ A change is made as follows:
    and started from release 3.0's database as released, checked by its sums.
 
 A change of the ID revision moves each changed bit's net from the revision
-tie's output to its abutted opposite's (doc/physical.rst, Revision ties).
+tie's output to its abutted opposite's (physical design document, Revision ties).
 ``make revision-trial REVISION=0xNN`` does this on the final database with
 ``flow/revision.tcl``, routes only those nets, and runs the frozen, layout,
 deck and timing items of sign-off (``signoff/lfr_revision.toml``) and the mask
@@ -368,7 +370,8 @@ Reset      Clock   Minimum low  Path in the block
 =========  ======  ===========  ======================================================
 rst_n      clk     16 cycles    a pin register, then two distribution registers for
                                 each unit, so the units' resets follow rst_n by
-                                3 clk cycles
+                                3 clk cycles. The pin register holds the four
+                                handshake outputs low from the next cycle on.
 presetn    pclk    4 cycles     one pin register in the pclk half of the APB bridge
 =========  ======  ===========  ======================================================
 
@@ -407,8 +410,8 @@ scan_en, scan_in[14:0], scan_out[14:0]         clk    500         4000
 scan_in[15], scan_out[15]                      pclk   500         4000
 =============================================  =====  ==========  ===========
 
-The functional clocks are 1.0 GHz (clk) and 200 MHz (pclk). In the shift mode
-the tester drives both at 100 MHz.
+The functional clocks are 1.2 GHz (clk, 833 ps) and 200 MHz (pclk). In the
+shift mode the tester drives both at 100 MHz.
 
 Scan
 ====

@@ -4,7 +4,7 @@ rakaia-lfr interface
 
 This document specifies what is seen at the ports and registers of ``lfr``,
 fully enough to verify the block from. The function that produces the data is
-in the design plan (doc/plan.rst), section Function.
+in the design plan, section Function.
 
 
 Ports
@@ -153,17 +153,26 @@ Registers
 Addresses are byte offsets, and every register is 32 bits wide. An address
 with bit 1 or 0 set is not listed, so an access to it ends with pslverr. An
 access to an address not listed, a write to a read-only register, and a write to a
-configuration register while START is pending end with ``pslverr`` high and
-change nothing. Reads of write-only bits return 0.
+configuration register while START is pending end with ``pslverr`` high, set
+STATUS.REFUSED and change nothing else. Reads of write-only bits return 0.
+Bits that a register does not list read as 0 and are ignored on writes.
 
 ======  ===========  ======  ===========  ========================================================
 Offset  Name         Access  Reset        Fields
 ======  ===========  ======  ===========  ========================================================
-0x000   CTRL         W       0            bit 0 START: request the next frame
-0x004   STATUS       R       0x1          bit 0 IDLE: no frame in the block, bit 1 START_PENDING,
-                                          bit 2 FRAME_OPEN: lf_in takes the current frame,
-                                          bit 3 MAP_COMPLETE
-0x008   ID           R       0x4C465202   31:8 block identifier 0x4C4652, 7:0 revision 0x02
+0x000   CTRL         W       0            Bit 0 START: request the next frame. Bit 1 CLEAR:
+                                          a write of 1 clears STATUS.REFUSED.
+0x004   STATUS       R       0x11         Bit 0 IDLE: no frame in the block. It is 0 from the
+                                          cycle in which START takes effect until the frame's
+                                          last LF pixel and last preview sample have left.
+                                          Bit 1 START_PENDING.
+                                          Bit 2 FRAME_OPEN: lf_in takes the current frame.
+                                          Bit 3 MAP_COMPLETE: the current map has its 512
+                                          beats. It clears when tf_in opens for the next map
+                                          (Stream order).
+                                          Bit 4 REFUSED: set by a refused access and by a
+                                          core reset, cleared by CLEAR (Refusal flag).
+0x008   ID           R       0x4C465203   31:8 block identifier 0x4C4652, 7:0 revision 0x03
 0x010   DQ_X         RW      0x4000       15:0 dequant factor of X, Q2.14 unsigned
 0x014   DQ_Y         RW      0x4000       15:0 dequant factor of Y
 0x018   DQ_B         RW      0x4000       15:0 dequant factor of B
@@ -175,15 +184,15 @@ Offset  Name         Access  Reset        Fields
 0x038   SMOOTH       RW      0x0          bit 0 SKIP: the frame is not smoothed
 0x040   UPW0         RW      see below    11:0 upsampler weight 0, Q1.11 signed; UPW1 to UPW14
   ...                                     follow at 0x044 to 0x078
-0x080   LF_IN_CNT    R       0            LF pixels accepted since reset, wrapping
+0x080   LF_IN_CNT    R       0            lf_in beats accepted since reset, overlap columns
+                                          included, wrapping
 0x084   LF_OUT_CNT   R       0            LF pixels sent since reset, wrapping
 0x088   PV_OUT_CNT   R       0            preview samples sent since reset, wrapping
 ======  ===========  ======  ===========  ========================================================
 
 UPW0 to UPW14 reset to 0xFDD, 0xFB9, 0xFAE, 0xFC4, 0xFF3, 0x121, 0x250, 0x006,
-0xFDF, 0x488, 0x04D, 0xFD7, 0xFC0, 0xFE8 and 0xFFC. Unused upper bits read as
-0 and are ignored on writes. Reads of DQ, INV, CFL, SMOOTH and UPW return the
-shadow set.
+0xFDF, 0x488, 0x04D, 0xFD7, 0xFC0, 0xFE8 and 0xFFC. Reads of DQ, INV, CFL,
+SMOOTH and UPW return the shadow set.
 
 SMOOTH.SKIP is set for a frame whose header asks for no adaptive LF smoothing
 (the SkipAdaptiveDCSmoothing flag of the frame header, which every JPEG
@@ -195,7 +204,7 @@ preview take these samples. Throughput and preview latency are the same with
 SKIP at 0 and at 1.
 
 The revision byte of ID comes from eight tie cells, one a bit, so that a later
-metal-only revision can change it (doc/physical.rst, Revision ties). Releases
+metal-only revision can change it (physical design document, Revision ties). Releases
 2.0 and earlier have no SMOOTH register: an access to 0x038 ends with pslverr
 there, and their ID reads 0x4C465201.
 
@@ -237,22 +246,12 @@ lf_in and tf_in both valid                             independent; the order ru
 =====================================================  =======================================================
 
 
-Release 3.1: refusal flag
--------------------------
+Refusal flag
+------------
 
-Release 3.1 adds a sticky flag for refused accesses, so that software can
+STATUS.REFUSED is a sticky flag for refused accesses, so that software can
 check once after a burst of configuration writes instead of checking pslverr
-on every response. It is made as a metal-only change of release 3.0 (doc/physical.rst,
-Release 3.1 ECO), and the RTL in ``rtl/`` stays release 3.0's. Everything not
-listed here is as in release 3.0.
-
-======  ======  ======  ===========  ====================================================
-Offset  Name    Access  Reset        Fields in release 3.1
-======  ======  ======  ===========  ====================================================
-0x000   CTRL    W       0            bit 0 START, bit 1 CLEAR: a write of 1 clears REFUSED
-0x004   STATUS  R       0x11         bits 3:0 as in release 3.0, bit 4 REFUSED
-0x008   ID      R       0x4C465203   revision 0x03
-======  ======  ======  ===========  ====================================================
+on every response.
 
 REFUSED is set when the register bank ends an access with pslverr, which covers
 every refused access of the Registers section. A CTRL write that is not refused
@@ -260,7 +259,7 @@ and has bit 1 set clears it. A refused access never clears it, so a CTRL write
 that is refused for its START bit sets REFUSED even with bit 1 set. Reads never
 change it, because software polls STATUS for IDLE and START_PENDING, and because
 an APB reset can cut a read short after the core has carried it out. CTRL reads
-0 as before.
+0.
 
 REFUSED resets to 1 with the core reset, so STATUS reads 0x11 after it. A core
 reset clears both configuration sets, and an access that overlaps the end of a
@@ -271,7 +270,7 @@ with pslverr during a core reset touches no register, REFUSED included. The APB
 reset does not touch REFUSED.
 
 =====================================================  ======================================================
-Case (release 3.1)                                     Outcome for REFUSED
+Case                                                   Outcome for REFUSED
 =====================================================  ======================================================
 Read or write of an address not listed                 set
 Write to STATUS, ID or a counter                       set
@@ -282,7 +281,7 @@ CTRL write of 0x2 (CLEAR), START not pending           cleared
 CTRL write of 0x2 while START is pending               cleared, START stays pending, no pslverr
 CTRL write of 0x3 (START, CLEAR), START not pending    START is taken and REFUSED is cleared by the one write
 CTRL write of 0x3 while START is pending               pslverr, set, no second request
-CTRL write with bit 1 at 0, not refused                unchanged (START as in release 3.0)
+CTRL write with bit 1 at 0, not refused                unchanged (START as in Configuration sets)
 Read of a listed register, STATUS included             unchanged
 Refused write, then a core reset alone                 1 after the reset (its reset value), and the
                                                        configuration at reset values
@@ -312,9 +311,11 @@ Core reset
 
 ``rst_n`` low for at least 16 clk cycles resets the core domain. It clears
 the pipeline, the sequencer, the queues, the counters, and both configuration
-sets, SKIP included. While it is low and for the cycles the reset needs to leave the
-distribution registers, lf_in_ready and tf_in_ready are low and lf_out_valid
-and pv_out_valid are low, so no port accepts or offers a transfer. The first
+sets, SKIP included. rst_n is registered at the pin, so the first clk edge
+that samples it low may still carry a transfer. From the next edge until the
+reset has left the distribution registers after rst_n rises, lf_in_ready,
+tf_in_ready, lf_out_valid and pv_out_valid are low, so no port accepts or
+offers a transfer. The first
 cycle after rst_n rises may carry a valid beat on any input; it is accepted
 once ready rises, which for lf_in needs START. SRAM contents are not cleared
 and are never read before they are written.
@@ -341,9 +342,11 @@ Both resets
 -----------
 
 With both resets held together at their minimum lengths from any state, the
-block comes out idle: STATUS reads 0x1 (IDLE; 0x11 from release 3.1), configuration registers read
-their reset values, and every output valid and ready is low until the first
-START (lf_in) or until the reset leaves the distribution registers (tf_in).
+block comes out idle: STATUS reads 0x11 (IDLE and REFUSED), configuration
+registers read their reset values, and every output valid and ready is low
+until the first START (lf_in) or until the reset leaves the distribution
+registers (tf_in). tf_in_ready then rises, and with tf_in_valid low it falls
+again three cycles later, when the front-end clock stops (Stream order).
 
 
 Clock domains

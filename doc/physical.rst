@@ -1066,7 +1066,7 @@ Release 3.1 ECO
 ===============
 
 Release 3.1 adds STATUS.REFUSED and CTRL.CLEAR and sets the ID revision to 0x03
-(doc/interface.rst, Release 3.1: refusal flag) as a metal-only change of
+(interface document, Refusal flag) as a metal-only change of
 release 3.0's final database. Release 3.0's RTL, bench and flow stay as they
 are, so make still rebuilds release 3.0. The RTL and bench change is
 ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in

@@ -7,11 +7,13 @@ takes the quantized LF coefficients (1/8 scale) of X, Y and B in raster order,
 dequantizes them, adds chroma from luma, smooths the LF image adaptively and
 sends each smoothed pixel with its tile's AC correlation factors to the VarDCT
 merge. A second path upsamples the smoothed LF image by two in each direction
-for the preview. The block is a flat ASAP7 macro (level and top module ``lfr``)
-closed at 1.0 GHz at the slow corner, and the decoder places it four times.
+for the preview. The block is a flat ASAP7 macro (level and top module ``lfr``),
+and the decoder places it four times. The current release, 4.0, is timed with
+``clk`` at 1.2 GHz (833 ps) at the slow corner and ``pclk`` at 200 MHz, and it
+is not signed off yet.
 
 The ports, registers, stream order and reset behaviour are specified in the
-interface document (doc/interface.rst). This document fixes the function
+interface document. This document fixes the function
 bit-exactly, the units and their schedule, the memories, the floorplan and the
 clocking. The reference model (``model/lfr_model.py``) implements the function
 sections exactly and is the expected result for every test.
@@ -441,7 +443,11 @@ The core clock ``clk`` runs at 1.2 GHz (833 ps) from release 4.0, and ran at
 asynchronous to it. Scan shift runs both at 100 MHz from the tester.
 
 Resets are synchronous and active low. ``rst_n`` is registered at the pin and
-then passes through a distribution register for each unit. Every register bank
+then passes through a distribution register for each unit. The four handshake
+outputs (lf_in_ready, tf_in_ready, lf_out_valid and pv_out_valid) are ANDed
+with the inverted pin register, because the units' resets reach the port flops
+two edges after it, and no port may take or offer a transfer in those cycles.
+Every register bank
 is behind an ``lfr_clock_gate``, whose enable is registered one cycle ahead.
 A gated bank with a reset also opens its gate while the distribution register
 one stage ahead of the bank's own reset is asserted, so the bank sees every
@@ -534,14 +540,16 @@ a shift path's clock to QN at FF keeps its hold margin.
 
 Port budgets count from the mean clock arrival at the registers. Every data
 and flag input goes to a flop in the first rank behind the pin, with no gate or
-mux ahead of it, and every output leaves from a flop, except lf_in_ready and
-tf_in_ready, each of which leaves through one AND-OR gate of three flops (the
-ready flop and the two front zone flops). The port flops, with an output
+mux ahead of it, and every output leaves from a flop, except the four
+handshake outputs. lf_in_ready and tf_in_ready each leave through one AND-OR
+gate of four flops (the ready flop, the two front zone flops and the reset pin
+register), and lf_out_valid and pv_out_valid each through one AND of the valid
+flop and the reset pin register. The port flops, with an output
 flop's inverter and load mux, are held at their pins through global placement,
 and legalization spreads them along the edge. The budgets are in picoseconds and do not move with the
 period, because the neighbours' clock to output and wire do not shrink with
 this block's clock. At 1.2 GHz the paths that the ready and valid inputs start,
-and the two ready outputs, have these budgets (period less the port delay and
+and the four handshake outputs, have these budgets (period less the port delay and
 the setup uncertainty, before port skew and setup):
 
 =========================================  ===========  ===============================
@@ -552,7 +560,8 @@ tf_in_valid to the skid state and wake     403          one to three gates
 pv_out_ready to port register, pointer     303          one gate and the load buffers
 lf_out_ready to port register, pointer     403          one gate and the load buffers
 pv_out_ready, lf_out_ready to fire flops   303, 403     one AND
-lf_in_ready, tf_in_ready (outputs)         353, 403     one AND-OR of three flops
+lf_in_ready, tf_in_ready (outputs)         353, 403     one AND-OR of four flops
+lf_out_valid, pv_out_valid (outputs)       403, 303     one AND of two flops
 =========================================  ===========  ===============================
 
 flow/paths.tcl reports these paths by name, with the failing endpoints by
@@ -698,8 +707,8 @@ had 300.5 ps of insertion delay and 47.1 ps of skew. Insertion delay is at most
 Release 4.0
 ===========
 
-Release 4.0 is a new base layout of release 3.1's function with ``clk`` closed
-at 1.2 GHz (833 ps) at the slow corner, 0.63 V and 100 C. Every other target
+Release 4.0 is a new base layout of release 3.1's function with ``clk`` at
+1.2 GHz (833 ps) at the slow corner, 0.63 V and 100 C. Every other target
 stands as before, and the port budgets stay in picoseconds. The function does
 not change, so the register map, the reset values and the identifier
 0x4C465203 stay release 3.1's. The speed grade is a property of the chip's
@@ -712,7 +721,10 @@ column range ahead of the column queues, the lanes' carry-propagate adders and
 the tree, and the ready inputs' path to the port registers. The stage count
 from the window register to pv_out stays six, so the preview queue stays at 19
 entries with a room limit of 7, and the preview latency stays 9 cycles. The
-RTL froze at commit 05f4eb9. Later RTL changes add assertions only.
+RTL froze at commit 05f4eb9, which fixed the outline below. Later RTL changes
+leave it: assertions, one gate on each of the four handshake outputs (Clocks,
+resets and gating), and the upsampler's schedule below 25 lanes, which the
+25-lane netlist does not contain.
 
 The outline follows the rule of 54.0 to 54.5% starting utilization at 1.600
 to 1. The frozen netlist with its spare cells needs 15,727.2 um2 (10,688.5 um2

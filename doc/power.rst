@@ -119,7 +119,7 @@ where release 2.0's 15 ps added 976.
 
 Release 1.1's tree builds its own leaves below the taps, BUFx8 for about ten
 gates each, where release 1.0's tree builder chose BUFx24 and BUFx16f for the
-same loads (doc/physical.rst, Clock plan). That took 3.88 mW from the clock
+same loads (physical design document, Clock plan). That took 3.88 mW from the clock
 tree at full load. At idle only the tree above the zone gates switches, and
 that part did not change, so the idle share rose from 3.7% to 4.2% as full
 load fell. Earlier runs, with the zone gates introduced step by step:

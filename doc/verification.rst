@@ -83,10 +83,11 @@ Checks in every run
        START was written since the last core reset.
    * - Core reset
      - lf_in_ready, tf_in_ready, lf_out_valid and pv_out_valid are low from
-       the sixth reset edge until rst_n rises. The first edges are not judged
-       because the reset reaches the port flops through the pin and
-       distribution registers. After the reset, lf_in_ready stays low until
-       the first START is written.
+       the second edge that samples rst_n low until rst_n rises, and for the
+       cycles the reset needs to leave the distribution registers. The first
+       edge is not judged, because rst_n is registered at the pin and that
+       edge may still carry a transfer. After the reset, lf_in_ready stays
+       low until the first START is written.
    * - Frame order
      - The first sample of a frame is taken only after its START was written
        and after the previous frame's last LF pixel and last preview sample

@@ -13,7 +13,7 @@ Placement and the tree
 The netlist after synthesis is 71,239 cells and 10,688.5 um2, against 75,969
 cells and 11,204.1 um2 for release 3.1's RTL in run grade-1, because the lanes
 lost their carry-propagate adders and second registers. The floorplan rule gave a core of 216.864 by
-133.920 um at 54.15% (doc/plan.rst, Release 4.0).
+133.920 um at 54.15% (design plan, Release 4.0).
 
 =================  ==============  ===========  ===========  =================
 Stage              Setup WNS (ps)  TNS (ps)     Hold (ps)    Cell area (um2)

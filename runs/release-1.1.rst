@@ -355,7 +355,7 @@ shift.sdc         3,665        310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e
 ================  ===========  ================================================================
 
 The models' clock insertion delays moved, and the chip balances its clock
-against them (doc/integration.rst):
+against them (integration notes):
 
 =====  ======  ======================  ======================
 Clock  Corner  1.0 rise, earliest to   1.1 rise, earliest to

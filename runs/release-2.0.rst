@@ -77,7 +77,7 @@ Upsampler                         an assertion on the entry spacing      98ffca4
 Zones, macro places, pin spans and clock taps scale with the core in the flow
 scripts, so they needed no change of their own. The plan's floorplan section
 and the physical design notes give the new figures, and the review rows
-DR-18 to DR-29 (doc/design_review.rst) cover them. The trial outline-1 and the
+DR-18 to DR-29 (design review) cover them. The trial outline-1 and the
 closure run route-11 record how the outline was judged and closed.
 
 Before and after
@@ -241,7 +241,7 @@ shift.sdc         3,665        310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e
 ================  ===========  ================================================================
 
 The GDS and SPEF carry their own dates. The models' clock insertion delays,
-which the chip balances against (doc/integration.rst):
+which the chip balances against (integration notes):
 
 =====  ======  ======================  ======================
 Clock  Corner  1.1 rise, earliest to   2.0 rise, earliest to

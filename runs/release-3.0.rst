@@ -254,7 +254,7 @@ func.sdc          4,604        57b818298cd78f7dc74bbc93f6fadda248fe202b4518189a4
 shift.sdc         3,665        310f05144cb414a38fa07b1ca751bef0fdf5cc82a29f0d67e4897ddf6f306a16
 ================  ===========  ================================================================
 
-The LEF's outline and pins are release 3.0's (doc/integration.rst, Release
+The LEF's outline and pins are release 3.0's (integration notes, Release
 3.0), so chip integration must place the block again. The GDS and SPEF carry
 their own dates, and the SDC files are release 2.1's.
 

@@ -314,7 +314,7 @@ Masks
 Every layer below M1 (well, fin, Gate, GCut, Active, Nselect, Pselect, LIG,
 LISD, V0, SDT, SLVT, LVT) is unchanged, with zero XOR shapes. The nine masks
 M1, V1, M2, V2, M3, V3, M4, V4 and M5 change, and they are the chip's new
-masks for release 3.1 (doc/integration.rst, Release 3.1).
+masks for release 3.1 (integration notes, Release 3.1).
 
 Views
 =====
