@@ -30,8 +30,8 @@ module lfr_four_state_tb;
   logic [7:0]  lf_in_flags = '0;
   logic        tf_in_valid = 1'b0;
   logic [31:0] tf_in_data = '0;
-  logic        lf_out_ready = 1'b1;
-  logic        pv_out_ready = 1'b1;
+  logic        lf_out_ready = 1'b0;
+  logic        pv_out_ready = 1'b0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;
@@ -180,6 +180,15 @@ module lfr_four_state_tb;
   initial begin
     repeat (PRESET_CYCLES) @(posedge pclk);
     presetn <= 1'b1;
+  end
+
+  // The output readies stay low for the first half of the check, because a high
+  // ready loads an unknown port register's valid with a known value and hides it.
+  initial begin
+    wait (checking);
+    repeat (CHECK_CYCLES / 2) @(posedge clk);
+    lf_out_ready <= 1'b1;
+    pv_out_ready <= 1'b1;
   end
 
   initial begin
