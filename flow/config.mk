@@ -74,6 +74,7 @@ export PLACE_DENSITY    = 0.60
 # port flops start at their pins, apart from the scan ports, whose chain heads and tails stay
 # where stitching puts them, and the clocks and resets
 export PORT_FLOP_EXCLUDE = scan_* clk pclk rst_n presetn
+export RESET_COPY_EAST  = u_reset.u_pin_east.*
 export PLACE_PAD        = 1
 export ZONE_DENSITY_MAX = 65
 # slvt is held back for timing repair after the clock tree

@@ -83,6 +83,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "port cells held at their pins: [llength $port_cells]"
 
+# The east copy of the reset pin register drives only the gates of lf_out_valid and
+# pv_out_valid, so it starts at the east core edge between those two pins.
+set valid_pins [lmap name {lf_out_valid pv_out_valid} { [[lindex [[$block findBTerm $name] getBPins] 0] getBBox] yCenter }]
+set y [expr {([lindex $valid_pins 0] + [lindex $valid_pins 1]) / 2}]
+set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+set copies [lmap inst [$block getInsts] {
+    if {![string match $::env(RESET_COPY_EAST) [$inst getName]]} continue
+    set inst
+}]
+if {[llength $copies] != 1} { error "expected one cell matching $::env(RESET_COPY_EAST), found [llength $copies]" }
+set copy [lindex $copies 0]
+$copy setLocation [expr {[$core xMax] - [[$copy getMaster] getWidth]}] $y
+$copy setPlacementStatus FIRM
+lappend port_cells $copy
+
 # global placement
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 # Spares and revision ties are fixed with one free site between them and a revision tie

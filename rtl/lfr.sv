@@ -38,6 +38,7 @@ module lfr #(
 
   // resets
   logic rst_port;
+  logic rst_port_east;
   logic rst_front;
   logic rst_ahead_front;
   logic rst_upsample;
@@ -110,6 +111,7 @@ module lfr #(
     .presetn(presetn),
     .scan_en(scan_en),
     .rst_port(rst_port),
+    .rst_port_east(rst_port_east),
     .rst_front(rst_front),
     .rst_ahead_front(rst_ahead_front),
     .rst_upsample(rst_upsample),
@@ -162,7 +164,7 @@ module lfr #(
     .clk(zone_back_clk),
     .rst(rst_upsample),
     .rst_ahead(rst_ahead_upsample),
-    .rst_port(rst_port),
+    .rst_port(rst_port_east),
     .scan_en(scan_en),
     .st_valid(st_valid),
     .st_data(st_data),
@@ -192,7 +194,7 @@ module lfr #(
     .clk(zone_back_clk),
     .rst(rst_lf_out),
     .rst_ahead(rst_ahead_lf_out),
-    .rst_port(rst_port),
+    .rst_port(rst_port_east),
     .scan_en(scan_en),
     .lfq_push(lfq_push),
     .lfq_data(lfq_data),

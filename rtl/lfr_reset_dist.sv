@@ -5,6 +5,7 @@ module lfr_reset_dist (
   input  logic presetn,
   input  logic scan_en,
   output logic rst_port,
+  output logic rst_port_east,
   output logic rst_front,
   output logic rst_ahead_front,
   output logic rst_upsample,
@@ -19,11 +20,22 @@ module lfr_reset_dist (
 
   logic rst_ahead_bridge;
 
-  // The pin register also shuts the four handshakes at once, because the unit
-  // resets reach the port flops only two edges later.
-  always_ff @(posedge clk) begin
-    rst_port <= !rst_n;
-  end
+  // The pin registers also shut the four handshakes at once, because the unit
+  // resets reach the port flops only two edges later. The east copy serves
+  // lf_out_valid and pv_out_valid, whose budget cannot carry a wire from the
+  // southwest corner. Each copy is a module of its own, so that synthesis does
+  // not merge the two.
+  lfr_reset_pin u_pin (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .rst   (rst_port)
+  );
+
+  lfr_reset_pin u_pin_east (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .rst   (rst_port_east)
+  );
 
   // distribution, one register per unit
   always_ff @(posedge clk) begin

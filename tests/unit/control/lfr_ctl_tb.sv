@@ -72,6 +72,7 @@ module lfr_ctl_tb;
     .presetn(presetn),
     .scan_en(scan_en),
     .rst_port(),
+    .rst_port_east(),
     .rst_front(rst_front),
     .rst_ahead_front(rst_ahead_front),
     .rst_upsample(rst_upsample),

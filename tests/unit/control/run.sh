@@ -36,6 +36,7 @@ sources=(
   $rtl/lfr_sync.sv
   $rtl/lfr_clock_gate.sv
   $rtl/lfr_reset_dist.sv
+  $rtl/lfr_reset_pin.sv
   $rtl/lfr_apb_bridge.sv
   $rtl/lfr_regs.sv
   $rtl/lfr_revision.sv
