@@ -141,10 +141,13 @@ Timing seen at the ports
 
 With both output readies high and a source that keeps up, an inner strip
 sustains one lf_out pixel every 12 cycles and one pv_out sample every cycle,
-counted over whole rows. The LF pixel ``(r+2, c+2)`` leaves lf_out in the cycle
-in which the X window of pixel ``(r, c)`` is complete, and X, Y and B windows
-are complete 0, 4 and 8 cycles after it. Every preview sample leaves at most
-10 cycles after its window is complete.
+counted over whole rows. A block built with fewer than 25 upsampler lanes
+(``LANES``) takes ``ceil(300 / LANES)`` cycles per pixel instead. The LF pixel
+``(r+2, c+2)`` leaves lf_out in the cycle in which the X window of pixel
+``(r, c)`` is complete, and X, Y and B windows are complete 0, 4 and 8 cycles
+after it. Below 25 lanes the Y and B windows keep these offsets of 4 and 8
+cycles. Every preview sample leaves at most 10 cycles after its window is
+complete.
 
 
 Registers

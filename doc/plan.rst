@@ -372,8 +372,12 @@ One LF pixel needs 300 products (12 samples of 25 taps), so ``LANES`` lanes take
 ``ceil(300 / LANES)`` cycles for it. The preview port limits a pixel to 12
 cycles. Below 25 lanes the throughput target is missed, and above 25 the extra
 lanes would sit idle, so the block is built with ``LANES = 25``. The RTL is
-correct from 15 to 30: with ``LANES < 25`` each phase takes
-``ceil(25 / LANES)`` passes through the lanes and the slot lengthens to match.
+correct from 15 to 30, and below 25 lanes its slot is ``ceil(300 / LANES)``
+cycles long. Five lanes then issue the products of the new window column,
+which close one sample per cycle as at 25 lanes. The other 20 products of each
+sample only need the four older columns, so the remaining lanes issue them
+ahead of time, partly in the slot before, and the tree holds their partial
+sums.
 
 
 Unit interfaces
@@ -447,6 +451,9 @@ then passes through a distribution register for each unit. The four handshake
 outputs (lf_in_ready, tf_in_ready, lf_out_valid and pv_out_valid) are ANDed
 with the inverted pin register, because the units' resets reach the port flops
 two edges after it, and no port may take or offer a transfer in those cycles.
+The two valid outputs take a copy of the pin register that is placed at the
+east edge between their pins, since a wire from the southwest corner does not
+fit pv_out_valid's budget after the flop's clock to output and the port buffer.
 Every register bank
 is behind an ``lfr_clock_gate``, whose enable is registered one cycle ahead.
 A gated bank with a reset also opens its gate while the distribution register
@@ -562,6 +569,7 @@ lf_out_ready to port register, pointer     403          one gate and the load bu
 pv_out_ready, lf_out_ready to fire flops   303, 403     one AND
 lf_in_ready, tf_in_ready (outputs)         353, 403     one AND-OR of four flops
 lf_out_valid, pv_out_valid (outputs)       403, 303     one AND of two flops
+rst_n to the east pin register copy        303          buffers across the block
 =========================================  ===========  ===============================
 
 flow/paths.tcl reports these paths by name, with the failing endpoints by

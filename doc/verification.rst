@@ -232,9 +232,12 @@ tests/unit/front        every stream entry (data, tile, flags, flush rows) for w
                         groups, random credit returns, and the lf_in and tf_in order rules
 tests/unit/upsample     preview and LF output from a stream for edge and inner strips,
                         heights 1, 2 and 5, long output stalls, the sustained case with
-                        no idle preview cycle across rows, LANES 15 and 30, and the
-                        RTL assertions of the upsampler, among them the spacing of
-                        stream entries
+                        no idle preview cycle across rows (from 25 lanes), LANES 15,
+                        18 and 30 with the rate over whole inner rows (ceil(300 /
+                        LANES) cycles per LF pixel below 25 lanes, 12 from 25) and
+                        the latency of every preview sample from its window (at
+                        most 10 cycles), and the RTL assertions of the upsampler,
+                        among them the spacing of stream entries
 ======================  ==================================================================
 
 The front end, LF output queue and upsampler benches also check each unit's

@@ -30,15 +30,16 @@ module lfr_upsample #(
   output logic         busy
 );
 
-  localparam int PASSES = (25 + LANES - 1) / LANES;
-  localparam int ACTIVE = LANES < 25 ? LANES : 25;
+  localparam bit PACKED = LANES < 25;
+  localparam int ACTIVE = PACKED ? LANES : 25;
   localparam int GROUPS = (ACTIVE + 4) / 5;
-  localparam int SLOT = 12 * PASSES;
-  localparam int SPAN = 4 * PASSES;
+  localparam int SLOT = PACKED ? (300 + LANES - 1) / LANES : 12;
+  localparam int SPAN = 4;
   localparam int COUNT_BITS = $clog2(SLOT);
-  localparam int SAMPLE_OPTIONS = 3 * PASSES;
-  localparam int WEIGHT_OPTIONS = 4 * PASSES;
-  localparam int LATENCY_LIMIT = 6 + 4 * PASSES;
+  localparam int SAMPLE_OPTIONS = PACKED ? SLOT : 3;
+  localparam int WEIGHT_OPTIONS = PACKED ? SLOT : 4;
+  localparam int LATENCY_LIMIT = 10;
+  localparam int TAIL_FIRST = 7;
 
   // The preview queue holds 19 samples. When the next slot is decided, up to
   // 7 samples of the running slot have not reached the port register, and
@@ -446,6 +447,17 @@ module lfr_upsample #(
 
   logic                  start;
   logic                  start_q;
+  logic                  launch;
+  logic                  launch_q;
+  logic                  ahead;
+  logic                  next_ahead;
+  logic                  next_slot;
+  logic                  tail_on;
+  logic                  tail_done;
+  logic                  tail_ready;
+  logic                  next_tail;
+  logic                  slot_end;
+  logic                  next_end;
   logic                  run;
   logic [COUNT_BITS-1:0] count;
   logic                  next_run;
@@ -473,13 +485,17 @@ module lfr_upsample #(
   logic [3:0]            flags_b;
 
   always_comb begin
-    next_run = start_q || (run && count != COUNT_BITS'(SLOT - 1));
+    next_run = start_q || launch_q || (run && !slot_end);
     if (start_q) begin
       next_count = '0;
+    end else if (launch_q) begin
+      next_count = COUNT_BITS'(TAIL_FIRST);
     end else begin
       next_count = count + 1'b1;
     end
   end
+
+  assign next_slot = next_run && !next_ahead;
 
   // A window is in use from the load of its completing column to its last
   // issue. Use and due refer to the load in the next cycle and are
@@ -495,7 +511,7 @@ module lfr_upsample #(
   endfunction
 
   assign use_after_start = window_use(1'b1, '0);
-  assign use_after_run = window_use(next_run && next_count != COUNT_BITS'(SLOT - 1), next_count + 1'b1);
+  assign use_after_run = window_use(next_slot && !next_end, next_count + 1'b1);
   assign in_use[0] = window_use_q[0];
   assign in_use[1] = window_use_q[1];
   assign in_use[2] = window_use_q[2];
@@ -528,7 +544,55 @@ module lfr_upsample #(
   assign follow_y = follows(behind_y, skipped[0], skipped[1]);
   assign follow_b = follows(lead_b, skipped[1], skipped[2]);
 
-  assign start = can_start && feed_ready[0] && feed_completing[0] && room && caught_up && (lf_open || !feed_lf[0]);
+  assign start = can_start && tail_ready && feed_ready[0] && feed_completing[0] && room && caught_up && (lf_open || !feed_lf[0]);
+
+  // Packed, a slot also issues the products of the next pixel that only need
+  // the four older window columns, from cycle 7 on. That work counts when
+  // the X window holds those columns by then, which a row end allows if the
+  // next row's first entries are already queued. Otherwise the next pixel
+  // starts after a lead-in that issues only this work, once all three
+  // windows hold their older columns.
+  if (PACKED) begin : g_lead
+    assign launch = !run && !start_q && !launch_q && !tail_done && feed_completing[0] && feed_completing[1] && feed_completing[2];
+    assign next_ahead = launch_q || (ahead && !start_q);
+    assign tail_ready = run ? tail_on : tail_done;
+    assign next_tail = next_ahead || (next_count == COUNT_BITS'(TAIL_FIRST) ? feed_completing[0] : tail_on);
+
+    // without the early work, a slot ends with its last closing issue
+    assign slot_end = count == COUNT_BITS'(SLOT - 1) || (count == COUNT_BITS'(11) && !tail_on);
+    assign next_end = next_count == COUNT_BITS'(SLOT - 1) || (next_count == COUNT_BITS'(11) && !next_tail);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        launch_q <= 1'b0;
+        ahead <= 1'b0;
+        tail_on <= 1'b0;
+        tail_done <= 1'b0;
+      end else begin
+        launch_q <= launch;
+        ahead <= next_ahead && next_run;
+        if (next_run) begin
+          tail_on <= next_tail;
+        end
+        if (start || start_q) begin
+          tail_done <= 1'b0;
+        end else if (run && slot_end) begin
+          tail_done <= tail_on;
+        end
+      end
+    end
+  end else begin : g_no_lead
+    assign launch = 1'b0;
+    assign launch_q = 1'b0;
+    assign ahead = 1'b0;
+    assign next_ahead = 1'b0;
+    assign tail_on = 1'b0;
+    assign tail_done = 1'b0;
+    assign tail_ready = 1'b1;
+    assign next_tail = 1'b0;
+    assign slot_end = count == COUNT_BITS'(SLOT - 1);
+    assign next_end = next_count == COUNT_BITS'(SLOT - 1);
+  end
 
   assign take[0] = start || (!in_use[0] && feed_ready[0] && !feed_completing[0] && (lf_open || !feed_lf[0]));
   assign take[1] = due_y || (!in_use[1] && follow_y && feed_ready[1] && !feed_completing[1]);
@@ -553,7 +617,7 @@ module lfr_upsample #(
       start_q <= start;
       window_use_q <= start ? use_after_start : use_after_run;
       run <= next_run;
-      if (start_q || run) begin
+      if (start_q || launch_q || run) begin
         count <= next_count;
       end
       if (start_q) begin
@@ -588,8 +652,9 @@ module lfr_upsample #(
   logic [1:0]                            next_phase;
   logic [SAMPLE_OPTIONS-1:0]             next_sample_pick;
   logic [WEIGHT_OPTIONS-1:0]             next_weight_pick;
-  logic                                  next_first;
-  logic                                  next_final;
+  logic                                  next_closes;
+  logic [ACTIVE*2-1:0]                   next_segment;
+  logic [10:0]                           next_partial;
   logic [3:0]                            next_flags;
   logic [GROUPS-1:0]                     issue;
   logic [GROUPS-1:0][SAMPLE_OPTIONS-1:0] sample_pick;
@@ -598,19 +663,14 @@ module lfr_upsample #(
   logic [1:0]                            side_chan;
   logic [3:0][2:0]                       side_pick;
   logic [1:0]                            side_phase;
-  logic                                  side_first;
-  logic                                  side_final;
+  logic                                  side_closes;
+  logic [ACTIVE*2-1:0]                   side_segment;
+  logic [10:0]                           side_partial;
   logic [3:0]                            side_flags;
 
   always_comb begin
-    int pass;
     next_chan = 2'(next_count / SPAN);
-    next_phase = 2'((next_count / PASSES) % 4);
-    pass = int'(next_count) % PASSES;
-    next_sample_pick = SAMPLE_OPTIONS'(next_run) << (int'(next_chan) * PASSES + pass);
-    next_weight_pick = WEIGHT_OPTIONS'(next_run) << (int'(next_phase) * PASSES + pass);
-    next_first = pass == 0;
-    next_final = pass == PASSES - 1;
+    next_phase = 2'(next_count % 4);
     next_flags[0] = next_chan == 2'd0 && next_phase == 2'd0 && flags_x[0];
     next_flags[1] = next_chan == 2'd2 && next_phase == 2'd3 && flags_b[1];
     next_flags[2] = next_chan == 2'd2 && next_phase == 2'd3 && flags_b[2];
@@ -661,31 +721,6 @@ module lfr_upsample #(
     end
   end
 
-  // With one pass a slot every slot is the first and the final pass. These are constants
-  // rather than registers: a register with a constant input and no reset is undefined until
-  // its first load in the RTL, while synthesis ties it off.
-  if (PASSES == 1) begin : g_one_pass
-    assign side_first = 1'b1;
-    assign side_final = 1'b1;
-  end else begin : g_passes
-    always_ff @(posedge clk) begin
-      if (next_run) begin
-        side_first <= next_first;
-        side_final <= next_final;
-      end
-    end
-  end
-
-  // MAC lanes: lane k owns window position k, then k + LANES in later passes
-
-  logic [LANES-1:0]                lane_issue;
-  logic [LANES*SAMPLE_OPTIONS-1:0] lane_sample_pick;
-  logic [LANES*WEIGHT_OPTIONS-1:0] lane_weight_pick;
-  logic [LANES*3*PASSES*16-1:0]    lane_samples;
-  logic [LANES*4*PASSES*12-1:0]    lane_weights;
-  logic [LANES*28-1:0]             lane_sums;
-  logic [LANES*28-1:0]             lane_carries;
-
   function automatic int weight_index(input int row, input int col);
     int low;
     int high;
@@ -694,49 +729,199 @@ module lfr_upsample #(
     return low * (9 - low) / 2 + high;
   endfunction
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    if (k < ACTIVE) begin : g_used
+  // Packed schedule. Item n of a pixel is one product. Items 0 to 239 use
+  // the four older window columns, 20 per sample in sample order, with
+  // column (n / 5) % 4 and row n % 5. Items 240 to 299 use the new column,
+  // five per sample, and lanes 0 to 4 issue them for sample (c, p) in slot
+  // cycle 4c + p, which closes it. The older columns fill the free lanes in
+  // item order, from cycle 7 of the slot before into this one. Y waits for
+  // cycle 11 and B for cycle 15, because at a row end the next row's first
+  // four columns shift into a window only after its last closing issue.
+  function automatic int early_item(input int cycle, input int lane);
+    int item;
+    item = 0;
+    for (int step = TAIL_FIRST; step < TAIL_FIRST + SLOT; step++) begin
+      for (int k = step % SLOT < 12 ? 5 : 0; k < LANES; k++) begin
+        if (item < 240 && step >= TAIL_FIRST + 4 * (item / 80)) begin
+          if (step % SLOT == cycle && k == lane) begin
+            return item;
+          end
+          item++;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int lane_item(input int cycle, input int lane);
+    if (cycle < 12 && lane < 5) begin
+      return 240 + cycle * 5 + lane;
+    end
+    return early_item(cycle, lane);
+  endfunction
+
+  // lane segments: 0 idle, 1 closing, 2 first early sample, 3 second
+  function automatic logic [ACTIVE*2-1:0] segment_codes(input int cycle);
+    logic [ACTIVE*2-1:0] codes;
+    int first;
+    int item;
+    codes = '0;
+    first = early_item(cycle, cycle < 12 ? 5 : 0);
+    for (int k = 0; k < ACTIVE; k++) begin
+      item = lane_item(cycle, k);
+      if (item >= 240) begin
+        codes[k*2 +: 2] = 2'd1;
+      end else if (item >= 0) begin
+        codes[k*2 +: 2] = item / 20 == first / 20 ? 2'd2 : 2'd3;
+      end
+    end
+    return codes;
+  endfunction
+
+  // {second present, second sample, first present, first starts, first sample}
+  function automatic logic [10:0] partial_fields(input int cycle);
+    logic [10:0] fields;
+    int first;
+    int last;
+    fields = '0;
+    first = early_item(cycle, cycle < 12 ? 5 : 0);
+    last = first;
+    for (int k = 0; k < ACTIVE; k++) begin
+      if (lane_item(cycle, k) >= 0 && lane_item(cycle, k) < 240) begin
+        last = lane_item(cycle, k);
+      end
+    end
+    if (first >= 0) begin
+      fields[3:0] = 4'(first / 20);
+      fields[4] = first % 20 == 0;
+      fields[5] = 1'b1;
+    end
+    if (last / 20 != first / 20) begin
+      fields[9:6] = 4'(last / 20);
+      fields[10] = 1'b1;
+    end
+    return fields;
+  endfunction
+
+  // MAC lanes
+
+  logic [LANES-1:0]                lane_issue;
+  logic [LANES*SAMPLE_OPTIONS-1:0] lane_sample_pick;
+  logic [LANES*WEIGHT_OPTIONS-1:0] lane_weight_pick;
+  logic [LANES*SAMPLE_OPTIONS*16-1:0] lane_samples;
+  logic [LANES*WEIGHT_OPTIONS*12-1:0] lane_weights;
+  logic [LANES*28-1:0]             lane_sums;
+  logic [LANES*28-1:0]             lane_carries;
+
+  if (PACKED) begin : g_packed
+    logic [ACTIVE*2-1:0] segment_table [SLOT];
+    logic [10:0]         partial_table [SLOT];
+    logic [10:0]         partial_now;
+    logic                head;
+
+    // Every lane picks option t in slot cycle t. Early products of the next
+    // pixel only count when its windows are ready, see g_lead.
+    assign next_sample_pick = SAMPLE_OPTIONS'(next_run) << next_count;
+    assign next_weight_pick = WEIGHT_OPTIONS'(next_run) << next_count;
+    assign next_closes = next_slot && next_count < COUNT_BITS'(12);
+
+    for (genvar t = 0; t < SLOT; t++) begin : g_table
+      localparam logic [ACTIVE*2-1:0] SEGMENTS = segment_codes(t);
+      localparam logic [10:0] PARTIAL = partial_fields(t);
+
+      assign segment_table[t] = SEGMENTS;
+      assign partial_table[t] = PARTIAL;
+    end
+
+    assign partial_now = partial_table[next_count];
+    assign head = next_count < COUNT_BITS'(TAIL_FIRST);
+    assign next_segment = next_run ? segment_table[next_count] : '0;
+    assign next_partial = {
+      partial_now[10] && (head ? next_slot : next_tail),
+      partial_now[9:6],
+      partial_now[5] && (head ? next_slot : next_tail),
+      partial_now[4:0]
+    };
+
+    always_ff @(posedge clk) begin
+      if (next_run) begin
+        side_closes <= next_closes;
+        side_segment <= next_segment;
+        side_partial <= next_partial;
+      end
+    end
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
       assign lane_issue[k] = issue[k/5];
       assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = sample_pick[k/5];
       assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = weight_pick[k/5];
-    end else begin : g_idle
-      assign lane_issue[k] = 1'b0;
-      assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = '0;
-      assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = '0;
-    end
 
-    for (genvar q = 0; q < PASSES; q++) begin : g_pass
-      localparam int POSITION = k + q * LANES;
-      localparam int ROW = POSITION / 5;
-      localparam int COL = POSITION % 5;
+      for (genvar t = 0; t < SLOT; t++) begin : g_option
+        localparam int ITEM = lane_item(t, k);
+        localparam int OPTION = k * SLOT + t;
+        localparam int CHAN = ITEM >= 240 ? (ITEM - 240) / 20 : ITEM / 80;
+        localparam int PHASE = ITEM >= 240 ? (ITEM - 240) / 5 % 4 : ITEM / 20 % 4;
+        localparam int ROW = ITEM % 5;
+        localparam int COL = ITEM >= 240 ? 4 : ITEM / 5 % 4;
+        localparam int WINDOW_COL = ITEM >= 240 ? 4 : COL + 1;
 
-      for (genvar c = 0; c < 3; c++) begin : g_sample
-        localparam int OPTION = (k * 3 * PASSES + c * PASSES + q) * 16;
-
-        if (POSITION < 25) begin : g_tap
-          assign lane_samples[OPTION +: 16] = window[c][COL*112 + ROW*16 +: 16];
+        if (ITEM >= 0) begin : g_tap
+          localparam int KROW = (PHASE / 2) != 0 ? 4 - ROW : ROW;
+          localparam int KCOL = (PHASE % 2) != 0 ? 4 - COL : COL;
+          assign lane_samples[OPTION*16 +: 16] = window[CHAN][WINDOW_COL*112 + ROW*16 +: 16];
+          assign lane_weights[OPTION*12 +: 12] = cfg_upw[weight_index(KROW, KCOL)*12 +: 12];
         end else begin : g_none
-          assign lane_samples[OPTION +: 16] = '0;
+          assign lane_samples[OPTION*16 +: 16] = '0;
+          assign lane_weights[OPTION*12 +: 12] = '0;
         end
       end
+    end
+  end else begin : g_direct
+    assign next_sample_pick = SAMPLE_OPTIONS'(next_run) << next_chan;
+    assign next_weight_pick = WEIGHT_OPTIONS'(next_run) << next_phase;
+    assign next_closes = 1'b1;
+    assign next_segment = '0;
+    assign next_partial = '0;
 
-      for (genvar p = 0; p < 4; p++) begin : g_weight
-        localparam int OPTION = (k * 4 * PASSES + p * PASSES + q) * 12;
+    // Every issue closes a sample. These are constants rather than registers:
+    // a register with a constant input and no reset is undefined until its
+    // first load in the RTL, while synthesis ties it off.
+    assign side_closes = 1'b1;
+    assign side_segment = '0;
+    assign side_partial = '0;
 
-        if (POSITION < 25) begin : g_tap
+    // lane k owns window position k
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      localparam int ROW = k / 5;
+      localparam int COL = k % 5;
+
+      if (k < ACTIVE) begin : g_used
+        assign lane_issue[k] = issue[k/5];
+        assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = sample_pick[k/5];
+        assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = weight_pick[k/5];
+
+        for (genvar c = 0; c < 3; c++) begin : g_sample
+          assign lane_samples[(k*3 + c)*16 +: 16] = window[c][COL*112 + ROW*16 +: 16];
+        end
+
+        for (genvar p = 0; p < 4; p++) begin : g_weight
           localparam int KROW = (p / 2) != 0 ? 4 - ROW : ROW;
           localparam int KCOL = (p % 2) != 0 ? 4 - COL : COL;
-          assign lane_weights[OPTION +: 12] = cfg_upw[weight_index(KROW, KCOL)*12 +: 12];
-        end else begin : g_none
-          assign lane_weights[OPTION +: 12] = '0;
+          assign lane_weights[(k*4 + p)*12 +: 12] = cfg_upw[weight_index(KROW, KCOL)*12 +: 12];
         end
+      end else begin : g_idle
+        assign lane_issue[k] = 1'b0;
+        assign lane_sample_pick[k*SAMPLE_OPTIONS +: SAMPLE_OPTIONS] = '0;
+        assign lane_weight_pick[k*WEIGHT_OPTIONS +: WEIGHT_OPTIONS] = '0;
+        assign lane_samples[k*3*16 +: 3*16] = '0;
+        assign lane_weights[k*4*12 +: 4*12] = '0;
       end
     end
   end
 
   lfr_mac_lane #(
-    .SAMPLES (3 * PASSES),
-    .WEIGHTS (4 * PASSES)
+    .SAMPLES (SAMPLE_OPTIONS),
+    .WEIGHTS (WEIGHT_OPTIONS)
   ) u_lane [LANES-1:0] (
     .clk         (clk),
     .scan_en     (scan_en),
@@ -765,8 +950,7 @@ module lfr_upsample #(
   end
 
   lfr_upsample_tree #(
-    .LANES  (ACTIVE),
-    .PASSES (PASSES)
+    .LANES (ACTIVE)
   ) u_tree (
     .clk          (clk),
     .rst          (rst),
@@ -775,9 +959,10 @@ module lfr_upsample #(
     .chan         (side_chan),
     .extreme_pick (side_pick),
     .phase        (side_phase),
-    .pass_first   (side_first),
-    .pass_final   (side_final),
+    .closes       (side_closes),
     .flags        (side_flags),
+    .segment      (side_segment),
+    .partial      (side_partial),
     .extremes     (extremes),
     .weights      (cfg_upw),
     .sums         (lane_sums[ACTIVE*28-1:0]),
@@ -819,7 +1004,7 @@ module lfr_upsample #(
   assign busy_terms = {
     preview_busy,
     tree_busy,
-    start_q || run,
+    start_q || launch_q || run,
     feed_active[2],
     feed_active[1],
     feed_active[0],
@@ -849,9 +1034,16 @@ module lfr_upsample #(
       // first phase-0 issue and selects from them in the next, so the window
       // must not load from that issue to two cycles after it.
       for (int c = 0; c < 3; c++) begin
-        if (run && count >= COUNT_BITS'(c * SPAN) && count <= COUNT_BITS'(c * SPAN + 2)) begin
+        if (run && !ahead && count >= COUNT_BITS'(c * SPAN) && count <= COUNT_BITS'(c * SPAN + 2)) begin
           assert (!feed_load[c]) else $error("window %0d loads within 2 cycles of its phase-0 issue", c);
         end
+      end
+      // early products need the four older columns in their window
+      if (next_partial[5]) begin
+        assert (feed_completing[next_partial[3:2]]) else $error("early products of window %0d before it holds its older columns", next_partial[3:2]);
+      end
+      if (next_partial[10]) begin
+        assert (feed_completing[next_partial[9:8]]) else $error("early products of window %0d before it holds its older columns", next_partial[9:8]);
       end
       if (st_valid) begin
         assert ((mirror_next & 15'o04444) == '0) else $error("mirror slot above 3 for window rows 0 to 3");
@@ -891,8 +1083,8 @@ module lfr_upsample #(
       end else if (check_ready_run != 8'hff) begin
         check_ready_run <= check_ready_run + 8'd1;
       end
-      if (side_issue && side_final) begin
-        check_queue[check_write] <= {side_chan, 8'(check_now - 8'(int'(side_phase) * PASSES + PASSES - 1))};
+      if (side_issue && side_closes) begin
+        check_queue[check_write] <= {side_chan, 8'(check_now - 8'(side_phase))};
         check_write <= check_write + 5'd1;
       end
       if (pv_out_valid && pv_out_ready) begin

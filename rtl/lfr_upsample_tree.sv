@@ -1,6 +1,5 @@
 module lfr_upsample_tree #(
-  parameter int LANES = 25,
-  parameter int PASSES = 1
+  parameter int LANES = 25
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -9,9 +8,10 @@ module lfr_upsample_tree #(
   input  logic [1:0]           chan,
   input  logic [11:0]          extreme_pick,
   input  logic [1:0]           phase,
-  input  logic                 pass_first,
-  input  logic                 pass_final,
+  input  logic                 closes,
   input  logic [3:0]           flags,
+  input  logic [LANES*2-1:0]   segment,
+  input  logic [10:0]          partial,
   input  logic [479:0]         extremes,
   input  logic [179:0]         weights,
   input  logic [LANES*28-1:0]  sums,
@@ -22,20 +22,29 @@ module lfr_upsample_tree #(
 );
 
   localparam int GROUPS = (LANES + 4) / 5;
-  localparam int TOTAL_ROWS = PASSES > 1 ? 4 : 3;
+  localparam bit PACKED = LANES < 25;
+  localparam int TOTAL_ROWS = PACKED ? 4 : 3;
 
   // Each lane leaves out 2^16 of every Booth row, and the tree puts back
-  // the sum for all lanes here, modulo 2^33.
-  localparam longint LANE_OFFSET = longint'(LANES) * 64'h5550000;
+  // the sum for all lanes here, modulo 2^33. Packed, a sample closes on the
+  // five lanes of its last window column.
+  localparam longint LANE_OFFSET = longint'(PACKED ? 5 : LANES) * 64'h5550000;
   localparam logic [32:0] OFFSET = 33'(-LANE_OFFSET);
 
   typedef struct packed {
     logic [1:0] chan;
     logic [1:0] phase;
-    logic       first;
-    logic       final_pass;
+    logic       closes;
     logic [3:0] flags;
   } side_t;
+
+  typedef struct packed {
+    logic       second_write;
+    logic [3:0] second_target;
+    logic       first_write;
+    logic       first_starts;
+    logic [3:0] first_target;
+  } partial_t;
 
   logic [4:1]                gclk_stage;
   logic [3:1]                valid;
@@ -91,6 +100,8 @@ module lfr_upsample_tree #(
   logic [34:0]               high_carry;
   logic [34:0]               high_difference;
   logic signed [15:0]        clamped;
+  logic [LANES-1:0]          closing_lanes;
+  logic [32:0]               closing_partial;
 
   function automatic int weight_index(input int row, input int col);
     int low;
@@ -131,8 +142,7 @@ module lfr_upsample_tree #(
   always_ff @(posedge gclk_stage[1]) begin
     side_one.chan <= chan;
     side_one.phase <= phase;
-    side_one.first <= pass_first;
-    side_one.final_pass <= pass_final;
+    side_one.closes <= closes;
     side_one.flags <= flags;
   end
 
@@ -212,7 +222,7 @@ module lfr_upsample_tree #(
     if (rst) begin
       range_load <= 1'b0;
     end else begin
-      range_load <= valid[1] && side_one.phase == 2'd0 && side_one.first;
+      range_load <= valid[1] && side_one.phase == 2'd0 && side_one.closes;
     end
   end
 
@@ -249,8 +259,8 @@ module lfr_upsample_tree #(
     logic [MEMBERS*62-1:0] rows;
 
     for (genvar n = 0; n < MEMBERS; n++) begin : g_member
-      assign rows[n*62 +: 31] = 31'(sums[(5*g+n)*28 +: 28]);
-      assign rows[n*62 + 31 +: 31] = 31'(carries[(5*g+n)*28 +: 28]);
+      assign rows[n*62 +: 31] = 31'(sums[(5*g+n)*28 +: 28] & {28{closing_lanes[5*g+n]}});
+      assign rows[n*62 + 31 +: 31] = 31'(carries[(5*g+n)*28 +: 28] & {28{closing_lanes[5*g+n]}});
     end
 
     lfr_upsample_compress #(
@@ -335,17 +345,17 @@ module lfr_upsample_tree #(
     top_count_q <= top_count;
   end
 
-  // Row offsets in every pass, and the +1 of each negative top row once, in
-  // the first pass. Every phase uses the same 25 weights, so one count serves all.
-  assign offset = OFFSET | (33'(side_three.first ? top_count_q : 5'd0) << 10);
+  // Row offsets, and the +1 of each negative top row once per sample, with
+  // its closing issue. Every phase uses the same 25 weights, so one count
+  // serves all.
+  assign offset = OFFSET | (33'(side_three.closes ? top_count_q : 5'd0) << 10);
 
   assign total_rows[0 +: 33] = middle_sum_q;
   assign total_rows[33 +: 33] = {middle_carry_q, 1'b0};
   assign total_rows[66 +: 33] = offset;
 
-  // later passes add to the first
-  if (PASSES > 1) begin : g_accumulate
-    assign total_rows[99 +: 33] = side_three.first ? 33'd0 : total_q;
+  if (PACKED) begin : g_closing_partial
+    assign total_rows[99 +: 33] = closing_partial;
   end
 
   lfr_upsample_compress #(
@@ -377,11 +387,167 @@ module lfr_upsample_tree #(
     end
   end
 
-  // with one pass every pass is the final one, and no flop holds the constant
-  if (PASSES == 1) begin : g_one_pass
+  // Packed lanes also carry the early products of up to two later samples,
+  // in lane order. Each adds into the partial sum of its sample, which the
+  // closing issue of that sample takes up.
+  if (PACKED) begin : g_packed
+    logic [LANES*2-1:0] segment_one;
+    partial_t           partial_one;
+    partial_t           partial_two;
+    partial_t           partial_three;
+    logic [32:0]        accumulated [12];
+    logic [32:0]        segment_total [2];
+    logic [11:0]        closing_select;
+    logic [11:0]        first_select;
+
+    always_ff @(posedge gclk_stage[1]) begin
+      segment_one <= segment;
+      partial_one <= partial;
+    end
+
+    always_ff @(posedge gclk_stage[2]) begin
+      partial_two <= partial_one;
+    end
+
+    always_ff @(posedge gclk_stage[3]) begin
+      partial_three <= partial_two;
+    end
+
+    for (genvar k = 0; k < LANES; k++) begin : g_closing_lane
+      assign closing_lanes[k] = segment_one[k*2 +: 2] == 2'd1;
+    end
+
+    // partial sum reads
+    always_comb begin
+      closing_partial = '0;
+      for (int e = 0; e < 12; e++) begin
+        closing_select[e] = {side_three.chan, side_three.phase} == 4'(e);
+        first_select[e] = !partial_three.first_starts && partial_three.first_target == 4'(e);
+        closing_partial = closing_partial | (accumulated[e] & {33{closing_select[e]}});
+      end
+    end
+
+    // segment 2 goes on with a sample or starts one, segment 3 starts one
+    for (genvar s = 0; s < 2; s++) begin : g_segment
+      localparam int ROWS = s == 0 ? 4 : 3;
+
+      logic [LANES-1:0]  member;
+      logic [30:0]       group_sum [GROUPS];
+      logic [30:0]       group_carry [GROUPS];
+      logic [30:0]       group_sum_q [GROUPS];
+      logic [30:1]       group_carry_q [GROUPS];
+      logic [4:0]        member_count;
+      logic [GROUPS*66-1:0] middle_rows;
+      logic [32:0]       middle_sum;
+      logic [32:0]       middle_carry;
+      logic [32:0]       middle_sum_q;
+      logic [32:1]       middle_carry_q;
+      logic [32:0]       segment_offset;
+      logic [ROWS*33-1:0] rows;
+      logic [32:0]       rows_sum;
+      logic [32:0]       rows_carry;
+
+      for (genvar k = 0; k < LANES; k++) begin : g_member
+        assign member[k] = segment_one[k*2 +: 2] == 2'(s + 2);
+      end
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        localparam int MEMBERS = LANES - 5 * g < 5 ? LANES - 5 * g : 5;
+
+        logic [MEMBERS*62-1:0] group_rows;
+
+        for (genvar n = 0; n < MEMBERS; n++) begin : g_lane
+          assign group_rows[n*62 +: 31] = 31'(sums[(5*g+n)*28 +: 28] & {28{member[5*g+n]}});
+          assign group_rows[n*62 + 31 +: 31] = 31'(carries[(5*g+n)*28 +: 28] & {28{member[5*g+n]}});
+        end
+
+        lfr_upsample_compress #(
+          .WIDTH (31),
+          .ROWS  (2 * MEMBERS)
+        ) u_compress (
+          .rows  (group_rows),
+          .sum   (group_sum[g]),
+          .carry (group_carry[g])
+        );
+
+        assign middle_rows[g*66 +: 33] = 33'(group_sum_q[g]);
+        assign middle_rows[g*66 + 33 +: 33] = 33'({group_carry_q[g], 1'b0});
+      end
+
+      always_ff @(posedge gclk_stage[2]) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          group_sum_q[g] <= group_sum[g];
+          group_carry_q[g] <= group_carry[g][30:1];
+        end
+        member_count <= 5'($countones(member));
+      end
+
+      lfr_upsample_compress #(
+        .WIDTH (33),
+        .ROWS  (2 * GROUPS)
+      ) u_compress_middle (
+        .rows  (middle_rows),
+        .sum   (middle_sum),
+        .carry (middle_carry)
+      );
+
+      always_ff @(posedge gclk_stage[3]) begin
+        middle_sum_q <= middle_sum;
+        middle_carry_q <= middle_carry[32:1];
+        segment_offset <= 33'(-(33'(member_count) * 33'h5550000));
+      end
+
+      assign rows[0 +: 33] = middle_sum_q;
+      assign rows[33 +: 33] = {middle_carry_q, 1'b0};
+      assign rows[66 +: 33] = segment_offset;
+
+      if (s == 0) begin : g_continue
+        logic [32:0] continued;
+
+        always_comb begin
+          continued = '0;
+          for (int e = 0; e < 12; e++) begin
+            continued = continued | (accumulated[e] & {33{first_select[e]}});
+          end
+        end
+
+        assign rows[99 +: 33] = continued;
+      end
+
+      lfr_upsample_compress #(
+        .WIDTH (33),
+        .ROWS  (ROWS)
+      ) u_compress_total (
+        .rows  (rows),
+        .sum   (rows_sum),
+        .carry (rows_carry)
+      );
+
+      lfr_upsample_adder #(
+        .WIDTH (33)
+      ) u_adder_total (
+        .a   (rows_sum),
+        .b   (rows_carry),
+        .sum (segment_total[s])
+      );
+    end
+
+    always_ff @(posedge gclk_stage[4]) begin
+      for (int e = 0; e < 12; e++) begin
+        if (partial_three.first_write && partial_three.first_target == 4'(e)) begin
+          accumulated[e] <= segment_total[0];
+        end
+        if (partial_three.second_write && partial_three.second_target == 4'(e)) begin
+          accumulated[e] <= segment_total[1];
+        end
+      end
+    end
+
+    assign allocate = valid[3] && side_three.closes;
+  end else begin : g_direct
+    // every issue closes a sample, and no flop holds the constant
+    assign closing_lanes = '1;
     assign allocate = valid[3];
-  end else begin : g_passes
-    assign allocate = valid[3] && side_three.final_pass;
   end
 
   assign busy = issue || valid != '0;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the upsampler unit testbench in Verilator for LANES = 25, 15 and 30.
+# Runs the upsampler unit testbench in Verilator for LANES = 25, 15, 18 and 30.
 # Every run also checks a copy of the upsampler clocked only while its busy
 # output is high against the free-running one, cycle by cycle.
 # The clock gate cell has no simulation model in the kit, so a behavioural
@@ -66,7 +66,7 @@ status=0
 expect_failure() {
   local name=$1 message=$2 lanes=$3
   shift 3
-  if "$out/lanes$lanes/upsample_tb" "$@" > "$out/$name.log" 2>&1; then
+  if "$out/lanes$lanes/upsample_tb" --lanes "$lanes" "$@" > "$out/$name.log" 2>&1; then
     echo "$name: FAIL (passed on a bad input, see $out/$name.log)"
     status=1
   elif grep -q "$message" "$out/$name.log"; then
@@ -80,16 +80,19 @@ expect_failure() {
 run() {
   local name=$1 lanes=$2
   shift 2
-  if "$out/lanes$lanes/upsample_tb" "$@" > "$out/$name.log" 2>&1 && tail -n 1 "$out/$name.log" | grep -q "UPSAMPLE UNIT PASS"; then
+  if "$out/lanes$lanes/upsample_tb" --lanes "$lanes" "$@" > "$out/$name.log" 2>&1 && tail -n 1 "$out/$name.log" | grep -q "UPSAMPLE UNIT PASS"; then
     echo "$name: pass, $(grep "^busy low" "$out/$name.log")"
   else
     echo "$name: FAIL (see $out/$name.log)"
+    grep "^cycle" "$out/$name.log" | head -n 4 | sed 's/^/  /' || true
     status=1
   fi
+  grep "^latency:\|^rate:" "$out/$name.log" | sed 's/^/  /' || true
 }
 
 build 25
 build 15
+build 18
 build 30
 
 # image edge strips, small heights, random back-pressure on both outputs
@@ -104,12 +107,18 @@ run inner 25 --case "$out/inner" --pv-ready 75 --lf-ready 60 --gap 3 --seed 4
 run stall 25 --case "$out/inner" --pv-ready 80 --lf-ready 80 --gap 1 --seed 9 --stall 1500
 run stall_edge 25 --case "$out/edge" --pv-ready 80 --lf-ready 80 --gap 1 --seed 10 --stall 1500
 
-# both readies high and a source that keeps up: exact latency, no idle cycle in the inner strip
+# both readies high and a source that keeps up: exact latency, whole rows at the slot length,
+# no idle cycle in the inner strip from 25 lanes
 cases sustained 13 "600x5:random"
 run sustained 25 --case "$out/sustained" --sustain
+cases rate 15 "600x7:random"
+run sustained15 15 --case "$out/rate" --sustain
+run sustained18 18 --case "$out/rate" --sustain
+run sustained30 30 --case "$out/rate" --sustain
 
 cases lanes 14 "3x5:random,12x2:extreme,258x2:random"
 run lanes15 15 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 5 --stall 400
+run lanes18 18 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 7 --stall 400
 run lanes30 30 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 6
 
 # quarter load: one stream entry every 48 cycles, both readies high

@@ -109,6 +109,7 @@ int main(int argc, char** argv) {
     int period = 0;
     int spacing = 4;
     bool hold_outputs = false;
+    int lanes = 25;
     for (int n = 1; n < argc; n++) {
         std::string arg = argv[n];
         if (arg == "--case") prefix = argv[++n];
@@ -121,7 +122,10 @@ int main(int argc, char** argv) {
         else if (arg == "--period") period = atoi(argv[++n]);
         else if (arg == "--spacing") spacing = atoi(argv[++n]);
         else if (arg == "--hold-outputs") hold_outputs = true;
+        else if (arg == "--lanes") lanes = atoi(argv[++n]);
     }
+    // cycles per LF pixel: 300 products over the lanes, but at least 12 for the preview port
+    int pixel_cycles = lanes < 25 ? (300 + lanes - 1) / lanes : 12;
     load(prefix);
 
     auto context = std::make_unique<VerilatedContext>();
@@ -174,6 +178,8 @@ int main(int argc, char** argv) {
 
     int latency_worst = 0, latency_off = 0, latency_count = 0;
     long idle_inner = 0;
+    double lf_rate_worst = 0, pv_rate_worst = 0;
+    int rows_measured = 0;
     bool pv_fire_expected = false, lf_fire_expected = false, pv_done_expected = false, lf_done_expected = false;
 
     for (size_t f = 0; f < frames.size() && !context->gotFinish(); f++) {
@@ -185,6 +191,8 @@ int main(int argc, char** argv) {
         int strip_count = 0;
         for (auto& sample : pv_expect[f]) strip_count = std::max(strip_count, sample.strip + 1);
         std::map<std::tuple<int, int, int>, long> lf_time;
+        std::map<std::pair<int, int>, long> pv_row_start;
+        std::map<int, int> strip_width;
         std::map<int, std::pair<long, long>> strip_span;
         std::map<int, long> strip_transfers;
         long frame_start = cycle;
@@ -269,6 +277,8 @@ int main(int argc, char** argv) {
                                  top->pv_out_flags, want.value, want.chan, want.phase, want.flags);
                         fail(text);
                     }
+                    if (want.col == 0 && want.chan == 0 && want.phase == 0) pv_row_start[{want.strip, want.row}] = cycle;
+                    strip_width[want.strip] = want.width;
                     auto span = strip_span.find(want.strip);
                     if (span == strip_span.end()) strip_span[want.strip] = {cycle, cycle};
                     else span->second.second = cycle;
@@ -284,7 +294,12 @@ int main(int argc, char** argv) {
                             latency_worst = std::max(latency_worst, latency);
                             latency_count++;
                             if (latency != 6 + (int)want.phase) latency_off++;
-                            if (latency > 10) fail("preview sample later than 10 cycles after its window");
+                            if (latency > 10) {
+                                char text[200];
+                                snprintf(text, sizeof text, "preview sample c%d p%d of strip %d row %d col %d left %d cycles after its window",
+                                         want.chan, want.phase, want.strip, want.row, want.col, latency);
+                                fail(text);
+                            }
                         }
                     }
                 }
@@ -292,6 +307,39 @@ int main(int argc, char** argv) {
             }
 
             tick();
+        }
+
+        // Whole preview rows of inner strips, so that the row change counts: on pv_out from the
+        // first sample of a row to that of the next, on lf_out from the LF pixel that completes
+        // the first window of a row to that of the next. The limit is the slot length.
+        if (sustain) {
+            for (auto& [key, start] : pv_row_start) {
+                auto [strip, row] = key;
+                auto next = pv_row_start.find({strip, row + 1});
+                auto lf_start = lf_time.find({strip, row + 2, 2});
+                auto lf_next = lf_time.find({strip, row + 3, 2});
+                if (strip == 0 || strip + 1 >= strip_count || next == pv_row_start.end()) continue;
+                int width = strip_width[strip];
+                long limit = (long)pixel_cycles * width;
+                long pv_cycles = next->second - start;
+                pv_rate_worst = std::max(pv_rate_worst, (double)pv_cycles / width);
+                rows_measured++;
+                if (pv_cycles > limit) {
+                    char text[200];
+                    snprintf(text, sizeof text, "strip %d row %d: %.3f cycles per LF pixel on pv_out, limit %d", strip, row,
+                             (double)pv_cycles / width, pixel_cycles);
+                    fail(text);
+                }
+                if (lf_start == lf_time.end() || lf_next == lf_time.end()) continue;
+                long lf_cycles = lf_next->second - lf_start->second;
+                lf_rate_worst = std::max(lf_rate_worst, (double)lf_cycles / width);
+                if (lf_cycles > limit) {
+                    char text[200];
+                    snprintf(text, sizeof text, "strip %d row %d: %.3f cycles per LF pixel on lf_out, limit %d", strip, row,
+                             (double)lf_cycles / width, pixel_cycles);
+                    fail(text);
+                }
+            }
         }
 
         if (pv_seen != pv_expect[f].size()) fail("pv_out sample count differs");
@@ -331,8 +379,12 @@ int main(int argc, char** argv) {
 
     if (sustain) {
         printf("latency: %d samples measured, worst %d cycles, %d not at 6+phase\n", latency_count, latency_worst, latency_off);
+        printf("rate: %d inner strip rows, worst %.3f cycles per LF pixel on lf_out and %.3f on pv_out, limit %d\n",
+               rows_measured, lf_rate_worst, pv_rate_worst, pixel_cycles);
         if (latency_off) fail("latency differs from 6+phase with both readies high");
-        if (idle_inner) fail("idle pv_out cycles inside an inner strip");
+        if (rows_measured == 0) fail("no inner strip row to measure");
+        // from 25 lanes the preview port sets the pace, so it never waits inside a strip
+        if (idle_inner && lanes >= 25) fail("idle pv_out cycles inside an inner strip");
     }
 
     top->final();
