@@ -447,7 +447,9 @@ The core clock ``clk`` runs at 1.2 GHz (833 ps) from release 4.0, and ran at
 asynchronous to it. Scan shift runs both at 100 MHz from the tester.
 
 Resets are synchronous and active low. ``rst_n`` is registered at the pin and
-then passes through a distribution register for each unit. The four handshake
+then passes through two distribution registers. The RTL writes them once per
+unit, but synthesis merges equal flops within a module, so the netlist has one
+flop a stage that drives every unit. The four handshake
 outputs (lf_in_ready, tf_in_ready, lf_out_valid and pv_out_valid) are ANDed
 with the inverted pin register, because the units' resets reach the port flops
 two edges after it, and no port may take or offer a transfer in those cycles.

@@ -531,18 +531,17 @@ sign-off adds from design.json, and the project's power runs, four-state run
 and unit benches use the same period. pclk stays at 200 MHz, so there are 6
 core cycles to a pclk cycle instead of 5.
 
-Two runs of the locked bench fail at 833 ps on their own stimulus checks.
 The skip and refused runs step their SMOOTH writes over the cycle in which
-START takes effect, and place them with ``5 * lead`` core cycles for
-``lead`` pclk cycles, which holds only at 1.0 GHz. At 833 ps the writes all
-land on one side of START and the runs stop with "the SMOOTH writes did not
-straddle the cycle in which START takes effect" before any output is judged.
-Both stand in signoff/pending. Coverage, mutants and the deliberate faults need
-every run to pass, and so do the gate-level runs, so they stand in
-signoff/pending too. signoff/lfr_bench_1ghz.toml runs the same RTL, bench and
-twelve runs with the bench's clock at 1.0 ns, where every run passes, for the
-bench, coverage, mutants and faults. ``make signoff-bench`` and ``make
-signoff`` run it after the grade's own run. The other ten runs pass at 833 ps.
+START takes effect. The bench takes the clk cycles in a pclk cycle from
+``+period_ns`` and the pclk half period, so at 833 ps the skip run has 7
+SMOOTH writes refused and 9 taken around START, and the refused run 8 and 16.
+Bench, coverage, mutants, the deliberate faults and the gate-level runs on the
+synthesized and final netlists are all judged at 833 ps by
+``signoff/lfr.toml``.
+
+The bench judges every port from the second clk edge that samples rst_n low.
+The first such edge may still carry a transfer, because rst_n is registered
+at the pin.
 
 The ingress now shuts lf_in_ready in the cycle after every beat and reads a
 beat's row, group and frame flags from its skid entry one cycle after the
@@ -570,8 +569,8 @@ inputs on the views it writes.
      - What it does
      - Bad input that must fail
    * - ``scripts/four_state.sh``
-     - RTL in Icarus from unknown state, both resets at their minimum length, then 800 cycles in which every control output must be 0 or 1, APB reads of STATUS and ID in which every bit of prdata and pslverr must be 0 or 1, and one APB write and read
-     - a copy of lfr_lf_out without the reset of lf_out_valid, a copy of lfr_regs without the reset of pending (STATUS bit 1), release 3.1's patched copy without the reset of refused_flag (STATUS bit 4, skipped when ``make eco2-src`` has not run)
+     - RTL in Icarus from unknown state, both resets at their minimum length, then 800 cycles in which every control output must be 0 or 1 (both output readies low for the first 400, so that a ready cannot load an unknown valid flop with a known value), APB reads of STATUS and ID in which every bit of prdata and pslverr must be 0 or 1, and one APB write and read
+     - a copy of lfr_lf_out without the reset of the flop behind lf_out_valid, a copy of lfr_regs without the reset of pending (STATUS bit 1), a copy of lfr_regs without the reset of refused_flag (STATUS bit 4)
    * - ``scripts/scan_shift.sh``
      - traces the 16 chains of a netlist against ``scan_chains.tsv`` and shifts a random pattern through each with scan_en high (Verilator, cells from the kit's typical Liberty)
      - swapped SI connections, an SI tied low, a name clash
