@@ -32,7 +32,16 @@ scripts of commits 05f4eb9 to 9fefb05 with the upsampler's last edits still in
 the working tree, simulated the front end and upsampler unit benches and ten
 of the twelve bench runs at 833 ps, and had no routed database. It did not
 check the gate-level runs, the four-state run, any flow run, or determinism
-inside synthesis, placement and routing.
+inside synthesis, placement and routing. The port hold in core reset, the
+east copy of the reset pin register and the upsampler's schedule below 25
+lanes had a second reading of the same kind, which gave rows RV4-07 and
+RV4-08. It had the RTL and scripts of dde244a and closure-3's placed and
+routed reports, simulated the reset pin registers with the LF output queue for
+rst_n pulses of 1, 2, 3 and 16 cycles, replayed the packed schedule for LANES
+15 to 24, ran the upsampler unit bench for LANES 15 to 24 (70 runs) and a core
+reset in every cycle of a slot at LANES 15 and 24, and found no fault that
+loses, duplicates or corrupts data. It did not run the gate-level runs or the
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -864,3 +873,22 @@ inside synthesis, placement and routing.
      - low
      - Plan updated, the module removed, the comment corrected.
      - Reading only.
+   * - RV4-07
+     - The interface document said that every output leaves a flop, and the
+       integration notes that only the two readies pass a gate and that one
+       pin register holds all four handshakes. The two valids pass an AND
+       with the east copy of the pin register.
+     - low
+     - Both documents and the plan's Release 4.0 section name the four gates
+       and the east copy.
+     - Reading only.
+   * - RV4-08
+     - The bench judges the four handshakes low only while rst_n is low, so
+       tf_in_ready high in the 4 edges after rst_n rises, while the reset is
+       still in the distribution registers, would pass it. A copy of
+       lfr_ingress whose tf_in_ready is also opened by the reset one cycle
+       ahead shows it.
+     - low
+     - The bench is the locked one, so the four-state check now holds the four
+       outputs low until 4 edges after rst_n rises. That copy fails it.
+     - Four-state check and its bad input tf_in_ready.

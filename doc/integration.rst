@@ -370,8 +370,9 @@ Reset      Clock   Minimum low  Path in the block
 =========  ======  ===========  ======================================================
 rst_n      clk     16 cycles    a pin register, then two distribution registers for
                                 each unit, so the units' resets follow rst_n by
-                                3 clk cycles. The pin register holds the four
-                                handshake outputs low from the next cycle on.
+                                3 clk cycles. The pin register and its east
+                                copy hold the four handshake outputs low from
+                                the next cycle on.
 presetn    pclk    4 cycles     one pin register in the pclk half of the APB bridge
 =========  ======  ===========  ======================================================
 
@@ -384,8 +385,10 @@ Port timing
 ===========
 
 Every input is registered in the first rank of flops, and every output leaves
-a flop, except lf_in_ready and tf_in_ready, which pass through one AND gate
-with the front zone register. The budgets count from the mean clock arrival at the block's
+a flop, except the four handshake outputs. lf_in_ready and tf_in_ready leave
+through one AND-OR gate of the ready flop, the two front zone flops and the
+reset pin register, and lf_out_valid and pv_out_valid through one AND of the
+valid flop and the east copy of the reset pin register. The budgets count from the mean clock arrival at the block's
 registers, so the decoder times its paths to and from the block against that
 arrival. Each budget is the external delay at the pin, with a minimum of 0. The
 constraints drive every input with BUFx2_ASAP7_75t_L and load every output with

@@ -13,7 +13,9 @@ Ports
 Every valid/ready interface transfers a beat on a rising clock edge at which
 valid and ready are both high. Once valid is high, data and flags hold until
 the transfer. The block registers every input in the first rank of flops and
-drives every output from a flop.
+drives every output from a flop, except the four handshake outputs, each of
+which leaves through one gate of flops (lf_in_ready and tf_in_ready through an
+AND-OR of four, lf_out_valid and pv_out_valid through an AND of two).
 
 =====================  =====  ======  ================================================  ==============
 Port                   Dir    Width   Meaning                                           Edge, budget

@@ -732,9 +732,10 @@ the tree, and the ready inputs' path to the port registers. The stage count
 from the window register to pv_out stays six, so the preview queue stays at 19
 entries with a room limit of 7, and the preview latency stays 9 cycles. The
 RTL froze at commit 05f4eb9, which fixed the outline below. Later RTL changes
-leave it: assertions, one gate on each of the four handshake outputs (Clocks,
-resets and gating), and the upsampler's schedule below 25 lanes, which the
-25-lane netlist does not contain.
+leave it: assertions, one gate on each of the four handshake outputs with an
+east copy of the reset pin register that the place stage starts between the
+two valid pins (Clocks, resets and gating), and the upsampler's schedule below
+25 lanes, which the 25-lane netlist does not contain.
 
 The outline follows the rule of 54.0 to 54.5% starting utilization at 1.600
 to 1. The frozen netlist with its spare cells needs 15,727.2 um2 (10,688.5 um2

@@ -83,11 +83,14 @@ Checks in every run
        START was written since the last core reset.
    * - Core reset
      - lf_in_ready, tf_in_ready, lf_out_valid and pv_out_valid are low from
-       the second edge that samples rst_n low until rst_n rises, and for the
-       cycles the reset needs to leave the distribution registers. The first
+       the second edge that samples rst_n low until rst_n rises. The first
        edge is not judged, because rst_n is registered at the pin and that
-       edge may still carry a transfer. After the reset, lf_in_ready stays
-       low until the first START is written.
+       edge may still carry a transfer. The 4 edges after rst_n rises, in
+       which the reset leaves the distribution registers, are judged by the
+       four-state check. The bench covers lf_in_ready and the two valids in
+       those edges only through its checks before START and without a frame.
+       After the reset, lf_in_ready stays low until the first START
+       is written.
    * - Frame order
      - The first sample of a frame is taken only after its START was written
        and after the previous frame's last LF pixel and last preview sample
@@ -569,8 +572,8 @@ inputs on the views it writes.
      - What it does
      - Bad input that must fail
    * - ``scripts/four_state.sh``
-     - RTL in Icarus from unknown state, both resets at their minimum length, then 800 cycles in which every control output must be 0 or 1 (both output readies low for the first 400, so that a ready cannot load an unknown valid flop with a known value), APB reads of STATUS and ID in which every bit of prdata and pslverr must be 0 or 1, and one APB write and read
-     - a copy of lfr_lf_out without the reset of the flop behind lf_out_valid, a copy of lfr_regs without the reset of pending (STATUS bit 1), a copy of lfr_regs without the reset of refused_flag (STATUS bit 4)
+     - RTL in Icarus from unknown state, both resets at their minimum length, the four handshake outputs low from the second half of rst_n low until 4 edges after it rises, then 800 cycles in which every control output must be 0 or 1 (both output readies low for the first 400, so that a ready cannot load an unknown valid flop with a known value), APB reads of STATUS and ID in which every bit of prdata and pslverr must be 0 or 1, and one APB write and read
+     - a copy of lfr_lf_out without the reset of the flop behind lf_out_valid, a copy of lfr_regs without the reset of pending (STATUS bit 1), a copy of lfr_regs without the reset of refused_flag (STATUS bit 4), a copy of lfr_ingress whose tf_in_ready is also opened by the reset one cycle ahead (seen after rst_n rises)
    * - ``scripts/scan_shift.sh``
      - traces the 16 chains of a netlist against ``scan_chains.tsv`` and shifts a random pattern through each with scan_en high (Verilator, cells from the kit's typical Liberty)
      - swapped SI connections, an SI tied low, a name clash

@@ -164,13 +164,19 @@ module lfr_four_state_tb;
   end
 
   // The reset needs a few cycles to reach the units from an unknown state, so
-  // ports are required to be closed only in the second half of rst_n low.
+  // ports are required to be closed only from the second half of rst_n low.
+  // They stay closed until the reset has left the distribution registers,
+  // which is 4 edges after the first edge that samples rst_n high.
   initial begin
+    int released;
+    released = 0;
     repeat (RESET_CYCLES / 2) @(posedge clk);
-    while (rst_n !== 1'b1) begin
+    while (released < 4) begin
       @(negedge clk);
+      if (rst_n === 1'b1)
+        released++;
       if (lf_in_ready !== 1'b0 || tf_in_ready !== 1'b0 || lf_out_valid !== 1'b0 || pv_out_valid !== 1'b0) begin
-        $display("%0.3f ns, rst_n low: lf_in_ready=%b tf_in_ready=%b lf_out_valid=%b pv_out_valid=%b, expected 0",
+        $display("%0.3f ns, core reset: lf_in_ready=%b tf_in_ready=%b lf_out_valid=%b pv_out_valid=%b, expected 0",
                  $realtime, lf_in_ready, tf_in_ready, lf_out_valid, pv_out_valid);
         errors++;
       end

@@ -78,6 +78,17 @@ patch_matches "$source" "$target" 3 1 \
   || broken refused_flag "the reset arm of refused_flag was not replaced exactly once in lfr_regs.sv"
 run_case refused_flag "^apb read of STATUS: X or Z.*unknown bits 0x00000010$" "STATUS bit 4"
 
+# tf_in_ready opened by the reset one cycle ahead, seen after rst_n rises
+copy_rtl "$root/rtl" tf_in_ready || broken tf_in_ready "the RTL could not be copied"
+source=$root/rtl/lfr_ingress.sv
+target=$out/tf_in_ready/rtl/lfr_ingress.sv
+line="  assign tf_in_ready = tf_ready_q & zone_open & !rst_port;"
+[ "$(grep -cxF "$line" "$source")" -eq 1 ] \
+  || broken tf_in_ready "the tf_in_ready line was not found once in lfr_ingress.sv"
+sed -e "s/^  assign tf_in_ready = tf_ready_q & zone_open & !rst_port;\$/  assign tf_in_ready = (tf_ready_q | rst_ahead) \& zone_open \& !rst_port;/" "$source" > "$target"
+patch_matches "$source" "$target" 1 1 || broken tf_in_ready "the patch did not change exactly one line"
+run_case tf_in_ready "core reset: lf_in_ready=0 tf_in_ready=1" "tf_in_ready after rst_n rises"
+
 if [ $failed -ne 0 ]; then
   echo "BAD-INPUT TEST FAIL: not every bad input failed the check"
   exit 1
