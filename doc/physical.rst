@@ -820,7 +820,7 @@ Global placement is timing driven at the target density of 0.60, with one
 site of padding on each side of every cell. Then the ports get buffers
 (BUFx2_ASAP7_75t_L, and scan_en by hand because it is under case analysis),
 ``repair_design`` fixes slew, capacitance and long wires, and the cells are
-legalized and mirrored. Timing is reported at the slow corner with the 5%
+legalized. Timing is reported at the slow corner with the 5%
 derates and the pre-tree uncertainty. ``build/lfr/reports/place.txt`` gives
 WNS, TNS, utilization, cell count, the area and density of each zone and the
 worst paths. ``runs/lfr_placed.png`` shows cells, SRAMs, blockages and the M7

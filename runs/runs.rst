@@ -505,5 +505,35 @@ hold at FF). Stages not reached leave their columns empty.
      -
      - 12,184
      - 55.4%
+   * - closure-2
+     - 9a11825, fresh clone
+     - detailed placement, stopped (pv_out_valid from the west pin register)
+     - -61.9
+     - -66.4
+     -
+     -
+     -
+     -
+     - 55.4%
+   * - closure-3
+     - c255e54, fresh clone
+     - global route, stopped in detailed routing for dde244a
+     - +10.6
+     - 0
+     - +6.3
+     - 0
+     -
+     - 12,699
+     - 57.1%
+   * - closure-4
+     - dde244a, fresh clone
+     - sign-off, SIGNOFF PASS (28 passed); view check pending
+     - +21.7
+     - 0
+     - +13.0 at FF
+     - 0
+     - 0
+     - 12,618
+     - 56.8% (without fill)
 
 Records of the runs that decided something are in this folder, one file each.

@@ -1,30 +1,30 @@
 name,figure,value
-lfr,bench_full_end_ns,53322.5
-lfr,bench_full_start_ns,41034.5
-lfr,bench_idle_end_ns,22020.5
-lfr,bench_idle_start_ns,2020.5
+lfr,bench_full_end_ns,44583.4
+lfr,bench_full_start_ns,34347.5
+lfr,bench_idle_end_ns,21851.1
+lfr,bench_idle_start_ns,1851.06
 lfr,bench_lf_cycles_per_pixel,12
 lfr,bench_preview_cycles_per_sample,1
 lfr,bench_preview_latency_cycles,9
-lfr,bench_quarter_end_ns,101598
-lfr,bench_quarter_start_ns,1004.5
+lfr,bench_quarter_end_ns,84899.1
+lfr,bench_quarter_start_ns,1003.72
 lfr,bench_skip_lf_cycles_per_pixel,12
 lfr,bench_skip_preview_cycles_per_sample,1
 lfr,bench_skip_preview_latency_cycles,9
-lfr,cell_area_um2,13128.4
-lfr,cell_power_mw,20.9129
-lfr,core_area_um2,30099.5
-lfr,die_area_um2,31660.9
-lfr,excepted_endpoints,436
+lfr,cell_area_um2,12617.5
+lfr,cell_power_mw,22.5194
+lfr,core_area_um2,29042.4
+lfr,die_area_um2,30576.5
+lfr,excepted_endpoints,440
 lfr,exceptions,10
-lfr,hold_slack_ns,0.013204
-lfr,max_delays_ns,1
-lfr,period_ns,1
-lfr,power_mw,52.279
-lfr,setup_slack_ns,0.020969
-lfr,synth_cells,76997
-lfr,timed_endpoints,62446
-lfr,wire_length_um,497540
+lfr,hold_slack_ns,0.012981
+lfr,max_delays_ns,0.833
+lfr,period_ns,0.833
+lfr,power_mw,59.9597
+lfr,setup_slack_ns,0.021658
+lfr,synth_cells,72066
+lfr,timed_endpoints,60460
+lfr,wire_length_um,501258
 lfr_eco1,bench_full_end_ns,53322.5
 lfr_eco1,bench_full_start_ns,41034.5
 lfr_eco1,bench_idle_end_ns,22020.5
