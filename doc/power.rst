@@ -240,5 +240,18 @@ mW per 128x64. The ratio limits (15% idle, 40% quarter load) stand. Every
 power run of the grade uses the bench's ``+period_ns=0.833``, so the activity
 and the clock ratio to pclk are the 1.2 GHz ones. SLVT on the paths that the
 tree's repair speeds up adds leakage, which counts against the idle share.
-Release 4.0 has no final layout yet (runs/closure-1.rst), so none of its power
-figures has been measured.
+The project's power check on closure-4's final database (dde244a), with the
+gate-level activity of the three windows at 833 ps, read:
+
+========  =========  =========  =======  ========  =======  ========
+Window    Internal   Switching  Leakage  Cells     Share    SRAM
+          (mW)       (mW)       (mW)     (mW)               (mW)
+========  =========  =========  =======  ========  =======  ========
+full      13.220     9.133      0.164    22.518    100.0%   23.519
+quarter   4.127      2.823      0.170    7.121     31.6%    11.153
+idle      0.515      0.284      0.197    0.995     4.4%     0.904
+========  =========  =========  =======  ========  =======  ========
+
+The clock tree takes 6.94, 3.17 and 0.77 mW of the three windows. At SS the
+same activity gives 20.07, 7.37 and 2.41 mW. Gated flops are 99.85% of all
+flops. The SRAM figures rest on typical-only models and are estimates.

@@ -134,3 +134,15 @@ not beside it. The project's checks: floorplan (54.16% at floorplan), spares,
 hold buffers (1,289 of at most 1,894), scan shift (16 chains, 14,322 flops),
 four-state, and the clock, Vt and gating measure (insertion 297.5 ps, skew
 49.7 ps over registers, SLVT 1.88%, gated flops 99.85%) passed.
+
+The power check took 2,759 s (27 minutes of it to build the gate-level bench)
+and passed at TT: full load 22.518 mW against 28.4 mW, quarter load 31.6% and
+idle 4.4% of full load (power note, Release 4.0).
+
+Not run
+=======
+
+No release run was made, so there is no ``--release`` verdict and no
+comparison of a second build's databases with closure-4's. The view check's
+four arcs stand in signoff/pending. ``make cts-repeat`` was not run on
+closure-4.
