@@ -239,14 +239,19 @@ tests/unit/upsample     preview and LF output from a stream for edge and inner s
                         18 and 30 with the rate over whole inner rows (ceil(300 /
                         LANES) cycles per LF pixel below 25 lanes, 12 from 25) and
                         the latency of every preview sample from its window (at
-                        most 10 cycles), and the RTL assertions of the upsampler,
-                        among them the spacing of stream entries
+                        most 10 cycles), LANES 15 and 22 built with undefined values
+                        randomized (eight seeds each) and pv_out_ready low for 24
+                        cycles in every 101, and the RTL assertions of the
+                        upsampler, among them the spacing of stream entries
 ======================  ==================================================================
 
 The front end, LF output queue and upsampler benches also check each unit's
 busy output for the zone gates. A second copy of the unit, clocked only in the
 cycles in which its own busy (or reset) is high, runs in lockstep with the
-free-running copy, and every output of the two must match in every cycle. Each
+free-running copy, and every output of the two must match in every cycle. In
+the upsampler builds with randomized undefined values the two copies start
+with different data registers, so their data outputs are compared only while
+the matching valid (lfq_push, pv_out_valid) is high. Each
 bench then shows that busy falls and stays low at idle. Bad-input runs drop one
 busy term from the gated copy's clock (the credit return in the front end,
 lf_out_valid in the queue, st_valid and the LF credit in the upsampler), and
@@ -268,6 +273,12 @@ credits, at most one entry every 4 cycles), and its ``--spacing`` option sets
 the shortest interval between entries (4 by default). The bad-input run
 close_entries offers case edge with entries 3 cycles apart, and run.sh fails
 unless the run stops on that assertion.
+
+The builds with randomized undefined values catch an assertion or output that
+depends on a value the design never sets, such as a schedule table entry past
+the end of a slot, because that value then differs from seed to seed. The
+24-cycle stops on pv_out_ready leave the preview queue without room while a
+slot with early work for the next pixel ends, so that no start follows it.
 
 The two zone terms that cross between the zones were also dropped in scratch
 copies of lfr.sv, one at a time, and the testbench run on each (tests quarter

@@ -833,7 +833,9 @@ module lfr_upsample #(
       assign partial_table[t] = PARTIAL;
     end
 
-    assign partial_now = partial_table[next_count];
+    // next_count reaches SLOT after a slot's last cycle when no start follows,
+    // past the end of the tables, so both are read only while next_run is high
+    assign partial_now = next_run ? partial_table[next_count] : '0;
     assign head = next_count < COUNT_BITS'(TAIL_FIRST);
     assign next_segment = next_run ? segment_table[next_count] : '0;
     assign next_partial = {

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the upsampler unit testbench in Verilator for LANES = 25, 15, 18 and 30.
+# Runs the upsampler unit testbench in Verilator for LANES = 25, 15, 18, 22 and 30.
 # Every run also checks a copy of the upsampler clocked only while its busy
 # output is high against the free-running one, cycle by cycle.
 # The clock gate cell has no simulation model in the kit, so a behavioural
@@ -50,10 +50,11 @@ sources=(
 )
 
 build() {
-  local lanes=$1
-  verilator --cc --exe --build --assert -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
-    -GLANES="$lanes" --top-module upsample_bench -Mdir "$out/lanes$lanes" -o upsample_tb \
-    "${sources[@]}" "$here/tb_upsample.cpp" > "$out/build_lanes$lanes.log" 2>&1
+  local lanes=$1 name=${2:-lanes$1}
+  shift $(( $# < 2 ? $# : 2 ))
+  verilator --cc --exe --build --assert -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style "$@" \
+    -GLANES="$lanes" --top-module upsample_bench -Mdir "$out/$name" -o upsample_tb \
+    "${sources[@]}" "$here/tb_upsample.cpp" > "$out/build_$name.log" 2>&1
 }
 
 cases() {
@@ -80,7 +81,7 @@ expect_failure() {
 run() {
   local name=$1 lanes=$2
   shift 2
-  if "$out/lanes$lanes/upsample_tb" --lanes "$lanes" "$@" > "$out/$name.log" 2>&1 && tail -n 1 "$out/$name.log" | grep -q "UPSAMPLE UNIT PASS"; then
+  if "$out/${BENCH:-lanes$lanes}/upsample_tb" --lanes "$lanes" "$@" > "$out/$name.log" 2>&1 && tail -n 1 "$out/$name.log" | grep -q "UPSAMPLE UNIT PASS"; then
     echo "$name: pass, $(grep "^busy low" "$out/$name.log")"
   else
     echo "$name: FAIL (see $out/$name.log)"
@@ -94,6 +95,8 @@ build 25
 build 15
 build 18
 build 30
+build 15 random15 --x-assign unique --x-initial unique
+build 22 random22 --x-assign unique --x-initial unique
 
 # image edge strips, small heights, random back-pressure on both outputs
 cases edge 11 "1x1:random,2x2:random,3x5:extreme,12x5:random,1x5:random,2x1:extreme,3x2:random,12x1:random,12x2:extreme,1x2:random,2x5,12x5"
@@ -120,6 +123,16 @@ cases lanes 14 "3x5:random,12x2:extreme,258x2:random"
 run lanes15 15 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 5 --stall 400
 run lanes18 18 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 7 --stall 400
 run lanes30 30 --case "$out/lanes" --pv-ready 70 --lf-ready 70 --gap 2 --seed 6
+
+# Packed schedules built with undefined values randomized: pv_out_ready low for 24 cycles
+# in every 101, so that slots with early work end while the preview queue has no room
+cases stop 16 "12x6:random,12x6:random,12x6:random,12x6:extreme"
+for lanes in 15 22; do
+  for seed in 1 2 3 4 5 6 7 8; do
+    BENCH=random$lanes run stop${lanes}_seed$seed "$lanes" --case "$out/stop" --gap 1 --seed "$seed" \
+      --pv-stop 24 --pv-stop-period 101 +lockstep_qualified +verilator+seed+$seed +verilator+rand+reset+2
+  done
+done
 
 # quarter load: one stream entry every 48 cycles, both readies high
 run quarter 25 --case "$out/edge" --period 48

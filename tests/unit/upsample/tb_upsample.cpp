@@ -106,6 +106,7 @@ int main(int argc, char** argv) {
     unsigned seed = 1;
     bool sustain = false;
     int stall = 0;
+    int pv_stop = 0, pv_stop_period = 0;
     int period = 0;
     int spacing = 4;
     bool hold_outputs = false;
@@ -119,6 +120,8 @@ int main(int argc, char** argv) {
         else if (arg == "--seed") seed = atoi(argv[++n]);
         else if (arg == "--sustain") sustain = true;
         else if (arg == "--stall") stall = atoi(argv[++n]);
+        else if (arg == "--pv-stop") pv_stop = atoi(argv[++n]);
+        else if (arg == "--pv-stop-period") pv_stop_period = atoi(argv[++n]);
         else if (arg == "--period") period = atoi(argv[++n]);
         else if (arg == "--spacing") spacing = atoi(argv[++n]);
         else if (arg == "--hold-outputs") hold_outputs = true;
@@ -235,6 +238,8 @@ int main(int argc, char** argv) {
                 if (stall && stall_left[port] == 0 && percent(rng) < 2) stall_left[port] = 1 + rng() % stall;
             }
             top->pv_out_ready = stall_left[0] == 0 && percent(rng) < pv_ready_percent;
+            // with --pv-stop, pv_out_ready is also low for that many cycles in every period
+            if (pv_stop > 0 && cycle % pv_stop_period < pv_stop) top->pv_out_ready = 0;
             top->lf_out_ready = stall_left[1] == 0 && percent(rng) < lf_ready_percent;
             for (int port = 0; port < 2; port++) {
                 if (stall_left[port] > 0) stall_left[port]--;

@@ -156,12 +156,29 @@ module upsample_bench #(
     .busy          (gated_busy)
   );
 
-  // every output of both copies, every cycle
-  assign free_outputs = {st_credit, lfq_push, lfq_data, lfq_tile, lfq_flags, pv_out_valid, pv_out_data,
-                         pv_out_chan, pv_out_phase, pv_out_flags, pv_frame_done, pv_out_fire, busy};
-  assign gated_outputs = {gated_st_credit, gated_lfq_push, gated_lfq_data, gated_lfq_tile, gated_lfq_flags,
-                          gated_pv_out_valid, gated_pv_out_data, gated_pv_out_chan, gated_pv_out_phase,
-                          gated_pv_out_flags, gated_pv_frame_done, gated_pv_out_fire, gated_busy};
+  // Every output of both copies, every cycle. Built with randomized undefined
+  // values, the copies start with different data registers, so +lockstep_qualified
+  // compares the data of lfq and pv_out only while its own valid is high.
+  logic qualified;
+  logic free_lfq_shown;
+  logic free_pv_shown;
+  logic gated_lfq_shown;
+  logic gated_pv_shown;
+
+  initial qualified = $test$plusargs("lockstep_qualified");
+
+  assign free_lfq_shown = !qualified || lfq_push;
+  assign free_pv_shown = !qualified || pv_out_valid;
+  assign gated_lfq_shown = !qualified || gated_lfq_push;
+  assign gated_pv_shown = !qualified || gated_pv_out_valid;
+
+  assign free_outputs = {st_credit, lfq_push, {68{free_lfq_shown}} & {lfq_data, lfq_tile, lfq_flags}, pv_out_valid,
+                         {24{free_pv_shown}} & {pv_out_data, pv_out_chan, pv_out_phase, pv_out_flags},
+                         pv_frame_done, pv_out_fire, busy};
+  assign gated_outputs = {gated_st_credit, gated_lfq_push,
+                          {68{gated_lfq_shown}} & {gated_lfq_data, gated_lfq_tile, gated_lfq_flags}, gated_pv_out_valid,
+                          {24{gated_pv_shown}} & {gated_pv_out_data, gated_pv_out_chan, gated_pv_out_phase, gated_pv_out_flags},
+                          gated_pv_frame_done, gated_pv_out_fire, gated_busy};
   assign lockstep_match = free_outputs === gated_outputs;
 
   logic reported;
