@@ -200,9 +200,10 @@ SRAM power for IR drop      2.0 and 1.2 mW           2.4 and 1.44 mW
                             (256x64, 128x64)         (256x64, 128x64)
 ==========================  =======================  =======================
 
-The release 4.0 figures above are those of closure run closure-4 (dde244a),
-which ended SIGNOFF PASS. Its clock reaches the registers with 297.5 ps of
-insertion at SS and 49.7 ps of skew. The views of that run are not released,
+The release 4.0 figures above are those of closure run closure-4's layout,
+which ended SIGNOFF PASS at dde244a (closure-4) and again at 2071bb2
+(closure-4b), whose synthesis gives the same netlist. Its clock reaches the
+registers with 297.5 ps of insertion at SS and 49.7 ps of skew. The views of that run are not released,
 because the release run has not been made yet, and its SS timing model gives
 four clock to output arcs 5.25 to 9.22 ps faster than the routed netlist with
 its SPEF (lf_in_ready, lf_out_valid and lf_out_data[0]), so a chip that times

@@ -240,8 +240,9 @@ mW per 128x64. The ratio limits (15% idle, 40% quarter load) stand. Every
 power run of the grade uses the bench's ``+period_ns=0.833``, so the activity
 and the clock ratio to pclk are the 1.2 GHz ones. SLVT on the paths that the
 tree's repair speeds up adds leakage, which counts against the idle share.
-The project's power check on closure-4's final database (dde244a), with the
-gate-level activity of the three windows at 833 ps, read:
+The project's power check on closure-4's final database, at dde244a and
+again at 2071bb2 (closure-4b), with the gate-level activity of the three
+windows at 833 ps, read the same both times:
 
 ========  =========  =========  =======  ========  =======  ========
 Window    Internal   Switching  Leakage  Cells     Share    SRAM

@@ -535,5 +535,15 @@ hold at FF). Stages not reached leave their columns empty.
      - 0
      - 12,618
      - 56.8% (without fill)
+   * - closure-4b
+     - 2071bb2, fresh clone on a copy of closure-4's build folder
+     - sign-off of closure-4's layout, SIGNOFF PASS (28 passed); view check pending
+     - +21.7
+     - 0
+     - +13.0 at FF
+     - 0
+     - 0
+     - 12,618
+     - 56.8% (without fill)
 
 Records of the runs that decided something are in this folder, one file each.
